@@ -1,0 +1,620 @@
+.. ===========================================================================
+..  spec.rst
+..  pevensey-clip block specification
+.. ===========================================================================
+
+=====================================
+pevensey-clip block specification
+=====================================
+
+1. Design
+=========
+
+pevensey-clip is the primitive clipper and culler of a client GPU's geometry
+pipeline. Eight instances sit in the GPU, one per shader engine, between the
+vertex shader's output buffer and triangle setup. The block takes transformed
+vertices in clip space, stores them by slot, assembles triangles from index
+beats, rejects those that cannot be seen, clips those that cross the near, far
+or guard-band planes, and sends the survivors to setup in input order.
+
+It is delivered as one flat ASAP7 hard macro named ``pevensey_clip``. The core
+clock ``clk`` runs at 850 MHz (1.176 ns) and the AHB-Lite fabric clock ``hclk``
+at 400 MHz (2.5 ns), asynchronous to it. The planned size is about 53,000
+standard cells and ten SRAM macros.
+
+The plane clipping follows the one-vertex-in, one-vertex-out processing element
+and the fan re-triangulation of *Design of an Efficient Clipping Engine for
+OpenGL-ES 2.0 Vertex Shaders in 3D Graphics Systems* (sections 3.2 and 3.5).
+Its fixed-point mode is not used.
+
+The lane count ``LANES`` is the sizing parameter. It is 2, and the schedules
+of section 7 are written for two lanes. With two lanes a new vertex takes three
+cycles, a strip runs at one triangle every three cycles, and a triangle that
+crosses one plane leaves within 64 cycles.
+
+2. Ports
+========
+
+All ports are on the top module. Every valid/ready port transfers on a rising
+``clk`` edge at which both are high, and the sender holds ``valid`` and the
+data until then.
+
+.. table:: Top-level ports
+
+   ==============================  =====  =====  =======  ==========  ==================================
+   Port                            Dir    Width  Clock    Edge        Function
+   ==============================  =====  =====  =======  ==========  ==================================
+   ``clk``                         in     1               SW corner   Core clock, 850 MHz
+   ``rst_n``                       in     1      async    west        Core reset, active low
+   ``vtx_valid``, ``vtx_ready``    in/out 1, 1   clk      west        Vertex port handshake
+   ``vtx_data``                    in     136    clk      west        x, y, z, w (FP32) and slot
+   ``idx_valid``, ``idx_ready``    in/out 1, 1   clk      west        Index port handshake
+   ``idx_data``                    in     32     clk      west        Three slots and a tag
+   ``tri_valid``, ``tri_ready``    out/in 1, 1   clk      east        Setup port handshake
+   ``tri_data``                    out    192    clk      east        One output vertex beat
+   ``hclk``                        in     1               north       Fabric clock, 400 MHz
+   ``hresetn``                     in     1      hclk     north       Fabric reset, active low
+   ``hsel`` ... ``hready``         in            hclk     north       AHB-Lite slave inputs
+   ``hreadyout``, ``hresp``,       out           hclk     north       AHB-Lite slave outputs
+   ``hrdata[31:0]``
+   ``scan_en``                     in     1               south       Scan shift enable
+   ``scan_in``, ``scan_out``       in/out 8, 8   clk/hclk south       Chains 0 to 6 on clk, 7 on hclk
+   ==============================  =====  =====  =======  ==========  ==================================
+
+The beat formats are given in doc/interface.rst.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+.. table:: Clocks
+
+   =======  ========  ====================  =============================================
+   Clock    Period    Source                Domain
+   =======  ========  ====================  =============================================
+   clk      1.176 ns  ``clk`` pin           Everything but the AHB slave
+   hclk     2.5 ns    ``hclk`` pin          AHB slave, shadow registers, status snapshot
+   =======  ========  ====================  =============================================
+
+In mode ``func`` both clocks run at their periods and ``scan_en`` is 0. In mode
+``shift`` both run at 10 ns and ``scan_en`` is 1. Setup uncertainty is 35 ps
+and hold uncertainty 8 ps on both clocks in both modes. Cells and nets carry 5%
+OCV derates and the SRAM macros 10%, because their views are typical only.
+
+3.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, so every flip-flop can be a
+scan flop, and the clocks run during reset. ``rst_n`` enters through a two-flop
+synchronizer. ``hresetn`` is deasserted on an ``hclk`` edge, as AHB requires,
+so it is used directly as the AHB slave's synchronous reset. While a domain's
+reset is asserted its ports accept nothing: ``vtx_ready``, ``idx_ready`` and
+``tri_valid`` are low, and ``hreadyout`` is high with an OKAY response.
+
+.. table:: A reset of one domain alone
+
+   ===========  ==================================================  ==============================================
+   Reset        Effect in its own domain                            Effect in the other domain
+   ===========  ==================================================  ==============================================
+   ``rst_n``    All work in flight is discarded. Slot valid bits,   The AHB slave keeps working. A commit whose
+                counters, error bits and the active configuration   request is raised completes once the core
+                return to their defaults. SRAM contents are kept,   leaves reset. Status reads show the core in
+                and every slot reads as unwritten.                  reset and return the last snapshot.
+   ``hresetn``  Shadow registers return to their defaults. The      The core keeps its active configuration and
+                commit handshake is left as section 3.3 says.       keeps running.
+   ===========  ==================================================  ==============================================
+
+3.3 Crossings
+-------------
+
+Two crossings exist, both four-phase request/acknowledge handshakes whose
+request and acknowledge each pass through a two-flop synchronizer
+(``pc_sync``). The carried data is a held register that is stable from the
+rise of the request until the fall of the acknowledge.
+
+* The commit carries the held copy of the shadow configuration from ``hclk``
+  to ``clk``.
+* The snapshot carries the counters, error bits and core status from ``clk``
+  to ``hclk``. It runs freely: the core loads its holding register and raises
+  the request, the fabric side captures and acknowledges, and the core starts
+  the next round once the acknowledge has fallen.
+
+The held data is never reset. A request and an acknowledge are cleared by
+their own domain's reset. After a reset, a side raises a new request only once
+its synchronized acknowledge reads 0, so a stale acknowledge never lets new
+data overwrite a copy in flight. A receiver captures only while its
+synchronized request is high. A receiver that is reset during a capture clears
+its acknowledge and captures again once it leaves reset, because the data is
+still held. A sender that is reset with its request raised drops the request,
+so the transfer is either applied whole, when the receiver has already
+captured it, or not at all. A commit written while the previous one is still
+in flight, including one that a reset abandoned and whose acknowledge has not
+fallen yet, gets an ERROR response.
+
+Every crossing path and ``rst_n`` are constrained with
+``set_max_delay -ignore_clock_latency`` of 1.176 ns and
+``set_false_path -hold``.
+
+4. Registers
+============
+
+The AHB-Lite slave decodes ``haddr[11:0]``. Only 32-bit accesses (``hsize`` =
+2) at the addresses below are legal. An unmapped address or another size gets
+a two-cycle ERROR response and has no effect. Writes to read-only registers
+are ignored with an OKAY response. The slave inserts no wait states.
+
+.. table:: Register map
+
+   =======  ==============  ====  ============  ==========================================================
+   Offset   Name            Type  Reset         Contents
+   =======  ==============  ====  ============  ==========================================================
+   0x000    ``VP_SX``       RW    0x3F800000    Viewport x scale, FP32
+   0x004    ``VP_OX``       RW    0x00000000    Viewport x offset, FP32
+   0x008    ``VP_SY``       RW    0x3F800000    Viewport y scale, FP32
+   0x00C    ``VP_OY``       RW    0x00000000    Viewport y offset, FP32
+   0x010    ``VP_SZ``       RW    0x3F800000    Depth scale, FP32
+   0x014    ``VP_OZ``       RW    0x00000000    Depth offset, FP32
+   0x018    ``GUARD``       RW    0x00000000    [1:0] guard-band exponent g minus 1
+   0x01C    ``CULL``        RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 none),
+                                                [2] front face is clockwise
+   0x020    ``COMMIT``      RW    0x00000000    Write [0] = 1 to commit, [1] = 1 to also clear the error
+                                                bits. Reads [0] as commit in flight.
+   0x024    ``STATUS``      RO    0x00000000    [0] core in reset, [1] commit in flight, [2] commit
+                                                waiting in the core, [5:3] active guard exponent for x,
+                                                [8:6] for y, [10:9] active cull mode, [11] active
+                                                winding, [12] snapshot valid
+   0x028    ``ERRORS``      RO    0x00000000    [0] vertex slot out of range, [1] index slot out of
+                                                range, [2] triangle used an unwritten slot
+   0x02C    ``ID``          RO    0x50430200    Block identifier and revision
+   0x030    ``CNT_VERTEX``  RO    0             Vertices accepted
+   0x034    ``CNT_TRI_IN``  RO    0             Index beats accepted
+   0x038    ``CNT_CULLED``  RO    0             Triangles rejected or culled, fan triangles included
+   0x03C    ``CNT_CLIPPED`` RO    0             Triangles sent to the clip engine
+   0x040    ``CNT_TRI_OUT`` RO    0             Triangles sent to setup
+   =======  ==============  ====  ============  ==========================================================
+
+``STATUS``, ``ERRORS`` and the counters come from the last snapshot, which is
+at most a few microseconds old. Counters wrap at 2^32. A write of ``COMMIT``
+copies the shadow registers (0x000 to 0x01C) and the clear flag into the held
+copy and raises the commit request. The core applies a commit once the vertex
+stage, the assembler and the clip engine are empty, holding ``vtx_ready`` and
+``idx_ready`` low meanwhile. Triangles already in the order buffer still leave.
+Applying a commit loads registers 0 to 7 of the execution core, derives the
+guard-band exponents (section 5.7) and sets the active cull mode and winding.
+
+5. Arithmetic
+=============
+
+The figures of this section define the results bit for bit. The reference
+model (model/pevensey_model) implements them, and the RTL must equal it.
+
+5.1 Number format
+-----------------
+
+All arithmetic is IEEE 754 binary32 with round to nearest, ties to even.
+Denormal inputs are read as zero of the same sign. A result whose magnitude,
+rounded to 24 significant bits with an unbounded exponent, is below 2^-126 is
+returned as zero with the sign of the exact result. A result that rounds to
+2^128 or more is infinity. Every NaN result is the quiet NaN 0x7FC00000, and
+the sign of a NaN input is never propagated.
+
+5.2 Fused multiply-add
+----------------------
+
+``fma(a, b, c, np, nc)`` returns (-1)^np a b + (-1)^nc c rounded once. The
+flags ``np`` and ``nc`` negate the product and the addend. A NaN input, 0 times
+infinity, and infinity minus infinity give NaN. An exact zero sum is +0, except
+that the sum of two negative zeros is -0. ``mul(a, b)`` is
+``fma(a, b, -0.0, 0, 0)``, which returns the rounded product with its own sign.
+
+5.3 Reciprocal
+--------------
+
+``recip(a)`` reads a after denormal flushing.
+
+* NaN gives NaN, ±0 gives ±infinity and ±infinity gives ±0.
+* Otherwise let a = (-1)^s (1 + m/2^23) 2^(e-127), with biased exponent e and
+  23-bit fraction m. If m is 0 the result is (-1)^s 2^(127-e), which is zero
+  when 254 - e is 0.
+* If m is not 0, let i = m[22:16] and t = m[15:0]. The table entry i holds C0
+  (29 bits), C1 (21 bits) and C2 (13 bits). With u = (t t) >> 16,
+
+  ``y = C0 - ((C1 t) >> 15) + ((C2 u) >> 14)``
+
+  computed in integers, clamped to [2^27, 2^28 - 1]. y / 2^28 approximates
+  1 / (1 + m/2^23) in (0.5, 1). The fraction of the result is
+  y[26:4] rounded to nearest even on y[3:0]. The biased result exponent is
+  253 - e, or 254 - e when the rounding carries out. An exponent of 0 or less
+  gives zero of sign s.
+
+The table is generated by the reference model (``model/gen_recip_table.py``)
+by interpolation on three Chebyshev nodes in each of the 128 segments, and is
+committed as ``rtl/pc_recip_table.sv``. CI regenerates it and compares.
+
+5.4 Comparisons and outcodes
+----------------------------
+
+Outcodes compare exact real values: ``x > 2^g w`` is decided on the real
+numbers that the FP32 inputs represent, with no rounding of 2^g w. The ten
+outcode bits of a vertex are, with G_x = 2^gx and G_y = 2^gy (section 5.7):
+
+.. table:: Outcode bits
+
+   ===  ==========  ============
+   Bit  Name        Outside when
+   ===  ==========  ============
+   0    left        x < -w
+   1    right       x > w
+   2    bottom      y < -w
+   3    top         y > w
+   4    near        z < -w
+   5    far         z > w
+   6    gb left     x < -G_x w
+   7    gb right    x > G_x w
+   8    gb bottom   y < -G_y w
+   9    gb top      y > G_y w
+   ===  ==========  ============
+
+A vertex with a non-finite input has all outcodes 0; its triangles are
+discarded before outcodes are used.
+
+5.5 Vertex transform
+--------------------
+
+For a vertex (x, y, z, w) with viewport scales and offsets s and o:
+
+.. code-block:: text
+
+   rw = recip(w)
+   px = mul(x, rw)     X = fma(px, sx, ox)
+   py = mul(y, rw)     Y = fma(py, sy, oy)
+   pz = mul(z, rw)     Z = fma(pz, sz, oz)
+
+The screen vertex is (snap(X), snap(Y), Z, rw). ``snap`` converts to signed
+16.8 fixed point: v times 256 rounded to the nearest integer, ties to even,
+saturated to [-2^23, 2^23 - 1]. NaN snaps to 0.
+
+The vertex stage sets three flags: ``non_finite`` when x, y, z or w is NaN or
+infinite, ``w_zero`` when w is ±0 after flushing, and ``divide_flag`` when
+rw, X, Y or Z is not finite.
+
+5.6 Cull arithmetic
+-------------------
+
+With snapped vertices (X0, Y0), (X1, Y1), (X2, Y2) as integers in 1/256 pixel,
+the doubled area is
+
+``A = (X1 - X0)(Y2 - Y0) - (X2 - X0)(Y1 - Y0)``
+
+computed exactly (25-bit differences, 51-bit result). A triangle faces front
+when A > 0 and the front face is counter-clockwise, or A < 0 and the front face
+is clockwise. A triangle with A = 0 is culled. The bounding box contains a
+pixel center when, on each axis, ceil((min - 128) / 256) <= floor((max - 128) /
+256). A center on the box edge counts as contained.
+
+5.7 Guard-band exponents
+------------------------
+
+On a commit with guard exponent g (1 to 4), the exponent for x is the largest
+g' in 1..g for which
+
+``floor(|sx| 2^(g'+9)) + floor(|ox| 2^9) < 2^24``
+
+holds, where a term whose value is 2^15 or more, or not finite, fails the test.
+This is exact for ``2^g' |sx| + |ox| < 2^15``. When no g' in 1..g holds, the
+exponent is 0 and the guard band equals the view volume. The same applies to y
+with sy and oy. G_x = 2^gx and G_y = 2^gy are loaded as FP32 into registers 6
+and 7.
+
+5.8 Plane distances
+-------------------
+
+.. table:: Plane distances, inside when d >= 0 (-0 is inside)
+
+   =========  ======================  =====
+   Plane      d                       Order
+   =========  ======================  =====
+   near       fma(w, 1.0, z)          1
+   far        fma(w, 1.0, z, nc=1)    2
+   gb left    fma(w, G_x, x)          3
+   gb right   fma(w, G_x, x, nc=1)    4
+   gb bottom  fma(w, G_y, y)          5
+   gb top     fma(w, G_y, y, nc=1)    6
+   =========  ======================  =====
+
+5.9 Intersection
+----------------
+
+An edge between an inside vertex A (dA >= 0) and an outside vertex B (dB < 0)
+is always computed with A first. Both distances are first scaled by one power
+of two: with E the larger of their biased exponents, each nonzero distance
+gets biased exponent e - E + 127, and one whose new exponent is 0 or less
+becomes zero of its sign. The fraction is unchanged. Then, for each component
+c of (x, y, z, w, b1, b2):
+
+.. code-block:: text
+
+   p_c   = mul(dB', A_c)
+   num_c = fma(dA', B_c, p_c, nc=1)          dA' B_c - dB' A_c
+   s     = fma(dA', 1.0, dB', nc=1)          dA' - dB'
+   r01   = recip(s)
+   rden  = recip(num_w)
+   n_c   = mul(num_c, r01)                   clip-space result, all six
+   q_x   = mul(num_x, rden)   X = fma(q_x, sx, ox)
+   q_y   = mul(num_y, rden)   Y = fma(q_y, sy, oy)
+   q_z   = mul(num_z, rden)   Z = fma(q_z, sz, oz)
+   iw    = mul(s, rden)
+
+The new vertex is (n_x, n_y, n_z, n_w, n_b1, n_b2) in clip space and
+(snap(X), snap(Y), Z, iw) on screen. If any of the six n_c, X, Y, Z or iw is
+not finite, the whole source primitive is discarded.
+
+6. Operation
+============
+
+6.1 Vertex stage
+----------------
+
+A vertex is accepted into a registered input buffer, its flags and outcodes
+are computed, and its transform (section 5.5) runs on the execution core. The
+results are snapped and written to both stores in acceptance order. A vertex
+whose slot is 128 or more is dropped, sets error bit 0, and still retires in
+order as a write without a store access.
+
+6.2 Vertex stores
+-----------------
+
+The clip-space copy (x, y, z, w) of each slot lives in ``u_clip_lo`` and
+``u_clip_hi``, the screen-space word (``screen_word_t``: X, Y, Z, 1/w,
+outcodes and flags) in ``u_screen_lo`` and ``u_screen_hi``. Each pair is one
+128-bit word per slot. A valid bit per slot is cleared by reset and set by a
+write.
+
+6.3 Slot ordering
+-----------------
+
+Every accepted vertex is numbered in order. A triangle uses, for each slot,
+the newest vertex for that slot accepted at or before the cycle in which its
+index beat was accepted. A vertex and a beat accepted in the same cycle count
+as the vertex first. Every index beat records the number of vertices accepted
+by then and waits until that many have retired (read after write). A vertex
+waits to write its slot until every index beat accepted before it has read
+that slot from both stores (write after read). An index queue of sixteen beats
+sits between the port and the screen-store read.
+
+6.4 Assembler and cull
+----------------------
+
+Each index beat names three slots. The assembler reads them from the
+screen-space store, reusing the previous beat's vertices where a slot repeats
+and no vertex for it was accepted after the previous beat and at or before this
+one. A triangle then meets these steps in order:
+
+#. A slot of 128 or more discards it and sets error bit 1.
+#. An unwritten slot discards it and sets error bit 2.
+#. A vertex with ``non_finite`` discards it.
+#. A vertex with ``w_zero`` or ``divide_flag`` whose near and far outcodes are
+   both 0 discards it.
+#. If all three vertices have one of outcode bits 0 to 5 set, it is rejected.
+#. If any vertex has outcode bit 4, 5, 6, 7, 8 or 9 set, it is clipped. It is
+   given 21 order-buffer entries and goes to the clip engine.
+#. Otherwise it is given 3 entries and goes to the cull, which culls it when
+   its area is zero, when it faces the culled way, or when its bounding box
+   holds no pixel center (section 5.6).
+
+Entries are given in input order at step 6 or 7, which waits until they are
+free. Fan triangles from the clip engine pass through the same cull and have
+priority at its input.
+
+6.5 Clip engine
+---------------
+
+The clip engine takes one triangle at a time. It reads the three vertices from
+the clip-space store as soon as it takes the triangle, and then clips against
+each plane that any original vertex lies outside of, in the order of section
+5.8. The original vertices carry weights (b1, b2) of (0, 0), (1, 0) and (0, 1)
+and keep their screen words from the store.
+
+A pass takes the polygon V[0..n-1] and its distances d[i], and for i = 0 to
+n - 1 looks at the edge from P = V[i-1] (V[n-1] for i = 0) to C = V[i]:
+
+.. table:: Output of one clip step
+
+   ==========  ==========  =====================================
+   d of P      d of C      Output
+   ==========  ==========  =====================================
+   inside      inside      C
+   inside      outside     intersection of (P, C)
+   outside     inside      intersection of (C, P), then C
+   outside     outside     nothing
+   ==========  ==========  =====================================
+
+A polygon of fewer than three vertices ends the primitive with no triangle.
+Working polygons of up to nine vertices (three 64-bit words of x, y, z, w, b1
+and b2, and two words of screen data) alternate between the 64 x 64 SRAMs
+``u_poly0`` to ``u_poly2``. The last pass sends its output as the fan
+(U0, Uk, Uk+1), k = 1 to m - 2, with fan index k - 1, and does not write it
+back.
+
+6.6 Order buffer
+----------------
+
+Three 128 x 64 SRAMs ``u_beat0`` to ``u_beat2`` hold 128 beats of 192 bits.
+Each reservation has a completion record with a done bit and the number of
+triangles that survived. The reader waits for done, sends the surviving
+triangles, sets the last-triangle bit on every beat of the last one, and skips
+the rest of the reserved entries. A two-entry skid buffer drives the setup
+port, so ``tri_ready`` has a registered path.
+
+7. Microarchitecture
+====================
+
+7.1 Execution core
+------------------
+
+The execution core (``pc_exec_core``) holds the register file
+(``pc_regfile``, 32 x 32 bits, 3L+1 read and L+2 write ports), L FMA lanes
+(``pc_fma_lane``) and the reciprocal unit (``pc_recip``). Two clients issue to
+it, the clip engine first and the vertex stage second. Each presents a bundle
+from flip-flops: one ``lane_op_t`` for each lane, one ``recip_op_t``, and a
+valid bit. The configuration loader has a third port, ``load_op_t``, used only
+while both clients are idle.
+
+.. table:: Pipelines
+
+   =========  ===========================  ===================================
+   Unit       Stages                       Dependent operation issues after
+   =========  ===========================  ===================================
+   FMA lane   R, E1 to E5, W               6 cycles
+   Reciprocal R, E1 to E4, W               5 cycles
+   Load       R, W                         1 cycle
+   =========  ===========================  ===================================
+
+In R the operands are read from the register file or taken from the bundle
+(``immediate``), and a register written in W during the same cycle is
+bypassed. A bundle issues whole, in the cycle in which every unit that it uses
+is free of the higher-priority client's bundle and the scoreboard is clear.
+The scoreboard has one pending bit a register. It is set when an operation
+that writes the register issues and cleared at its W. A bundle waits while a
+source or destination is pending, unless that register is written in W in the
+same cycle. Lane op k of a bundle always runs on lane k.
+
+Every result in W appears on a result bus (``result_t``) with its client and
+tap, whether or not it writes a register. A client captures the results that
+carry its own client bit and a set tap bit.
+
+.. table:: Register allocation
+
+   ==========  ==========================================================
+   Registers   Use
+   ==========  ==========================================================
+   0 to 5      sx, ox, sy, oy, sz, oz, loaded on a commit
+   6, 7        G_x, G_y, loaded on a commit
+   8 to 16     Vertex stage: rw[0..2], px[0..1], py[0..1], pz[0..1]
+   17 to 31    Clip engine
+   ==========  ==========================================================
+
+7.2 Vertex schedule
+-------------------
+
+The vertex stage issues one bundle a cycle in a repeating pattern of three
+(slots j of three cycles). Vertex j enters at slot j. Its operands are
+immediates from the vertex stage's own pipeline of held vertices.
+
+.. table:: Vertex bundles in slot j
+
+   ======  ==========================================  ==========================================
+   Bundle  Lane 0                                      Lane 1 and reciprocal
+   ======  ==========================================  ==========================================
+   B0      px[j%2] = mul(x of j-2, rw[(j-2)%3])        X of j-4 = fma(px[j%2], sx, ox), tap;
+                                                       rw[j%3] = recip(w of j), tap
+   B1      py[j%2] = mul(y of j-2, rw[(j-2)%3])        Y of j-4 = fma(py[j%2], sy, oy), tap
+   B2      pz[j%2] = mul(z of j-2, rw[(j-2)%3])        Z of j-4 = fma(pz[j%2], sz, oz), tap
+   ======  ==========================================  ==========================================
+
+Reads of a register come before or in the same bundle as its next write, so
+the schedule is correct in program order and a stall only delays it. A vertex
+leaves the schedule after its slot j+4. Slots advance only while a vertex is in
+the schedule; a new vertex enters a slot only if the result buffer has room.
+
+7.3 Units and interfaces
+------------------------
+
+.. table:: Units
+
+   ===================================  =================  ==================  =============
+   Unit                                 Module             Instance            Planned cells
+   ===================================  =================  ==================  =============
+   Vertex stage                         pc_vertex_stage    u_vertex            4,500
+   Vertex stores                        pc_vertex_store    u_store             1,500
+   Assembler and cull                   pc_assembler       u_assembler         6,000
+   Clip engine                          pc_clip_engine     u_clip              3,500
+   Execution core                       pc_exec_core       u_exec              2,000
+   Register file                        pc_regfile         u_exec.u_regfile    9,000
+   FMA lanes                            pc_fma_lane        u_exec.u_lane0/1    2 x 9,500
+   Reciprocal                           pc_recip           u_exec.u_recip      3,000
+   Order buffer                         pc_order_buffer    u_order             2,000
+   AHB slave, configuration, crossings  pc_ahb_regs        u_ahb               2,500
+   ===================================  =================  ==================  =============
+
+SRAMs, clock gates and synchronizers sit behind ``pc_sram_128x64``,
+``pc_sram_64x64``, ``pc_clock_gate`` and ``pc_sync``. The SRAM wrappers read
+in one cycle and return the old word when a read and a write of one address
+meet. The interfaces between units are these.
+
+.. table:: Internal interfaces
+
+   ==============================  ===========================================================
+   From, to                        Signals
+   ==============================  ===========================================================
+   vertex stage to stores          store write valid/ready, drop, slot, clip word, screen word
+   vertex stage to assembler       head vertex's slot and number (write-after-read query)
+   assembler to vertex stage       write allowed
+   stores to assembler             retired vertex count; screen read (slot in, word and valid
+                                   bit one cycle later)
+   stores to clip engine           clip read (slot in, word one cycle later)
+   assembler to clip engine        triangle valid/ready: slots, tag, planes to clip, three
+                                   screen words, order-buffer base, record index
+   clip engine to assembler        clip-store reads done; fan valid/ready: triangle present,
+                                   last, discard, three output vertices, fan index, source
+                                   slots, tag, base, record index
+   assembler to order buffer       reservation (size 3 or 21; base and record back), beat
+                                   write (entry, 192 bits), completion (record, count)
+   AHB slave to core               commit apply: load port, active configuration, input hold
+   units to AHB slave              counter increments, error bits, idle, core reset
+   ==============================  ===========================================================
+
+8. Floorplan
+============
+
+The die is 1.5 times as wide as it is tall, sized for a starting utilization of
+53%. At about 0.13 um2 a cell, 53,000 cells take about 6,900 um2; the ten
+SRAMs take 2,669 um2 (seven of 8.36 x 33.6 um and three of 8.36 x 28.0 um).
+The core is then about 18,100 um2, or 165 x 110 um; the first synthesis fixes
+the real figure.
+
+The SRAMs stand in one row along the north edge in facing pairs, N and FN, so
+that their pins (all on one long side, on M4) open into a shared channel of
+about 10 um that holds their address and data registers. The execution core
+runs along the south edge next to the clock entry, with the register file
+between the two lanes. The vertex stage is against the west pins, the order
+buffer against the east pins and the AHB slave in the north-west corner.
+Signals route on M1 to M7; power uses M1 and M2 rails and straps on M8 and M9,
+with the block's supply pins on M9. Every SRAM gets a VDD and a VSS strap on M9
+across its width.
+
+The core clock tree starts at the SW corner with a trunk on M6 and M7 to the
+middle of the execution core, then a balanced tree over the registers and the
+SRAM clock pins. Clock gates (``pc_clock_gate``, test enable on ``scan_en``)
+sit on the lane pipelines, the register file's registers and the idle units.
+The fabric tree is local to the AHB slave.
+
+9. Budgets
+==========
+
+The testbench prints ``FIGURE strip_cycles_per_triangle`` (cycles between the
+first and last triangle leaving, divided by the number of triangles less one,
+over a strip of at least 1,000 triangles with nothing culled or clipped and
+setup always ready) and ``FIGURE clip_one_plane_cycles`` (the worst over the
+six planes of the cycles from a triangle's index beat being accepted to its
+last beat being accepted by setup, with its vertices already retired and the
+block otherwise idle). The limits are 3.0 and 64.
+
+.. table:: Timing budgets at SS, 0.63 V, 100 C with OCV, hold also at FF
+
+   ===============================================  ==================================
+   Item                                             Budget
+   ===============================================  ==================================
+   Inputs from the abutting neighbors               470 ps input delay
+   Outputs to the abutting neighbors                530 ps output delay
+   AHB inputs and outputs                           1,250 ps
+   Core clock insertion delay and skew              at most 350 ps and 80 ps
+   SLVT cells                                       at most 28% of cells
+   Static IR drop per rail                          at most 2% (12.6 mV at SS)
+   ===============================================  ==================================
+
+After the 470 ps input delay and 35 ps of uncertainty an input has about
+640 ps inside the block, and an output about 610 ps after its 530 ps, so every
+port register sits next to its pin, and the ready signals are registered.
