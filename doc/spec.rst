@@ -140,49 +140,19 @@ Every crossing path and ``rst_n`` are constrained with
 4. Registers
 ============
 
-The AHB-Lite slave decodes ``haddr[11:0]``. Only 32-bit accesses (``hsize`` =
-2) at the addresses below are legal. An unmapped address or another size gets
-a two-cycle ERROR response and has no effect. Writes to read-only registers
-are ignored with an OKAY response. The slave inserts no wait states.
+The AHB-Lite slave holds the shadow configuration (viewport sx, ox, sy, oy,
+sz, oz as FP32, the guard exponent g from 1 to 4 stored as g - 1, the cull
+mode and the front-face winding), the commit register, and the last snapshot
+of the status, the sticky error bits and the counters. The register map and
+its access rules are in doc/interface.rst, section 6.
 
-.. table:: Register map
-
-   =======  ==============  ====  ============  ==========================================================
-   Offset   Name            Type  Reset         Contents
-   =======  ==============  ====  ============  ==========================================================
-   0x000    ``VP_SX``       RW    0x3F800000    Viewport x scale, FP32
-   0x004    ``VP_OX``       RW    0x00000000    Viewport x offset, FP32
-   0x008    ``VP_SY``       RW    0x3F800000    Viewport y scale, FP32
-   0x00C    ``VP_OY``       RW    0x00000000    Viewport y offset, FP32
-   0x010    ``VP_SZ``       RW    0x3F800000    Depth scale, FP32
-   0x014    ``VP_OZ``       RW    0x00000000    Depth offset, FP32
-   0x018    ``GUARD``       RW    0x00000000    [1:0] guard-band exponent g minus 1
-   0x01C    ``CULL``        RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 none),
-                                                [2] front face is clockwise
-   0x020    ``COMMIT``      RW    0x00000000    Write [0] = 1 to commit, [1] = 1 to also clear the error
-                                                bits. Reads [0] as commit in flight.
-   0x024    ``STATUS``      RO    0x00000000    [0] core in reset, [1] commit in flight, [2] commit
-                                                waiting in the core, [5:3] active guard exponent for x,
-                                                [8:6] for y, [10:9] active cull mode, [11] active
-                                                winding, [12] snapshot valid
-   0x028    ``ERRORS``      RO    0x00000000    [0] vertex slot out of range, [1] index slot out of
-                                                range, [2] triangle used an unwritten slot
-   0x02C    ``ID``          RO    0x50430200    Block identifier and revision
-   0x030    ``CNT_VERTEX``  RO    0             Vertices accepted
-   0x034    ``CNT_TRI_IN``  RO    0             Index beats accepted
-   0x038    ``CNT_CULLED``  RO    0             Triangles rejected or culled, fan triangles included
-   0x03C    ``CNT_CLIPPED`` RO    0             Triangles sent to the clip engine
-   0x040    ``CNT_TRI_OUT`` RO    0             Triangles sent to setup
-   =======  ==============  ====  ============  ==========================================================
-
-``STATUS``, ``ERRORS`` and the counters come from the last snapshot, which is
-at most a few microseconds old. Counters wrap at 2^32. A write of ``COMMIT``
-copies the shadow registers (0x000 to 0x01C) and the clear flag into the held
-copy and raises the commit request. The core applies a commit once the vertex
+A commit copies the shadow registers and the clear flag into the held copy
+and raises the commit request. The core applies a commit once the vertex
 stage, the assembler and the clip engine are empty, holding ``vtx_ready`` and
-``idx_ready`` low meanwhile. Triangles already in the order buffer still leave.
-Applying a commit loads registers 0 to 7 of the execution core, derives the
-guard-band exponents (section 5.7) and sets the active cull mode and winding.
+``idx_ready`` low meanwhile. Triangles already in the order buffer still
+leave. Applying a commit loads registers 0 to 7 of the execution core, derives
+the guard-band exponents (section 5.7) and sets the active cull mode and
+winding. After the core reset the same sequence loads the reset values.
 
 5. Arithmetic
 =============

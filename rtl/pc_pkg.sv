@@ -135,4 +135,40 @@ package pc_pkg;
         logic [2:0] guard_y;
     } config_t;
 
+    // ------------------------------------------------------------------------
+    //  Assembler, clip engine and order buffer
+    // ------------------------------------------------------------------------
+
+    localparam int ENTRY_BITS  = 7;
+    localparam int RECORD_BITS = 6;
+
+    // planes to clip, in clipping order
+    localparam int PLANE_NEAR      = 0;
+    localparam int PLANE_FAR       = 1;
+    localparam int PLANE_GB_LEFT   = 2;
+    localparam int PLANE_GB_RIGHT  = 3;
+    localparam int PLANE_GB_BOTTOM = 4;
+    localparam int PLANE_GB_TOP    = 5;
+
+    typedef struct packed {
+        logic [RECORD_BITS-1:0] record;
+        logic [ENTRY_BITS-1:0]  base;
+        logic [7:0]             tag;
+        logic [5:0]             planes;
+        logic [2:0][6:0]        slots;
+        screen_word_t [2:0]     screen;
+    } clip_request_t;
+
+    typedef struct packed {
+        logic                   has_triangle;
+        logic                   last;
+        logic                   discard;
+        logic [3:0]             fan_index;
+        logic [RECORD_BITS-1:0] record;
+        logic [ENTRY_BITS-1:0]  base;
+        logic [7:0]             tag;
+        logic [2:0][6:0]        slots;
+        out_vertex_t [2:0]      vertices;
+    } fan_t;
+
 endpackage

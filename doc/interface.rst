@@ -1,0 +1,225 @@
+.. ===========================================================================
+..  interface.rst
+..  Behaviour at the ports and registers
+.. ===========================================================================
+
+======================================
+pevensey-clip interface specification
+======================================
+
+1. Transfers
+============
+
+The vertex, index and setup ports are valid/ready ports on ``clk``. A transfer
+happens on a rising edge at which both ``valid`` and ``ready`` are high. The
+sender holds ``valid`` and the data from the cycle in which it raises
+``valid`` until the transfer. ``vtx_ready``, ``idx_ready`` and ``tri_valid``
+come from flip-flops, and no ready depends on the same cycle's valid. The
+block accepts at most one vertex every three cycles and at most one index beat
+every cycle; the setup port can carry a beat every cycle.
+
+While the core reset is asserted, and for the cycles in which the core loads
+its configuration after reset, ``vtx_ready``, ``idx_ready`` and ``tri_valid``
+are low. ``STATUS[2]`` reads 0 once the block is ready.
+
+2. Beat formats
+===============
+
+The vertex beat carries one clip-space vertex.
+
+.. table:: ``vtx_data``
+
+   ==========  ======================================================
+   Bits        Field
+   ==========  ======================================================
+   [31:0]      x, FP32
+   [63:32]     y, FP32
+   [95:64]     z, FP32
+   [127:96]    w, FP32
+   [135:128]   slot; 128 or more is out of range
+   ==========  ======================================================
+
+The index beat names the three slots of a triangle in its winding order.
+
+.. table:: ``idx_data``
+
+   ==========  ======================================================
+   Bits        Field
+   ==========  ======================================================
+   [7:0]       slot of vertex 0
+   [15:8]      slot of vertex 1
+   [23:16]     slot of vertex 2
+   [31:24]     tag, returned with every triangle of the primitive
+   ==========  ======================================================
+
+Every triangle leaves as three beats, vertex 0 first.
+
+.. table:: ``tri_data``, beat k of a triangle (k = 0, 1, 2)
+
+   ==========  ===================================================================
+   Bits        Field
+   ==========  ===================================================================
+   [23:0]      X, signed 16.8 fixed point, pixels
+   [47:24]     Y, signed 16.8 fixed point, pixels
+   [79:48]     Z, FP32
+   [111:80]    1/w, FP32
+   [143:112]   b1, FP32 weight of the source triangle's vertex 1
+   [175:144]   b2, FP32 weight of the source triangle's vertex 2
+   [182:176]   slot k of the source triangle
+   [184:183]   k
+   [185]       front facing
+   [186]       clipped: the triangle is a fan triangle of a clipped primitive
+   [187]       last triangle of its source primitive
+   [191:188]   tag[3:0] on beat 0, tag[7:4] on beat 1, fan index on beat 2
+   ==========  ===================================================================
+
+For a triangle that was not clipped, vertex k is the source triangle's vertex
+k, b1 and b2 are (0, 0), (1.0, 0) and (0, 1.0), the fan index is 0 and the
+last bit is 1. The arithmetic behind every field is given in doc/spec.rst,
+section 5, and the reference model computes it.
+
+3. Output order and content
+===========================
+
+Triangles leave in the order of their index beats. A primitive gives no
+triangle when it is discarded, rejected or culled, one triangle when it is
+visible and not clipped, and up to seven fan triangles, in fan order, when it
+is clipped. Fan triangles that the cull removes leave a gap in the fan index
+sequence. The last-triangle bit is set on every beat of the last triangle that
+leaves for a primitive.
+
+.. table:: Outcome of an index beat, decided in this order
+
+   ====  ==================================================  ===============  =========================
+   Step  Condition                                           Outcome          Recorded
+   ====  ==================================================  ===============  =========================
+   1     a slot is 128 or more                               discarded        ``ERRORS[1]``
+   2     a slot has never been written since reset           discarded        ``ERRORS[2]``
+   3     a vertex has a NaN or infinite coordinate           discarded
+   4     a vertex with w = 0 or a non-finite divide result   discarded
+         lies inside the near and far planes
+   5     all vertices outside one view-volume plane          rejected         ``CNT_CULLED``
+   6     a vertex outside near, far or a guard-band plane    clipped          ``CNT_CLIPPED``
+   7     zero area, culled facing, or no pixel center        culled           ``CNT_CULLED``
+   ====  ==================================================  ===============  =========================
+
+Every index beat counts in ``CNT_TRI_IN``, every vertex in ``CNT_VERTEX``,
+every triangle sent in ``CNT_TRI_OUT``, and every fan triangle that the cull
+removes in ``CNT_CULLED``. A vertex whose slot is 128 or more is dropped and
+sets ``ERRORS[0]``. A primitive whose clipping gives a non-finite result is
+discarded whole, and none of its triangles leave.
+
+4. Where requests meet
+======================
+
+.. table:: Requests that meet on one slot, entry or register
+
+   ==============================================  ==========================================================
+   Case                                            Outcome
+   ==============================================  ==========================================================
+   An index beat and a vertex for one of its       The beat uses the newest vertex for each slot accepted at
+   slots                                           or before the beat's cycle. A vertex and a beat accepted
+                                                   in the same cycle count as the vertex first.
+   A vertex for a slot that an older beat still    The older beat uses the older vertex. The new vertex
+   needs                                           waits for the store write, and later beats use it.
+   Two vertices for one slot                       Beats accepted after the second use the second.
+   A beat naming one slot twice                    Processed normally, so it is culled for zero area.
+   A beat whose vertex has not retired yet         The beat waits; nothing is lost or reordered.
+   A dropped vertex (slot 128 or more)             It still counts for the order of later beats, and
+                                                   changes no slot.
+   A full order buffer                             New triangles wait at the clip decision; fan triangles of
+                                                   a clip in progress are never held up by it.
+   A commit during traffic                         The core stops accepting vertices and beats, lets the
+                                                   vertex stage, assembler and clip engine empty, applies the
+                                                   configuration, and resumes. Every triangle is processed
+                                                   wholly under one configuration. Vertices keep the screen
+                                                   coordinates of the configuration active when they were
+                                                   transformed; cull mode and winding apply at the cull.
+   A commit while one is in flight                 ERROR response, no effect.
+   A shadow register write while a commit is in    Accepted; it changes only the shadow register.
+   flight
+   ==============================================  ==========================================================
+
+5. Resets
+=========
+
+.. table:: A reset of one domain alone
+
+   ===============  ==========================================================================
+   Reset            Outcome at the ports and registers
+   ===============  ==========================================================================
+   ``rst_n`` alone  All vertices, beats and triangles in flight are discarded, including those
+                    accepted before the reset took effect, and beats already on the setup port
+                    are withdrawn (``tri_valid`` falls). Slots read as unwritten. Counters,
+                    error bits and the active configuration return to their defaults. The AHB
+                    slave keeps answering; ``STATUS[0]`` reads 1 within a few ``hclk`` cycles,
+                    and the other status fields and counters keep their last snapshot until the
+                    core is out of reset. A commit whose request was raised is applied after the
+                    core leaves reset. The first vertex or beat offered after ``rst_n`` rises is
+                    accepted once the ready rises and is processed normally.
+   ``hresetn``      Shadow registers return to their reset values. A commit already captured
+   alone            by the core is applied; one not yet captured is abandoned. Either way the
+                    active configuration is the old or the new one, never a mix. The core keeps
+                    running. An AHB transfer in the first cycle after ``hresetn`` rises is
+                    accepted.
+   ===============  ==========================================================================
+
+6. Registers
+============
+
+The AHB-Lite slave decodes ``haddr[11:0]`` and inserts no wait states. An
+access of a size other than 32 bits, to an unmapped address, or a commit while
+one is in flight gets a two-cycle ERROR response (``hreadyout`` low with
+``hresp`` high, then both high) and has no effect. Writes to read-only
+registers are ignored with an OKAY response. The register map follows.
+
+.. table:: Register map
+
+   =======  ===============  ====  ============  ========================================================
+   Offset   Name             Type  Reset         Contents
+   =======  ===============  ====  ============  ========================================================
+   0x000    ``VP_SX``        RW    0x3F800000    Viewport x scale, FP32
+   0x004    ``VP_OX``        RW    0x00000000    Viewport x offset, FP32
+   0x008    ``VP_SY``        RW    0x3F800000    Viewport y scale, FP32
+   0x00C    ``VP_OY``        RW    0x00000000    Viewport y offset, FP32
+   0x010    ``VP_SZ``        RW    0x3F800000    Depth scale, FP32
+   0x014    ``VP_OZ``        RW    0x00000000    Depth offset, FP32
+   0x018    ``GUARD``        RW    0x00000000    [1:0] guard-band exponent g minus 1
+   0x01C    ``CULL``         RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 none),
+                                                 [2] front face is clockwise
+   0x020    ``COMMIT``       RW    0x00000000    Write [0] = 1 to commit, [1] = 1 to clear the error
+                                                 bits with it. Reads [0] as commit in flight.
+   0x024    ``STATUS``       RO    0x00000000    [0] core in reset, [1] commit in flight, [2] commit
+                                                 waiting in the core, [5:3] active guard exponent x,
+                                                 [8:6] active guard exponent y, [10:9] active cull
+                                                 mode, [11] active winding, [12] snapshot valid
+   0x028    ``ERRORS``       RO    0x00000000    [0] vertex slot out of range, [1] index slot out of
+                                                 range, [2] triangle used an unwritten slot
+   0x02C    ``ID``           RO    0x50430200    Block identifier and revision
+   0x030    ``CNT_VERTEX``   RO    0             Vertices accepted
+   0x034    ``CNT_TRI_IN``   RO    0             Index beats accepted
+   0x038    ``CNT_CULLED``   RO    0             Triangles rejected or culled, fan triangles included
+   0x03C    ``CNT_CLIPPED``  RO    0             Triangles sent to the clip engine
+   0x040    ``CNT_TRI_OUT``  RO    0             Triangles sent to setup
+   =======  ===============  ====  ============  ========================================================
+
+Bits not listed read as 0 and are ignored on writes. ``STATUS`` (but bit 0),
+``ERRORS`` and the counters come from the last snapshot, which is renewed
+every few ``hclk`` cycles while the core runs. Counters wrap at 2^32. A write
+of 1 to ``COMMIT[0]`` copies ``VP_SX`` to ``CULL`` and ``COMMIT[1]`` into the
+held copy and starts the commit. ``COMMIT[0]`` reads 1 from that write until
+the core has taken the copy and the handshake has ended. ``STATUS[2]`` is 1
+from the core taking the copy until the configuration is applied.
+
+After the core reset the active configuration is the reset value of every
+shadow register: unit viewport, g = 1, no culling, counter-clockwise front
+faces. The guard-band exponents in use are derived from the viewport as
+doc/spec.rst section 5.7 says, and can be read in ``STATUS``.
+
+7. Throughput
+=============
+
+With setup always ready and both input ports always offered, a triangle strip
+leaves at one triangle every three cycles. A triangle that crosses one plane,
+with its vertices already retired and the block otherwise idle, has its last
+beat accepted by setup at most 64 cycles after its index beat was accepted.
