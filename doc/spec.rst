@@ -227,7 +227,8 @@ outcode bits of a vertex are, with G_x = 2^gx and G_y = 2^gy (section 5.7):
    9    gb top      y > G_y w
    ===  ==========  ============
 
-A vertex with a non-finite input has all outcodes 0; its triangles are
+Denormal inputs are read as zero of their sign. A vertex with a non-finite
+input has all outcodes 0; its triangles are
 discarded before outcodes are used.
 
 5.5 Vertex transform
@@ -301,7 +302,8 @@ An edge between an inside vertex A (dA >= 0) and an outside vertex B (dB < 0)
 is always computed with A first. Both distances are first scaled by one power
 of two: with E the larger of their biased exponents, each nonzero distance
 gets biased exponent e - E + 127, and one whose new exponent is 0 or less
-becomes zero of its sign. The fraction is unchanged. Then, for each component
+becomes zero of its sign. The fraction is unchanged. An infinite distance
+is scaled as the value 2^128, so it becomes ±1.0. Then, for each component
 c of (x, y, z, w, b1, b2):
 
 .. code-block:: text
@@ -401,7 +403,10 @@ n - 1 looks at the edge from P = V[i-1] (V[n-1] for i = 0) to C = V[i]:
    outside     outside     nothing
    ==========  ==========  =====================================
 
-A polygon of fewer than three vertices ends the primitive with no triangle.
+The polygon is checked after every pass. One of fewer than three vertices
+ends the primitive with no triangle, and one of more than nine, which only
+rounding can make, discards it. A discarded primitive adds to no counter but
+``CNT_CLIPPED``.
 Working polygons of up to nine vertices (three 64-bit words of x, y, z, w, b1
 and b2, and two words of screen data) alternate between the 64 x 64 SRAMs
 ``u_poly0`` to ``u_poly2``. The last pass sends its output as the fan

@@ -1,0 +1,71 @@
+.. ===========================================================================
+..  design_review.rst
+..  Faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================
+pevensey-clip design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each fault below was shown with a
+concrete case. The table gives the case, its severity, the fix now in the
+specification, and the bench run (``+test=NAME`` in tb/tb_pevensey_clip.sv) or
+flow run that covers it.
+
+.. table:: Review findings
+
+   ====  ===============================================  ========  ==============================================  ===========================
+   ID    Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ===========================
+   R1    A, B, C to slots 0 to 2, beat (0,1,2); D, E, F   high      A held vertex is reused only if no vertex for   ``ordering``
+         overwrite the slots; a second beat (0,1,2)                 its slot was accepted after the previous beat
+         reuses A, B, C                                             and at or before this one
+   R2    A clipped triangle reserves its entries ahead    high      Every triangle is given its entries at the      ``random``
+         of an earlier triangle still in the cull                   clip decision, in input order
+   R3    A clipped triangle whose fan is wholly culled    high      Completion record per triangle (done, count),   ``review``
+         never ends; a culled last fan triangle leaves              and the reader sets the last-triangle bit
+         no last bit
+   R4    The order buffer fills behind a long clip and    high      Entries are given at the clip decision, which   ``review``
+         the fan waits behind a triangle waiting for                waits for them; fan triangles have priority
+         space                                                      at the cull input
+   R5    4096-wide viewport at g = 4 puts the guard       medium    Per-axis guard exponent derived on a commit     ``review``
+         band beyond the 16.8 range                                 (spec 5.7)
+   R6    A dropped vertex leaves the next beat waiting    high      A dropped vertex retires in order without a     ``errors``
+         for a write that never comes                               store access
+   R7    A vertex at (0,0,0,0) sends NaN to setup         high      w-zero and divide flags; such a vertex inside   ``errors``
+                                                                    near and far discards its triangle
+   R8    Intersection products overflow at 2e19 and      high      Distances scaled by one power of two before     ``review``
+         flush at 1e-20                                             the products, in RTL and model (spec 5.9)
+   R9    A reset of one side breaks a handshake in        high      Held data never reset; a new request only       ``reset_core``,
+         flight                                                     after the synchronized acknowledge reads 0;     ``reset_fabric``
+                                                                    the receiver repeats an interrupted capture
+   R10   The first AHB transfer after ``hresetn`` is      high      ``hresetn`` is the slave's synchronous reset,   ``reset_fabric``
+         lost behind a synchronizer                                 used directly
+   R11   A two-entry index buffer holds the strip to 4    high      Index queue of sixteen beats with their         ``workload``
+         to 6 cycles a triangle                                     vertex counts                                   (strip figure)
+   R12   The clip latency ledger left out the             medium    The figure counts from the beat with its        ``clip_latency``
+         triangle's own vertices                                    vertices already retired                        (clip figure)
+   R13   A lane count chosen by cell count breaks the     medium    Register file of 3L+1 read and L+2 write        first synthesis,
+         throughput and port count                                  ports; limits restated if L moves               runs/
+   R14   The kit's SRAM models are single-ported and OR   medium    The wrappers use the project's own two-port     ``ordering``, ``errors``
+         new data into old                                          model, old data on a same-address access        on RTL and netlists
+   R15   A request that no reset clears powers up high    high      Request and acknowledge are cleared by their    ``reset_core``,
+         with random held data, and the core applies a              own reset; a sender reset during a transfer     ``reset_fabric``
+         random configuration after reset                           applies it whole or not at all
+   ====  ===============================================  ========  ==============================================  ===========================
+
+2. Changes after review
+=======================
+
+R15 was found while the crossing was specified. The plan asked that no reset
+clear a raised request, so that an ``hresetn`` during a commit still completes
+it. That request would then power up in any state, and a random commit would
+be applied after the first reset. The request is therefore cleared by its own
+reset. A commit that ``hresetn`` interrupts is applied whole when the core has
+already captured it, and is otherwise abandoned and reads as not in flight.
+This changes what ``hresetn`` alone does to a commit in flight, as
+doc/interface.rst section 5 states.
