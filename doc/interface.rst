@@ -211,6 +211,16 @@ held copy and starts the commit. ``COMMIT[0]`` reads 1 from that write until
 the core has taken the copy and the handshake has ended. ``STATUS[2]`` is 1
 from the core taking the copy until the configuration is applied.
 
+A ``COMMIT`` write is judged in its address phase, so it gets an ERROR
+whatever its data when a commit is in flight, including one written in the
+previous cycle. The core acknowledges a commit once it has applied it, so
+``COMMIT[0]`` and ``STATUS[1]`` read 1 until then. A commit that ``hresetn``
+abandoned after the core captured it is still applied, and ``COMMIT[0]``
+reads 1 for up to six ``hclk`` cycles after ``hresetn`` rises. Cull mode 3 is
+applied as mode 0 and reads so in ``STATUS``. ``hrdata`` is 0 outside read
+data phases. ``STATUS`` reads 0 until the first snapshot after ``hresetn``,
+which comes within about twenty ``hclk`` cycles while the core runs.
+
 After the core reset the active configuration is the reset value of every
 shadow register: unit viewport, g = 1, no culling, counter-clockwise front
 faces. The guard-band exponents in use are derived from the viewport as

@@ -321,6 +321,7 @@ module pevensey_clip #(
         .hrdata            (hrdata),
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (scan_en),
         .core_idle         (core_idle),
         .hold_input        (hold_input),
         .config_load       (config_load),
