@@ -1,0 +1,1162 @@
+// ============================================================================
+//  pc_clip_engine.sv
+//  Plane clipping of one triangle into a fan
+// ============================================================================
+
+module pc_clip_engine
+    import pc_pkg::*;
+(
+    input  logic                clk,
+    input  logic                reset,
+    input  logic                scan_en,
+
+    // triangle from the assembler
+    input  logic                clip_valid,
+    output logic                clip_ready,
+    input  clip_request_t       clip_request,
+
+    // clip-space store
+    output logic                clip_read_enable,
+    output logic [6:0]          clip_read_slot,
+    input  clip_word_t          clip_read_word,
+    output logic                clip_reads_done,
+
+    // execution core
+    output logic                bundle_valid,
+    output lane_op_t [1:0]      bundle_lane_ops,
+    output recip_op_t           bundle_recip_op,
+    input  logic                bundle_issue,
+    input  result_t [2:0]       results,
+
+    // fan to the assembler
+    output logic                fan_valid,
+    input  logic                fan_ready,
+    output fan_t                fan,
+
+    output logic                idle
+);
+
+    // ------------------------------------------------------------------------
+    //  Types and sizes
+    // ------------------------------------------------------------------------
+
+    // A pass that puts out more than nine vertices discards the primitive.
+    localparam int VERTICES = 9;
+    localparam int ENTRIES  = 16;
+
+    localparam logic [4:0] LAST_ROUND_STEP = 5'd26;
+
+    typedef enum logic [3:0] {
+        S_IDLE,
+        S_DIST,
+        S_EVAL,
+        S_LOAD,
+        S_ROUND,
+        S_DRAIN,
+        S_STORE,
+        S_NEXT,
+        S_COPY,
+        S_FAN,
+        S_END
+    } state_t;
+
+    typedef struct packed {
+        logic       intersection;
+        logic [3:0] index;
+    } entry_t;
+
+    // fan vertex references: buffers 0 to 2, slots 4 and 5
+    localparam logic [2:0] REF_SLOT = 3'd4;
+
+    function automatic logic [2:0] lowest_plane(input logic [5:0] mask);
+        logic [2:0] plane;
+        plane = 3'd0;
+        for (int k = 5; k >= 0; k--) begin
+            if (mask[k]) begin
+                plane = 3'(k);
+            end
+        end
+        return plane;
+    endfunction
+
+    function automatic logic [3:0] lowest_index(input logic [VERTICES-1:0] mask);
+        logic [3:0] index;
+        index = 4'd0;
+        for (int k = VERTICES - 1; k >= 0; k--) begin
+            if (mask[k]) begin
+                index = 4'(k);
+            end
+        end
+        return index;
+    endfunction
+
+    // Word w of vertex i lies at 8 w + i, and vertex 8 at 40 + w, which
+    // avoids an adder on the SRAM address.
+    function automatic logic [5:0] vertex_address(input logic [3:0] index, input logic [2:0] word);
+        return index[3] ? {3'b101, word} : {word, index[2:0]};
+    endfunction
+
+    function automatic operand_t immediate(input logic [31:0] value);
+        return '{immediate: 1'b1, index: 5'd0, value: value};
+    endfunction
+
+    function automatic operand_t register(input logic [4:0] index);
+        return '{immediate: 1'b0, index: index, value: 32'd0};
+    endfunction
+
+    state_t state;
+
+    // ------------------------------------------------------------------------
+    //  Triangle registers
+    // ------------------------------------------------------------------------
+
+    logic [RECORD_BITS-1:0] record;
+    logic [ENTRY_BITS-1:0]  base;
+    logic [7:0]             tag;
+    logic [2:0][6:0]        slots;
+    logic [5:0]             planes_left;
+    logic [2:0]             plane;
+    logic [5:0]             plane_bit;
+    logic [5:0]             planes_after;
+    logic                   more_planes;
+
+    logic                   source_original;
+    logic [1:0]             source_ram;
+    logic [1:0]             target_ram;
+    logic [3:0]             vertex_count;
+    logic                   last_pass;
+    logic                   discard;
+
+    // vertex words x, y, z, w, b1, b2 for distances and intersections
+    logic [3:0][5:0][31:0]  hold;
+    logic [2:0]             hold_ready;
+
+    // screen data of original vertices, or of polygon vertices for the fan
+    out_vertex_t [2:0]      buffer;
+
+    logic                   accept;
+
+    assign clip_ready   = (state == S_IDLE);
+    assign idle         = (state == S_IDLE);
+    assign accept       = clip_valid && clip_ready;
+    assign plane_bit    = 6'd1 << plane;
+    assign planes_after = planes_left & ~plane_bit;
+    assign more_planes  = |planes_after;
+    assign target_ram   = (source_original || source_ram == 2'd2) ? 2'd0 : source_ram + 2'd1;
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            record <= clip_request.record;
+            base   <= clip_request.base;
+            tag    <= clip_request.tag;
+            slots  <= clip_request.slots;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Clip-space store reads
+    // ------------------------------------------------------------------------
+
+    logic       read_busy;
+    logic [1:0] read_count;
+    logic       arrive;
+    logic [1:0] arrive_index;
+
+    // The first read goes out in the accept cycle, from the request itself.
+    always_comb begin
+        clip_read_enable = accept || read_busy;
+        clip_read_slot   = accept ? clip_request.slots[0] : slots[read_count];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_busy  <= 1'b0;
+            read_count <= 2'd0;
+            arrive     <= 1'b0;
+        end else begin
+            arrive       <= clip_read_enable;
+            arrive_index <= accept ? 2'd0 : read_count;
+            if (accept) begin
+                read_busy  <= 1'b1;
+                read_count <= 2'd1;
+            end else if (read_busy) begin
+                read_busy  <= (read_count != 2'd2);
+                read_count <= read_count + 2'd1;
+            end
+        end
+    end
+
+    assign clip_reads_done = arrive && arrive_index == 2'd2;
+
+    // ------------------------------------------------------------------------
+    //  Polygon SRAMs
+    // ------------------------------------------------------------------------
+
+    logic        ram_read_enable;
+    logic [5:0]  ram_read_address;
+    logic        ram_write_enable;
+    logic [5:0]  ram_write_address;
+    logic [63:0] ram_write_data;
+    logic [1:0]  read_select;
+    logic [63:0] ram_read_data;
+
+    logic [2:0][63:0] poly_read_data;
+
+    pc_sram_64x64 u_poly0 (
+        .clk     (clk),
+        .rd_en   (ram_read_enable && source_ram == 2'd0),
+        .rd_addr (ram_read_address),
+        .rd_data (poly_read_data[0]),
+        .wr_en   (ram_write_enable && target_ram == 2'd0),
+        .wr_addr (ram_write_address),
+        .wr_data (ram_write_data)
+    );
+
+    pc_sram_64x64 u_poly1 (
+        .clk     (clk),
+        .rd_en   (ram_read_enable && source_ram == 2'd1),
+        .rd_addr (ram_read_address),
+        .rd_data (poly_read_data[1]),
+        .wr_en   (ram_write_enable && target_ram == 2'd1),
+        .wr_addr (ram_write_address),
+        .wr_data (ram_write_data)
+    );
+
+    pc_sram_64x64 u_poly2 (
+        .clk     (clk),
+        .rd_en   (ram_read_enable && source_ram == 2'd2),
+        .rd_addr (ram_read_address),
+        .rd_data (poly_read_data[2]),
+        .wr_en   (ram_write_enable && target_ram == 2'd2),
+        .wr_addr (ram_write_address),
+        .wr_data (ram_write_data)
+    );
+
+    always_ff @(posedge clk) begin
+        if (ram_read_enable) begin
+            read_select <= source_ram;
+        end
+    end
+
+    assign ram_read_data = poly_read_data[read_select];
+
+    // ------------------------------------------------------------------------
+    //  Bundle register
+    // ------------------------------------------------------------------------
+
+    logic            bundle_free;
+    logic            bundle_load;
+    lane_op_t [1:0]  next_lane_ops;
+    recip_op_t       next_recip_op;
+
+    assign bundle_free = !bundle_valid || bundle_issue;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            bundle_valid <= 1'b0;
+        end else if (bundle_load) begin
+            bundle_valid <= 1'b1;
+        end else if (bundle_issue) begin
+            bundle_valid <= 1'b0;
+        end
+    end
+
+    logic bundle_clk;
+
+    pc_clock_gate u_bundle_gate (
+        .clk         (clk),
+        .enable      (bundle_load),
+        .test_enable (scan_en),
+        .gated_clk   (bundle_clk)
+    );
+
+    always_ff @(posedge bundle_clk) begin
+        bundle_lane_ops <= next_lane_ops;
+        bundle_recip_op <= next_recip_op;
+    end
+
+    // ------------------------------------------------------------------------
+    //  Plane distances
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        F_START,
+        F_SECOND,
+        F_READY
+    } fetch_t;
+
+    fetch_t                     fetch;
+    logic [3:0]                 issue_index;
+    logic [4:0]                 received;
+    logic [31:0]                fetch_addend;
+    logic [31:0]                distance [VERTICES];
+    logic [VERTICES-1:0]        inside_plane;
+
+    logic        z_plane;
+    logic        distance_ready;
+    logic [31:0] distance_w;
+    logic [31:0] distance_addend;
+    logic        distance_load;
+    lane_op_t    distance_op;
+    logic        distance_capture;
+    logic [31:0] capture_value;
+    logic [3:0]  capture_index;
+    logic        evaluate;
+
+    assign z_plane = (plane < 3'd2);
+
+    // operands from the clip-space words or from the source SRAM
+    always_comb begin
+        logic [127:0] word;
+        word = (arrive && arrive_index == issue_index[1:0])
+             ? clip_read_word
+             : {hold[issue_index[1:0]][3], hold[issue_index[1:0]][2],
+                hold[issue_index[1:0]][1], hold[issue_index[1:0]][0]};
+
+        if (source_original) begin
+            distance_ready = hold_ready[issue_index[1:0]] || (arrive && arrive_index == issue_index[1:0]);
+            distance_w     = word[127:96];
+            case (plane)
+                3'd0, 3'd1: distance_addend = word[95:64];
+                3'd2, 3'd3: distance_addend = word[31:0];
+                default:    distance_addend = word[63:32];
+            endcase
+        end else begin
+            distance_ready  = (fetch == F_READY);
+            distance_w      = ram_read_data[63:32];
+            distance_addend = z_plane ? ram_read_data[31:0] : fetch_addend;
+        end
+
+        distance_load = (state == S_DIST) && (issue_index < vertex_count) && distance_ready && bundle_free;
+
+        distance_op               = '0;
+        distance_op.valid         = 1'b1;
+        distance_op.negate_addend = plane[0];
+        distance_op.a             = immediate(distance_w);
+        case (plane)
+            3'd0, 3'd1: distance_op.b = immediate(FP_ONE);
+            3'd2, 3'd3: distance_op.b = register(REG_GX);
+            default:    distance_op.b = register(REG_GY);
+        endcase
+        distance_op.c      = immediate(distance_addend);
+        distance_op.tap    = 1'b1;
+        distance_op.tap_id = {2'b00, issue_index};
+    end
+
+    assign distance_capture = results[0].valid && results[0].client == CLIENT_CLIP && results[0].tap
+                           && results[0].tap_id[5:4] == 2'b00;
+    assign capture_value    = results[0].value;
+    assign capture_index    = results[0].tap_id[3:0];
+
+    for (genvar k = 0; k < VERTICES; k++) begin : g_distance
+        logic        distance_clk;
+        logic [31:0] value;
+
+        pc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (distance_capture && capture_index == 4'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (distance_clk)
+        );
+
+        always_ff @(posedge distance_clk) begin
+            value <= capture_value;
+        end
+
+        assign distance[k] = value;
+    end
+
+    // ------------------------------------------------------------------------
+    //  Pass evaluation and intersection pairs
+    // ------------------------------------------------------------------------
+
+    logic [VERTICES-1:0] vertex_mask;
+    logic [VERTICES-1:0] previous_inside;
+    logic [VERTICES-1:0] change;
+    logic [VERTICES-1:0] changes_left;
+    logic [VERTICES-1:0] pair_mask;
+    logic [VERTICES-1:0] pair_rest;
+    logic [4:0]          outside_count;
+    logic [4:0]          change_count;
+    logic                pair_find;
+
+    logic [1:0]          pair_valid;
+    logic [1:0][3:0]     pair_inside;
+    logic [1:0][3:0]     pair_outside;
+    logic [1:0][31:0]    pair_inside_distance;
+    logic [1:0][31:0]    pair_outside_distance;
+
+    assign evaluate  = (state == S_DIST && received == {1'b0, vertex_count}) || state == S_EVAL;
+    assign pair_find = evaluate || state == S_NEXT;
+
+    always_comb begin
+        vertex_mask     = '0;
+        previous_inside = '0;
+        outside_count   = '0;
+        change_count    = '0;
+        for (int k = 0; k < VERTICES; k++) begin
+            vertex_mask[k] = (4'(k) < vertex_count);
+        end
+        for (int k = 1; k < VERTICES; k++) begin
+            previous_inside[k] = inside_plane[k - 1];
+        end
+        previous_inside[0] = inside_plane[vertex_count - 4'd1];
+        change = (inside_plane ^ previous_inside) & vertex_mask;
+        for (int k = 0; k < VERTICES; k++) begin
+            outside_count = outside_count + {4'd0, vertex_mask[k] && !inside_plane[k]};
+            change_count  = change_count + {4'd0, change[k]};
+        end
+    end
+
+    // An edge's inside end is its first vertex.
+    always_comb begin
+        logic [1:0][3:0] step;
+        pair_mask     = (state == S_NEXT) ? changes_left : change;
+        pair_rest     = pair_mask & (pair_mask - 1'b1);
+        pair_valid[0] = |pair_mask;
+        pair_valid[1] = |pair_rest;
+        step[0]       = lowest_index(pair_mask);
+        step[1]       = lowest_index(pair_rest);
+        for (int k = 0; k < 2; k++) begin
+            logic [3:0] previous;
+            previous = (step[k] == 4'd0) ? vertex_count - 4'd1 : step[k] - 4'd1;
+            if (previous_inside[step[k]]) begin
+                pair_inside[k]  = previous;
+                pair_outside[k] = step[k];
+            end else begin
+                pair_inside[k]  = step[k];
+                pair_outside[k] = previous;
+            end
+            pair_inside_distance[k]  = distance[pair_inside[k]];
+            pair_outside_distance[k] = distance[pair_outside[k]];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Edge walk
+    // ------------------------------------------------------------------------
+
+    logic                    walk_busy;
+    logic                    walk_done;
+    logic [3:0]              walk_index;
+    logic [4:0]              walk_position;
+    logic [3:0]              walk_ordinal;
+    entry_t [ENTRIES-1:0]    list;
+    logic [VERTICES-1:0][3:0] intersection_position;
+    logic [4:0]              output_count;
+    logic                    overflow;
+    logic                    walk_start;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            walk_busy <= 1'b0;
+            walk_done <= 1'b0;
+        end else if (walk_start) begin
+            walk_busy     <= 1'b1;
+            walk_done     <= 1'b0;
+            walk_index    <= 4'd0;
+            walk_position <= 5'd0;
+            walk_ordinal  <= 4'd0;
+        end else if (walk_busy) begin
+            logic       previous_in;
+            logic       current_in;
+            logic [4:0] added;
+            previous_in = previous_inside[walk_index];
+            current_in  = inside_plane[walk_index];
+            added       = 5'd0;
+
+            if (previous_in != current_in) begin
+                if (walk_position < 5'(ENTRIES)) begin
+                    list[walk_position[3:0]] <= '{intersection: 1'b1, index: walk_ordinal};
+                end
+                intersection_position[walk_ordinal] <= walk_position[3:0];
+                walk_ordinal <= walk_ordinal + 4'd1;
+                added        = 5'd1;
+            end
+            if (current_in) begin
+                if (walk_position + added < 5'(ENTRIES)) begin
+                    list[4'(walk_position + added)] <= '{intersection: 1'b0, index: walk_index};
+                end
+                added = added + 5'd1;
+            end
+            walk_position <= walk_position + added;
+            walk_index    <= walk_index + 4'd1;
+
+            if (walk_index == vertex_count - 4'd1) begin
+                walk_busy    <= 1'b0;
+                walk_done    <= 1'b1;
+                output_count <= walk_position + added;
+                overflow     <= (walk_position + added) > 5'(VERTICES);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Intersection slots
+    // ------------------------------------------------------------------------
+
+    logic [4:0]          round_step;
+    logic [3:0]          round_ordinal;
+    logic [1:0]          slot_used;
+    logic                slot_load;
+    logic [1:0][1:0]     slot_hold_inside;
+    logic [1:0][1:0]     slot_hold_outside;
+    logic [3:0][3:0]     load_vertex;
+
+    logic [1:0][4:0]     slot_step;
+    logic [1:0]          slot_from_outside;
+    logic [1:0][2:0]     slot_component;
+    logic [1:0][31:0]    slot_word;
+    lane_op_t [1:0]      slot_lane_op;
+    recip_op_t [1:0]     slot_recip_op;
+    logic [1:0]          slot_done;
+    logic [1:0]          slot_not_finite;
+    logic [1:0][5:0][31:0] slot_clip;
+    out_vertex_t [1:0]   slot_screen;
+
+    assign slot_load    = pair_find;
+    assign slot_step[0] = round_step;
+    assign slot_step[1] = round_step - 5'd1;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic [1:0] index;
+            index = slot_from_outside[k] ? slot_hold_outside[k] : slot_hold_inside[k];
+            slot_word[k] = (slot_component[k] < 3'd6) ? hold[index][slot_component[k]] : 32'd0;
+        end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+        pc_clip_slot #(
+            .SLOT (1'(k))
+        ) u_slot (
+            .clk                   (clk),
+            .reset                 (reset),
+            .scan_en               (scan_en),
+            .load                  (slot_load),
+            .load_inside_distance  (pair_inside_distance[k]),
+            .load_outside_distance (pair_outside_distance[k]),
+            .active                (slot_used[k]),
+            .step                  (slot_step[k]),
+            .word_from_outside     (slot_from_outside[k]),
+            .word_component        (slot_component[k]),
+            .vertex_word           (slot_word[k]),
+            .lane_op               (slot_lane_op[k]),
+            .recip_op              (slot_recip_op[k]),
+            .results               (results),
+            .done                  (slot_done[k]),
+            .not_finite            (slot_not_finite[k]),
+            .clip_data             (slot_clip[k]),
+            .screen                (slot_screen[k])
+        );
+    end
+
+    logic round_load;
+    logic slots_done;
+    logic slots_not_finite;
+
+    assign round_load       = (state == S_ROUND) && bundle_free;
+    assign slots_done       = (slot_done[0] || !slot_used[0]) && (slot_done[1] || !slot_used[1]);
+    assign slots_not_finite = (slot_not_finite[0] && slot_used[0]) || (slot_not_finite[1] && slot_used[1]);
+
+    always_comb begin
+        bundle_load   = distance_load || round_load;
+        next_lane_ops = '0;
+        next_recip_op = '0;
+
+        // the contents never wait for the issue, only the load does
+        if (state == S_ROUND) begin
+            next_lane_ops[0] = slot_lane_op[0];
+            next_lane_ops[1] = slot_lane_op[1];
+            next_recip_op    = slot_recip_op[0].valid ? slot_recip_op[0] : slot_recip_op[1];
+        end else begin
+            next_lane_ops[0] = distance_op;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  SRAM traffic of a pass
+    // ------------------------------------------------------------------------
+
+    // load of intersection ends from the source SRAM
+    logic       load_busy;
+    logic [3:0] load_count;
+    logic [3:0] load_step;
+    logic [1:0] load_hold;
+    logic [1:0] load_word;
+    logic       load_arrive;
+    logic [1:0] load_arrive_hold;
+    logic [1:0] load_arrive_word;
+    logic       load_issue;
+
+    // The ends are read in the order the round needs them (w, then x and y,
+    // then b1 and b2 of each inside end, then the same of each outside end),
+    // so the round starts two cycles after the first read and never waits.
+    assign load_step  = slot_used[1] ? 4'd1 : 4'd2;
+    assign load_issue = load_busy;
+    assign load_hold  = {load_count[0], load_count >= 4'd6};
+
+    always_comb begin
+        case (load_count)
+            4'd0, 4'd1, 4'd6, 4'd7:   load_word = 2'd1;
+            4'd2, 4'd3, 4'd8, 4'd9:   load_word = 2'd0;
+            default:                  load_word = 2'd2;
+        endcase
+    end
+
+    // store of intersection results
+    logic       store_slot;
+    logic [2:0] store_word;
+    logic [3:0] store_position;
+
+    assign store_position = intersection_position[round_ordinal + {3'd0, store_slot}];
+
+    // copy of passed vertices
+    logic [4:0]  copy_position;
+    logic [2:0]  copy_word;
+    entry_t      copy_entry;
+    logic        copy_run;
+    logic        copy_issue;
+    logic        copy_write;
+    logic        copy_from_ram;
+    logic [5:0]  copy_address;
+    logic [63:0] copy_data;
+    logic [63:0] original_word;
+
+    // Copies run beside the round, and stop a cycle before the store of
+    // the intersection results so that their writes never meet.
+    assign copy_run   = !last_pass && walk_done && copy_position < output_count && !load_busy
+                     && (state == S_ROUND || state == S_COPY || (state == S_DRAIN && !(slots_done && walk_done)));
+    assign copy_entry = list[copy_position[3:0]];
+    assign copy_issue = copy_run && !copy_entry.intersection;
+
+    // SRAM words of an original vertex
+    always_comb begin
+        logic [1:0] index;
+        index = copy_entry.index[1:0];
+        case (copy_word)
+            3'd0:    original_word = {hold[index][1], hold[index][0]};
+            3'd1:    original_word = {hold[index][3], hold[index][2]};
+            3'd2:    original_word = {buffer[index].b2, buffer[index].b1};
+            3'd3:    original_word = {16'd0, buffer[index].y, buffer[index].x};
+            default: original_word = {buffer[index].inv_w, buffer[index].z};
+        endcase
+    end
+
+    // fan vertex loads from the source SRAM
+    logic [2:0][2:0] window;
+    logic [1:0]      window_count;
+    logic [4:0]      fan_next;
+    logic [3:0]      fan_number;
+    logic            resolve_busy;
+    logic [1:0]      resolve_word;
+    logic [1:0]      resolve_buffer;
+    logic            resolve_arrive;
+    logic [1:0]      resolve_arrive_word;
+    logic            resolve_enable;
+    entry_t          resolve_entry;
+    logic            resolve_now;
+    logic [2:0]      resolve_ref;
+    logic            resolve_start_load;
+    logic            message_accept;
+    logic            message_last;
+    logic            fan_open;
+    logic            fan_done;
+
+    assign resolve_entry  = list[fan_next[3:0]];
+    assign resolve_enable = last_pass && walk_done && (state == S_DRAIN || state == S_FAN)
+                         && fan_next < output_count && !resolve_busy && !resolve_arrive;
+
+    always_comb begin
+        resolve_now        = 1'b0;
+        resolve_start_load = 1'b0;
+        resolve_ref        = REF_SLOT | {2'd0, resolve_entry.index[0]};
+        if (resolve_enable) begin
+            if (resolve_entry.intersection || source_original) begin
+                resolve_now = (window_count != 2'd3) || message_accept;
+                if (!resolve_entry.intersection) begin
+                    resolve_ref = {1'b0, resolve_entry.index[1:0]};
+                end
+            end else begin
+                resolve_start_load = (window_count != 2'd3);
+            end
+        end
+    end
+
+    logic [3:0] fetch_index;
+
+    assign fetch_index = (fetch == F_READY) ? issue_index + 4'd1 : issue_index;
+
+    always_comb begin
+        ram_read_enable  = 1'b0;
+        ram_read_address = 6'd0;
+        case (state)
+            S_DIST: begin
+                ram_read_address = vertex_address(fetch_index, (fetch == F_SECOND || z_plane) ? 3'd1 : 3'd0);
+                if (!source_original && issue_index < vertex_count) begin
+                    ram_read_enable = (fetch == F_START) || (fetch == F_SECOND)
+                                   || (fetch == F_READY && distance_load && fetch_index < vertex_count);
+                end
+            end
+            S_LOAD: begin
+                ram_read_enable  = load_issue;
+                ram_read_address = vertex_address(load_vertex[load_hold], {1'b0, load_word});
+            end
+            S_ROUND, S_COPY: begin
+                if (load_busy) begin
+                    ram_read_enable  = 1'b1;
+                    ram_read_address = vertex_address(load_vertex[load_hold], {1'b0, load_word});
+                end else begin
+                    ram_read_enable  = copy_issue && !source_original;
+                    ram_read_address = vertex_address(copy_entry.index, copy_word);
+                end
+            end
+            S_DRAIN, S_FAN: begin
+                if (last_pass) begin
+                    ram_read_enable  = resolve_busy || resolve_start_load;
+                    ram_read_address = vertex_address(resolve_entry.index,
+                                                      resolve_busy ? {1'b0, resolve_word} + 3'd2 : 3'd2);
+                end else begin
+                    ram_read_enable  = copy_issue && !source_original;
+                    ram_read_address = vertex_address(copy_entry.index, copy_word);
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always_comb begin
+        ram_write_enable  = 1'b0;
+        ram_write_address = vertex_address(store_position, store_word);
+        ram_write_data    = 64'd0;
+        case (store_word)
+            3'd0:    ram_write_data = {slot_clip[store_slot][1], slot_clip[store_slot][0]};
+            3'd1:    ram_write_data = {slot_clip[store_slot][3], slot_clip[store_slot][2]};
+            3'd2:    ram_write_data = {slot_clip[store_slot][5], slot_clip[store_slot][4]};
+            3'd3:    ram_write_data = {16'd0, slot_screen[store_slot].y, slot_screen[store_slot].x};
+            default: ram_write_data = {slot_screen[store_slot].inv_w, slot_screen[store_slot].z};
+        endcase
+        if (state == S_STORE) begin
+            ram_write_enable = 1'b1;
+        end else if (copy_write) begin
+            ram_write_enable  = 1'b1;
+            ram_write_address = copy_address;
+            ram_write_data    = copy_from_ram ? ram_read_data : copy_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Fan messages
+    // ------------------------------------------------------------------------
+
+    function automatic out_vertex_t fan_vertex(input logic [2:0] reference);
+        case (reference)
+            3'd0:    return buffer[0];
+            3'd1:    return buffer[1];
+            3'd2:    return buffer[2];
+            3'd4:    return slot_screen[0];
+            default: return slot_screen[1];
+        endcase
+    endfunction
+
+    // The first message can leave from the drain itself once every slot is
+    // done and finite, which saves a cycle on the one-plane path.
+    assign fan_open       = (state == S_FAN)
+                         || (state == S_DRAIN && last_pass && slots_done && walk_done
+                             && !slots_not_finite && !overflow);
+    assign fan_valid      = (fan_open && window_count == 2'd3) || state == S_END;
+    assign message_last   = ({1'b0, fan_number} + 5'd3 == output_count);
+    assign message_accept = fan_open && fan_valid && fan_ready && !message_last;
+    assign fan_done       = fan_open && fan_valid && fan_ready && message_last;
+
+    always_comb begin
+        fan              = '0;
+        fan.has_triangle = fan_open;
+        fan.last         = (state == S_END) || message_last;
+        fan.discard      = (state == S_END) && discard;
+        fan.fan_index    = fan_number;
+        fan.record       = record;
+        fan.base         = base;
+        fan.tag          = tag;
+        fan.slots        = slots;
+        for (int k = 0; k < 3; k++) begin
+            fan.vertices[k] = fan_vertex(window[k]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Vertex registers
+    // ------------------------------------------------------------------------
+
+    // Each pair of words has its own clock gate: x and y, z and w, b1 and b2.
+    for (genvar h = 0; h < 4; h++) begin : g_hold
+        for (genvar p = 0; p < 3; p++) begin : g_pair
+            logic        pair_clk;
+            logic        from_ram;
+            logic        from_store;
+            logic        from_request;
+            logic [63:0] pair;
+
+            assign from_ram     = load_arrive && load_arrive_hold == 2'(h) && load_arrive_word == 2'(p);
+            assign from_store   = (h < 3) && (p < 2) && arrive && arrive_index == 2'(h);
+            assign from_request = (h < 3) && (p == 2) && accept;
+
+            pc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (from_ram || from_store || from_request),
+                .test_enable (scan_en),
+                .gated_clk   (pair_clk)
+            );
+
+            always_ff @(posedge pair_clk) begin
+                if (from_ram) begin
+                    pair <= ram_read_data;
+                end else if (p == 0) begin
+                    pair <= {clip_read_word.y, clip_read_word.x};
+                end else if (p == 1) begin
+                    pair <= {clip_read_word.w, clip_read_word.z};
+                end else begin
+                    pair <= {(h == 2) ? FP_ONE : 32'd0, (h == 1) ? FP_ONE : 32'd0};
+                end
+            end
+
+            assign hold[h][2 * p]     = pair[31:0];
+            assign hold[h][2 * p + 1] = pair[63:32];
+        end
+    end
+
+    // fan buffers: x and y, z and 1/w, b1 and b2
+    for (genvar k = 0; k < 3; k++) begin : g_buffer
+        for (genvar p = 0; p < 3; p++) begin : g_pair
+            localparam int WIDTH = (p == 0) ? 48 : 64;
+
+            logic             pair_clk;
+            logic             from_ram;
+            logic [63:0]      request_pair;
+            logic [WIDTH-1:0] pair;
+
+            // SRAM words 3, 4 and 2 arrive as resolve words 1, 2 and 0
+            assign from_ram = resolve_arrive && resolve_buffer == 2'(k)
+                           && resolve_arrive_word == ((p == 2) ? 2'd0 : 2'(p + 1));
+
+            always_comb begin
+                case (p)
+                    0:       request_pair = {16'd0, clip_request.screen[k].y, clip_request.screen[k].x};
+                    1:       request_pair = {clip_request.screen[k].inv_w, clip_request.screen[k].z};
+                    default: request_pair = {(k == 2) ? FP_ONE : 32'd0, (k == 1) ? FP_ONE : 32'd0};
+                endcase
+            end
+
+            pc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (from_ram || accept),
+                .test_enable (scan_en),
+                .gated_clk   (pair_clk)
+            );
+
+            always_ff @(posedge pair_clk) begin
+                pair <= from_ram ? ram_read_data[WIDTH-1:0] : request_pair[WIDTH-1:0];
+            end
+
+            case (p)
+                0: begin : g_xy
+                    assign buffer[k].x = pair[23:0];
+                    assign buffer[k].y = pair[47:24];
+                end
+                1: begin : g_z
+                    assign buffer[k].z     = pair[31:0];
+                    assign buffer[k].inv_w = pair[63:32];
+                end
+                default: begin : g_b
+                    assign buffer[k].b1 = pair[31:0];
+                    assign buffer[k].b2 = pair[63:32];
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Sequencer
+    // ------------------------------------------------------------------------
+
+    assign walk_start = evaluate && !(outside_count == {1'b0, vertex_count})
+                     && !(outside_count == 5'd0 && more_planes);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state          <= S_IDLE;
+            hold_ready     <= '0;
+            received       <= '0;
+            fetch          <= F_START;
+            round_step     <= '0;
+            slot_used      <= '0;
+            load_arrive    <= 1'b0;
+            load_busy      <= 1'b0;
+            copy_write     <= 1'b0;
+            resolve_busy   <= 1'b0;
+            resolve_arrive <= 1'b0;
+            window_count   <= '0;
+            discard        <= 1'b0;
+        end else begin
+            load_arrive    <= load_issue;
+            copy_write     <= copy_issue;
+
+            // original vertices
+            if (accept) begin
+                hold_ready <= '0;
+            end else if (arrive) begin
+                hold_ready[arrive_index] <= 1'b1;
+            end
+
+            // distances
+            if (distance_capture) begin
+                inside_plane[capture_index] <= !capture_value[31] || capture_value[30:0] == 31'd0;
+                received              <= received + 5'd1;
+            end
+            if (distance_load) begin
+                issue_index <= issue_index + 4'd1;
+            end
+            if (state == S_DIST && !source_original) begin
+                case (fetch)
+                    F_START: begin
+                        if (issue_index < vertex_count) begin
+                            fetch <= z_plane ? F_READY : F_SECOND;
+                        end
+                    end
+                    F_SECOND: begin
+                        fetch        <= F_READY;
+                        fetch_addend <= (plane < 3'd4) ? ram_read_data[31:0] : ram_read_data[63:32];
+                    end
+                    default: begin
+                        if (distance_load) begin
+                            fetch <= (issue_index + 4'd1 == vertex_count) ? F_START
+                                   : (z_plane ? F_READY : F_SECOND);
+                        end
+                    end
+                endcase
+            end
+
+            // intersection ends
+            if (pair_find) begin
+                load_busy  <= !source_original && pair_valid[0];
+                load_count <= 4'd0;
+            end else if (load_busy) begin
+                load_count <= load_count + load_step;
+                if (load_count + load_step > 4'd11) begin
+                    load_busy <= 1'b0;
+                end
+            end
+            load_arrive_hold <= load_hold;
+            load_arrive_word <= load_word;
+
+            // copy pipeline
+            if (walk_start) begin
+                copy_position <= 5'd0;
+                copy_word     <= 3'd0;
+            end else if (copy_run) begin
+                if (copy_entry.intersection || copy_word == 3'd4) begin
+                    copy_position <= copy_position + 5'd1;
+                    copy_word     <= 3'd0;
+                end else begin
+                    copy_word <= copy_word + 3'd1;
+                end
+            end
+            copy_address  <= vertex_address(copy_position[3:0], copy_word);
+            copy_data     <= original_word;
+            copy_from_ram <= !source_original;
+
+            // fan vertex loads
+            if (resolve_start_load) begin
+                resolve_busy   <= 1'b1;
+                resolve_word   <= 2'd1;
+                resolve_buffer <= (fan_next == 5'd0) ? 2'd0 : (fan_next[0] ? 2'd2 : 2'd1);
+            end else if (resolve_busy) begin
+                resolve_word <= resolve_word + 2'd1;
+                if (resolve_word == 2'd2) begin
+                    resolve_busy <= 1'b0;
+                end
+            end
+            resolve_arrive_word <= resolve_start_load ? 2'd0 : resolve_word;
+            resolve_arrive      <= resolve_start_load || resolve_busy;
+
+            // fan window
+            if (resolve_now || (resolve_arrive && resolve_arrive_word == 2'd2)) begin
+                logic [2:0] reference;
+                reference = resolve_now ? resolve_ref : {1'b0, resolve_buffer};
+                fan_next  <= fan_next + 5'd1;
+                if (message_accept) begin
+                    window[1] <= window[2];
+                    window[2] <= reference;
+                end else begin
+                    window[window_count] <= reference;
+                    window_count         <= window_count + 2'd1;
+                end
+            end else if (message_accept) begin
+                window[1]    <= window[2];
+                window_count <= 2'd2;
+            end
+            if (message_accept) begin
+                fan_number <= fan_number + 4'd1;
+            end
+
+            // pass control
+            case (state)
+                S_IDLE: begin
+                    if (accept) begin
+                        planes_left     <= clip_request.planes;
+                        plane           <= lowest_plane(clip_request.planes);
+                        source_original <= 1'b1;
+                        source_ram      <= 2'd0;
+                        vertex_count    <= 4'd3;
+                        issue_index     <= 4'd0;
+                        received        <= 5'd0;
+                        discard         <= 1'b0;
+                        window_count    <= 2'd0;
+                        fan_next        <= 5'd0;
+                        fan_number      <= 4'd0;
+                        if (clip_request.planes == 6'd0) begin
+                            inside_plane <= '1;
+                            state        <= S_EVAL;
+                        end else begin
+                            state <= S_DIST;
+                        end
+                    end
+                end
+
+                S_DIST, S_EVAL: begin
+                    if (evaluate) begin
+                        if (outside_count == {1'b0, vertex_count}) begin
+                            state <= S_END;
+                        end else if (outside_count == 5'd0 && more_planes) begin
+                            // nothing outside, so the polygon passes unchanged
+                            planes_left <= planes_after;
+                            plane       <= lowest_plane(planes_after);
+                            issue_index <= 4'd0;
+                            received    <= 5'd0;
+                            fetch       <= F_START;
+                            state       <= S_DIST;
+                        end else begin
+                            last_pass     <= !more_planes && change_count <= 5'd2;
+                            round_ordinal <= 4'd0;
+                            changes_left  <= pair_rest & (pair_rest - 1'b1);
+                            slot_used     <= pair_valid;
+                            round_step    <= 5'd0;
+                            window_count  <= 2'd0;
+                            fan_next      <= 5'd0;
+                            fan_number    <= 4'd0;
+                            if (!pair_valid[0]) begin
+                                state <= S_DRAIN;
+                            end else if (source_original) begin
+                                state <= S_ROUND;
+                            end else begin
+                                state <= S_LOAD;
+                            end
+                        end
+                    end
+                end
+
+                S_NEXT: begin
+                    changes_left  <= pair_rest & (pair_rest - 1'b1);
+                    slot_used     <= pair_valid;
+                    round_step    <= 5'd0;
+                    round_ordinal <= round_ordinal + 4'd2;
+                    state         <= S_LOAD;
+                end
+
+                S_LOAD: begin
+                    if (load_count != 4'd0) begin
+                        state <= S_ROUND;
+                    end
+                end
+
+                S_ROUND: begin
+                    if (round_load) begin
+                        round_step <= round_step + 5'd1;
+                        if (round_step == LAST_ROUND_STEP) begin
+                            state <= S_DRAIN;
+                        end
+                    end
+                end
+
+                S_DRAIN: begin
+                    if (slots_done && walk_done) begin
+                        if (slots_not_finite || overflow) begin
+                            discard <= 1'b1;
+                            state   <= S_END;
+                        end else if (last_pass) begin
+                            state <= fan_done ? S_IDLE : S_FAN;
+                        end else begin
+                            store_slot <= 1'b0;
+                            store_word <= 3'd0;
+                            state      <= S_STORE;
+                        end
+                    end
+                end
+
+                S_STORE: begin
+                    store_word <= store_word + 3'd1;
+                    if (store_word == 3'd4) begin
+                        store_word <= 3'd0;
+                        store_slot <= 1'b1;
+                        if (store_slot || !slot_used[1]) begin
+                            state <= (changes_left != '0) ? S_NEXT : S_COPY;
+                        end
+                    end
+                end
+
+                S_COPY: begin
+                    if (copy_position >= output_count) begin
+                        // pass end: the written polygon is the next source
+                        vertex_count    <= output_count[3:0];
+                        source_original <= 1'b0;
+                        source_ram      <= target_ram;
+                        planes_left     <= planes_after;
+                        plane           <= lowest_plane(planes_after);
+                        issue_index     <= 4'd0;
+                        received        <= 5'd0;
+                        fetch           <= F_START;
+                        if (more_planes) begin
+                            state <= S_DIST;
+                        end else begin
+                            inside_plane <= '1;
+                            state        <= S_EVAL;
+                        end
+                    end
+                end
+
+                S_FAN: begin
+                    if (fan_done) begin
+                        state <= S_IDLE;
+                    end
+                end
+
+                S_END: begin
+                    if (fan_ready) begin
+                        state <= S_IDLE;
+                    end
+                end
+
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+
+            // intersection pairs
+            if (pair_find) begin
+                for (int k = 0; k < 2; k++) begin
+                    if (source_original) begin
+                        slot_hold_inside[k]  <= pair_inside[k][1:0];
+                        slot_hold_outside[k] <= pair_outside[k][1:0];
+                    end else begin
+                        slot_hold_inside[k]  <= {1'(k), 1'b0};
+                        slot_hold_outside[k] <= {1'(k), 1'b1};
+                    end
+                    load_vertex[2 * k]     <= pair_inside[k];
+                    load_vertex[2 * k + 1] <= pair_outside[k];
+                end
+            end
+        end
+    end
+
+endmodule

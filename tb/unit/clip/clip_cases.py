@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  clip_cases.py
+#  Clip engine cases and expected fans from the model
+# ============================================================================
+
+"""python3 clip_cases.py OUTPUT [--seed N]
+
+Writes one 32-bit hex word a line: the case count, then for every case a
+record of RECORD_WORDS words (header, then the expected fan messages).
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+from pevensey_model import fp32                                  # noqa: E402
+from pevensey_model.block import (                               # noqa: E402
+    CLIP_MASK, CLIP_SHIFT, FAR, NEAR, VIEW_MASK, WEIGHTS, Config,
+    clip_polygon, transform_vertex,
+)
+from dataclasses import replace                                  # noqa: E402
+
+HEADER_WORDS  = 48
+MESSAGE_WORDS = 24
+MESSAGES      = 16
+RECORD_WORDS  = HEADER_WORDS + MESSAGES * MESSAGE_WORDS
+
+# case kinds, for the bench's figures
+KIND_OTHER     = 0
+KIND_ONE_PLANE = 1
+
+PLANE_NAMES = ("near", "far", "gb_left", "gb_right", "gb_bottom", "gb_top")
+
+
+# ----------------------------------------------------------------------------
+#  Triangles the assembler sends to the clip engine
+# ----------------------------------------------------------------------------
+
+
+def clip_planes(vertices):
+    """Planes to clip, or None when the assembler would not send the triangle."""
+    if any(v.non_finite for v in vertices):
+        return None
+    near_far = (1 << NEAR) | (1 << FAR)
+    if any((v.w_zero or v.divide_flag) and not (v.outcodes & near_far) for v in vertices):
+        return None
+    if vertices[0].outcodes & vertices[1].outcodes & vertices[2].outcodes & VIEW_MASK:
+        return None
+    planes = 0
+    for v in vertices:
+        planes |= (v.outcodes >> CLIP_SHIFT) & CLIP_MASK
+    return planes
+
+
+def encode(value):
+    return fp32.from_float(value)
+
+
+def make_config(rng):
+    scale_x = rng.choice([160.0, 320.0, 960.0, 1920.0])
+    scale_y = rng.choice([120.0, 240.0, 540.0, 1080.0])
+    return Config(
+        sx=encode(scale_x), ox=encode(scale_x),
+        sy=encode(-scale_y), oy=encode(scale_y),
+        sz=encode(0.5), oz=encode(0.5),
+        guard=rng.randint(1, 4),
+    )
+
+
+def random_vertex(rng, config, spread):
+    w = rng.uniform(0.25, 4.0)
+    band_x = 1 << config.guard_x
+    band_y = 1 << config.guard_y
+    x = rng.uniform(-spread * band_x, spread * band_x) * w
+    y = rng.uniform(-spread * band_y, spread * band_y) * w
+    z = rng.uniform(-spread, spread) * w
+    if rng.random() < 0.15:
+        w = -w
+    return [encode(x), encode(y), encode(z), encode(w)]
+
+
+def store_vertices(positions, config):
+    return [transform_vertex(*position, config) for position in positions]
+
+
+# ----------------------------------------------------------------------------
+#  Expected messages
+# ----------------------------------------------------------------------------
+
+
+def out_vertex(vertex):
+    return [vertex.screen_x & 0xFFFFFF, vertex.screen_y & 0xFFFFFF, vertex.screen_z,
+            vertex.inv_w, vertex.b1, vertex.b2]
+
+
+def expected_messages(vertices, planes, config):
+    originals = [replace(v, b1=b1, b2=b2) for v, (b1, b2) in zip(vertices, WEIGHTS)]
+    polygon, _ = clip_polygon(originals, planes, config)
+    if polygon is None:
+        return [[0, 1, 1, 0] + [0] * 18], "discard"
+    if not polygon:
+        return [[0, 1, 0, 0] + [0] * 18], "empty"
+    messages = []
+    for k in range(1, len(polygon) - 1):
+        words = [1, int(k == len(polygon) - 2), 0, k - 1]
+        for vertex in (polygon[0], polygon[k], polygon[k + 1]):
+            words += out_vertex(vertex)
+        messages.append(words)
+    return messages, "fan%d" % len(polygon)
+
+
+def record(case_number, config, positions, vertices, planes, kind, rng):
+    slots = rng.sample(range(128), 3)
+    tag = rng.randrange(256)
+    entry = rng.randrange(128)
+    record_index = rng.randrange(64)
+    messages, outcome = expected_messages(vertices, planes, config)
+    if len(messages) > MESSAGES:
+        raise ValueError("case %d has %d messages" % (case_number, len(messages)))
+
+    words = [case_number, config.sx, config.ox, config.sy, config.oy, config.sz, config.oz,
+             config.factor_x, config.factor_y, planes,
+             tag | entry << 8 | record_index << 16]
+    words += slots
+    for position in positions:
+        words += list(position)
+    for vertex in vertices:
+        words += [vertex.screen_x & 0xFFFFFF, vertex.screen_y & 0xFFFFFF, vertex.screen_z, vertex.inv_w]
+    words += [len(messages), kind]
+    words += [0] * (HEADER_WORDS - len(words))
+    for message in messages:
+        words += message + [0] * (MESSAGE_WORDS - len(message))
+    words += [0] * (RECORD_WORDS - len(words))
+    return words, outcome
+
+
+# ----------------------------------------------------------------------------
+#  Case sets
+# ----------------------------------------------------------------------------
+
+
+def search(rng, accept, spread=1.6, tries=200000, config=None, scale=1.0):
+    """A triangle the assembler sends to the clip engine whose planes pass accept."""
+    for _ in range(tries):
+        cfg = config or make_config(rng)
+        positions = [random_vertex(rng, cfg, spread) for _ in range(3)]
+        if scale != 1.0:
+            positions = [[encode(fp32.to_float(value) * scale) for value in position]
+                         for position in positions]
+        vertices = store_vertices(positions, cfg)
+        planes = clip_planes(vertices)
+        if planes is None or planes == 0:
+            continue
+        if accept(planes, vertices, cfg):
+            return cfg, positions, vertices, planes
+    raise RuntimeError("no triangle found")
+
+
+def outside_count(vertices, plane):
+    return sum((v.outcodes >> (CLIP_SHIFT + plane)) & 1 for v in vertices)
+
+
+def outcome_of(vertices, planes, config):
+    return expected_messages(vertices, planes, config)[1]
+
+
+def build(seed):
+    rng = random.Random(seed)
+    cases = []
+
+    def add(found, kind, label):
+        config, positions, vertices, planes = found
+        cases.append((config, positions, vertices, planes, kind, label))
+
+    # each plane alone, one and two vertices outside
+    for plane in range(6):
+        for outside in (1, 2):
+            for _ in range(3):
+                add(search(rng, lambda p, v, c, plane=plane, outside=outside:
+                           p == 1 << plane and outside_count(v, plane) == outside),
+                    KIND_ONE_PLANE, "%s_%d_out" % (PLANE_NAMES[plane], outside))
+
+    # several planes
+    for _ in range(24):
+        add(search(rng, lambda p, v, c: bin(p).count("1") >= 2, spread=2.5),
+            KIND_OTHER, "several")
+    for _ in range(6):
+        add(search(rng, lambda p, v, c: bin(p).count("1") >= 3, spread=3.5),
+            KIND_OTHER, "three_or_more")
+
+    # everything clipped away: the near plane and a guard-band side each
+    # hold part of the triangle, and no view plane rejects it whole
+    for _ in range(4):
+        config = make_config(rng)
+        band = float(1 << config.guard_x)
+        side = rng.choice((1.0, -1.0))
+        w = rng.uniform(0.5, 2.0)
+        y = rng.uniform(-0.5, 0.5) * w
+        positions = [
+            [encode(side * rng.uniform(-0.5, 0.5) * w), encode(y), encode(-rng.uniform(4.0, 6.0) * w), encode(w)],
+            [encode(side * 2.0 * band * w), encode(y), encode(rng.uniform(-0.5, 0.5) * w), encode(w)],
+            [encode(side * 2.0 * band * w), encode(y), encode(-5.0 * w), encode(w)],
+        ]
+        vertices = store_vertices(positions, config)
+        planes = clip_planes(vertices)
+        assert planes and outcome_of(vertices, planes, config) == "empty"
+        cases.append((config, positions, vertices, planes, KIND_OTHER, "empty"))
+
+    # R8: positions near 2e19 and 1e-20
+    for scale in (2e19, 1e-20):
+        for _ in range(4):
+            add(search(rng, lambda p, v, c: outcome_of(v, p, c).startswith("fan"),
+                       scale=scale, spread=2.0),
+                KIND_OTHER, "scale_%g" % scale)
+
+    # a non-finite intersection discards the primitive: num_x overflows
+    for big in (3.0e38, 2.5e38):
+        config = make_config(rng)
+        positions = [[encode(big), encode(0.0), encode(0.0), encode(1.0e30)],
+                     [encode(big), encode(1.0e29), encode(-3.0e30), encode(1.0e30)],
+                     [encode(0.0), encode(0.0), encode(0.0), encode(1.0e30)]]
+        vertices = store_vertices(positions, config)
+        planes = clip_planes(vertices)
+        assert planes and outcome_of(vertices, planes, config) == "discard"
+        cases.append((config, positions, vertices, planes, KIND_OTHER, "discard"))
+
+    # planes set with every vertex inside one of them
+    config = make_config(rng)
+    positions = [[encode(-0.5), encode(0.2), encode(-2.0), encode(1.0)],
+                 [encode(0.5), encode(0.1), encode(0.5), encode(1.0)],
+                 [encode(0.0), encode(0.6), encode(0.3), encode(1.0)]]
+    vertices = store_vertices(positions, config)
+    cases.append((config, positions, vertices, 0x3F, KIND_OTHER, "extra_planes"))
+
+    # no plane at all gives the original triangle
+    cases.append((config, positions, vertices, 0x00, KIND_OTHER, "no_planes"))
+
+    # near and far together
+    for _ in range(3):
+        add(search(rng, lambda p, v, c: p & 0x3 == 0x3, spread=2.0),
+            KIND_OTHER, "near_far")
+
+    # a vertex exactly on the plane
+    positions = [[encode(0.0), encode(0.0), encode(-1.0), encode(1.0)],
+                 [encode(0.5), encode(0.0), encode(-3.0), encode(1.0)],
+                 [encode(0.0), encode(0.5), encode(0.5), encode(1.0)]]
+    vertices = store_vertices(positions, config)
+    cases.append((config, positions, vertices, 0x01, KIND_OTHER, "on_plane"))
+
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--list", action="store_true", help="print the cases to stderr")
+    options = parser.parse_args()
+
+    rng = random.Random(options.seed + 1000)
+    cases = build(options.seed)
+    words = [len(cases)]
+    for number, (config, positions, vertices, planes, kind, label) in enumerate(cases):
+        case_words, outcome = record(number, config, positions, vertices, planes, kind, rng)
+        words += case_words
+        if options.list:
+            print("case %3d  %-16s planes 0x%02x  %s" % (number, label, planes, outcome), file=sys.stderr)
+    with open(options.output, "w") as handle:
+        for word in words:
+            handle.write("%08x\n" % word)
+
+
+if __name__ == "__main__":
+    main()

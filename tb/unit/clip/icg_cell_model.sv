@@ -1,0 +1,24 @@
+// ============================================================================
+//  icg_cell_model.sv
+//  Simulation model of the kit clock-gate cell
+// ============================================================================
+
+// The kit's own model needs timing annotation to drive its delayed pins.
+module ICGx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA || SE;
+        end
+    end
+
+    assign GCLK = CLK && enable_latched;
+
+endmodule
