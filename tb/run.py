@@ -25,7 +25,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build", "tb")
+BUILD = os.environ.get("TB_BUILD", os.path.join(ROOT, "build", "tb"))
 BINARY = os.path.join(BUILD, "obj", "Vtb_pevensey_clip")
 
 RUNS = [
