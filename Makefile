@@ -1,0 +1,132 @@
+# ============================================================================
+#  Makefile
+#  Build, layout and checks of pevensey_clip
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP        := pevensey_clip
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_FILES  ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIGNOFF    := signoff run signoff/$(TOP).toml
+
+SYNTH_DIR  := build/synth
+FLOW_DIR   := build/flow
+EQUIV_DIR  := build/equiv
+CHECK_DIR  := build/check
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture check-floorplan early equiv lint \
+        model-test table-check bench ci clean
+
+all: place picture check-floorplan
+
+# ----------------------------------------------------------------------------
+#  Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES) names a file that is rewritten, and so dated anew,
+# only when the content of FILES changes.
+stamp = $(shell mkdir -p build/stamps; \
+          sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+          [ "$$(cat build/stamps/$(1) 2>/dev/null)" = "$$sum" ] || echo $$sum > build/stamps/$(1); \
+          echo build/stamps/$(1))
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# The netlist and the equivalence reference are built from one copy of the
+# sources, so that an edit during the run cannot set them apart.
+SOURCES = $(addprefix $(SYNTH_DIR)/sources/,$(notdir $(RTL_FILES)))
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources
+	mkdir -p $(SYNTH_DIR)/sources
+	cp $(RTL_FILES) $(SYNTH_DIR)/sources/
+	$(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(SOURCES) > $(SYNTH_DIR)/synth.log 2>&1
+	$(call synth_ref,$(SYNTH_DIR)/ref.v,$(SOURCES)) > $(SYNTH_DIR)/ref.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Layout through detailed placement
+# ----------------------------------------------------------------------------
+
+STAGES := 1_floorplan 2_pins 3_macros 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+
+floorplan: $(FLOW_DIR)/4_power.odb
+place: $(FLOW_DIR)/8_detail_place.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v
+$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/3_macros.odb: $(FLOW_DIR)/2_pins.odb
+$(FLOW_DIR)/4_power.odb: $(FLOW_DIR)/3_macros.odb
+$(FLOW_DIR)/5_scan_swap.odb: $(FLOW_DIR)/4_power.odb
+$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_scan_swap.odb
+$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/6_global_place.odb
+$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_scan_stitch.odb
+
+$(foreach stage,$(STAGES),$(eval \
+  $(FLOW_DIR)/$(stage).odb: $(call stamp,$(stage),flow/$(stage).tcl $(FLOW_COMMON))))
+
+$(FLOW_DIR)/%.odb:
+	mkdir -p $(FLOW_DIR)
+	$(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1
+
+picture: $(FLOW_DIR)/reports/placed.png
+
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Checks of the placed design
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_DIR)/8_detail_place.odb
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail_place.def \
+	    --report $(CHECK_DIR)/floorplan.rpt
+	python3 -m pytest tests/test_check_floorplan.py -q
+
+early: $(FLOW_DIR)/8_detail_place.odb
+	$(SIGNOFF) --early $(FLOW_DIR)/8_detail_place.def --out build/signoff/early
+
+equiv: $(EQUIV_DIR)/report.json
+
+$(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb tools/equiv_job.py
+	mkdir -p $(EQUIV_DIR)
+	$(EQUIV_JOB) $(EQUIV_DIR) --top $(TOP) --threads $(THREADS) \
+	    --netlist $(FLOW_DIR)/8_detail_place.v --reference $(SYNTH_DIR)/ref.v \
+	    --stages $(SYNTH_DIR)/stages $(SYNTH_LIBS)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
+
+# ----------------------------------------------------------------------------
+#  RTL, model and bench
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wno-fatal --top-module $(TOP) rtl/models/*.v $(RTL_FILES)
+
+model-test:
+	python3 -m pytest model/tests -q
+
+table-check:
+	python3 model/gen_recip_table.py --check
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench model-test table-check place equiv early check-floorplan
+
+clean:
+	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps

@@ -1,0 +1,149 @@
+# ============================================================================
+#  settings.tcl
+#  Layout settings of pevensey_clip by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Design and kit
+# ----------------------------------------------------------------------------
+
+set design       pevensey_clip
+set flow_dir     build/flow
+set report_dir   build/flow/reports
+set netlist      build/synth/pevensey_clip.v
+set sdc_file     constraints/func.sdc
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set thread_count 4
+
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# Slow corner only: placement is judged at SS, 0.63 V, 100 C.
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    lappend liberty_files \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach master $sram_masters {
+    lappend liberty_files $lib_dir/$master.lib
+}
+
+set dont_use_cells {
+    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICG*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# ----------------------------------------------------------------------------
+#  Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set core_utilization 0.53
+set core_aspect      1.5
+set core_margin      2.16
+
+# Unit regions are sized from each unit's cell area at this fill.
+set region_fill      0.55
+
+# ----------------------------------------------------------------------------
+#  Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# AHB pins take this share of the north edge, from the west corner.
+set fabric_pin_span 0.30
+
+# ----------------------------------------------------------------------------
+#  Macros
+# ----------------------------------------------------------------------------
+
+# SRAMs from west to east. Each pair faces its pins into one shared channel,
+# the first of a pair in FN and the second in N.
+set sram_row {
+    u_store.u_clip_lo.u_macro
+    u_store.u_clip_hi.u_macro
+    u_store.u_screen_lo.u_macro
+    u_store.u_screen_hi.u_macro
+    u_clip.u_poly0.u_macro
+    u_clip.u_poly1.u_macro
+    u_clip.u_poly2.u_macro
+    u_order.u_beat0.u_macro
+    u_order.u_beat1.u_macro
+    u_order.u_beat2.u_macro
+}
+set sram_channel 10.0
+set sram_halo    1.08
+
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+#  Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width   0.018
+set rail_pitch   0.54
+
+# M9 straps stay under 0.5 um, so that the narrow spacing rule holds beside
+# their via stacks, and their pitch leaves a VDD and a VSS strap over every
+# SRAM, whose width is 8.36 um. M8 straps run only over the SRAM row, because
+# a rail under an M8 strap of the other net could not reach M9.
+set m9_width     0.48
+set m9_space     1.0
+set m9_pitch     5.4
+set m9_offset    1.0
+set m8_width     1.2
+set m8_space     1.0
+set m8_pitch     6.72
+set m8_offset    1.0
+
+set upper_cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.62
+set min_route_layer M2
+set max_route_layer M7
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+
+set scan_swaps {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# Chains 0 to 6 on clk, chain 7 on hclk, with their pins from west to east in
+# this order. The hclk chain comes first because the AHB slave is in the
+# north-west corner.
+set scan_chains {
+    7 hclk  0 clk  1 clk  2 clk  3 clk  4 clk  5 clk  6 clk
+}
+set scan_enable scan_en
+
+# A chain never ends on a synchronizer's first stage.
+set sync_first_stage *.first_stage*
+
+# Chains run up and down the core in bands of this height.
+set scan_band 10.8

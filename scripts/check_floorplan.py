@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  check_floorplan.py
+#  Floorplan and scan targets held against the placed design
+# ============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEF_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# clock and buffer cells that a chain or a clock path passes through
+PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
+
+
+# ----------------------------------------------------------------------------
+#  Readers
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    """Values of the flow's settings file, as text or word lists."""
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        value = match.group(2)
+        if value.startswith("{"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_macro_sizes(lef_dir):
+    sizes = {}
+    for name in os.listdir(lef_dir):
+        if not name.endswith(".lef"):
+            continue
+        master = None
+        for line in open(os.path.join(lef_dir, name)):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(text):
+    sections = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
+        statements = [statement.strip() for statement in match.group(2).split(";")]
+        sections[match.group(1)] = [statement for statement in statements if statement.startswith("-")]
+    return sections
+
+
+class Layout:
+    def __init__(self, path):
+        text = open(path).read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [value / self.dbu for value in die]
+        sections = def_sections(text)
+
+        self.components = {}
+        for statement in sections.get("COMPONENTS", []):
+            words = statement.split()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            location = None
+            if place:
+                location = (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu, place.group(4))
+            self.components[words[1]] = (words[2], location)
+
+        self.pins = {}
+        for statement in sections.get("PINS", []):
+            name = statement.split()[1]
+            layers = re.findall(r"\+ LAYER (\w+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            location = None
+            if place:
+                location = (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu)
+            special = "+ SPECIAL" in statement
+            self.pins.setdefault(name, []).append((layers, location, special))
+
+        self.nets = {}
+        for statement in sections.get("NETS", []):
+            name = statement.split()[1]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+
+        self.straps = []
+        for statement in sections.get("SPECIALNETS", []):
+            net = statement.split()[1]
+            pattern = r"(?:ROUTED|NEW) (\w+) (\d+)(?: \+ SHAPE \w+)? \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)"
+            for layer, width, x0, y0, x1, y1 in re.findall(pattern, statement):
+                x0, y0 = int(x0), int(y0)
+                x1 = x0 if x1 == "*" else int(x1)
+                y1 = y0 if y1 == "*" else int(y1)
+                self.straps.append((net, layer, int(width) / self.dbu,
+                                    x0 / self.dbu, y0 / self.dbu, x1 / self.dbu, y1 / self.dbu))
+
+        # net of each instance pin, and the driver of each net
+        self.net_of = {}
+        for net, terminals in self.nets.items():
+            for instance, pin in terminals:
+                self.net_of[(instance, pin)] = net
+
+
+# ----------------------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------------------
+
+class Checker:
+    def __init__(self, layout, settings, sizes):
+        self.layout = layout
+        self.settings = settings
+        self.sizes = sizes
+        self.failures = []
+        self.lines = []
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    def note(self, text):
+        self.lines.append(text)
+
+    def box(self, name):
+        master, (x, y, orientation) = self.layout.components[name]
+        width, height = self.sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+    def core(self):
+        margin = float(self.settings["core_margin"])
+        x0, y0, x1, y1 = self.layout.die
+        return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+
+    def srams(self):
+        return [name for name, (master, _) in self.layout.components.items()
+                if master in self.settings["sram_masters"]]
+
+    def check_outline(self):
+        x0, y0, x1, y1 = self.core()
+        aspect = (x1 - x0) / (y1 - y0)
+        target = float(self.settings["core_aspect"])
+        self.note(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}")
+        if abs(aspect - target) > 0.01 * target:
+            self.fail(f"core aspect {aspect:.3f}, target {target}")
+        if abs(float(self.settings["core_utilization"]) - 0.53) > 1e-6:
+            self.fail(f"starting utilization set to {self.settings['core_utilization']}, target 0.53")
+
+    def check_utilization(self):
+        x0, y0, x1, y1 = self.core()
+        area = 0.0
+        for name, (master, location) in self.layout.components.items():
+            if master.startswith(("FILLER", "DECAP")):
+                continue
+            width, height = self.sizes[master]
+            area += width * height
+        utilization = area / ((x1 - x0) * (y1 - y0))
+        self.note(f"placed utilization {utilization:.3f}")
+        if utilization > float(self.settings.get("max_placed_utilization", 0.75)):
+            self.fail(f"placed utilization {utilization:.3f} over the limit")
+
+    def check_macros(self):
+        srams = self.srams()
+        expected = [name.replace("\\", "") for name in self.settings["sram_row"]]
+        found = sorted(name.replace("\\", "") for name in srams)
+        if found != sorted(expected):
+            self.fail(f"SRAMs {found} differ from the row {expected}")
+            return
+        core = self.core()
+        tops = set()
+        row = sorted(srams, key=lambda name: self.box(name)[0])
+        for name in row:
+            x0, y0, x1, y1 = self.box(name)
+            tops.add(round(y1, 3))
+            if y1 < core[3] - 2.2 or x0 < core[0] or x1 > core[2]:
+                self.fail(f"{name} is not in the north row inside the core")
+        if len(tops) > 2:
+            self.fail(f"SRAM tops at {sorted(tops)}: not one row")
+        channel = float(self.settings["sram_channel"])
+        for first, second in zip(row[0::2], row[1::2]):
+            first_orientation = self.layout.components[first][1][2]
+            second_orientation = self.layout.components[second][1][2]
+            if (first_orientation, second_orientation) != ("FN", "N"):
+                self.fail(f"{first} {first_orientation} and {second} {second_orientation} do not face each other (FN, N)")
+            gap = self.box(second)[0] - self.box(first)[2]
+            if abs(gap - channel) > 0.5:
+                self.fail(f"channel between {first} and {second} is {gap:.2f} um, target {channel}")
+        self.note(f"{len(row)} SRAMs in one north row, {len(row) // 2} facing pairs")
+
+    def check_halos(self):
+        halo = float(self.settings["sram_halo"])
+        boxes = [self.box(name) for name in self.srams()]
+        intruders = []
+        for name, (master, location) in self.layout.components.items():
+            if master in self.settings["sram_masters"] or location is None or master.startswith("TAPCELL"):
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            for bx0, by0, bx1, by1 in boxes:
+                if x0 < bx1 + halo - 1e-3 and x1 > bx0 - halo + 1e-3 and y0 < by1 + halo - 1e-3 and y1 > by0 - halo + 1e-3:
+                    intruders.append(name)
+                    break
+        if intruders:
+            self.fail(f"{len(intruders)} cells inside an SRAM halo, such as {intruders[:3]}")
+        self.note(f"SRAM halo of {halo} um kept")
+
+    def side(self, location):
+        x, y = location
+        x0, y0, x1, y1 = self.layout.die
+        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        return min(distances, key=distances.get)
+
+    def check_pins(self):
+        x0, y0, x1, y1 = self.layout.die
+        fabric_end = x0 + float(self.settings["fabric_pin_span"]) * (x1 - x0)
+        rules = [
+            (r"^(rst_n|vtx_.*|idx_.*)$", "west"),
+            (r"^tri_.*$", "east"),
+            (r"^(hclk|hresetn|hsel|haddr.*|htrans.*|hwrite|hsize.*|hwdata.*|hready|hreadyout|hresp|hrdata.*)$", "north"),
+            (r"^(scan_en|scan_in.*|scan_out.*)$", "south"),
+        ]
+        wrong = []
+        for name, shapes in self.layout.pins.items():
+            for layers, location, special in shapes:
+                if special:
+                    continue
+                plain = name.replace("\\", "")
+                side = self.side(location)
+                if plain == "clk":
+                    if math.hypot(location[0] - x0, location[1] - y0) > 10.0:
+                        wrong.append(f"clk at {location}, not the south-west corner")
+                    continue
+                for pattern, expected in rules:
+                    if re.match(pattern, plain):
+                        if side != expected:
+                            wrong.append(f"{plain} on the {side} edge, not the {expected}")
+                        elif expected == "north" and location[0] > fabric_end:
+                            wrong.append(f"{plain} east of the north-west part")
+                        break
+                else:
+                    wrong.append(f"{plain} has no edge assigned")
+        for text in wrong[:10]:
+            self.fail(text)
+        if not wrong:
+            self.note("every port on its edge")
+
+    def check_layers(self):
+        top_signal = self.settings["max_route_layer"]
+        for name, shapes in self.layout.pins.items():
+            for layers, location, special in shapes:
+                for layer in layers:
+                    if special and layer != "M9":
+                        self.fail(f"supply pin {name} on {layer}, not M9")
+                    if not special and LAYERS.index(layer) > LAYERS.index(top_signal):
+                        self.fail(f"signal pin {name} on {layer}, above {top_signal}")
+        supplies = {name for name, shapes in self.layout.pins.items() if any(special for _, _, special in shapes)}
+        if supplies != {"VDD", "VSS"}:
+            self.fail(f"supply pins {sorted(supplies)}, not VDD and VSS")
+
+        # a VDD and a VSS M9 strap across every SRAM
+        for name in self.srams():
+            x0, y0, x1, y1 = self.box(name)
+            for net in ("VDD", "VSS"):
+                crossing = [strap for strap in self.layout.straps
+                            if strap[0] == net and strap[1] == "M9" and strap[3] == strap[5]
+                            and x0 <= strap[3] - strap[2] / 2 and strap[3] + strap[2] / 2 <= x1
+                            and min(strap[4], strap[6]) <= y0 and max(strap[4], strap[6]) >= y1]
+                if not crossing:
+                    self.fail(f"no {net} M9 strap across {name}")
+        self.note(f"signal pins up to {top_signal}, supply pins on M9")
+
+    def loads(self, net):
+        return [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if instance != "PIN"]
+
+    def driver(self, net):
+        for instance, pin in self.layout.nets.get(net, []):
+            if instance == "PIN":
+                return ("PIN", pin)
+            master = self.layout.components[instance][0]
+            if pin in ("Y", "QN", "GCLK", "H", "L") or master.startswith(("fakeregfile",)):
+                return (instance, pin)
+        return None
+
+    def clock_of(self, instance):
+        net = self.layout.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            source_pin = {"Y": "A", "GCLK": "CLK"}.get(driver[1])
+            if source_pin is None:
+                return None
+            net = self.layout.net_of.get((driver[0], source_pin))
+        return None
+
+    def follow(self, net, scan_out):
+        """The next flop's scan input, or "end" at the scan output, through buffers."""
+        seen = set()
+        nets = [net]
+        while nets:
+            net = nets.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            if ("PIN", scan_out) in self.layout.nets.get(net, []):
+                return "end"
+            for instance, pin in self.loads(net):
+                if pin == "SI":
+                    return instance
+            for instance, pin in self.loads(net):
+                master = self.layout.components[instance][0]
+                if pin == "A" and master.startswith(("BUF", "HB")):
+                    nets.append(self.layout.net_of.get((instance, "Y")))
+        return None
+
+    def check_chains(self):
+        chains = self.settings["scan_chains"]
+        pattern = self.settings["sync_first_stage"].replace(".", r"\.").replace("*", ".*")
+        flops = {name for name, (master, _) in self.layout.components.items() if master.startswith("SDFH")}
+        plain = [name for name, (master, _) in self.layout.components.items() if master.startswith("DFF")]
+        if plain:
+            self.fail(f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+        stitched = set()
+        for chain, clock in zip(chains[0::2], chains[1::2]):
+            net = self.layout.net_of.get(("PIN", f"scan_in[{chain}]"))
+            order = []
+            while net is not None and len(order) <= len(flops):
+                reached = self.follow(net, f"scan_out[{chain}]")
+                if reached == "end":
+                    break
+                order.append(reached)
+                net = None if reached is None else self.layout.net_of.get((reached, "QN"))
+            else:
+                self.fail(f"chain {chain} does not reach scan_out[{chain}]")
+                continue
+            if not order:
+                self.fail(f"chain {chain} is empty")
+                continue
+            clocks = {self.clock_of(instance) for instance in order}
+            if clocks != {clock}:
+                self.fail(f"chain {chain} runs on {sorted(map(str, clocks))}, not {clock}")
+            last = order[-1].replace("\\", "")
+            if re.fullmatch(pattern, last):
+                self.fail(f"chain {chain} ends on the synchronizer stage {last}")
+            stitched.update(order)
+            self.note(f"chain {chain} on {clock}: {len(order)} flops")
+        if len(chains) // 2 != 8:
+            self.fail(f"{len(chains) // 2} chains, target 8")
+        if stitched != flops:
+            self.fail(f"{len(flops - stitched)} scan flops are in no chain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    checker = Checker(Layout(arguments.def_file), read_settings(arguments.settings), read_macro_sizes(LEF_DIR))
+    for check in (checker.check_outline, checker.check_utilization, checker.check_macros, checker.check_halos,
+                  checker.check_pins, checker.check_layers, checker.check_chains):
+        check()
+
+    lines = checker.lines + [f"FAIL {text}" for text in checker.failures]
+    lines.append("floorplan check " + ("failed" if checker.failures else "passed"))
+    text = "\n".join(lines) + "\n"
+    if arguments.report:
+        open(arguments.report, "w").write(text)
+    sys.stdout.write(text)
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

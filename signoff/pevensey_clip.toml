@@ -1,0 +1,107 @@
+# ==============================================================================
+#  pevensey_clip.toml
+#  Sign-off configuration of the pevensey-clip hard macro
+# ==============================================================================
+
+include = "signoff/pevensey_clip.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/pevensey_clip.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# The scan ports keep the budgets of their clock's neighbors in functional
+# mode, so that the chain ends stay timed there.
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.530]
+
+# ------------------------------------------------------------------------------
+#  SRAM macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and enters through the two-flop synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan shift every flop takes its scan input, so the reset synchronizer is bypassed"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.u_commit_send.commit_request", "u_ahb.u_snapshot_receive.snapshot_ack"]
+reason = "commit request and snapshot acknowledge, hclk to clk, four-phase handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.u_commit_apply.commit_ack", "u_ahb.u_snapshot_send.snapshot_request"]
+reason = "commit acknowledge and snapshot request, clk to hclk, four-phase handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_sync.q"]
+reason = "core reset status shown on the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_commit_send.held_viewport", "u_ahb.u_commit_send.held_guard",
+          "u_ahb.u_commit_send.held_cull", "u_ahb.u_commit_send.held_clear_errors"]
+reason = "held configuration, stable from the commit request until its acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_snapshot_send.held_counters", "u_ahb.u_snapshot_send.held_errors",
+          "u_ahb.u_snapshot_send.held_status"]
+reason = "held snapshot, stable from the snapshot request until its acknowledge falls"
