@@ -120,7 +120,7 @@ table-check:
 	python3 model/gen_recip_table.py --check
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
