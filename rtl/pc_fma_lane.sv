@@ -90,7 +90,7 @@ module pc_fma_lane #(
     logic signed [10:0] addend_top;
     logic               addend_leads;
     logic [6:0]         shift;
-    logic [2:0][47:0]   product_rows;
+    logic [1:0][47:0]   product_rows;
 
     // operand fields
     assign exponent_a = in_a[30:23];
@@ -145,7 +145,9 @@ module pc_fma_lane #(
     );
 
     // E1 registers
-    logic [2:0][47:0]   e1_rows;
+    // Bits 0 to 4 and 6 of the carry row are always zero and are not kept.
+    logic [47:0]        e1_product_sum;
+    logic [41:0]        e1_product_carry;
     logic [23:0]        e1_addend;
     logic [6:0]         e1_shift;
     logic signed [10:0] e1_top;
@@ -157,7 +159,8 @@ module pc_fma_lane #(
     logic [TAG_BITS-1:0] e1_tag;
 
     always_ff @(posedge clock_e1) begin
-        e1_rows          <= product_rows;
+        e1_product_sum   <= product_rows[0];
+        e1_product_carry <= {product_rows[1][47:7], product_rows[1][5]};
         e1_addend        <= significand_c;
         e1_shift         <= shift;
         e1_top           <= addend_leads ? addend_top : product_top;
@@ -173,15 +176,20 @@ module pc_fma_lane #(
     //  E2: product carry-propagate add, addend alignment
     // ========================================================================
 
-    logic [47:0] product;
+    logic [47:0] product_carry;
+    logic [47:0] product_low;
     logic [75:0] aligned;
     logic [23:0] shifted_out;
     logic        sticky;
     logic        subtract;
 
-    assign product  = e1_rows[0] + e1_rows[1] + e1_rows[2];
-    assign aligned  = {2'b00, e1_addend, 50'd0} >> e1_shift;
-    assign subtract = e1_product_sign ^ e1_addend_sign;
+    // The top product bit is left as its two halves, because only its parity
+    // counts modulo 2^48 and E3 takes it late at no cost.
+    assign product_carry = {e1_product_carry[41:1], 1'b0, e1_product_carry[0], 5'd0};
+    assign product_low   = {1'b0, e1_product_sum[46:0]} + {1'b0, product_carry[46:0]};
+    assign subtract      = e1_product_sign ^ e1_addend_sign;
+
+    assign aligned = {2'b00, e1_addend, 50'd0} >> e1_shift;
 
     // addend bits below the window
     always_comb begin
@@ -192,7 +200,9 @@ module pc_fma_lane #(
     assign sticky = |shifted_out;
 
     // E2 registers
-    logic [47:0]        e2_product;
+    logic [46:0]        e2_product;
+    logic               e2_product_top;
+    logic               e2_product_carry;
     logic [75:0]        e2_addend;
     logic               e2_sticky;
     logic               e2_subtract;
@@ -205,7 +215,9 @@ module pc_fma_lane #(
     logic [TAG_BITS-1:0] e2_tag;
 
     always_ff @(posedge clock_e2) begin
-        e2_product       <= product;
+        e2_product       <= product_low[46:0];
+        e2_product_top   <= e1_product_sum[47] ^ product_carry[47];
+        e2_product_carry <= product_low[47];
         e2_addend        <= aligned ^ {76{subtract}};
         e2_sticky        <= sticky;
         e2_subtract      <= subtract;
@@ -222,13 +234,16 @@ module pc_fma_lane #(
     //  E3: wide add and magnitude
     // ========================================================================
 
+    logic [47:0] product;
     logic [75:0] sum;
     logic [75:0] sum_plus_one;
     logic        negative;
     logic [74:0] magnitude;
 
+    assign product = {e2_product_top ^ e2_product_carry, e2_product};
+
     pc_fma_adder #(.WIDTH(76), .LEVELS(7)) u_adder (
-        .left         ({28'd0, e2_product}),
+        .left         ({28'd0, product}),
         .right        (e2_addend),
         .sum          (sum),
         .sum_plus_one (sum_plus_one)

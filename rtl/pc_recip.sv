@@ -18,8 +18,15 @@ module pc_recip #(
 );
 
     localparam logic [31:0] QUIET_NAN = 32'h7fc0_0000;
-    localparam logic [27:0] Y_LOW     = 28'h800_0000;
-    localparam logic [27:0] Y_HIGH    = 28'hfff_ffff;
+
+    // Each product leaves E2 as two rows whose sum exceeds the product by a
+    // fixed bias from the Booth sign bits (sum of 2^22 4^i, i < 8, for the
+    // slope and of 2^17 4^i, i < 6, for the curvature). The rows are wide
+    // enough for product and bias, so no carry is lost, and the sum in E3
+    // takes both biases back, shifted as the products are.
+    localparam int          SLOPE_WIDTH = 38;
+    localparam int          CURVE_WIDTH = 29;
+    localparam logic [30:0] SUM_OFFSET  = 31'(21845 * 128 - 1365 * 8);
 
     // ========================================================================
     //  Stage valids and clock gates
@@ -104,31 +111,148 @@ module pc_recip #(
     end
 
     // ========================================================================
-    //  E2: slope and curvature terms
+    //  E2: slope and curvature products to carry-save rows
     // ========================================================================
 
-    logic [36:0] slope_product;
-    logic [28:0] curve_product;
+    function automatic logic [1:0][SLOPE_WIDTH-1:0] compress_slope(
+        input logic [SLOPE_WIDTH-1:0] x,
+        input logic [SLOPE_WIDTH-1:0] y,
+        input logic [SLOPE_WIDTH-1:0] z
+    );
+        logic [1:0][SLOPE_WIDTH-1:0] result;
+        logic [SLOPE_WIDTH-1:0]      majority;
+        majority  = (x & y) | (x & z) | (y & z);
+        result[0] = x ^ y ^ z;
+        result[1] = {majority[SLOPE_WIDTH-2:0], 1'b0};
+        return result;
+    endfunction
 
-    assign slope_product = e1_c1 * e1_offset;
-    assign curve_product = e1_c2 * e1_square;
+    function automatic logic [1:0][CURVE_WIDTH-1:0] compress_curve(
+        input logic [CURVE_WIDTH-1:0] x,
+        input logic [CURVE_WIDTH-1:0] y,
+        input logic [CURVE_WIDTH-1:0] z
+    );
+        logic [1:0][CURVE_WIDTH-1:0] result;
+        logic [CURVE_WIDTH-1:0]      majority;
+        majority  = (x & y) | (x & z) | (y & z);
+        result[0] = x ^ y ^ z;
+        result[1] = {majority[CURVE_WIDTH-2:0], 1'b0};
+        return result;
+    endfunction
+
+    // slope c1 t, Booth digits of t
+    logic [18:0]                  slope_recoded;
+    logic [8:0][SLOPE_WIDTH-1:0]  slope_level0;
+    logic [5:0][SLOPE_WIDTH-1:0]  slope_level1;
+    logic [3:0][SLOPE_WIDTH-1:0]  slope_level2;
+    logic [2:0][SLOPE_WIDTH-1:0]  slope_level3;
+    logic [1:0][SLOPE_WIDTH-1:0]  slope_rows;
+
+    assign slope_recoded = {2'b00, e1_offset, 1'b0};
+
+    // The top digit of an unsigned multiplier is never negative, so its row
+    // carries no sign bit and takes the last negation bit.
+    always_comb begin
+        logic [7:0] negative;
+        for (int i = 0; i < 8; i++) begin
+            logic [2:0]  triplet;
+            logic        single;
+            logic        double;
+            logic [21:0] magnitude;
+            triplet     = slope_recoded[2*i +: 3];
+            negative[i] = triplet[2];
+            single      = triplet[1] ^ triplet[0];
+            double      = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+            magnitude   = ({22{single}} & {1'b0, e1_c1}) | ({22{double}} & {e1_c1, 1'b0});
+            slope_level0[i] = SLOPE_WIDTH'({~negative[i], magnitude ^ {22{negative[i]}}}) << (2 * i);
+            if (i > 0) begin
+                slope_level0[i][2*i-2] = negative[i-1];
+            end
+        end
+        slope_level0[8]     = SLOPE_WIDTH'({21{e1_offset[15]}} & e1_c1) << 16;
+        slope_level0[8][14] = negative[7];
+    end
+
+    always_comb begin
+        for (int g = 0; g < 3; g++) begin
+            {slope_level1[2*g+1], slope_level1[2*g]} = compress_slope(slope_level0[3*g], slope_level0[3*g+1], slope_level0[3*g+2]);
+        end
+        for (int g = 0; g < 2; g++) begin
+            {slope_level2[2*g+1], slope_level2[2*g]} = compress_slope(slope_level1[3*g], slope_level1[3*g+1], slope_level1[3*g+2]);
+        end
+        {slope_level3[1], slope_level3[0]} = compress_slope(slope_level2[0], slope_level2[1], slope_level2[2]);
+        slope_level3[2] = slope_level2[3];
+        {slope_rows[1], slope_rows[0]} = compress_slope(slope_level3[0], slope_level3[1], slope_level3[2]);
+    end
+
+    // curvature c2 u, Booth digits of c2
+    logic [15:0]                  curve_recoded;
+    logic [6:0][CURVE_WIDTH-1:0]  curve_level0;
+    logic [4:0][CURVE_WIDTH-1:0]  curve_level1;
+    logic [3:0][CURVE_WIDTH-1:0]  curve_level2;
+    logic [2:0][CURVE_WIDTH-1:0]  curve_level3;
+    logic [1:0][CURVE_WIDTH-1:0]  curve_rows;
+
+    assign curve_recoded = {2'b00, e1_c2, 1'b0};
+
+    always_comb begin
+        logic [5:0]  negative;
+        logic [2:0]  top;
+        logic [16:0] top_magnitude;
+        for (int i = 0; i < 6; i++) begin
+            logic [2:0]  triplet;
+            logic        single;
+            logic        double;
+            logic [16:0] magnitude;
+            triplet     = curve_recoded[2*i +: 3];
+            negative[i] = triplet[2];
+            single      = triplet[1] ^ triplet[0];
+            double      = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+            magnitude   = ({17{single}} & {1'b0, e1_square}) | ({17{double}} & {e1_square, 1'b0});
+            curve_level0[i] = CURVE_WIDTH'({~negative[i], magnitude ^ {17{negative[i]}}}) << (2 * i);
+            if (i > 0) begin
+                curve_level0[i][2*i-2] = negative[i-1];
+            end
+        end
+        top           = curve_recoded[14:12];
+        top_magnitude = ({17{top[1] ^ top[0]}} & {1'b0, e1_square}) | ({17{top[1] & top[0]}} & {e1_square, 1'b0});
+        curve_level0[6]     = CURVE_WIDTH'(top_magnitude) << 12;
+        curve_level0[6][10] = negative[5];
+    end
+
+    always_comb begin
+        for (int g = 0; g < 2; g++) begin
+            {curve_level1[2*g+1], curve_level1[2*g]} = compress_curve(curve_level0[3*g], curve_level0[3*g+1], curve_level0[3*g+2]);
+        end
+        curve_level1[4] = curve_level0[6];
+        {curve_level2[1], curve_level2[0]} = compress_curve(curve_level1[0], curve_level1[1], curve_level1[2]);
+        curve_level2[2] = curve_level1[3];
+        curve_level2[3] = curve_level1[4];
+        {curve_level3[1], curve_level3[0]} = compress_curve(curve_level2[0], curve_level2[1], curve_level2[2]);
+        curve_level3[2] = curve_level2[3];
+        {curve_rows[1], curve_rows[0]} = compress_curve(curve_level3[0], curve_level3[1], curve_level3[2]);
+    end
 
     // E2 registers
-    logic [28:0]         e2_c0;
-    logic [21:0]         e2_slope;
-    logic [14:0]         e2_curve;
-    logic                e2_sign;
-    logic [7:0]          e2_exponent;
-    logic                e2_nan;
-    logic                e2_zero;
-    logic                e2_inf;
-    logic                e2_power_of_two;
-    logic [TAG_BITS-1:0] e2_tag;
+    logic [28:0]                 e2_c0;
+    logic [SLOPE_WIDTH-5:0]      e2_slope_sum;
+    logic [SLOPE_WIDTH-6:0]      e2_slope_carry;
+    logic [CURVE_WIDTH-5:0]      e2_curve_sum;
+    logic [CURVE_WIDTH-6:0]      e2_curve_carry;
+    logic                        e2_sign;
+    logic [7:0]                  e2_exponent;
+    logic                        e2_nan;
+    logic                        e2_zero;
+    logic                        e2_inf;
+    logic                        e2_power_of_two;
+    logic [TAG_BITS-1:0]         e2_tag;
 
     always_ff @(posedge clock_e2) begin
         e2_c0           <= e1_c0;
-        e2_slope        <= slope_product[36:15];
-        e2_curve        <= curve_product[28:14];
+        e2_slope_sum    <= slope_rows[0][SLOPE_WIDTH-1:4];
+        e2_slope_carry  <= {slope_rows[1][SLOPE_WIDTH-1:6], slope_rows[1][4]};
+        e2_curve_sum    <= curve_rows[0][CURVE_WIDTH-1:4];
+        e2_curve_carry  <= {curve_rows[1][CURVE_WIDTH-1:6], curve_rows[1][4]};
         e2_sign         <= e1_sign;
         e2_exponent     <= e1_exponent;
         e2_nan          <= e1_nan;
@@ -139,26 +263,35 @@ module pc_recip #(
     end
 
     // ========================================================================
-    //  E3: sum and clamp
+    //  E3: interpolation sum
     // ========================================================================
 
-    logic [30:0]        sum;
-    logic [27:0]        clamped;
+    // Bits 0 to 3 and 5 of each carry row are always zero, so bits 0 to 3 of
+    // the sum rows never carry and are not kept.
+    logic [SLOPE_WIDTH-1:0] slope_sum;
+    logic [SLOPE_WIDTH-1:0] slope_carry;
+    logic [CURVE_WIDTH-1:0] curve_sum;
+    logic [CURVE_WIDTH-1:0] curve_carry;
+    logic [11:0]            slope_low;
+    logic [10:0]            curve_low;
+    logic [30:0]            sum;
 
-    assign sum = 31'(e2_c0) - 31'(e2_slope) + 31'(e2_curve);
+    assign slope_sum   = {e2_slope_sum, 4'd0};
+    assign slope_carry = {e2_slope_carry[SLOPE_WIDTH-6:1], 1'b0, e2_slope_carry[0], 4'd0};
+    assign curve_sum   = {e2_curve_sum, 4'd0};
+    assign curve_carry = {e2_curve_carry[CURVE_WIDTH-6:1], 1'b0, e2_curve_carry[0], 4'd0};
 
-    always_comb begin
-        if (sum[30] || sum[29:27] == 3'd0) begin
-            clamped = Y_LOW;
-        end else if (sum[29:28] != 2'd0) begin
-            clamped = Y_HIGH;
-        end else begin
-            clamped = sum[27:0];
-        end
-    end
+    // carries out of the bits that the shifts drop
+    assign slope_low = {1'b0, slope_sum[14:4]} + {1'b0, slope_carry[14:4]};
+    assign curve_low = {1'b0, curve_sum[13:4]} + {1'b0, curve_carry[13:4]};
+
+    assign sum = 31'(e2_c0)
+               - 31'(slope_sum[SLOPE_WIDTH-1:15]) - 31'(slope_carry[SLOPE_WIDTH-1:15]) - 31'(slope_low[11])
+               + 31'(curve_sum[CURVE_WIDTH-1:14]) + 31'(curve_carry[CURVE_WIDTH-1:14]) + 31'(curve_low[10])
+               + SUM_OFFSET;
 
     // E3 registers
-    logic [27:0]         e3_y;
+    logic [30:0]         e3_sum;
     logic                e3_sign;
     logic [7:0]          e3_exponent;
     logic                e3_nan;
@@ -168,7 +301,7 @@ module pc_recip #(
     logic [TAG_BITS-1:0] e3_tag;
 
     always_ff @(posedge clock_e3) begin
-        e3_y            <= clamped;
+        e3_sum          <= sum;
         e3_sign         <= e2_sign;
         e3_exponent     <= e2_exponent;
         e3_nan          <= e2_nan;
@@ -179,21 +312,29 @@ module pc_recip #(
     end
 
     // ========================================================================
-    //  E4: rounding and packing
+    //  E4: clamp, rounding and packing
     // ========================================================================
 
+    // The clamp bounds 2^27 and 2^28 - 1 round to 2^23 without a carry and
+    // to 2^24 with one, so both only select the carry and a zero fraction.
+    logic              clamp_low;
+    logic              clamp_high;
     logic              round_up;
     logic [24:0]       rounded;
     logic              carry;
+    logic              fraction_zero;
     logic signed [9:0] biased;
     logic [22:0]       fraction;
     logic [31:0]       result;
 
-    assign round_up = e3_y[3] & ((|e3_y[2:0]) | e3_y[4]);
-    assign rounded  = {1'b0, e3_y[27:4]} + 25'(round_up);
-    assign carry    = rounded[24] | e3_power_of_two;
-    assign biased   = 10'sd253 - 10'({2'b00, e3_exponent}) + 10'(carry);
-    assign fraction = (rounded[24] | e3_power_of_two) ? 23'd0 : rounded[22:0];
+    assign clamp_low     = e3_sum[30] || e3_sum[29:27] == 3'd0;
+    assign clamp_high    = !clamp_low && e3_sum[29:28] != 2'd0;
+    assign round_up      = e3_sum[3] & ((|e3_sum[2:0]) | e3_sum[4]);
+    assign rounded       = {1'b0, e3_sum[27:4]} + 25'(round_up);
+    assign carry         = e3_power_of_two | clamp_high | (!clamp_low & rounded[24]);
+    assign fraction_zero = e3_power_of_two | clamp_low | clamp_high | rounded[24];
+    assign biased        = 10'sd253 - 10'({2'b00, e3_exponent}) + 10'(carry);
+    assign fraction      = fraction_zero ? 23'd0 : rounded[22:0];
 
     always_comb begin
         if (e3_nan) begin
