@@ -44,7 +44,9 @@ module pc_clip_engine
     localparam int VERTICES = 9;
     localparam int ENTRIES  = 16;
 
-    localparam logic [4:0] LAST_ROUND_STEP = 5'd26;
+    // rounds without and with the clip-space results x, y, z and w
+    localparam logic [4:0] LAST_STEP_FAN   = 5'd25;
+    localparam logic [4:0] LAST_STEP_STORE = 5'd26;
 
     typedef enum logic [3:0] {
         S_IDLE,
@@ -94,6 +96,162 @@ module pc_clip_engine
     // avoids an adder on the SRAM address.
     function automatic logic [5:0] vertex_address(input logic [3:0] index, input logic [2:0] word);
         return index[3] ? {3'b101, word} : {word, index[2:0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    //  Round schedule
+    // ------------------------------------------------------------------------
+
+    // operation kinds of a lane
+    localparam logic [2:0] KIND_PRODUCT   = 3'd0;
+    localparam logic [2:0] KIND_DIFF      = 3'd1;
+    localparam logic [2:0] KIND_NUMERATOR = 3'd2;
+    localparam logic [2:0] KIND_CLIP      = 3'd3;
+    localparam logic [2:0] KIND_PROJECT   = 3'd4;
+    localparam logic [2:0] KIND_INV_W     = 3'd5;
+    localparam logic [2:0] KIND_VIEWPORT  = 3'd6;
+
+    // components in the order x, y, z, w, b1, b2
+    localparam logic [2:0] COMPONENT_X  = 3'd0;
+    localparam logic [2:0] COMPONENT_Y  = 3'd1;
+    localparam logic [2:0] COMPONENT_Z  = 3'd2;
+    localparam logic [2:0] COMPONENT_W  = 3'd3;
+    localparam logic [2:0] COMPONENT_B1 = 3'd4;
+    localparam logic [2:0] COMPONENT_B2 = 3'd5;
+
+    // result codes on the tap
+    localparam logic [3:0] CODE_X     = 4'd6;
+    localparam logic [3:0] CODE_IW    = 4'd9;
+    localparam logic [3:0] CODE_DIFF  = 4'd10;
+    localparam logic [3:0] CODE_CHECK = 4'd11;
+
+    localparam logic SLOT_A = 1'b0;
+    localparam logic SLOT_B = 1'b1;
+
+    typedef struct packed {
+        logic       valid;
+        logic       slot;
+        logic [2:0] kind;
+        logic [2:0] component;
+    } lane_step_t;
+
+    typedef struct packed {
+        logic valid;
+        logic slot;
+        logic denominator;
+    } recip_step_t;
+
+    typedef struct packed {
+        lane_step_t [1:0] lane;
+        recip_step_t      recip;
+    } plan_t;
+
+    function automatic lane_step_t lane_step(input logic slot, input logic [2:0] kind, input logic [2:0] component);
+        return '{valid: 1'b1, slot: slot, kind: kind, component: component};
+    endfunction
+
+    function automatic recip_step_t recip_step(input logic slot, input logic denominator);
+        return '{valid: 1'b1, slot: slot, denominator: denominator};
+    endfunction
+
+    // Slot A starts at step 0 and slot B at step 1, one reciprocal behind.
+    // The critical chain p_w, num_w, rden, q and viewport goes first, and
+    // the rest fills the gaps. Each result has a fixed lane: X, x and the
+    // numerators on lane 0; Y, y, z, w and s on lane 1; Z, iw, b1 and b2 on
+    // the lane of their slot. Z is the last result of a slot, a bundle after
+    // its X and Y. The fan round leaves out the clip-space results x, y, z
+    // and w, whose numerators are checked instead.
+    function automatic plan_t step_plan(input logic [4:0] round_step, input logic fan_round);
+        plan_t plan;
+        logic  slot;
+        plan = '0;
+        slot = round_step[0];
+        case (round_step)
+            5'd0, 5'd1: begin
+                plan.lane[0] = lane_step(slot, KIND_PRODUCT, COMPONENT_W);
+                plan.lane[1] = lane_step(slot, KIND_DIFF, COMPONENT_X);
+            end
+            5'd2, 5'd3: begin
+                plan.lane[0] = lane_step(slot, KIND_PRODUCT, COMPONENT_X);
+                plan.lane[1] = lane_step(slot, KIND_PRODUCT, COMPONENT_Y);
+            end
+            5'd4, 5'd5: begin
+                plan.lane[0] = lane_step(slot, KIND_PRODUCT, COMPONENT_Z);
+                plan.lane[1] = lane_step(slot, KIND_PRODUCT, COMPONENT_B1);
+            end
+            5'd6, 5'd7: begin
+                plan.lane[0] = lane_step(slot, KIND_NUMERATOR, COMPONENT_W);
+                plan.lane[1] = lane_step(slot, KIND_PRODUCT, COMPONENT_B2);
+                plan.recip   = recip_step(slot, 1'b0);
+            end
+            5'd8, 5'd9: begin
+                plan.lane[0] = lane_step(slot, KIND_NUMERATOR, COMPONENT_X);
+                plan.lane[1] = lane_step(slot, KIND_NUMERATOR, COMPONENT_Y);
+            end
+            5'd10, 5'd11: begin
+                plan.lane[0] = lane_step(slot, KIND_NUMERATOR, COMPONENT_Z);
+                plan.lane[1] = lane_step(slot, KIND_NUMERATOR, COMPONENT_B1);
+            end
+            5'd12, 5'd13: begin
+                plan.lane[0] = lane_step(slot, KIND_NUMERATOR, COMPONENT_B2);
+                if (!fan_round) begin
+                    plan.lane[1] = lane_step(slot, KIND_CLIP, COMPONENT_W);
+                end
+                plan.recip   = recip_step(slot, 1'b1);
+            end
+            5'd14, 5'd15: begin
+                if (!fan_round) begin
+                    plan.lane[0] = lane_step(slot, KIND_CLIP, COMPONENT_X);
+                    plan.lane[1] = lane_step(slot, KIND_CLIP, COMPONENT_Y);
+                end
+            end
+            5'd16: begin
+                plan.lane[0] = lane_step(SLOT_A, KIND_CLIP, COMPONENT_B1);
+                if (!fan_round) begin
+                    plan.lane[1] = lane_step(SLOT_A, KIND_CLIP, COMPONENT_Z);
+                end
+            end
+            5'd17, 5'd18: begin
+                plan.lane[0] = lane_step(!slot, KIND_PROJECT, COMPONENT_X);
+                plan.lane[1] = lane_step(!slot, KIND_PROJECT, COMPONENT_Y);
+            end
+            5'd19: begin
+                plan.lane[0] = lane_step(SLOT_A, KIND_PROJECT, COMPONENT_Z);
+                plan.lane[1] = fan_round ? lane_step(SLOT_B, KIND_PROJECT, COMPONENT_Z) : lane_step(SLOT_B, KIND_CLIP, COMPONENT_Z);
+            end
+            5'd20: begin
+                plan.lane[0] = fan_round ? lane_step(SLOT_A, KIND_INV_W, COMPONENT_X) : lane_step(SLOT_B, KIND_PROJECT, COMPONENT_Z);
+                plan.lane[1] = lane_step(SLOT_B, KIND_INV_W, COMPONENT_X);
+            end
+            5'd21: begin
+                plan.lane[0] = fan_round ? lane_step(SLOT_A, KIND_CLIP, COMPONENT_B2) : lane_step(SLOT_A, KIND_INV_W, COMPONENT_X);
+                plan.lane[1] = lane_step(SLOT_B, KIND_CLIP, COMPONENT_B1);
+            end
+            5'd22: begin
+                if (!fan_round) begin
+                    plan.lane[0] = lane_step(SLOT_A, KIND_CLIP, COMPONENT_B2);
+                end
+                plan.lane[1] = lane_step(SLOT_B, KIND_CLIP, COMPONENT_B2);
+            end
+            5'd23, 5'd24: begin
+                plan.lane[0] = lane_step(!slot, KIND_VIEWPORT, COMPONENT_X);
+                plan.lane[1] = lane_step(!slot, KIND_VIEWPORT, COMPONENT_Y);
+            end
+            5'd25: begin
+                plan.lane[0] = lane_step(SLOT_A, KIND_VIEWPORT, COMPONENT_Z);
+                if (fan_round) begin
+                    plan.lane[1] = lane_step(SLOT_B, KIND_VIEWPORT, COMPONENT_Z);
+                end
+            end
+            5'd26: begin
+                if (!fan_round) begin
+                    plan.lane[1] = lane_step(SLOT_B, KIND_VIEWPORT, COMPONENT_Z);
+                end
+            end
+            default: begin
+            end
+        endcase
+        return plan;
     endfunction
 
     function automatic operand_t immediate(input logic [31:0] value);
@@ -157,15 +315,41 @@ module pc_clip_engine
     //  Clip-space store reads
     // ------------------------------------------------------------------------
 
+    // The vertices are read in the order 2, 0, 1, or 1, 2, 0 when the
+    // outcodes of the first plane show vertex 1 alone on its side, so that
+    // the first two end an edge that crosses the plane. Its intersection then
+    // starts before the third distance is back.
+    function automatic logic [1:0] vertex_at(input logic [1:0] position, input logic rotate);
+        case (position)
+            2'd0:    return rotate ? 2'd1 : 2'd2;
+            2'd1:    return rotate ? 2'd2 : 2'd0;
+            default: return rotate ? 2'd0 : 2'd1;
+        endcase
+    endfunction
+
     logic       read_busy;
     logic [1:0] read_count;
     logic       arrive;
-    logic [1:0] arrive_index;
+    logic [1:0] arrive_position;
+    logic [1:0] arrive_vertex;
+    logic       order_rotate;
+    logic       request_rotate;
+
+    always_comb begin
+        logic [2:0] first_plane;
+        logic [2:0] outside;
+        first_plane = lowest_plane(clip_request.planes);
+        for (int k = 0; k < 3; k++) begin
+            outside[k] = clip_request.screen[k].outcodes[OC_NEAR + int'(first_plane)];
+        end
+        request_rotate = (outside[0] == outside[2]) && (outside[1] != outside[0]);
+    end
 
     // The first read goes out in the accept cycle, from the request itself.
     always_comb begin
         clip_read_enable = accept || read_busy;
-        clip_read_slot   = accept ? clip_request.slots[0] : slots[read_count];
+        clip_read_slot   = accept ? clip_request.slots[vertex_at(2'd0, request_rotate)]
+                                  : slots[vertex_at(read_count, order_rotate)];
     end
 
     always_ff @(posedge clk) begin
@@ -174,11 +358,12 @@ module pc_clip_engine
             read_count <= 2'd0;
             arrive     <= 1'b0;
         end else begin
-            arrive       <= clip_read_enable;
-            arrive_index <= accept ? 2'd0 : read_count;
+            arrive          <= clip_read_enable;
+            arrive_position <= accept ? 2'd0 : read_count;
             if (accept) begin
-                read_busy  <= 1'b1;
-                read_count <= 2'd1;
+                read_busy    <= 1'b1;
+                read_count   <= 2'd1;
+                order_rotate <= request_rotate;
             end else if (read_busy) begin
                 read_busy  <= (read_count != 2'd2);
                 read_count <= read_count + 2'd1;
@@ -186,7 +371,8 @@ module pc_clip_engine
         end
     end
 
-    assign clip_reads_done = arrive && arrive_index == 2'd2;
+    assign arrive_vertex   = vertex_at(arrive_position, order_rotate);
+    assign clip_reads_done = arrive && arrive_position == 2'd2;
 
     // ------------------------------------------------------------------------
     //  Polygon SRAMs
@@ -270,9 +456,25 @@ module pc_clip_engine
         .gated_clk   (bundle_clk)
     );
 
+    // A reciprocal of the engine always reads and writes a register, so only
+    // those fields are held.
+    logic       recip_valid;
+    logic [4:0] recip_source;
+    logic [4:0] recip_dest;
+
     always_ff @(posedge bundle_clk) begin
         bundle_lane_ops <= next_lane_ops;
-        bundle_recip_op <= next_recip_op;
+        recip_valid     <= next_recip_op.valid;
+        recip_source    <= next_recip_op.a.index;
+        recip_dest      <= next_recip_op.dest;
+    end
+
+    always_comb begin
+        bundle_recip_op           = '0;
+        bundle_recip_op.valid     = recip_valid;
+        bundle_recip_op.a         = register(recip_source);
+        bundle_recip_op.write_reg = recip_valid;
+        bundle_recip_op.dest      = recip_dest;
     end
 
     // ------------------------------------------------------------------------
@@ -301,20 +503,25 @@ module pc_clip_engine
     logic        distance_capture;
     logic [31:0] capture_value;
     logic [3:0]  capture_index;
+    logic        capture_inside;
+    logic [3:0]  distance_vertex;
     logic        evaluate;
 
     assign z_plane = (plane < 3'd2);
 
-    // operands from the clip-space words or from the source SRAM
+    // operands from the clip-space words, in read order, or from the source SRAM
     always_comb begin
         logic [127:0] word;
-        word = (arrive && arrive_index == issue_index[1:0])
-             ? clip_read_word
-             : {hold[issue_index[1:0]][3], hold[issue_index[1:0]][2],
-                hold[issue_index[1:0]][1], hold[issue_index[1:0]][0]};
+        logic [1:0]   vertex;
+        logic         arriving;
+        vertex   = vertex_at(issue_index[1:0], order_rotate);
+        arriving = arrive && arrive_position == issue_index[1:0];
+        word     = arriving ? clip_read_word
+                            : {hold[vertex][3], hold[vertex][2], hold[vertex][1], hold[vertex][0]};
+        distance_vertex = source_original ? {2'd0, vertex} : issue_index;
 
         if (source_original) begin
-            distance_ready = hold_ready[issue_index[1:0]] || (arrive && arrive_index == issue_index[1:0]);
+            distance_ready = hold_ready[vertex] || arriving;
             distance_w     = word[127:96];
             case (plane)
                 3'd0, 3'd1: distance_addend = word[95:64];
@@ -340,13 +547,14 @@ module pc_clip_engine
         endcase
         distance_op.c      = immediate(distance_addend);
         distance_op.tap    = 1'b1;
-        distance_op.tap_id = {2'b00, issue_index};
+        distance_op.tap_id = {2'b00, distance_vertex};
     end
 
     assign distance_capture = results[0].valid && results[0].client == CLIENT_CLIP && results[0].tap
                            && results[0].tap_id[5:4] == 2'b00;
     assign capture_value    = results[0].value;
     assign capture_index    = results[0].tap_id[3:0];
+    assign capture_inside   = !capture_value[31] || capture_value[30:0] == 31'd0;
 
     for (genvar k = 0; k < VERTICES; k++) begin : g_distance
         logic        distance_clk;
@@ -492,37 +700,183 @@ module pc_clip_engine
     end
 
     // ------------------------------------------------------------------------
+    //  Early start from the first two distances
+    // ------------------------------------------------------------------------
+
+    // In a pass over the original vertices the first two vertices read end
+    // edge 0 (vertices 2 and 0), always the first intersection, or edge 2
+    // (vertices 1 and 2), always the second. When the second distance comes
+    // off the result bus on the other side of the plane from the first, slot
+    // A takes that edge at once, and swap records that it holds the second
+    // intersection. Slot B then takes the other crossing edge, which ends at
+    // the third vertex, with the third distance. The outcodes only choose the
+    // read order, so a wrong guess costs time, not results: otherwise the
+    // pass waits for all its distances.
+    logic [1:0]  first_vertex;
+    logic [1:0]  second_vertex;
+    logic [1:0]  third_vertex;
+    logic        early_window;
+    logic        early_start;
+    logic        late_load;
+    logic        late_wait;
+    logic        walk_pending;
+    logic        swap;
+
+    assign first_vertex  = vertex_at(2'd0, order_rotate);
+    assign second_vertex = vertex_at(2'd1, order_rotate);
+    assign third_vertex  = vertex_at(2'd2, order_rotate);
+    assign early_window  = state == S_DIST && source_original && received == 5'd1;
+    assign early_start   = early_window && distance_capture && issue_index == vertex_count
+                        && capture_inside != inside_plane[first_vertex];
+    assign late_load     = late_wait && distance_capture;
+
+    logic [1:0]  early_inside_vertex;
+    logic [1:0]  early_outside_vertex;
+
+    assign early_inside_vertex  = inside_plane[first_vertex] ? first_vertex : second_vertex;
+    assign early_outside_vertex = inside_plane[first_vertex] ? second_vertex : first_vertex;
+
+    // ------------------------------------------------------------------------
     //  Intersection slots
     // ------------------------------------------------------------------------
 
     logic [4:0]          round_step;
     logic [3:0]          round_ordinal;
     logic [1:0]          slot_used;
-    logic                slot_load;
+    logic [1:0]          slot_load;
+    logic [1:0]          slot_bypass;
+    logic [1:0][31:0]    slot_load_inside;
+    logic [1:0][31:0]    slot_load_outside;
+    logic [1:0][1:0]     slot_load_hold_inside;
+    logic [1:0][1:0]     slot_load_hold_outside;
     logic [1:0][1:0]     slot_hold_inside;
     logic [1:0][1:0]     slot_hold_outside;
+    logic [1:0][1:0]     hold_inside_now;
+    logic [1:0][1:0]     hold_outside_now;
     logic [3:0][3:0]     load_vertex;
 
-    logic [1:0][4:0]     slot_step;
-    logic [1:0]          slot_from_outside;
-    logic [1:0][2:0]     slot_component;
-    logic [1:0][31:0]    slot_word;
-    lane_op_t [1:0]      slot_lane_op;
-    recip_op_t [1:0]     slot_recip_op;
+    logic [1:0][31:0]    slot_inside_scaled;
+    logic [1:0][31:0]    slot_outside_scaled;
+    logic [1:0][31:0]    slot_difference;
     logic [1:0]          slot_done;
     logic [1:0]          slot_not_finite;
     logic [1:0][5:0][31:0] slot_clip;
     out_vertex_t [1:0]   slot_screen;
 
-    assign slot_load    = pair_find;
-    assign slot_step[0] = round_step;
-    assign slot_step[1] = round_step - 5'd1;
+    // Slot A scales the early edge or its pair of a round. Slot B scales
+    // both candidates of the late edge beside the sign test of the third
+    // distance, which then only picks one, or its pair of a round. Every
+    // other select is a register, so that only the enables wait for the
+    // signs on the result bus.
+    logic [31:0] scale_a_inside;
+    logic [31:0] scale_a_outside;
+    logic [31:0] scale_b_inside;
+    logic [31:0] scale_b_outside;
+    logic [31:0] late_out_inside;
+    logic [31:0] late_out_outside;
 
+    pc_clip_scale u_scale_a (
+        .inside_distance  (!early_window ? pair_inside_distance[0]
+                           : (inside_plane[first_vertex] ? distance[first_vertex] : capture_value)),
+        .outside_distance (!early_window ? pair_outside_distance[0]
+                           : (inside_plane[first_vertex] ? capture_value : distance[first_vertex])),
+        .inside_scaled    (scale_a_inside),
+        .outside_scaled   (scale_a_outside)
+    );
+
+    // the late edge with the third vertex inside
+    pc_clip_scale u_scale_b (
+        .inside_distance  (late_wait ? capture_value : pair_inside_distance[1]),
+        .outside_distance (late_wait ? distance[early_outside_vertex] : pair_outside_distance[1]),
+        .inside_scaled    (scale_b_inside),
+        .outside_scaled   (scale_b_outside)
+    );
+
+    // the late edge with the third vertex outside
+    pc_clip_scale u_scale_late (
+        .inside_distance  (distance[early_inside_vertex]),
+        .outside_distance (capture_value),
+        .inside_scaled    (late_out_inside),
+        .outside_scaled   (late_out_outside)
+    );
+
+    // slot loads: the early edge, the late edge, or the pairs of a round
     always_comb begin
+        slot_load[0]   = pair_find || early_start;
+        slot_load[1]   = pair_find || late_load;
+        slot_bypass[0] = state == S_DIST;
+        slot_bypass[1] = late_wait;
+
+        slot_load_inside[0]  = scale_a_inside;
+        slot_load_outside[0] = scale_a_outside;
+        slot_load_inside[1]  = (late_wait && !capture_inside) ? late_out_inside : scale_b_inside;
+        slot_load_outside[1] = (late_wait && !capture_inside) ? late_out_outside : scale_b_outside;
+
         for (int k = 0; k < 2; k++) begin
-            logic [1:0] index;
-            index = slot_from_outside[k] ? slot_hold_outside[k] : slot_hold_inside[k];
-            slot_word[k] = (slot_component[k] < 3'd6) ? hold[index][slot_component[k]] : 32'd0;
+            if (source_original) begin
+                slot_load_hold_inside[k]  = pair_inside[k][1:0];
+                slot_load_hold_outside[k] = pair_outside[k][1:0];
+            end else begin
+                slot_load_hold_inside[k]  = {1'(k), 1'b0};
+                slot_load_hold_outside[k] = {1'(k), 1'b1};
+            end
+        end
+        if (early_window) begin
+            slot_load_hold_inside[0]  = early_inside_vertex;
+            slot_load_hold_outside[0] = early_outside_vertex;
+        end
+        if (late_wait) begin
+            slot_load_hold_inside[1]  = capture_inside ? third_vertex : early_inside_vertex;
+            slot_load_hold_outside[1] = capture_inside ? early_outside_vertex : third_vertex;
+        end
+
+        for (int k = 0; k < 2; k++) begin
+            hold_inside_now[k]  = slot_bypass[k] ? slot_load_hold_inside[k] : slot_hold_inside[k];
+            hold_outside_now[k] = slot_bypass[k] ? slot_load_hold_outside[k] : slot_hold_outside[k];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 2; k++) begin
+            if (slot_load[k]) begin
+                slot_hold_inside[k]  <= slot_load_hold_inside[k];
+                slot_hold_outside[k] <= slot_load_hold_outside[k];
+            end
+        end
+    end
+
+    // snaps: X on lane 0 and Y on lane 1
+    logic [1:0]       snap_load;
+    logic [1:0][23:0] snapped;
+    logic [1:0]       snap_slot;
+    logic [1:0]       snap_pending;
+
+    for (genvar k = 0; k < 2; k++) begin : g_snap
+        assign snap_load[k] = results[k].valid && results[k].client == CLIENT_CLIP && results[k].tap
+                           && results[k].tap_id[5] && results[k].tap_id[3:0] == CODE_X + 4'(k);
+
+        pc_clip_snap u_snap (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .load    (snap_load[k]),
+            .value   (results[k].value),
+            .snapped (snapped[k])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            snap_pending <= '0;
+        end else begin
+            snap_pending <= snap_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 2; k++) begin
+            if (snap_load[k]) begin
+                snap_slot[k] <= results[k].tap_id[4];
+            end
         end
     end
 
@@ -533,17 +887,18 @@ module pc_clip_engine
             .clk                   (clk),
             .reset                 (reset),
             .scan_en               (scan_en),
-            .load                  (slot_load),
-            .load_inside_distance  (pair_inside_distance[k]),
-            .load_outside_distance (pair_outside_distance[k]),
-            .active                (slot_used[k]),
-            .step                  (slot_step[k]),
-            .word_from_outside     (slot_from_outside[k]),
-            .word_component        (slot_component[k]),
-            .vertex_word           (slot_word[k]),
-            .lane_op               (slot_lane_op[k]),
-            .recip_op              (slot_recip_op[k]),
+            .load                  (slot_load[k]),
+            .load_inside_scaled    (slot_load_inside[k]),
+            .load_outside_scaled   (slot_load_outside[k]),
+            .bypass                (slot_bypass[k]),
+            .inside_scaled         (slot_inside_scaled[k]),
+            .outside_scaled        (slot_outside_scaled[k]),
+            .difference            (slot_difference[k]),
             .results               (results),
+            .screen_x_write        (snap_pending[0] && snap_slot[0] == 1'(k)),
+            .screen_y_write        (snap_pending[1] && snap_slot[1] == 1'(k)),
+            .snapped_x             (snapped[0]),
+            .snapped_y             (snapped[1]),
             .done                  (slot_done[k]),
             .not_finite            (slot_not_finite[k]),
             .clip_data             (slot_clip[k]),
@@ -551,11 +906,155 @@ module pc_clip_engine
         );
     end
 
-    logic round_load;
-    logic slots_done;
-    logic slots_not_finite;
+    // ------------------------------------------------------------------------
+    //  Round bundles
+    // ------------------------------------------------------------------------
 
-    assign round_load       = (state == S_ROUND) && bundle_free;
+    logic   round_active;
+    logic   round_select;
+    logic   round_load;
+    logic   slots_done;
+    logic   slots_not_finite;
+    logic   fan_round;
+    logic   last_step;
+    plan_t  plan;
+
+    // registers of a slot: num_w and rden, s and r01, then x, y, z, b1, b2
+    function automatic logic [4:0] slot_register(input logic slot, input logic [2:0] component);
+        logic [4:0] first;
+        first = slot ? 5'd24 : 5'd17;
+        case (component)
+            COMPONENT_X:  return first + 5'd2;
+            COMPONENT_Y:  return first + 5'd3;
+            COMPONENT_Z:  return first + 5'd4;
+            COMPONENT_W:  return first;
+            COMPONENT_B1: return first + 5'd5;
+            default:      return first + 5'd6;
+        endcase
+    endfunction
+
+    function automatic logic [4:0] difference_register(input logic slot);
+        return slot ? 5'd25 : 5'd18;
+    endfunction
+
+    // Products and numerators share a register per component. r01 replaces
+    // s and rden replaces num_w, which keeps a slot within seven registers.
+    function automatic lane_op_t build_op(input lane_step_t plan_step, input logic [31:0] inside_scaled,
+                                          input logic [31:0] outside_scaled, input logic [31:0] word,
+                                          input logic [31:0] difference);
+        lane_op_t   op;
+        logic [4:0] target;
+        logic [5:0] tap_base;
+        op       = '0;
+        target   = slot_register(plan_step.slot, plan_step.component);
+        tap_base = {1'b1, plan_step.slot, 4'd0};
+        case (plan_step.kind)
+            KIND_PRODUCT: begin
+                // p_c = mul(dB', A_c)
+                op.a         = immediate(outside_scaled);
+                op.b         = immediate(word);
+                op.c         = immediate(FP_NEG_ZERO);
+                op.write_reg = 1'b1;
+                op.dest      = target;
+            end
+            KIND_DIFF: begin
+                // s = dA' - dB'
+                op.a             = immediate(inside_scaled);
+                op.b             = immediate(FP_ONE);
+                op.c             = immediate(outside_scaled);
+                op.negate_addend = 1'b1;
+                op.write_reg     = 1'b1;
+                op.dest          = difference_register(plan_step.slot);
+                op.tap           = 1'b1;
+                op.tap_id        = tap_base | {2'd0, CODE_DIFF};
+            end
+            KIND_NUMERATOR: begin
+                // num_c = dA' B_c - p_c, checked for a finite value
+                op.a             = immediate(inside_scaled);
+                op.b             = immediate(word);
+                op.c             = register(target);
+                op.negate_addend = 1'b1;
+                op.write_reg     = 1'b1;
+                op.dest          = target;
+                op.tap           = 1'b1;
+                op.tap_id        = tap_base | {2'd0, CODE_CHECK};
+            end
+            KIND_CLIP: begin
+                // n_c = mul(num_c, r01)
+                op.a      = register(target);
+                op.b      = register(difference_register(plan_step.slot));
+                op.c      = immediate(FP_NEG_ZERO);
+                op.tap    = 1'b1;
+                op.tap_id = tap_base | {3'd0, plan_step.component};
+            end
+            KIND_PROJECT: begin
+                // q_c = mul(num_c, rden)
+                op.a         = register(target);
+                op.b         = register(slot_register(plan_step.slot, COMPONENT_W));
+                op.c         = immediate(FP_NEG_ZERO);
+                op.write_reg = 1'b1;
+                op.dest      = target;
+            end
+            KIND_INV_W: begin
+                // iw = mul(s, rden), with s from its capture, which is safe
+                // because recip(s) waited for s at least two bundles before
+                op.a      = immediate(difference);
+                op.b      = register(slot_register(plan_step.slot, COMPONENT_W));
+                op.c      = immediate(FP_NEG_ZERO);
+                op.tap    = 1'b1;
+                op.tap_id = tap_base | {2'd0, CODE_IW};
+            end
+            default: begin
+                // viewport
+                op.a      = register(target);
+                op.b      = register({2'd0, plan_step.component[1:0], 1'b0});
+                op.c      = register({2'd0, plan_step.component[1:0], 1'b1});
+                op.tap    = 1'b1;
+                op.tap_id = tap_base | {2'd0, CODE_X + {2'd0, plan_step.component[1:0]}};
+            end
+        endcase
+        op.valid = plan_step.valid;
+        return op;
+    endfunction
+
+    assign fan_round    = last_pass;
+    assign plan         = step_plan(round_step, fan_round);
+    assign last_step    = round_step == (fan_round ? LAST_STEP_FAN : LAST_STEP_STORE);
+    assign round_active = state == S_ROUND || early_start;
+    assign round_select = state == S_ROUND || (state == S_DIST && issue_index == vertex_count);
+
+    // Slot B's operations wait for its distances. The contents never wait
+    // for the issue, only the load does.
+    assign round_load = round_active && bundle_free && (round_step == 5'd0 || !late_wait || late_load);
+
+    lane_op_t [1:0] round_lane_ops;
+    recip_op_t      round_recip_op;
+    logic [4:0]     recip_target;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic             slot;
+            logic [1:0]       index;
+            logic [3:0][31:0] component_word;
+            slot  = plan.lane[k].slot;
+            index = (plan.lane[k].kind == KIND_PRODUCT) ? hold_inside_now[slot] : hold_outside_now[slot];
+            for (int v = 0; v < 4; v++) begin
+                component_word[v] = hold[v][plan.lane[k].component];
+            end
+            round_lane_ops[k] = build_op(plan.lane[k], slot_inside_scaled[slot], slot_outside_scaled[slot],
+                                         component_word[index], slot_difference[slot]);
+        end
+
+        // r01 = recip(s) and rden = recip(num_w)
+        recip_target             = plan.recip.denominator ? slot_register(plan.recip.slot, COMPONENT_W)
+                                                          : difference_register(plan.recip.slot);
+        round_recip_op           = '0;
+        round_recip_op.valid     = plan.recip.valid;
+        round_recip_op.a         = register(recip_target);
+        round_recip_op.write_reg = plan.recip.valid;
+        round_recip_op.dest      = recip_target;
+    end
+
     assign slots_done       = (slot_done[0] || !slot_used[0]) && (slot_done[1] || !slot_used[1]);
     assign slots_not_finite = (slot_not_finite[0] && slot_used[0]) || (slot_not_finite[1] && slot_used[1]);
 
@@ -563,12 +1062,9 @@ module pc_clip_engine
         bundle_load   = distance_load || round_load;
         next_lane_ops = '0;
         next_recip_op = '0;
-
-        // the contents never wait for the issue, only the load does
-        if (state == S_ROUND) begin
-            next_lane_ops[0] = slot_lane_op[0];
-            next_lane_ops[1] = slot_lane_op[1];
-            next_recip_op    = slot_recip_op[0].valid ? slot_recip_op[0] : slot_recip_op[1];
+        if (round_select) begin
+            next_lane_ops = round_lane_ops;
+            next_recip_op = round_recip_op;
         end else begin
             next_lane_ops[0] = distance_op;
         end
@@ -609,7 +1105,7 @@ module pc_clip_engine
     logic [2:0] store_word;
     logic [3:0] store_position;
 
-    assign store_position = intersection_position[round_ordinal + {3'd0, store_slot}];
+    assign store_position = intersection_position[round_ordinal + {3'd0, store_slot ^ swap}];
 
     // copy of passed vertices
     logic [4:0]  copy_position;
@@ -620,7 +1116,8 @@ module pc_clip_engine
     logic        copy_write;
     logic        copy_from_ram;
     logic [5:0]  copy_address;
-    logic [63:0] copy_data;
+    logic [1:0]  copy_vertex;
+    logic [2:0]  copy_vertex_word;
     logic [63:0] original_word;
 
     // Copies run beside the round, and stop a cycle before the store of
@@ -630,16 +1127,15 @@ module pc_clip_engine
     assign copy_entry = list[copy_position[3:0]];
     assign copy_issue = copy_run && !copy_entry.intersection;
 
-    // SRAM words of an original vertex
+    // SRAM words of an original vertex, formed in the write cycle from the
+    // vertex registers, which hold still for the whole pass
     always_comb begin
-        logic [1:0] index;
-        index = copy_entry.index[1:0];
-        case (copy_word)
-            3'd0:    original_word = {hold[index][1], hold[index][0]};
-            3'd1:    original_word = {hold[index][3], hold[index][2]};
-            3'd2:    original_word = {buffer[index].b2, buffer[index].b1};
-            3'd3:    original_word = {16'd0, buffer[index].y, buffer[index].x};
-            default: original_word = {buffer[index].inv_w, buffer[index].z};
+        case (copy_vertex_word)
+            3'd0:    original_word = {hold[copy_vertex][1], hold[copy_vertex][0]};
+            3'd1:    original_word = {hold[copy_vertex][3], hold[copy_vertex][2]};
+            3'd2:    original_word = {buffer[copy_vertex].b2, buffer[copy_vertex].b1};
+            3'd3:    original_word = {16'd0, buffer[copy_vertex].y, buffer[copy_vertex].x};
+            default: original_word = {buffer[copy_vertex].inv_w, buffer[copy_vertex].z};
         endcase
     end
 
@@ -670,7 +1166,7 @@ module pc_clip_engine
     always_comb begin
         resolve_now        = 1'b0;
         resolve_start_load = 1'b0;
-        resolve_ref        = REF_SLOT | {2'd0, resolve_entry.index[0]};
+        resolve_ref        = REF_SLOT | {2'd0, resolve_entry.index[0] ^ swap};
         if (resolve_enable) begin
             if (resolve_entry.intersection || source_original) begin
                 resolve_now = (window_count != 2'd3) || message_accept;
@@ -742,7 +1238,7 @@ module pc_clip_engine
         end else if (copy_write) begin
             ram_write_enable  = 1'b1;
             ram_write_address = copy_address;
-            ram_write_data    = copy_from_ram ? ram_read_data : copy_data;
+            ram_write_data    = copy_from_ram ? ram_read_data : original_word;
         end
     end
 
@@ -799,7 +1295,7 @@ module pc_clip_engine
             logic [63:0] pair;
 
             assign from_ram     = load_arrive && load_arrive_hold == 2'(h) && load_arrive_word == 2'(p);
-            assign from_store   = (h < 3) && (p < 2) && arrive && arrive_index == 2'(h);
+            assign from_store   = (h < 3) && (p < 2) && arrive && arrive_vertex == 2'(h);
             assign from_request = (h < 3) && (p == 2) && accept;
 
             pc_clock_gate u_gate (
@@ -880,8 +1376,9 @@ module pc_clip_engine
     //  Sequencer
     // ------------------------------------------------------------------------
 
-    assign walk_start = evaluate && !(outside_count == {1'b0, vertex_count})
-                     && !(outside_count == 5'd0 && more_planes);
+    assign walk_start = (evaluate && !(outside_count == {1'b0, vertex_count})
+                         && !(outside_count == 5'd0 && more_planes))
+                     || (walk_pending && received == {1'b0, vertex_count});
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -898,6 +1395,8 @@ module pc_clip_engine
             resolve_arrive <= 1'b0;
             window_count   <= '0;
             discard        <= 1'b0;
+            late_wait      <= 1'b0;
+            walk_pending   <= 1'b0;
         end else begin
             load_arrive    <= load_issue;
             copy_write     <= copy_issue;
@@ -906,7 +1405,7 @@ module pc_clip_engine
             if (accept) begin
                 hold_ready <= '0;
             end else if (arrive) begin
-                hold_ready[arrive_index] <= 1'b1;
+                hold_ready[arrive_vertex] <= 1'b1;
             end
 
             // distances
@@ -937,6 +1436,18 @@ module pc_clip_engine
                 endcase
             end
 
+            // early start and the late slot
+            if (late_load) begin
+                slot_used[1] <= 1'b1;
+                late_wait    <= 1'b0;
+            end
+            if (walk_start) begin
+                walk_pending <= 1'b0;
+            end
+            if (round_load) begin
+                round_step <= round_step + 5'd1;
+            end
+
             // intersection ends
             if (pair_find) begin
                 load_busy  <= !source_original && pair_valid[0];
@@ -963,7 +1474,8 @@ module pc_clip_engine
                 end
             end
             copy_address  <= vertex_address(copy_position[3:0], copy_word);
-            copy_data     <= original_word;
+            copy_vertex      <= copy_entry.index[1:0];
+            copy_vertex_word <= copy_word;
             copy_from_ram <= !source_original;
 
             // fan vertex loads
@@ -1025,7 +1537,23 @@ module pc_clip_engine
                 end
 
                 S_DIST, S_EVAL: begin
+                    if (early_start) begin
+                        last_pass     <= !more_planes;
+                        round_ordinal <= 4'd0;
+                        changes_left  <= '0;
+                        slot_used     <= 2'b01;
+                        late_wait     <= 1'b1;
+                        walk_pending  <= 1'b1;
+                        swap          <= order_rotate;
+                        window_count  <= 2'd0;
+                        fan_next      <= 5'd0;
+                        fan_number    <= 4'd0;
+                        state         <= S_ROUND;
+                    end else begin
+                        round_step <= 5'd0;
+                    end
                     if (evaluate) begin
+                        swap <= 1'b0;
                         if (outside_count == {1'b0, vertex_count}) begin
                             state <= S_END;
                         end else if (outside_count == 5'd0 && more_planes) begin
@@ -1057,6 +1585,7 @@ module pc_clip_engine
                 end
 
                 S_NEXT: begin
+                    swap          <= 1'b0;
                     changes_left  <= pair_rest & (pair_rest - 1'b1);
                     slot_used     <= pair_valid;
                     round_step    <= 5'd0;
@@ -1071,11 +1600,8 @@ module pc_clip_engine
                 end
 
                 S_ROUND: begin
-                    if (round_load) begin
-                        round_step <= round_step + 5'd1;
-                        if (round_step == LAST_ROUND_STEP) begin
-                            state <= S_DRAIN;
-                        end
+                    if (round_load && last_step) begin
+                        state <= S_DRAIN;
                     end
                 end
 
@@ -1145,13 +1671,6 @@ module pc_clip_engine
             // intersection pairs
             if (pair_find) begin
                 for (int k = 0; k < 2; k++) begin
-                    if (source_original) begin
-                        slot_hold_inside[k]  <= pair_inside[k][1:0];
-                        slot_hold_outside[k] <= pair_outside[k][1:0];
-                    end else begin
-                        slot_hold_inside[k]  <= {1'(k), 1'b0};
-                        slot_hold_outside[k] <= {1'(k), 1'b1};
-                    end
                     load_vertex[2 * k]     <= pair_inside[k];
                     load_vertex[2 * k + 1] <= pair_outside[k];
                 end

@@ -4,7 +4,7 @@
 # ============================================================================
 
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/clip
+BUILD ?= $(ROOT)/build/clip
 SEED  ?= 1
 
 SOURCES := \

@@ -131,6 +131,7 @@ def record(case_number, config, positions, vertices, planes, kind, rng):
     for vertex in vertices:
         words += [vertex.screen_x & 0xFFFFFF, vertex.screen_y & 0xFFFFFF, vertex.screen_z, vertex.inv_w]
     words += [len(messages), kind]
+    words += [vertex.outcodes for vertex in vertices]
     words += [0] * (HEADER_WORDS - len(words))
     for message in messages:
         words += message + [0] * (MESSAGE_WORDS - len(message))
@@ -164,6 +165,19 @@ def outside_count(vertices, plane):
     return sum((v.outcodes >> (CLIP_SHIFT + plane)) & 1 for v in vertices)
 
 
+def lone_vertex(vertices, plane):
+    """The vertex alone on its side of the plane by the outcodes, or None."""
+    sides = [(v.outcodes >> (CLIP_SHIFT + plane)) & 1 for v in vertices]
+    for index in range(3):
+        if sides[index] != sides[index - 1] and sides[index] != sides[(index + 1) % 3]:
+            return index
+    return None
+
+
+def first_plane(planes):
+    return (planes & -planes).bit_length() - 1
+
+
 def outcome_of(vertices, planes, config):
     return expected_messages(vertices, planes, config)[1]
 
@@ -176,15 +190,20 @@ def build(seed):
         config, positions, vertices, planes = found
         cases.append((config, positions, vertices, planes, kind, label))
 
-    # each plane alone, one and two vertices outside
+    # each plane alone, one and two vertices outside, each vertex alone
     for plane in range(6):
         for outside in (1, 2):
-            for _ in range(3):
-                add(search(rng, lambda p, v, c, plane=plane, outside=outside:
-                           p == 1 << plane and outside_count(v, plane) == outside),
-                    KIND_ONE_PLANE, "%s_%d_out" % (PLANE_NAMES[plane], outside))
+            for lone in range(3):
+                add(search(rng, lambda p, v, c, plane=plane, outside=outside, lone=lone:
+                           p == 1 << plane and outside_count(v, plane) == outside
+                           and lone_vertex(v, plane) == lone),
+                    KIND_ONE_PLANE, "%s_%d_out_%d" % (PLANE_NAMES[plane], outside, lone))
 
-    # several planes
+    # several planes, the first with each vertex alone
+    for lone in range(3):
+        add(search(rng, lambda p, v, c, lone=lone: bin(p).count("1") >= 2
+                   and lone_vertex(v, first_plane(p)) == lone, spread=2.5),
+            KIND_OTHER, "several_lone_%d" % lone)
     for _ in range(24):
         add(search(rng, lambda p, v, c: bin(p).count("1") >= 2, spread=2.5),
             KIND_OTHER, "several")
@@ -243,6 +262,37 @@ def build(seed):
     for _ in range(3):
         add(search(rng, lambda p, v, c: p & 0x3 == 0x3, spread=2.0),
             KIND_OTHER, "near_far")
+
+    # Outcodes that disagree with the distances: z + w (or 2w + x) is
+    # negative but below the smallest normal, so the distance is -0 and
+    # inside. With the outside vertex first the early edge never crosses;
+    # with it last the early edge crosses and the late edge is mispredicted.
+    tiny_w = fp32.from_float(2.0 ** -125)
+    tiny_z = 0x80000000 | (tiny_w + 1)
+    tiny_x = 0x80000000 | (fp32.from_float(2.0 ** -124) + 1)
+    gb_config = replace(config, guard=1)
+    for plane_config, tiny in ((config, [encode(0.0), encode(0.0), tiny_z, tiny_w]),
+                               (gb_config, [tiny_x, encode(0.0), encode(0.0), tiny_w])):
+        far_side = [encode(-4.0), encode(0.2), encode(0.3), encode(1.0)] if tiny[0] != encode(0.0) \
+            else [encode(0.1), encode(0.2), encode(-2.0), encode(1.0)]
+        inside = [encode(0.1), encode(0.1), encode(0.1), encode(1.0)]
+        for positions in ([far_side, inside, tiny], [tiny, inside, far_side]):
+            vertices = store_vertices(positions, plane_config)
+            planes = clip_planes(vertices)
+            assert planes and lone_vertex(vertices, first_plane(planes)) == 1
+            cases.append((plane_config, positions, vertices, planes, KIND_OTHER, "mispredicted"))
+
+    # num_w overflows while X, Y, Z and 1/w of its point stay finite, so only
+    # the numerator check discards the primitive in the fan pass
+    for inside_z, inside_w, outside_z, outside_w in ((0xfcda84e3, 0x7f2eb4aa, 0xff3b9a88, 0x7b8b463c),
+                                                     (0xfeeff8db, 0x7f430579, 0xff48e167, 0x7e559fdb)):
+        positions = [[encode(0.0), encode(0.0), inside_z, inside_w],
+                     [encode(0.0), encode(0.0), encode(0.0), encode(1.0)],
+                     [encode(0.0), encode(0.0), outside_z, outside_w]]
+        vertices = store_vertices(positions, config)
+        planes = clip_planes(vertices)
+        assert planes == 1 and outcome_of(vertices, planes, config) == "discard"
+        cases.append((config, positions, vertices, planes, KIND_OTHER, "discard_w"))
 
     # a vertex exactly on the plane
     positions = [[encode(0.0), encode(0.0), encode(-1.0), encode(1.0)],

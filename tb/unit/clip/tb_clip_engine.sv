@@ -213,6 +213,7 @@ module tb_clip_engine;
             clip_request.screen[k].y     = word(number, 27 + 4 * k)[23:0];
             clip_request.screen[k].z     = word(number, 28 + 4 * k);
             clip_request.screen[k].inv_w = word(number, 29 + 4 * k);
+            clip_request.screen[k].outcodes = word(number, 40 + k)[9:0];
         end
         clip_valid = 1'b1;
     endtask
