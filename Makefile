@@ -101,7 +101,7 @@ equiv: $(EQUIV_DIR)/report.json
 
 $(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb tools/equiv_job.py
 	mkdir -p $(EQUIV_DIR)
-	$(EQUIV_JOB) $(EQUIV_DIR) --top $(TOP) --threads $(THREADS) \
+	$(EQUIV_JOB) $(EQUIV_DIR) --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
 	    --netlist $(FLOW_DIR)/8_detail_place.v --reference $(SYNTH_DIR)/ref.v \
 	    --stages $(SYNTH_DIR)/stages $(SYNTH_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
@@ -123,10 +123,43 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
+#  Own checks
+# ----------------------------------------------------------------------------
+
+include tools/xcheck.mk
+
+OWN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+OWN_DEF     ?= $(FLOW_DIR)/8_detail_place.def
+OWN_TREE_DB ?= $(FLOW_DIR)/9_cts.odb
+
+.PHONY: own-checks scan-shift xcheck vt-share utilization clock-tree own-check-tests
+
+own-checks: scan-shift xcheck vt-share utilization clock-tree
+
+scan-shift:
+	python3 scripts/scan_shift.py $(OWN_NETLIST)
+
+xcheck:
+	python3 scripts/xcheck.py --run '$(XCHECK_RUN)'
+	python3 scripts/xcheck.py --run '$(XCHECK_RUN)' --netlist $(OWN_NETLIST)
+
+vt-share:
+	python3 scripts/vt_share.py $(OWN_NETLIST)
+
+utilization:
+	python3 scripts/utilization.py $(OWN_DEF) --start $(FLOW_DIR)/1_floorplan.def
+
+clock-tree:
+	CLOCK_TREE_DB=$(OWN_TREE_DB) timeout 600 $(PNR) scripts/clock_tree.tcl
+
+own-check-tests:
+	python3 tests/own_checks/run.py --xcheck-run '$(XCHECK_RUN)' --pnr '$(PNR)'
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: bench model-test table-check place equiv early check-floorplan
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps
+	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own

@@ -32,10 +32,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_area   [expr {$cell_area / $core_utilization}]
+# The die, which is the block's outline, holds the aspect ratio; the core
+# keeps whole rows and sites inside the margin.
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_width  [expr {round(($die_height * $core_aspect - 2 * $core_margin) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
 
 puts [format "Cell area %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
 

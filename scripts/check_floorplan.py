@@ -144,12 +144,12 @@ class Checker:
                 if master in self.settings["sram_masters"]]
 
     def check_outline(self):
-        x0, y0, x1, y1 = self.core()
+        x0, y0, x1, y1 = self.layout.die
         aspect = (x1 - x0) / (y1 - y0)
         target = float(self.settings["core_aspect"])
-        self.note(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}")
-        if abs(aspect - target) > 0.01 * target:
-            self.fail(f"core aspect {aspect:.3f}, target {target}")
+        self.note(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}")
+        if abs(aspect - target) > 0.002 * target:
+            self.fail(f"die aspect {aspect:.4f}, target {target}")
         if abs(float(self.settings["core_utilization"]) - 0.53) > 1e-6:
             self.fail(f"starting utilization set to {self.settings['core_utilization']}, target 0.53")
 
