@@ -8,8 +8,9 @@
 
 TEST is a run name (workload, clip_latency, random, ahb, errors, ordering,
 reset_core, reset_fabric, review) or 'all', the default. 'random' runs every
-seed listed below. The bench is built once into build/tb/ and every run is
-started from the project root, as sign-off runs it.
+seed listed below. The bench is built once into build/tb/, or the folder that
+TB_BUILD names, and every run is started from the project root, as sign-off
+runs it.
 
 The RTL comes from design.json's "files". --all-rtl takes every rtl/*.sv
 instead, for units not yet listed there. --ports-only builds the bench
@@ -89,7 +90,7 @@ def build(all_rtl, ports_only):
     with open(os.path.join(BUILD, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        print("build failed, see build/tb/build.log")
+        print("build failed, see %s" % os.path.relpath(os.path.join(BUILD, "build.log"), ROOT))
         return False
     return True
 
@@ -140,8 +141,8 @@ def main():
         passed, elapsed = run(name, plusargs, options.period)
         failures += 0 if passed else 1
         total += elapsed
-    print("%d passed, %d failed (%.1f s of simulation, logs in build/tb/)"
-          % (len(selected) - failures, failures, total))
+    print("%d passed, %d failed (%.1f s of simulation, logs in %s)"
+          % (len(selected) - failures, failures, total, os.path.relpath(BUILD, ROOT)))
     return 1 if failures else 0
 
 

@@ -34,6 +34,7 @@ module tb_pevensey_clip;
     localparam int ACTION_COMMIT_FABRIC_RESET = 4;
     localparam int ACTION_COMMIT_HELD         = 5;
     localparam int ACTION_SHADOW_WRITE        = 6;
+    localparam int ACTION_HELD_RESEND         = 7;
 
     localparam int WORD_FLAGS    = 0;
     localparam int WORD_VTX_END  = 1;
@@ -47,6 +48,7 @@ module tb_pevensey_clip;
     localparam int WORD_ACTION   = 22;
     localparam int WORD_ARGUMENT = 23;
     localparam int WORD_ALT      = 24;
+    localparam int WORD_RESEND   = 25;
 
     // ------------------------------------------------------------------------
     //  Register map
@@ -555,17 +557,39 @@ module tb_pevensey_clip;
     //  Resets
     // ------------------------------------------------------------------------
 
-    // hresetn rises with a write and a read already on the bus
+    // hresetn rises with a write already on the bus, and the counters and
+    // STATUS are read before the first snapshot can arrive
     task automatic fabric_release(input logic [31:0] value);
         ahb_queue(0, 1'b1, REG_VP_OX, 3'd2, value);
-        ahb_queue(1, 1'b0, REG_VP_OX, 3'd2, 32'd0);
-        ahb_run(2, 1'b1);
-        if (ahb_error_q[0] || ahb_error_q[1]) begin
-            fail("ERROR response in the first cycles after hresetn");
+        for (int k = 0; k < 5; k++) begin
+            ahb_queue(1 + k, 1'b0, REG_CNT_VERTEX + 12'(4 * k), 3'd2, 32'd0);
         end
-        if (ahb_rdata_q[1] !== value) begin
+        ahb_queue(6, 1'b0, REG_STATUS, 3'd2, 32'd0);
+        ahb_queue(7, 1'b0, REG_VP_OX, 3'd2, 32'd0);
+        ahb_run(8, 1'b1);
+        for (int k = 0; k < 8; k++) begin
+            if (ahb_error_q[k]) begin
+                fail($sformatf("ERROR response to 0x%03h in the first cycles after hresetn", ahb_addr_q[k]));
+            end
+        end
+        if (ahb_rdata_q[7] !== value) begin
             fail($sformatf("write in the first cycle after hresetn lost: VP_OX reads %h, wrote %h",
-                           ahb_rdata_q[1], value));
+                           ahb_rdata_q[7], value));
+        end
+
+        // no snapshot yet, so the counters and STATUS but bits 0 and 1 read 0
+        if (!ahb_rdata_q[6][12]) begin
+            if (ahb_rdata_q[6][31:2] !== 30'd0) begin
+                fail($sformatf("STATUS reads %h before the first snapshot", ahb_rdata_q[6]));
+            end
+            for (int k = 1; k < 6; k++) begin
+                if (ahb_rdata_q[k] !== 32'd0) begin
+                    fail($sformatf("register 0x%03h reads %h before the first snapshot", ahb_addr_q[k],
+                                   ahb_rdata_q[k]));
+                end
+            end
+        end else begin
+            $display("note: snapshot already valid in the first cycles after hresetn");
         end
     endtask
 
@@ -724,6 +748,42 @@ module tb_pevensey_clip;
         end
     endtask
 
+    // The core holds a captured commit behind a full order buffer when
+    // hresetn drops its request, and a second commit is written before the
+    // first is applied. Both must be applied, the second last.
+    task automatic held_resend(input int phase);
+        logic [31:0] status;
+        int          delay;
+
+        delay = word(phase, WORD_ARGUMENT);
+        wait_commit_idle();
+        write_config(phase);
+        ahb_write(REG_COMMIT, 32'h1);
+        status = 0;
+        for (int poll = 0; poll < 400 && !status[2]; poll++) begin
+            ahb_read(REG_STATUS, status);
+        end
+        if (!status[2]) begin
+            fail("commit never seen waiting in the core before hresetn");
+        end
+
+        fabric_reset_pulse(word(phase, WORD_REGS + 1));
+        for (int k = 0; k < 6; k++) begin
+            ahb_write(12'(4 * k), word(phase, WORD_REGS + k));
+        end
+        ahb_write(REG_GUARD, word(phase, WORD_RESEND));
+        ahb_write(REG_CULL, word(phase, WORD_RESEND + 1));
+        ahb_write(REG_COMMIT, 32'h1);
+
+        // A later release in each phase moves the end of the first apply
+        // against the second request cycle by cycle.
+        wait_cycles(12 + delay);
+        tri_hold = 1'b0;
+        wait_commit_idle();
+        wait_status_fields(9'(word(phase, WORD_ALT)),
+                           $sformatf("second commit after hresetn, setup released %0d cycles later", delay));
+    endtask
+
     // ------------------------------------------------------------------------
     //  Register test
     // ------------------------------------------------------------------------
@@ -867,7 +927,7 @@ module tb_pevensey_clip;
             fabric_reset_pulse(32'h4100_0000 + argument);
             check_either(phase, $sformatf("hresetn %0d hclk cycles after a commit", argument));
         end
-        if (action == ACTION_COMMIT_HELD) begin
+        if (action == ACTION_COMMIT_HELD || action == ACTION_HELD_RESEND) begin
             core_step();
             tri_hold = 1'b1;
         end
@@ -961,6 +1021,10 @@ module tb_pevensey_clip;
 
         while (vertex_accepted < vertex_limit || index_accepted < word(phase, WORD_IDX_END)) begin
             core_step();
+        end
+
+        if (action == ACTION_HELD_RESEND) begin
+            held_resend(phase);
         end
 
         if ((flags & FLAG_CHECK) != 0) begin
