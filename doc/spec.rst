@@ -351,7 +351,8 @@ Every accepted vertex is numbered in order. A triangle uses, for each slot,
 the newest vertex for that slot accepted at or before the cycle in which its
 index beat was accepted. A vertex and a beat accepted in the same cycle count
 as the vertex first. Every index beat records the number of vertices accepted
-by then and waits until that many have retired (read after write). A vertex
+by then and waits until that many have retired (read after write). A beat skips the queue when the
+queue and the read stages are empty and its vertices have retired. A vertex
 waits to write its slot until every index beat accepted before it has read
 that slot from both stores (write after read). An index queue of sixteen beats
 sits between the port and the screen-store read.
@@ -420,7 +421,10 @@ Three 128 x 64 SRAMs ``u_beat0`` to ``u_beat2`` hold 128 beats of 192 bits.
 Each reservation has a completion record with a done bit and the number of
 triangles that survived. The reader waits for done, sends the surviving
 triangles, sets the last-triangle bit on every beat of the last one, and skips
-the rest of the reserved entries. A two-entry skid buffer drives the setup
+the rest of the reserved entries. A completion can arrive before the last
+beats of its record are written, but only when the reader, reading one beat a
+cycle from then on, cannot reach a beat before the cycle after its write. A
+two-entry skid buffer drives the setup
 port, so ``tri_ready`` has a registered path.
 
 7. Microarchitecture

@@ -117,6 +117,7 @@ module pc_assembler
     //  Index queue
     // ========================================================================
 
+    logic            queue_push;
     logic            head_valid;
     logic            head_ready;
     logic [2:0][7:0] head_slots;
@@ -127,7 +128,7 @@ module pc_assembler
     pc_index_queue u_queue (
         .clk           (clk),
         .reset         (reset),
-        .push          (port_valid),
+        .push          (queue_push),
         .push_slots    (port_slots),
         .push_tag      (port_data[31:24]),
         .push_count    (port_count),
@@ -155,6 +156,7 @@ module pc_assembler
     logic [2:0]      last_stale;
     logic [2:0]      stale_now;
     logic [2:0]      head_query_match;
+    logic [2:0]      port_query_match;
 
     logic            plan_valid;
     logic [2:0][7:0] plan_slots;
@@ -171,6 +173,14 @@ module pc_assembler
     logic            plan_move;
     logic            plan_load;
 
+    logic            port_range_error;
+    logic [2:0][1:0] port_source;
+    logic [2:0]      port_need;
+    logic [7:0]      port_behind;
+    logic            pipe_empty;
+    logic            bypass_read;
+    logic            bypass;
+
     function automatic logic query_match(input logic       valid,
                                          input logic [6:0] query_slot,
                                          input logic [7:0] query_number,
@@ -179,6 +189,21 @@ module pc_assembler
         logic [7:0] distance;
         distance = query_number - count;
         return valid & (slot == {1'b0, query_slot}) & ~distance[7];
+    endfunction
+
+    // held vertex k that slot j can reuse, or 3 for none
+    function automatic logic [1:0] reuse_source(input logic [7:0]      slot,
+                                                input logic            usable,
+                                                input logic [2:0]      stale,
+                                                input logic [2:0][7:0] held);
+        logic [1:0] source;
+        source = 2'd3;
+        for (int k = 2; k >= 0; k--) begin
+            if (usable && !stale[k] && slot == held[k]) begin
+                source = 2'(k);
+            end
+        end
+        return source;
     endfunction
 
     // A held vertex is stale once a vertex for its slot, numbered at or after
@@ -190,21 +215,34 @@ module pc_assembler
                                               last_slots[k], last_count);
             head_query_match[k] = query_match(war_query_valid, war_query_slot, war_query_number,
                                               head_slots[k], head_count);
+            port_query_match[k] = query_match(war_query_valid, war_query_slot, war_query_number,
+                                              port_slots[k], port_count);
         end
     end
 
     always_comb begin
         head_range_error = head_slots[0][7] | head_slots[1][7] | head_slots[2][7];
         for (int j = 0; j < 3; j++) begin
-            head_source[j] = 2'd3;
-            for (int k = 2; k >= 0; k--) begin
-                if (last_usable && !stale_now[k] && head_slots[j] == last_slots[k]) begin
-                    head_source[j] = 2'(k);
-                end
-            end
-            head_need[j] = ~head_range_error & (head_source[j] == 2'd3);
+            head_source[j] = reuse_source(head_slots[j], last_usable, stale_now, last_slots);
+            head_need[j]   = ~head_range_error & (head_source[j] == 2'd3);
         end
         head_first = head_need[0] ? 2'd0 : (head_need[1] ? 2'd1 : 2'd2);
+    end
+
+    // Queue bypass. With the queue, plan and decision stages empty, the port
+    // stage reads slot 0 itself, and a beat whose vertices have retired moves
+    // straight to the decision stage. Slot 0 is read even when it could be
+    // reused, because the store then holds the same vertex. The registered
+    // stale bits suffice here, because every vertex between the two beats
+    // has retired and so asked to write in an earlier cycle.
+    always_comb begin
+        port_range_error = port_slots[0][7] | port_slots[1][7] | port_slots[2][7];
+        port_source[0]   = 2'd3;
+        port_need[0]     = ~port_range_error;
+        for (int j = 1; j < 3; j++) begin
+            port_source[j] = reuse_source(port_slots[j], last_usable, last_stale, last_slots);
+            port_need[j]   = ~port_range_error & (port_source[j] == 2'd3);
+        end
     end
 
     assign plan_load = head_valid & head_ready & (~plan_valid | plan_move);
@@ -220,6 +258,9 @@ module pc_assembler
                 plan_valid  <= 1'b1;
                 last_usable <= ~head_range_error;
                 last_stale  <= head_query_match;
+            end else if (bypass) begin
+                last_usable <= ~port_range_error;
+                last_stale  <= port_query_match;
             end else begin
                 last_stale <= stale_now;
                 if (plan_move) begin
@@ -239,6 +280,9 @@ module pc_assembler
             plan_first       <= head_first;
             last_slots       <= head_slots;
             last_count       <= head_count;
+        end else if (bypass) begin
+            last_slots       <= port_slots;
+            last_count       <= port_count;
         end
     end
 
@@ -264,26 +308,65 @@ module pc_assembler
     logic                   decide_complete;
     logic                   decide_accept;
     logic                   decide_consume;
+    logic                   decide_load;
+
+    logic [2:0][7:0]        load_slots;
+    logic [7:0]             load_tag;
+    logic                   load_range_error;
+    logic [2:0][1:0]        load_source;
+    logic [2:0]             load_need;
+    logic [1:0]             load_first;
+
+    assign port_behind = retired_count - port_count;
+    assign pipe_empty  = (queue_occupancy == '0) & ~plan_valid & ~decide_valid;
+    assign bypass_read = port_valid & pipe_empty;
+    assign bypass      = bypass_read & ~port_behind[7];
+    assign queue_push  = port_valid & ~bypass;
 
     // screen reads: the decision stage's own first, else the plan stage's
-    // first read, which counts only if the beat moves on in this cycle
+    // first read, which counts only if the beat moves on in this cycle, else
+    // the port stage's read of slot 0
     assign decide_more = decide_valid & (|decide_pending);
     assign decide_next = decide_pending[0] ? 2'd0 : (decide_pending[1] ? 2'd1 : 2'd2);
 
-    assign screen_read_enable = decide_more | (plan_valid & (|plan_need));
+    assign screen_read_enable = decide_more | (plan_valid & (|plan_need)) | bypass_read;
     always_comb begin
         logic [1:0] position;
         position = decide_more ? decide_next : plan_first;
-        case (position)
-            2'd0:    screen_read_slot = decide_more ? decide_slots[0][6:0] : plan_slots[0][6:0];
-            2'd1:    screen_read_slot = decide_more ? decide_slots[1][6:0] : plan_slots[1][6:0];
-            default: screen_read_slot = decide_more ? decide_slots[2][6:0] : plan_slots[2][6:0];
-        endcase
+        if (!decide_more && !plan_valid) begin
+            screen_read_slot = port_slots[0][6:0];
+        end else begin
+            case (position)
+                2'd0:    screen_read_slot = decide_more ? decide_slots[0][6:0] : plan_slots[0][6:0];
+                2'd1:    screen_read_slot = decide_more ? decide_slots[1][6:0] : plan_slots[1][6:0];
+                default: screen_read_slot = decide_more ? decide_slots[2][6:0] : plan_slots[2][6:0];
+            endcase
+        end
     end
 
     assign decide_complete = decide_valid & ~(|decide_pending) & ~return_valid;
     assign decide_accept   = ~decide_valid | decide_consume;
     assign plan_move       = plan_valid & decide_accept;
+    assign decide_load     = plan_move | bypass;
+
+    // the plan stage and the bypass never load in one cycle
+    always_comb begin
+        if (plan_valid) begin
+            load_slots       = plan_slots;
+            load_tag         = plan_tag;
+            load_range_error = plan_range_error;
+            load_source      = plan_source;
+            load_need        = plan_need;
+            load_first       = plan_first;
+        end else begin
+            load_slots       = port_slots;
+            load_tag         = port_data[31:24];
+            load_range_error = port_range_error;
+            load_source      = port_source;
+            load_need        = port_need;
+            load_first       = 2'd0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -292,11 +375,11 @@ module pc_assembler
             return_valid    <= 1'b0;
             decide_reserved <= 1'b0;
         end else begin
-            if (plan_move) begin
+            if (decide_load) begin
                 decide_valid    <= 1'b1;
-                decide_pending  <= plan_need & ~(3'b001 << plan_first);
-                return_valid    <= |plan_need;
-                return_position <= plan_first;
+                decide_pending  <= load_need & ~(3'b001 << load_first);
+                return_valid    <= |load_need;
+                return_position <= load_first;
                 decide_reserved <= 1'b0;
             end else begin
                 if (decide_consume) begin
@@ -315,12 +398,12 @@ module pc_assembler
     end
 
     always_ff @(posedge clk) begin
-        if (plan_move) begin
-            decide_slots       <= plan_slots;
-            decide_tag         <= plan_tag;
-            decide_range_error <= plan_range_error;
+        if (decide_load) begin
+            decide_slots       <= load_slots;
+            decide_tag         <= load_tag;
+            decide_range_error <= load_range_error;
             for (int j = 0; j < 3; j++) begin
-                case (plan_source[j])
+                case (load_source[j])
                     2'd0: begin
                         decide_word[j]    <= decide_word[0];
                         decide_written[j] <= decide_written[0];
@@ -396,15 +479,17 @@ module pc_assembler
                          & ((cull_needed & cull_in_ready & ~fan_valid)
                           | (clip_needed & ~decide_reserved));
 
-    assign clip_valid    = decide_complete & clip_needed & decide_reserved & ~clip_pending;
+    // The request can go out in the cycle of its reservation, with the base
+    // and record straight from the order buffer.
+    assign clip_valid    = decide_complete & clip_needed & ~clip_pending & (decide_reserved | reserve_ready);
     assign clip_take     = clip_valid & clip_ready;
     assign triangle_take = reserve_valid & reserve_ready & cull_needed;
 
     assign decide_consume = decide_complete & (discard | reject | clip_take | triangle_take);
 
     always_comb begin
-        clip_request.record = decide_record;
-        clip_request.base   = decide_base;
+        clip_request.record = decide_reserved ? decide_record : reserve_record;
+        clip_request.base   = decide_reserved ? decide_base : reserve_base;
         clip_request.tag    = decide_tag;
         clip_request.planes = outcode_or[OC_GB_TOP:OC_NEAR];
         for (int j = 0; j < 3; j++) begin
@@ -458,8 +543,12 @@ module pc_assembler
     logic             cull_in;
     token_t           in_token;
     held_triangle_t   in_triangle;
-    logic [2:0][23:0] in_x;
-    logic [2:0][23:0] in_y;
+    logic [2:0][23:0] fan_x;
+    logic [2:0][23:0] fan_y;
+    logic [2:0][23:0] triangle_x;
+    logic [2:0][23:0] triangle_y;
+    logic [2:0][23:0] held_x;
+    logic [2:0][23:0] held_y;
 
     logic [1:0]       buffer_busy;
     logic [1:0]       buffer_release;
@@ -522,8 +611,10 @@ module pc_assembler
         end
         in_token.index = buffer_index;
         for (int j = 0; j < 3; j++) begin
-            in_x[j] = in_triangle.vertices[j].x;
-            in_y[j] = in_triangle.vertices[j].y;
+            fan_x[j]      = fan.vertices[j].x;
+            fan_y[j]      = fan.vertices[j].y;
+            triangle_x[j] = decide_word[j].x;
+            triangle_y[j] = decide_word[j].y;
         end
     end
 
@@ -588,13 +679,25 @@ module pc_assembler
         end
     end
 
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            held_x[j] = buffer[stage0_token.index].vertices[j].x;
+            held_y[j] = buffer[stage0_token.index].vertices[j].y;
+        end
+    end
+
     pc_cull u_cull (
         .clk             (clk),
         .load_difference (stage0_advance),
         .load_product    (stage1_advance),
         .load_area       (stage2_advance),
-        .x               (in_x),
-        .y               (in_y),
+        .select_fan      (fan_valid),
+        .fan_x           (fan_x),
+        .fan_y           (fan_y),
+        .triangle_x      (triangle_x),
+        .triangle_y      (triangle_y),
+        .held_x          (held_x),
+        .held_y          (held_y),
         .cull_mode       (active_config.cull_mode),
         .front_cw        (active_config.front_cw),
         .culled          (triangle_culled),
@@ -685,15 +788,31 @@ module pc_assembler
     assign beat_write_valid = continue_beat | (writer_accept & survive);
     assign beat_write_entry = continue_beat ? writer_entry : first_entry;
 
-    // A completion leaves with the last beat of its record, so the order
-    // buffer never reads an entry in the cycle in which it is written.
+    // Completion timing. The order buffer may read a record from the cycle of
+    // its completion on, one beat a cycle, so a completion must never let it
+    // reach a beat before the cycle after that beat is written. A record whose
+    // last triangle is the only survivor completes with beat 1 of it. Any
+    // other record completes as soon as its last token reaches the decision,
+    // even while the writer still has up to two beats of the previous
+    // triangle to write, because the reader has three or more earlier beats
+    // to send first.
+    logic early_complete;
+    logic early_fire;
+    logic late_complete;
+    logic stage2_completed;
+
+    assign late_complete  = continue_beat & (writer_remaining == 2'd2) & writer_complete;
+    assign early_complete = stage2_valid & token_complete & ~stage2_completed
+                          & (~survive | (token_count == 3'd0) | (stage2_token.fan & (fan_survivors != 3'd0)));
+    assign early_fire     = early_complete & ~late_complete;
+
     always_comb begin
-        if (continue_beat) begin
-            complete_valid  = (writer_remaining == 2'd1) & writer_complete;
+        if (late_complete) begin
+            complete_valid  = 1'b1;
             complete_record = writer_record;
             complete_count  = writer_count;
         end else begin
-            complete_valid  = writer_accept & ~survive & token_complete;
+            complete_valid  = early_complete;
             complete_record = stage2_token.record;
             complete_count  = token_count;
         end
@@ -716,7 +835,13 @@ module pc_assembler
             writer_remaining <= '0;
             fan_survivors    <= '0;
             fan_discard      <= 1'b0;
+            stage2_completed <= 1'b0;
         end else begin
+            if (writer_accept) begin
+                stage2_completed <= 1'b0;
+            end else if (early_fire) begin
+                stage2_completed <= 1'b1;
+            end
             if (continue_beat) begin
                 writer_remaining <= writer_remaining - 1'b1;
             end else if (writer_accept) begin
@@ -743,7 +868,7 @@ module pc_assembler
             writer_entry    <= first_entry + 1'b1;
             writer_index    <= stage2_token.index;
             writer_front    <= triangle_front;
-            writer_complete <= token_complete;
+            writer_complete <= token_complete & ~early_fire & ~stage2_completed;
             writer_record   <= stage2_token.record;
             writer_count    <= token_count;
         end

@@ -52,10 +52,9 @@ module pc_order_buffer
     logic [2:0]             record_count [RECORDS];
 
     logic                   take;
-    logic [ENTRY_BITS:0]    take_size;
+    logic [ENTRY_BITS-1:0]  take_size;
     logic                   release_record;
-    logic [ENTRY_BITS:0]    release_size;
-    logic [ENTRY_BITS:0]    free_next;
+    logic [ENTRY_BITS-1:0]  release_size;
     logic [RECORD_BITS:0]   used_next;
 
     // ------------------------------------------------------------------------
@@ -69,6 +68,8 @@ module pc_order_buffer
     logic [4:0]             beats_left;
 
     logic                   head_present;
+    logic                   head_stored;
+    logic                   head_arriving;
     logic                   head_done;
     logic [2:0]             head_count;
     logic                   head_large;
@@ -100,15 +101,42 @@ module pc_order_buffer
     assign reserve_record = allocate_record;
 
     assign take      = reserve_valid & reserve_ready;
-    assign take_size = reserve_clip ? (ENTRY_BITS+1)'(21) : (ENTRY_BITS+1)'(3);
+    assign take_size = reserve_clip ? ENTRY_BITS'(21) : ENTRY_BITS'(3);
 
-    assign release_size = head_large ? (ENTRY_BITS+1)'(21) : (ENTRY_BITS+1)'(3);
-    assign free_next    = free_entries
-                        - (take ? take_size : '0)
-                        + (release_record ? release_size : '0);
+    assign release_size = head_large ? ENTRY_BITS'(21) : ENTRY_BITS'(3);
     assign used_next    = used_records
                         + (RECORD_BITS+1)'(take)
                         - (RECORD_BITS+1)'(release_record);
+
+    // Free entries and room for the next cycle. Every change that a take and
+    // a release can make is applied to the registered count beforehand, so
+    // the late take and release only choose among the results.
+    logic [2:0][2:0][ENTRY_BITS:0] free_after;
+    logic [2:0][2:0]               free_small;
+    logic [2:0][2:0]               free_large;
+    logic [1:0]                    taken;
+    logic [1:0]                    released;
+    logic                          record_free;
+
+    always_comb begin
+        for (int t = 0; t < 3; t++) begin
+            for (int r = 0; r < 3; r++) begin
+                logic [ENTRY_BITS:0] taken_size;
+                logic [ENTRY_BITS:0] released_size;
+                taken_size       = (t == 0) ? '0 : ((t == 1) ? (ENTRY_BITS+1)'(3) : (ENTRY_BITS+1)'(21));
+                released_size    = (r == 0) ? '0 : ((r == 1) ? (ENTRY_BITS+1)'(3) : (ENTRY_BITS+1)'(21));
+                free_after[t][r] = free_entries - taken_size + released_size;
+                free_small[t][r] = free_after[t][r] >= (ENTRY_BITS+1)'(3);
+                free_large[t][r] = free_after[t][r] >= (ENTRY_BITS+1)'(21);
+            end
+        end
+    end
+
+    assign taken       = take ? (reserve_clip ? 2'd2 : 2'd1) : 2'd0;
+    assign released    = release_record ? (head_large ? 2'd2 : 2'd1) : 2'd0;
+    assign record_free = (take & ~release_record) ? (used_records < (RECORD_BITS+1)'(RECORDS - 1))
+                                                  : (used_records < (RECORD_BITS+1)'(RECORDS))
+                                                    | (release_record & ~take);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -120,13 +148,13 @@ module pc_order_buffer
             room_large      <= 1'b0;
         end else begin
             if (take) begin
-                allocate_entry  <= allocate_entry + take_size[ENTRY_BITS-1:0];
+                allocate_entry  <= allocate_entry + take_size;
                 allocate_record <= allocate_record + 1'b1;
             end
-            free_entries <= free_next;
+            free_entries <= free_after[taken][released];
             used_records <= used_next;
-            room_small   <= (free_next >= (ENTRY_BITS+1)'(3))  & (used_next < (RECORD_BITS+1)'(RECORDS));
-            room_large   <= (free_next >= (ENTRY_BITS+1)'(21)) & (used_next < (RECORD_BITS+1)'(RECORDS));
+            room_small   <= free_small[taken][released] & record_free;
+            room_large   <= free_large[taken][released] & record_free;
         end
     end
 
@@ -160,11 +188,16 @@ module pc_order_buffer
     //  Reader
     // ------------------------------------------------------------------------
 
-    assign head_present = used_records != '0;
-    assign head_done    = head_present & record_done[head_record];
-    assign head_count   = record_count[head_record];
-    assign head_large   = record_large[head_record];
-    assign head_skip    = ~reading & head_done & (head_count == 3'd0);
+    // A completion for the head record starts its first read in the same
+    // cycle. The assembler times its completions so that no read reaches a
+    // beat before the cycle after its write.
+    assign head_present  = used_records != '0;
+    assign head_stored   = record_done[head_record];
+    assign head_arriving = complete_valid & (complete_record == head_record);
+    assign head_done     = head_present & (head_stored | head_arriving);
+    assign head_count    = head_stored ? record_count[head_record] : complete_count;
+    assign head_large    = record_large[head_record];
+    assign head_skip     = ~reading & head_present & head_stored & (record_count[head_record] == 3'd0);
 
     assign active        = reading | (head_done & (head_count != 3'd0));
     assign current_entry = reading ? read_entry : head_entry;
@@ -175,7 +208,8 @@ module pc_order_buffer
     assign memory_free = ~memory_valid | ~skid_valid;
     assign issue       = active & memory_free;
 
-    assign release_record = head_skip | (issue & (current_left == 5'd1));
+    // a record's first read never ends it, as it holds three beats or more
+    assign release_record = head_skip | (reading & memory_free & (beats_left == 5'd1));
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -187,7 +221,7 @@ module pc_order_buffer
         end else begin
             if (release_record) begin
                 head_record <= head_record + 1'b1;
-                head_entry  <= head_entry + release_size[ENTRY_BITS-1:0];
+                head_entry  <= head_entry + release_size;
                 reading     <= 1'b0;
             end else if (issue) begin
                 reading    <= 1'b1;

@@ -15,6 +15,11 @@ module tb_assembler;
     localparam int STALL_LIMIT    = 4000;
     localparam int STRIP_LENGTH   = 1200;
 
+    // latency of the units on the one-plane clip path, in cycles
+    localparam int INDEX_TO_CLIP_LIMIT = 5;
+    localparam int FAN_TO_BEAT_LIMIT   = 10;
+    localparam int VISIBLE_LIMIT       = 13;
+
     // ========================================================================
     //  Clock, reset and units under test
     // ========================================================================
@@ -753,6 +758,31 @@ module tb_assembler;
         end
     end
 
+    // Every entry that the order buffer reads must have been written at an
+    // earlier edge since its reservation, because a read and a write of one
+    // entry in one cycle return the old beat.
+    logic [127:0] entry_written;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_written <= '0;
+        end else begin
+            if (u_order.issue && !entry_written[u_order.current_entry]) begin
+                error($sformatf("order buffer read entry %0d before its write", u_order.current_entry));
+            end
+            if (u_order.take) begin
+                for (int k = 0; k < 21; k++) begin
+                    if (k < int'(u_order.take_size)) begin
+                        entry_written[7'(u_order.allocate_entry + 7'(k))] <= 1'b0;
+                    end
+                end
+            end
+            if (beat_write_valid) begin
+                entry_written[beat_write_entry] <= 1'b1;
+            end
+        end
+    end
+
     // ========================================================================
     //  Stimulus helpers
     // ========================================================================
@@ -1212,6 +1242,12 @@ module tb_assembler;
         $display("FIGURE visible_triangle_cycles %0d", visible_cycles);
         $display("FIGURE index_to_clip_request_cycles %0d", decision_cycles);
         $display("FIGURE last_fan_to_last_beat_cycles %0d", fan_cycles);
+        report("latency_index_to_clip_request", decision_cycles <= INDEX_TO_CLIP_LIMIT,
+               $sformatf("(%0d cycles, limit %0d)", decision_cycles, INDEX_TO_CLIP_LIMIT));
+        report("latency_last_fan_to_last_beat", fan_cycles <= FAN_TO_BEAT_LIMIT,
+               $sformatf("(%0d cycles, limit %0d)", fan_cycles, FAN_TO_BEAT_LIMIT));
+        report("latency_visible_triangle", visible_cycles <= VISIBLE_LIMIT,
+               $sformatf("(%0d cycles, limit %0d)", visible_cycles, VISIBLE_LIMIT));
         fan_triangles = 0;
         fan_delay     = 6;
         fan_style = -1;

@@ -1,0 +1,134 @@
+.. ===========================================================================
+..  verification.rst
+..  Testbench runs, unit benches and known misses
+.. ===========================================================================
+
+===============================
+pevensey-clip verification
+===============================
+
+1. Top-level testbench
+======================
+
+``tb/tb_pevensey_clip.sv`` was written from doc/spec.rst and
+doc/interface.rst, separately from the RTL. Every beat on the setup port is
+compared, in order and bit for bit, with the beats that the reference model
+(``model/pevensey_model``) computes for the same stimulus. The stimulus and the
+expected beats are written into tests/cases/ by ``tests/cases/gen_cases.py``.
+The result of an index beat depends on which vertices were accepted before it,
+so each beat carries that vertex count and the bench offers it only once
+exactly that many vertices have been accepted. Within that rule both input
+ports run side by side and may be stalled. The runs are listed below.
+
+.. table:: Bench runs
+
+   ======================  ====================================================================
+   Run                     Contents
+   ======================  ====================================================================
+   ``workload``            Strip of 1,200 triangles, nothing culled or clipped, setup always
+                           ready; prints ``strip_cycles_per_triangle``; power activity
+   ``clip_latency``        One triangle crossing each of the six planes, its vertices retired,
+                           block idle; prints ``clip_one_plane_cycles`` (the worst)
+   ``random``, seeds 1, 2  Visible, culled, rejected and clipped triangles with random stalls
+                           on all three ports
+   ``ahb``                 Register access and reset values, ERROR responses, commits during
+                           traffic, error clearing, counters
+   ``errors``              Slot errors, NaN and infinite positions, zero and denormal w,
+                           divide overflow inside the view volume
+   ``ordering``            Slot ordering: rewritten held slots, a ring of three slots, vertices
+                           that older beats still need
+   ``reset_core``          ``rst_n`` alone in mid-traffic and during each commit phase, with a
+                           transfer in the first cycle after it ends
+   ``reset_fabric``        ``hresetn`` alone likewise, with an AHB write and read in the first
+                           cycle after it ends, and a commit behind an abandoned one
+   ``review``              Directed cases of the design review (R3, R4, R5, R8) and guard-band
+                           and FMA rounding corner cases
+   ======================  ====================================================================
+
+``python3 tb/run.py`` builds the bench with Verilator and runs it outside the
+sign-off command; ``TB_BUILD`` chooses the build folder.
+
+2. Unit benches
+===============
+
+Each unit bench ends with ``BENCH PASS`` or ``BENCH FAIL`` and was seen to fail
+once on a deliberately wrong expectation or RTL copy.
+
+.. table:: Unit benches
+
+   ========================  ==============================  ==========================================
+   Bench                     Command                         Reference
+   ========================  ==============================  ==========================================
+   FMA lane                  ``tb/unit/fma/run.sh``          model's ``fp32.fma``, 20,000 vectors
+   Reciprocal                ``tb/unit/recip/run.sh``        model's ``recip.recip``, 20,000 vectors
+   Register file, core       ``make -C tb/unit/exec``        bench's own exact FP32 reference
+   Vertex stage and stores   ``make -C tb/unit/vertex run``  model's FP32 functions
+   Assembler, order buffer   ``make -C tb/unit/assembler``   model's cull, behavioural store and clip
+   Clip engine               ``make -C tb/unit/clip run``    model's clip, real execution core
+   AHB slave, crossings      ``make -C tb/unit/ahb``         bench's own register model
+   ========================  ==============================  ==========================================
+
+3. Mutants and coverage
+=======================
+
+The figures of this section come from the sign-off runs named in the README.
+Surviving mutants are answered with a better test. The survivors below could
+not be seen at the ports, by the reasoning given; neither is proved.
+
+.. table:: Surviving mutants
+
+   =====================================================  =========================================================
+   Mutant                                                 Reason it is not seen
+   =====================================================  =========================================================
+   ``pc_clip_slot.sv``, ``hit_code[k] != CODE_DIFF``      The only extra result it checks for finiteness is
+   stuck at 1                                             s = dA' - dB', and scaled distances keep |s| below 4.
+   ``pc_fma_lane.sv``, lane 1 ``valid_e3`` stuck at 1     Lane 1 repeats its last result on idle cycles, to the
+                                                          same register and tap; no other write to that register
+                                                          or entry is live meanwhile. Reasoning only.
+   =====================================================  =========================================================
+
+Lines and branches that the benches do not reach are listed with their reason
+below.
+
+.. table:: Unreached lines and branches
+
+   =============================================  ==============================================================
+   Place                                          Reason
+   =============================================  ==============================================================
+   assembler, ``decide_pending[0]`` arms          The first read is always the lowest slot that needs one.
+   assembler and cull, stage-hold arms            With two triangle buffers at most two triangles are in the
+                                                  cull and writer.
+   clip engine, request with no planes            The assembler never sends one.
+   clip engine, more than two sign changes        A convex polygon gives two; no rounding case was found that
+   against one plane, more than 16 list entries   gives more.
+   clip engine, distance bundle waiting           It reads only registers 6 and 7, and the clip engine has
+                                                  issue priority.
+   clip engine, end state waiting for the cull    Needs an empty primitive to end in the one cycle of three in
+                                                  which both cull buffers are taken; not reached.
+   ``pc_snap``, negative overflow arm             With exponent 141 or less the magnitude cannot exceed 2^23.
+   =============================================  ==============================================================
+
+4. Own checks
+=============
+
+The checks that the sign-off command does not make are short scripts under
+scripts/. Each fails on a missing or unreadable input, and each was seen to
+fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
+
+.. table:: Own checks
+
+   ============================  ================================================================
+   Script                        Check
+   ============================  ================================================================
+   ``check_floorplan.py``        Outline, starting utilization, keep-outs, pin sides, SRAM row and
+                                 orientation, scan chains, routing layers (CI)
+   ``scan_shift.py``             A pattern pushed through every chain of a netlist with
+                                 ``scan_en`` high arrives intact at ``scan_out``
+   ``xcheck.py``                 No control output is unknown after both resets, four-state
+   ``vt_share.py``               SLVT share of the cells at most 28%
+   ``utilization.py``            Die aspect 1.5 and utilization
+   ``clock_tree.tcl``            Core clock insertion delay at most 350 ps and skew at most
+                                 80 ps at SS over every register and SRAM clock pin
+   ============================  ================================================================
+
+There is one level, so flat timing across a hierarchy does not apply.
