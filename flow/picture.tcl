@@ -16,3 +16,4 @@ foreach master $sram_masters {
 read_def $flow_dir/8_detail_place.def
 
 save_image -resolution 0.1 $report_dir/placed.png
+save_image -resolution 0.3 $report_dir/placed_small.png
