@@ -45,5 +45,8 @@ SIM = poppy
 # $(EQUIV) JOB, run in the job's real folder
 EQUIV = eqcheck --config
 
-# $(EQUIV_JOB) FOLDER: writes the job and its inputs below FOLDER
+# $(EQUIV_JOB) FOLDER ..: writes the job and its inputs below FOLDER
 EQUIV_JOB = python3 tools/equiv_job.py
+
+# Wall budget of one run in seconds
+EQUIV_BUDGET = 420
