@@ -34,15 +34,18 @@ ports run side by side and may be stalled. The runs are listed below.
    ``ahb``                 Register access and reset values, ERROR responses, commits during
                            traffic, error clearing, counters
    ``errors``              Slot errors, NaN and infinite positions, zero and denormal w,
-                           divide overflow inside the view volume
+                           divide overflow inside the view volume, a clipped primitive
+                           discarded for an infinite Z followed by one that is not
    ``ordering``            Slot ordering: rewritten held slots, a ring of three slots, vertices
                            that older beats still need
-   ``reset_core``          ``rst_n`` alone in mid-traffic and during each commit phase, with a
-                           transfer in the first cycle after it ends
+   ``reset_core``          ``rst_n`` alone in mid-traffic, after every vertex count modulo
+                           eight and during each commit phase, with a transfer in the first
+                           cycle after it ends
    ``reset_fabric``        ``hresetn`` alone likewise, with an AHB write and read in the first
                            cycle after it ends, and a commit behind an abandoned one
-   ``review``              Directed cases of the design review (R3, R4, R5, R8) and guard-band
-                           and FMA rounding corner cases
+   ``review``              Directed cases of the design review (R3, R4, R5, R8), guard-band
+                           and FMA rounding corner cases, zero-area triangles across the 16.8
+                           range, areas of plus and minus 2^i, zero-area fan triangles
    ======================  ====================================================================
 
 ``python3 tb/run.py`` builds the bench with Verilator and runs it outside the
@@ -72,8 +75,8 @@ once on a deliberately wrong expectation or RTL copy.
 =======================
 
 The figures of this section come from the sign-off runs named in the README.
-Surviving mutants are answered with a better test. The survivors below could
-not be seen at the ports, by the reasoning given; neither is proved.
+Surviving mutants are answered with a better test. The survivor below could
+not be seen at the ports, by the reasoning given; it is not proved.
 
 .. table:: Surviving mutants
 
@@ -81,10 +84,11 @@ not be seen at the ports, by the reasoning given; neither is proved.
    Mutant                                                 Reason it is not seen
    =====================================================  =========================================================
    ``pc_clip_slot.sv``, ``hit_code[k] != CODE_DIFF``      The only extra result it checks for finiteness is
-   stuck at 1                                             s = dA' - dB', and scaled distances keep |s| below 4.
-   ``pc_fma_lane.sv``, lane 1 ``valid_e3`` stuck at 1     Lane 1 repeats its last result on idle cycles, to the
-                                                          same register and tap; no other write to that register
-                                                          or entry is live meanwhile. Reasoning only.
+   stuck at 1                                             s = dA' - dB'. Scaling brings both distances below 2 in
+                                                          magnitude (an infinite one to 1), and no distance is
+                                                          NaN because a primitive with a non-finite vertex or
+                                                          clip result is discarded first, so s is always finite.
+                                                          Reasoning only.
    =====================================================  =========================================================
 
 Lines and branches that the benches do not reach are listed with their reason

@@ -15,6 +15,7 @@
 Run from anywhere: python3 tests/cases/gen_cases.py
 """
 
+import itertools
 import math
 import os
 import random
@@ -27,6 +28,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from pevensey_model import fp32                                   # noqa: E402
 from pevensey_model.block import Block, Config, transform_vertex  # noqa: E402
+from pevensey_model.block import covers_pixel_center             # noqa: E402
 from pevensey_model.block import plane_distance, scale_distance  # noqa: E402
 from pevensey_model.recip import recip                            # noqa: E402
 
@@ -417,6 +419,85 @@ def distance_flush_triangle(guard):
     return [clip_point(-3.0 * band, 0.5, 0.0, w), clip_point(0.5, -0.3, 0.0, w), flushed]
 
 
+# A viewport of scale 2^15 and offset 0 maps the clip-space point
+# (X / 2^23, Y / 2^23, 0, 1) exactly onto the snapped point (X, Y), so any
+# integer point of the 16.8 range can be placed.
+EXACT = Viewport(sx=32768.0, ox=0.0, sy=32768.0, oy=0.0, sz=0.5, oz=0.5, guard=1, cull=0)
+SNAP_LIMIT = 1 << 23
+
+
+def exact_point(x, y):
+    return (f32(x / 2.0 ** 23), f32(y / 2.0 ** 23), f32(0.0), f32(1.0))
+
+
+def placed(rng, shape):
+    """The shape moved into the 16.8 range, its first point on a pixel centre where it fits."""
+    xs = [x for x, _ in shape]
+    ys = [y for _, y in shape]
+    spans = []
+    for values in (xs, ys):
+        low = -SNAP_LIMIT - min(values) + values[0]
+        high = SNAP_LIMIT - 1 - max(values) + values[0]
+        if rng.random() < 0.3:
+            low, high = max(low, -4096), min(high, 4096)
+        centre = rng.randint(low, high)
+        centre += (128 - centre) % 256
+        if centre > high:
+            centre -= 256
+        spans.append(max(centre, low))
+    dx, dy = spans[0] - xs[0], spans[1] - ys[0]
+    return [(x + dx, y + dy) for x, y in shape]
+
+
+def exact_triangle(case, points):
+    """Sends a triangle of snapped points under EXACT and returns its triangle count."""
+    slots = [case.vertex(exact_point(x, y)) for x, y in points]
+    stored = [case.block.store[slot] for slot in slots]
+    assert [(v.screen_x, v.screen_y) for v in stored] == points
+    assert covers_pixel_center(stored)
+    return case.index(*slots)
+
+
+def line_shapes(rng):
+    """Three points on a line, a step of 2^b along one axis and a small odd step along the other.
+
+    Every magnitude b, several spacings (the third point at -1, 2, -2 or 3
+    steps, or on the first) and every vertex order are taken, half of them
+    with the axes exchanged.
+    """
+    shapes = []
+    for b in range(23):
+        for multiple in (-1, 2, -2, 3, 0):
+            for order in itertools.permutations(range(3)):
+                step = (rng.choice((1, -1)) << b, rng.choice((1, -1, 3, -3, 5, 17, 257, -4097)))
+                if rng.random() < 0.5:
+                    step = (step[1], step[0])
+                line = [(0, 0), step, (multiple * step[0], multiple * step[1])]
+                shape = [line[k] for k in order]
+                if all(abs(v) < SNAP_LIMIT for point in shape for v in point):
+                    shapes.append(shape)
+    return shapes
+
+
+def power_area_shapes(rng):
+    """Triangles whose doubled area is exactly 2^i or -2^i, i = 0 to 47."""
+    shapes = []
+    for i in range(48):
+        for sign in (1, -1):
+            if i < 47:
+                across = min(max(i // 2 + rng.randint(-2, 2), i - 23, 0), i, 23)
+                up = i - across
+                lean = (rng.randint(-1, 1) << across) if across < 22 else 0
+                shape = [(0, 0), (1 << across, 0), (lean, 1 << up)]
+            else:
+                # (2^24 - 1)(2^23 + 1) - (2^23 - 1) = 2^47
+                shape = [(0, 0), ((1 << 24) - 1, 1), ((1 << 23) - 1, (1 << 23) + 1)]
+            if sign < 0:
+                shape = [shape[0], shape[2], shape[1]]
+            shapes.append(shape)
+    return shapes
+
+
 # ----------------------------------------------------------------------------
 #  Runs
 # ----------------------------------------------------------------------------
@@ -678,6 +759,23 @@ def case_errors():
         encodings = [with_depth(e, rng.uniform(-0.8, -0.1)) for e in visible_triangle(rng, deep)]
         assert case.triangle(encodings) == 1
 
+    # A primitive clipped at the far plane has an infinite Z at both
+    # intersections and is discarded. The primitive behind it is clipped at
+    # the near plane with finite results and must leave whole. All six
+    # vertices come first, so the clip engine runs the two back to back.
+    local = random.Random(41)
+    for number in range(6):
+        overflow = [with_depth(e, local.uniform(-0.8, -0.2))
+                    for e in visible_triangle(local, deep, size=(40.0, 90.0))]
+        overflow[number % 3] = with_depth(overflow[number % 3], 2.5)
+        kept = [with_depth(e, local.uniform(-0.8, -0.2)) for e in visible_triangle(local, deep, size=(40.0, 90.0))]
+        kept[(number + 1) % 3] = with_depth(kept[(number + 1) % 3], -3.0)
+        slots = [case.vertex(v) for v in overflow + kept]
+        clipped = case.block.counters["clipped"]
+        assert case.index(*slots[:3]) == 0
+        assert case.index(*slots[3:]) >= 1
+        assert case.block.counters["clipped"] == clipped + 2
+
     # infinite and NaN viewport scales: no guard band, and every result discarded
     broken = Viewport(sx=math.inf, ox=640.0, sy=math.nan, oy=360.0, sz=0.5, oz=0.5, guard=3, cull=0)
     case.phase(FLAG_WAIT_APPLY | FLAG_CHECK, broken, stalls=(20, 20, 20))
@@ -788,6 +886,32 @@ def case_reset_core():
         case.phase(0, others[number % 2], action=ACTION_COMMIT_CORE_RESET, argument=delay)
         case.phase(FLAG_WAIT_APPLY | FLAG_CHECK, first, stalls=(10, 10, 30))
         random_traffic(case, first, 2, 10)
+
+    # rst_n once every beat of a phase has left. The phases hold 9 to 16
+    # vertices, so the count of vertices since the previous reset takes every
+    # value modulo 8, and each phase offers its first vertex in the first
+    # cycle after the reset before it.
+    local = random.Random(44)
+
+    def small():
+        encodings = visible_triangle(local, DEFAULT, size=(0.5, 0.9))
+        while not shown(DEFAULT, encodings):
+            encodings = visible_triangle(local, DEFAULT, size=(0.5, 0.9))
+        return encodings
+
+    case.phase(0, stalls=(0, 0, 0), action=ACTION_CORE_RESET, argument=9)
+    shown_triangles(case, first, 3)
+    for extra in range(8):
+        case.phase(0, stalls=(0, 0, 0), action=ACTION_CORE_RESET, argument=9)
+        for number in range(3):
+            encodings = small()
+            if number == 2:
+                for _ in range(extra):
+                    case.vertex(small()[0])
+            assert case.triangle(encodings) == 1
+    case.phase(FLAG_CHECK, stalls=(0, 0, 0))
+    for _ in range(6):
+        assert case.triangle(small()) == 1
     case.write()
 
 
@@ -968,6 +1092,48 @@ def case_review():
         assert case.index(*rotation) == 0
         for k in range(30 + number // 3):
             assert case.index(*((0, 1, 2) if k % 2 else (1, 2, 0))) == 1
+
+    # Zero-area triangles over the whole 16.8 range: points on lines of every
+    # step size, two equal points and three equal points. The first point is
+    # a pixel centre, so only the area test culls them. Triangles of doubled
+    # area exactly 2^i or -2^i follow, and must all leave.
+    local = random.Random(43)
+    case.phase(FLAG_WAIT_APPLY | FLAG_CHECK | FLAG_DRAIN, EXACT, stalls=(10, 10, 10))
+    powers = power_area_shapes(local)
+    flat = line_shapes(local) + [[(0, 0)] * 3 for _ in range(8)]
+    for number, shape in enumerate(flat):
+        assert exact_triangle(case, placed(local, shape)) == 0
+        if number % 8 == 7 and powers:
+            assert exact_triangle(case, placed(local, powers.pop())) == 1
+    for shape in powers:
+        assert exact_triangle(case, placed(local, shape)) == 1
+
+    # Fan triangles of zero area: primitives on the screen diagonal or on a
+    # row of pixel centres, and primitives with a vertex on the near plane,
+    # all clipped at the near plane.
+    diagonal = Viewport(sx=640.0, ox=640.5, sy=640.0, oy=640.5, sz=0.5, oz=0.5, guard=1, cull=0)
+    case.phase(FLAG_WAIT_APPLY | FLAG_CHECK | FLAG_DRAIN, diagonal, stalls=(10, 10, 10))
+    culled = case.block.counters["culled"]
+    for number in range(24):
+        points = []
+        for k in range(3):
+            w = local.uniform(0.5, 3.0)
+            across = local.uniform(-0.8, 0.8)
+            depth = -local.uniform(1.5, 4.0) if k == number % 3 else local.uniform(-0.8, 0.8)
+            points.append(clip_point(across, across if number % 2 else 0.0, depth, w))
+        clipped = case.block.counters["clipped"]
+        assert case.triangle(points) == 0
+        assert case.block.counters["clipped"] == clipped + 1
+    on_plane = 0
+    for number in range(24):
+        points = [clip_point(local.uniform(-0.8, 0.8), local.uniform(-0.8, 0.8), local.uniform(-0.8, 0.8),
+                             local.uniform(0.5, 3.0)) for _ in range(3)]
+        points[number % 3] = with_depth(points[number % 3], -1.0)
+        points[(number + 1) % 3] = with_depth(points[(number + 1) % 3], -local.uniform(1.5, 4.0))
+        before = case.block.counters["culled"]
+        case.triangle(points)
+        on_plane += case.block.counters["culled"] - before
+    assert case.block.counters["culled"] >= culled + 24 and on_plane > 0
     case.write()
 
 
