@@ -20,7 +20,7 @@ CHECK_DIR  := build/check
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture check-floorplan early equiv lint \
-        model-test table-check bench ci clean
+        model-test table-check bench ci clean cts route final signoff
 
 all: place picture check-floorplan
 
@@ -83,6 +83,45 @@ picture: $(FLOW_DIR)/reports/placed.png
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+ROUTE_STAGES := 9_cts 10_global_route 11_detail_route
+
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/11_detail_route.odb
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/routed.png
+
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb
+$(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb
+
+$(foreach stage,$(ROUTE_STAGES),$(eval \
+  $(FLOW_DIR)/$(stage).odb: $(call stamp,$(stage),flow/$(stage).tcl $(FLOW_COMMON))))
+
+# The finish stage writes final.odb, final.def, final.v and final.spef.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_detail_route.odb \
+                       $(call stamp,12_finish,flow/12_finish.tcl $(FLOW_COMMON))
+	$(PNR) flow/12_finish.tcl > $(FLOW_DIR)/12_finish.log 2>&1
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAM macros have no layout of their own and stay empty cells.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
+	    > $(FLOW_DIR)/merge_gds.log 2>&1
+
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl \
+	    > $(FLOW_DIR)/routed_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 #  Checks of the placed design
@@ -154,6 +193,20 @@ clock-tree:
 
 own-check-tests:
 	python3 tests/own_checks/run.py --xcheck-run '$(XCHECK_RUN)' --pnr '$(PNR)'
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs on the final layout, then the project's own checks
+# on its netlist, DEF and database. Every one runs, and the target fails if any
+# of them did.
+signoff: final
+	status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
+	    OWN_DEF=$(FLOW_DIR)/final.def OWN_TREE_DB=$(FLOW_DIR)/final.odb || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

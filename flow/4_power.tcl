@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_space \
 
 # Vias above M6 keep the cut pitch of the kit's spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $upper_cut_pitch
 
 # ----------------------------------------------------------------------------
 #  SRAM grid

@@ -121,3 +121,105 @@ proc check_supplies {} {
     check_power_grid -net VDD
     check_power_grid -net VSS
 }
+
+# ----------------------------------------------------------------------------
+#  Stages from the clock tree on
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF as well, so both corners are loaded.
+proc load_corner_stage {name} {
+    define_corners slow fast
+    foreach file $::liberty_files {
+        read_liberty -corner slow $file
+    }
+    foreach file $::fast_liberty_files {
+        read_liberty -corner fast $file
+    }
+    read_db $::flow_dir/$name.odb
+    read_constraints
+    set_wire_rc -clock -layer $::clock_wire_layer
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Insertion delay and skew of a clock at SS: the late arrival of the rising
+# edge at every register and SRAM clock pin, derates included.
+proc clock_arrivals {clock_name} {
+    set pins [dict create]
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        dict set pins [get_full_name $pin] $pin
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter is_memory] -filter is_clock] {
+        if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    set earliest {}
+    set latest {}
+    foreach pin [dict values $pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival [get_full_name $pin]]
+        }
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival [get_full_name $pin]]
+        }
+    }
+    return [join [list \
+        [format "Clock %s, %d register and SRAM clock pins" $clock_name [dict size $pins]] \
+        [format "  earliest arrival  %6.1f ps  %s" {*}$earliest] \
+        [format "  insertion delay   %6.1f ps  %s" {*}$latest] \
+        [format "  skew              %6.1f ps" [expr {[lindex $latest 0] - [lindex $earliest 0]}]]] \n]
+}
+
+# Slack at both corners, clock arrivals, cell area and the SLVT share.
+proc report_stage {name} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    lappend lines [clock_arrivals clk] [clock_arrivals hclk]
+
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    lappend lines [format "SLVT cells %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+    set summary [join $lines \n]
+    puts $summary
+    set file $::report_dir/$name.rpt
+    set channel [open $file w]
+    puts $channel $summary
+    close $channel
+    report_design_area >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -corner slow -group_path_count 3 -digits 1 \
+        -fields {slew cap fanout} -format full_clock_expanded >> $file
+    report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 \
+        -fields {slew cap fanout} -format full_clock_expanded >> $file
+}
+
+# Violations listed in a report of the detailed router
+proc count_violations {file} {
+    set count 0
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $channel
+    }
+    return $count
+}

@@ -147,3 +147,99 @@ set sync_first_stage *.first_stage*
 
 # Chains run up and down the core in bands of this height.
 set scan_band 10.8
+
+# ----------------------------------------------------------------------------
+#  Corners
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, setup is repaired at SS and hold at FF as well. The
+# SRAM views are typical only, so both corners read the same file.
+set fast_liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    lappend fast_liberty_files \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+foreach master $sram_masters {
+    lappend fast_liberty_files $lib_dir/$master.lib
+}
+
+# ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+
+# No cell stands under an M9 strap whose center lies within the guard of a
+# unit region's inner edge, nor within the keep-out beside it.
+set strap_layer   M9
+set strap_guard   2.0
+set strap_keepout 0.3
+
+# The platform estimates clock wires at 51 ohm/um. The tree's upper levels are
+# routed on M6 and M7 and its leaves on the signal layers, so the estimate
+# takes M5, at 19 ohm/um, which lies between them.
+set clock_wire_layer   M5
+set clock_trunk_layers M6-M7
+
+# The trunk runs from a root buffer at the clock pin along the south edge to a
+# buffer in the middle of the execution core, where the tree starts. Skew is
+# in ps.
+set clock_root_cell    BUFx16f_ASAP7_75t_SL
+set clock_trunk_cell   BUFx12f_ASAP7_75t_SL
+set clock_tree_root    BUFx24_ASAP7_75t_SL
+set clock_tree_cells   {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gate_cell    ICGx4_ASAP7_75t_SL
+set clock_max_skew     40
+
+# ----------------------------------------------------------------------------
+#  Timing repair
+# ----------------------------------------------------------------------------
+
+# Margins in ps
+set setup_margin 0
+set hold_margin  10
+
+# ----------------------------------------------------------------------------
+#  Global route
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing. M2 carries the
+# pin access of every cell beside the M1 rails and M3 the short hops between
+# rows, so they keep the most room for the detailed router.
+set route_adjustments {
+    M2 0.50
+    M3 0.30
+    M4 0.15
+    M5 0.15
+    M6 0.15
+    M7 0.15
+}
+
+# Width of the M5 blockage over each SRAM's pin edge, which is the strip of
+# the macro left free on M4
+set sram_pin_strip 0.1
+
+# ----------------------------------------------------------------------------
+#  Detailed route
+# ----------------------------------------------------------------------------
+
+# Threads, seconds a call may take, and calls while the count falls
+set route_thread_count 8
+set route_time_limit   3600
+set route_calls        4
+
+# ----------------------------------------------------------------------------
+#  Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers of each flavor, since a gap takes the implant of its
+# neighbors. Decap cells placed after routing can break the spacing to wires.
+set fill_cells {}
+foreach flavor {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Physical cells left out of the final netlist
+set physical_cells [concat $tap_cell $fill_cells]
