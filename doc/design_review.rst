@@ -38,7 +38,7 @@ flow run that covers it.
          for a write that never comes                               store access
    R7    A vertex at (0,0,0,0) sends NaN to setup         high      w-zero and divide flags; such a vertex inside   ``errors``
                                                                     near and far discards its triangle
-   R8    Intersection products overflow at 2e19 and      high      Distances scaled by one power of two before     ``review``
+   R8    Intersection products overflow at 2e19 and       high      Distances scaled by one power of two before     ``review``
          flush at 1e-20                                             the products, in RTL and model (spec 5.9)
    R9    A reset of one side breaks a handshake in        high      Held data never reset; a new request only       ``reset_core``,
          flight                                                     after the synchronized acknowledge reads 0;     ``reset_fabric``

@@ -41,25 +41,24 @@ data until then.
 
 .. table:: Top-level ports
 
-   ==============================  =====  =====  =======  ==========  ==================================
-   Port                            Dir    Width  Clock    Edge        Function
-   ==============================  =====  =====  =======  ==========  ==================================
-   ``clk``                         in     1               SW corner   Core clock, 850 MHz
-   ``rst_n``                       in     1      async    west        Core reset, active low
-   ``vtx_valid``, ``vtx_ready``    in/out 1, 1   clk      west        Vertex port handshake
-   ``vtx_data``                    in     136    clk      west        x, y, z, w (FP32) and slot
-   ``idx_valid``, ``idx_ready``    in/out 1, 1   clk      west        Index port handshake
-   ``idx_data``                    in     32     clk      west        Three slots and a tag
-   ``tri_valid``, ``tri_ready``    out/in 1, 1   clk      east        Setup port handshake
-   ``tri_data``                    out    192    clk      east        One output vertex beat
-   ``hclk``                        in     1               north       Fabric clock, 400 MHz
-   ``hresetn``                     in     1      hclk     north       Fabric reset, active low
-   ``hsel`` ... ``hready``         in            hclk     north       AHB-Lite slave inputs
-   ``hreadyout``, ``hresp``,       out           hclk     north       AHB-Lite slave outputs
-   ``hrdata[31:0]``
-   ``scan_en``                     in     1               south       Scan shift enable
-   ``scan_in``, ``scan_out``       in/out 8, 8   clk/hclk south       Chains 0 to 6 on clk, 7 on hclk
-   ==============================  =====  =====  =======  ==========  ==================================
+   ====================================  =======  =====  =========  =========  ===============================
+   Port                                  Dir      Width  Clock      Edge       Function
+   ====================================  =======  =====  =========  =========  ===============================
+   ``clk``                               in       1                 SW corner  Core clock, 850 MHz
+   ``rst_n``                             in       1      async      west       Core reset, active low
+   ``vtx_valid``, ``vtx_ready``          in, out  1, 1   clk        west       Vertex port handshake
+   ``vtx_data``                          in       136    clk        west       x, y, z, w (FP32) and slot
+   ``idx_valid``, ``idx_ready``          in, out  1, 1   clk        west       Index port handshake
+   ``idx_data``                          in       32     clk        west       Three slots and a tag
+   ``tri_valid``, ``tri_ready``          out, in  1, 1   clk        east       Setup port handshake
+   ``tri_data``                          out      192    clk        east       One output vertex beat
+   ``hclk``                              in       1                 north      Fabric clock, 400 MHz
+   ``hresetn``                           in       1      hclk       north      Fabric reset, active low
+   ``hsel`` ... ``hready``               in              hclk       north      AHB-Lite slave inputs
+   ``hreadyout``, ``hresp``, ``hrdata``  out             hclk       north      AHB-Lite slave outputs
+   ``scan_en``                           in       1                 south      Scan shift enable
+   ``scan_in``, ``scan_out``             in, out  8, 8   clk, hclk  south      Chains 0 to 6 on clk, 7 on hclk
+   ====================================  =======  =====  =========  =========  ===============================
 
 The beat formats are given in doc/interface.rst.
 
@@ -443,13 +442,13 @@ while both clients are idle.
 
 .. table:: Pipelines
 
-   =========  ===========================  ===================================
-   Unit       Stages                       Dependent operation issues after
-   =========  ===========================  ===================================
-   FMA lane   R, E1 to E5, W               6 cycles
-   Reciprocal R, E1 to E4, W               5 cycles
-   Load       R, W                         1 cycle
-   =========  ===========================  ===================================
+   ==========  ==============  ================================
+   Unit        Stages          Dependent operation issues after
+   ==========  ==============  ================================
+   FMA lane    R, E1 to E5, W  6 cycles
+   Reciprocal  R, E1 to E4, W  5 cycles
+   Load        R, W            1 cycle
+   ==========  ==============  ================================
 
 In R the operands are read from the register file or taken from the bundle
 (``immediate``), and a register written in W during the same cycle is

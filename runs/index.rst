@@ -13,12 +13,18 @@ reports. Overflow and DRC count only exist once a run reaches routing.
 
 .. table:: Runs
 
-   ===  ==========  ==================  ===========  =========  ===========  ========  =========  =====  ========  ===========================
-   Run  Commit      Stage reached       Cells        WNS (ps)   TNS (ps)     Hold      Overflow   DRC    Area      Record
-                                                                             (ps)                        (um2)
-   ===  ==========  ==================  ===========  =========  ===========  ========  =========  =====  ========  ===========================
-   1    before      detailed placement  71,932       -67.1      -459.1       +26.6     not run    not    14,365    `r01_first_placement.rst`
-        8421486                                                                                   run
-   2    d20e9ea     detailed placement  70,603       +30.4      0.0          +9.3      not run    not    14,317    `r02_rtl_timing.rst`
-                                                                                                  run
-   ===  ==========  ==================  ===========  =========  ===========  ========  =========  =====  ========  ===========================
+   ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
+   Run  Commit    Stage reached       Cells     WNS (ps)   TNS (ps)  Hold      Overflow      DRC             Area    Record
+                                                                     (ps)                                    (um2)
+   ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
+   1    8421486,  detailed placement  71,932    -67.1      -459.1    +26.6 SS  not routed    not routed      14,365  `r01_first_placement.rst`
+        before
+   2    d20e9ea   detailed placement  70,603    +30.4      0.0       +9.3 SS   not routed    not routed      14,317  `r02_rtl_timing.rst`
+   3    695d2bc   GDS                 not kept  +47.6      0.0       +7.2 FF   none at raw   router 0        14,917  `r03_back_end.rst`
+                                                                               capacity
+   4    695d2bc   GDS                 not kept  +47.6      0.0       +7.2 FF   as run 3      router 0        14,917  `r03_back_end.rst`
+   5    695d2bc   GDS                 not kept  +13.1      0.0       +8.5 FF   as run 3      router 0,       14,895  `r03_back_end.rst`
+                                                                                             deck 20,804
+   6    695d2bc   GDS                 not kept  +2.7       0.0       +6.4 FF   as run 3      router 0,       14,909  `r03_back_end.rst`
+                                                                                             deck 0
+   ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
