@@ -16,3 +16,4 @@ foreach master $sram_masters {
 read_def $flow_dir/final.def
 
 save_image -resolution 0.1 $report_dir/routed.png
+save_image -resolution 0.3 $report_dir/routed_small.png
