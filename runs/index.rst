@@ -27,4 +27,6 @@ reports. Overflow and DRC count only exist once a run reaches routing.
                                                                                              deck 20,804
    6    695d2bc   GDS                 not kept  +2.7       0.0       +6.4 FF   as run 3      router 0,       14,909  `r03_back_end.rst`
                                                                                              deck 0
+   7    8a2c7c6   sign-off            70,593    +13.2      0.0       +6.4 FF   as run 3      router 0,       14,909  `r04_first_signoff.rst`
+                                                                                             deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

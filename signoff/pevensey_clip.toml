@@ -74,12 +74,6 @@ modes  = ["func"]
 reason = "rst_n is asynchronous and enters through the two-flop synchronizer u_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in scan shift every flop takes its scan input, so the reset synchronizer is bypassed"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.u_commit_send.commit_request", "u_ahb.u_snapshot_receive.snapshot_ack"]
 reason = "commit request and snapshot acknowledge, hclk to clk, four-phase handshakes"
@@ -105,3 +99,12 @@ scheme = "qualified"
 from   = ["u_ahb.u_snapshot_send.held_counters", "u_ahb.u_snapshot_send.held_errors",
           "u_ahb.u_snapshot_send.held_status"]
 reason = "held snapshot, stable from the snapshot request until its acknowledge falls"
+
+# ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone, and treats SEQ and NONSEQ alike"

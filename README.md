@@ -8,38 +8,48 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Placed layout, run 2](doc/images/placed.png)
+![Routed layout, run 7](doc/images/routed.png)
 
-The block is **not signed off**. It has been taken through detailed
-placement; clock tree, routing, GDS and the full sign-off run are still open.
+The block is **not signed off**. The first full sign-off run (run 7, a clean
+`make signoff` of commit 8a2c7c6) ended `SIGNOFF FAIL`: timing, clocks,
+routing, DRC, LVS, equivalence, gate-level simulation, coverage and mutants
+passed, and static IR drop failed (see below). Two configuration items of that
+run (an unread AHB input and a crossing entry for a mode that is not
+searched) were mended afterwards. The RTL is frozen at commit d20e9ea, with
+the outline below.
 
 ## Targets and results
 
-Figures come from commit d20e9ea: the layout figures from run 2
-(`runs/r02_rtl_timing.rst`), the bench, coverage and mutant figures from
-`signoff run signoff/pevensey_clip.toml --only lock,design,bench,mutants,coverage`
-on that commit, and the SLVT and outline figures from `scripts/vt_share.py`
-and `scripts/utilization.py` on run 2's placed design. Timing after placement
-uses estimated wires and ideal clocks.
+Figures come from run 7 (`runs/r04_first_signoff.rst`): the sign-off
+command's report and the project's own checks on the final layout.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.176 ns | WNS +30.4 ps, TNS 0 at placement | open until routed |
-| Hold at FF | 0 ps | +9.3 ps at SS placement only | open until the tree |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +13.2 ps (func), +717 ps (shift) | met |
+| Hold, every corner | 0 ps | +6.4 ps at FF | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 58 | met |
-| Synthesized cells | planned 53,000, at most 159,000 | 70,603 | met (see run 1 on the excess) |
-| SLVT share | at most 28% | 3.4% | met at placement |
-| Outline | 1.5 : 1, start at 53% | 196.45 x 130.95 um (1.5002), 52.4% at the floorplan, 58.8% placed | met |
-| Clock insertion, skew | 350 ps, 80 ps | not built | open |
-| Static IR drop | 2% per rail | not run | open |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 293.7 ps, 56.7 ps | met |
+| SLVT share of cells | at most 28% | 3.3% | met |
+| Outline | 1.5 : 1, start at 53% | 196.452 x 130.950 um (25,725 um2); 52.4% at the floorplan, 61.3% final | met |
+| Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
+| Static IR drop per rail | 2% | 7.34% VDD, 8.03% VSS | **open**, signoff/pending |
+| Routing, DRC, LVS | no violation | 0, 0, clean | met |
+| Synthesized cells | planned 53,000, at most 159,000 | 70,593 | met |
 | Coverage, lines and branches | 90% | 99.35%, 98.09% | met |
-| Mutants, all and control | 85%, 70% | 93.3%, 95% | met; survivors in doc/verification.rst |
-| Sign-off | SIGNOFF PASS | not run in full | open |
+| Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | **open** |
+
+The IR drop is taken with the locked limit's SRAM power added to each SRAM
+view's own 4.6 to 4.7 mW, so every SRAM counts 5.7 to 6.2 mW where the
+specification takes 1.0 to 1.5 mW; the ten worst nodes are the SRAM pins.
+The SRAM views are typical only, so every figure that rests on them (SRAM
+paths, power, IR drop) is an estimate. There is one level, so flat timing
+across a hierarchy does not apply.
 
 ## Use
 
-The test command, which CI runs, is:
+The test command, which CI runs in about 14 minutes, is:
 
     make ci
 
@@ -48,14 +58,15 @@ model's tests and the reciprocal table check, synthesis and the layout flow
 through detailed placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
---early` on the placed DEF, and the floorplan and scan check. `make` alone
-builds the placed design, its picture and the floorplan check. Other targets
-are listed at the top of the Makefile.
+--early` on the placed DEF, and the floorplan and scan check. `make signoff`
+rebuilds everything from a clean checkout to GDS and runs the full sign-off
+and the project's own checks (about 47 minutes). `make` alone builds the
+placed design, its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
-`$FLOW_HOME`, Verilator, OpenROAD and Python 3. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each one runs
-are given in [tools/README.rst](tools/README.rst); only that folder names
+`$FLOW_HOME`, Verilator, OpenROAD, KLayout and Python 3. The synthesis,
+layout, simulation and equivalence tools, their versions and the step each one
+runs are given in [tools/README.rst](tools/README.rst); only that folder names
 them. `build/` holds every result and is never committed.
 
 ## Contents
@@ -72,6 +83,6 @@ them. `build/` holds every result and is never committed.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout stages and their settings |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job |
