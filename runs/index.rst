@@ -10,6 +10,9 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
+``runs/signoff.csv`` holds the main figures of run 8, as written by
+``signoff run signoff/pevensey_clip.toml --record``; the sign-off command
+compares later runs with it.
 
 .. table:: Runs
 
@@ -28,5 +31,7 @@ reports. Overflow and DRC count only exist once a run reaches routing.
    6    695d2bc   GDS                 not kept  +2.7       0.0       +6.4 FF   as run 3      router 0,       14,909  `r03_back_end.rst`
                                                                                              deck 0
    7    8a2c7c6   sign-off            70,593    +13.2      0.0       +6.4 FF   as run 3      router 0,       14,909  `r04_first_signoff.rst`
+                                                                                             deck 0
+   8    cc24be2   sign-off            70,593    +13.2      0.0       +6.4 FF   as run 3      router 0,       14,909  `r04_first_signoff.rst`
                                                                                              deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -37,6 +37,19 @@ Verdict
    record       no runs/signoff.csv yet                                     recorded by the next run
    ===========  ==========================================================  ================================
 
+Run 8 repeated the sign-off command alone, with ``--record``, on the same
+layout after those two configuration fixes (commit cc24be2 for the
+configuration; 35 minutes 10 seconds). It wrote runs/signoff.csv, and ended
+
+.. code-block:: text
+
+   SIGNOFF FAIL pevensey_clip (not signed off): 27 passed; failed: ir;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure equal to run 7's. The pending rows for the IR drop were
+written while it ran and were not read by it, so the verdict is FAIL and not
+OPEN.
+
 Static IR drop
 ==============
 

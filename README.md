@@ -11,17 +11,19 @@ Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 ![Routed layout, run 7](doc/images/routed.png)
 
 The block is **not signed off**. The first full sign-off run (run 7, a clean
-`make signoff` of commit 8a2c7c6) ended `SIGNOFF FAIL`: timing, clocks,
-routing, DRC, LVS, equivalence, gate-level simulation, coverage and mutants
-passed, and static IR drop failed (see below). Two configuration items of that
-run (an unread AHB input and a crossing entry for a mode that is not
-searched) were mended afterwards. The RTL is frozen at commit d20e9ea, with
-the outline below.
+`make signoff` of commit 8a2c7c6) ended `SIGNOFF FAIL` on static IR drop and
+on two configuration items (an unread AHB input and a crossing entry for a
+mode that is not searched). With those two mended, run 8 (the sign-off
+command with `--record` on the same layout, configuration of commit cc24be2)
+ended `SIGNOFF FAIL` on IR drop alone: timing in both modes at every corner,
+clocks, routing, DRC, LVS, equivalence, gate-level simulation, coverage and
+mutants passed. The RTL is frozen at commit d20e9ea, with the outline below.
 
 ## Targets and results
 
-Figures come from run 7 (`runs/r04_first_signoff.rst`): the sign-off
-command's report and the project's own checks on the final layout.
+Figures come from runs 7 and 8 (`runs/r04_first_signoff.rst`), which share
+one layout: the sign-off command's report and the project's own checks on the
+final layout.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -38,7 +40,7 @@ command's report and the project's own checks on the final layout.
 | Synthesized cells | planned 53,000, at most 159,000 | 70,593 | met |
 | Coverage, lines and branches | 90% | 99.35%, 98.09% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | **open** |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on ir alone (run 8) | **open** |
 
 The IR drop is taken with the locked limit's SRAM power added to each SRAM
 view's own 4.6 to 4.7 mW, so every SRAM counts 5.7 to 6.2 mW where the
