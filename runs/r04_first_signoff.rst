@@ -48,7 +48,8 @@ configuration; 35 minutes 10 seconds). It wrote runs/signoff.csv, and ended
 
 with every figure equal to run 7's. The pending rows for the IR drop were
 written while it ran and were not read by it, so the verdict is FAIL and not
-OPEN.
+OPEN. A run of ``--only power,ir`` on the same layout afterwards (20 minutes)
+read them and reported the drop as open, with the same figures.
 
 Static IR drop
 ==============

@@ -17,7 +17,8 @@ mode that is not searched). With those two mended, run 8 (the sign-off
 command with `--record` on the same layout, configuration of commit cc24be2)
 ended `SIGNOFF FAIL` on IR drop alone: timing in both modes at every corner,
 clocks, routing, DRC, LVS, equivalence, gate-level simulation, coverage and
-mutants passed. The RTL is frozen at commit d20e9ea, with the outline below.
+mutants passed. A later `--only power,ir` run reads the drop as open under
+its pending rows. The RTL is frozen at commit d20e9ea, with the outline below.
 
 ## Targets and results
 
