@@ -94,10 +94,11 @@ leaves for a primitive.
    Step  Condition                                           Outcome          Recorded
    ====  ==================================================  ===============  =========================
    1     a slot is 128 or more                               discarded        ``ERRORS[1]``
-   2     a slot has never been written since reset           discarded        ``ERRORS[2]``
+   2     a slot has not been written since the last reset    discarded        ``ERRORS[2]``
+         or applied commit
    3     a vertex has a NaN or infinite coordinate           discarded
    4     a vertex with w = 0 or a non-finite divide result   discarded
-         lies inside the near and far planes
+         lies inside the near, far and guard-band planes
    5     all vertices outside one view-volume plane          rejected         ``CNT_CULLED``
    6     a vertex outside near, far or a guard-band plane    clipped          ``CNT_CLIPPED``
    7     zero area, culled facing, or no pixel center        culled           ``CNT_CULLED``
@@ -108,6 +109,13 @@ every triangle sent in ``CNT_TRI_OUT``, and every fan triangle that the cull
 removes in ``CNT_CULLED``. A vertex whose slot is 128 or more is dropped and
 sets ``ERRORS[0]``. A primitive whose clipping gives a non-finite result is
 discarded whole, and none of its triangles leave.
+
+A vertex with w = 0 or a non-finite divide result that lies outside the near,
+far or a guard-band plane is removed by clipping, so the visible part of its
+triangle still leaves. This is the case for a point at infinity, as an
+extruded shadow volume makes. Where two clipped triangles share an edge, the
+point at which a plane cuts that edge is bit-identical in both, whatever the
+order of the vertices in their index beats.
 
 4. Where requests meet
 ======================
@@ -131,10 +139,11 @@ discarded whole, and none of its triangles leave.
                                                    a clip in progress are never held up by it.
    A commit during traffic                         The core stops accepting vertices and beats, lets the
                                                    vertex stage, assembler and clip engine empty, applies the
-                                                   configuration, and resumes. Every triangle is processed
-                                                   wholly under one configuration. Vertices keep the screen
-                                                   coordinates of the configuration active when they were
-                                                   transformed; cull mode and winding apply at the cull.
+                                                   configuration, marks every slot unwritten, and resumes.
+                                                   Every triangle is processed wholly under one
+                                                   configuration. Vertices must be sent again after a
+                                                   commit, and a beat that names a slot not written since
+                                                   then is discarded with ``ERRORS[2]``.
    A commit while one is in flight                 ERROR response, no effect.
    A shadow register write while a commit is in    Accepted; it changes only the shadow register.
    flight
@@ -142,6 +151,12 @@ discarded whole, and none of its triangles leave.
 
 5. Resets
 =========
+
+At power-up both resets must be asserted together, with both clocks running,
+for at least eight ``hclk`` cycles. The block then starts with every register
+at its reset value, no commit in flight and every slot unwritten, whatever
+state its flip-flops and SRAMs powered up in. After that each reset can be
+asserted alone, as the table below states.
 
 .. table:: A reset of one domain alone
 

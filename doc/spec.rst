@@ -92,6 +92,14 @@ so it is used directly as the AHB slave's synchronous reset. While a domain's
 reset is asserted its ports accept nothing: ``vtx_ready``, ``idx_ready`` and
 ``tri_valid`` are low, and ``hreadyout`` is high with an OKAY response.
 
+At power-up both resets are asserted together, with both clocks running, for at
+least eight ``hclk`` cycles. Every flip-flop that holds state in use after
+reset (valid bits, counters, configuration, requests and acknowledges) is
+cleared by its domain's reset, so the block starts with its defaults and no
+commit in flight whatever its power-up state. The held data of the crossings
+and the SRAM contents are never reset, and are never used before they are
+written.
+
 .. table:: A reset of one domain alone
 
    ===========  ==================================================  ==============================================
@@ -319,7 +327,11 @@ c of (x, y, z, w, b1, b2):
    iw    = mul(s, rden)
 
 The new vertex is (n_x, n_y, n_z, n_w, n_b1, n_b2) in clip space and
-(snap(X), snap(Y), Z, iw) on screen. If any of the six n_c, X, Y, Z or iw is
+(snap(X), snap(Y), Z, iw) on screen. Its screen values are computed once, when
+it is made, and travel with it through later passes. Because the inside vertex
+always comes first and the screen values are never derived again, two
+triangles that share an edge get one bit-identical point where a plane cuts
+it, whatever their vertex order and whatever other planes either crosses. If any of the six n_c, X, Y, Z or iw is
 not finite, the whole source primitive is discarded.
 
 6. Operation
@@ -340,8 +352,12 @@ order as a write without a store access.
 The clip-space copy (x, y, z, w) of each slot lives in ``u_clip_lo`` and
 ``u_clip_hi``, the screen-space word (``screen_word_t``: X, Y, Z, 1/w,
 outcodes and flags) in ``u_screen_lo`` and ``u_screen_hi``. Each pair is one
-128-bit word per slot. A valid bit per slot is cleared by reset and set by a
-write.
+128-bit word per slot. A valid bit per slot is cleared by reset and by an
+applied commit, and set by a write. A commit is applied only when the vertex
+stage, assembler and clip engine are empty, and it also drops the vertices
+that the assembler holds for reuse. The stored screen words and outcodes were
+made under the old configuration, so vertices must be sent again after a
+commit.
 
 6.3 Slot ordering
 -----------------
@@ -365,10 +381,12 @@ and no vertex for it was accepted after the previous beat and at or before this
 one. A triangle then meets these steps in order:
 
 #. A slot of 128 or more discards it and sets error bit 1.
-#. An unwritten slot discards it and sets error bit 2.
+#. A slot not written since the last reset or applied commit discards it and
+   sets error bit 2.
 #. A vertex with ``non_finite`` discards it.
-#. A vertex with ``w_zero`` or ``divide_flag`` whose near and far outcodes are
-   both 0 discards it.
+#. A vertex with ``w_zero`` or ``divide_flag`` whose outcode bits 4 to 9 are
+   all 0 discards it. A flagged vertex with one of those bits set is outside a
+   plane that step 6 clips against, so the clip engine removes it.
 #. If all three vertices have one of outcode bits 0 to 5 set, it is rejected.
 #. If any vertex has outcode bit 4, 5, 6, 7, 8 or 9 set, it is clipped. It is
    given 21 order-buffer entries and goes to the clip engine.
@@ -402,6 +420,16 @@ n - 1 looks at the edge from P = V[i-1] (V[n-1] for i = 0) to C = V[i]:
    outside     inside      intersection of (C, P), then C
    outside     outside     nothing
    ==========  ==========  =====================================
+
+A plane is skipped when no vertex of the current polygon lies outside it by
+the exact comparison of section 5.4. Original vertices use their stored
+outcodes, and a new vertex is compared with the far and guard-band planes
+when it is made. A vertex that is inside by that comparison has d >= 0 for the
+plane, because the distance FMA rounds to a value of the same sign or flushes
+to a zero, which is inside. A skipped pass would therefore have returned the
+polygon unchanged, so skipping changes no output and the reference model may
+run every pass. It only saves time, for example after a near pass that removes
+a vertex with negative w, which lies outside all four guard-band planes.
 
 The polygon is checked after every pass. One of fewer than three vertices
 ends the primitive with no triangle, and one of more than nine, which only
@@ -582,7 +610,9 @@ over a strip of at least 1,000 triangles with nothing culled or clipped and
 setup always ready) and ``FIGURE clip_one_plane_cycles`` (the worst over the
 six planes of the cycles from a triangle's index beat being accepted to its
 last beat being accepted by setup, with its vertices already retired and the
-block otherwise idle). The limits are 3.0 and 64.
+block otherwise idle). A near-plane triangle whose outside vertex has a
+negative w, and so lies outside every guard-band plane as well, counts as
+crossing one plane. The limits are 3.0 and 64.
 
 .. table:: Timing budgets at SS, 0.63 V, 100 C with OCV, hold also at FF
 

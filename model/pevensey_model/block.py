@@ -434,6 +434,9 @@ class Block:
         if clear_errors:
             self.errors = 0
 
+        # stored vertices belong to the old configuration
+        self.written = [False] * SLOTS
+
     def _count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & fp32.MASK
 
@@ -471,8 +474,9 @@ class Block:
         ]
         if any(v.non_finite for v in vertices):
             return
-        near_far = (1 << NEAR) | (1 << FAR)
-        if any((v.w_zero or v.divide_flag) and not (v.outcodes & near_far) for v in vertices):
+        # A flagged vertex outside a clip plane is removed by clipping.
+        clip_planes = CLIP_MASK << CLIP_SHIFT
+        if any((v.w_zero or v.divide_flag) and not (v.outcodes & clip_planes) for v in vertices):
             return
 
         # trivial reject

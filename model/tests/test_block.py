@@ -221,6 +221,17 @@ def test_ring_of_three_slots():
         assert [beat["x"] for beat in beats] == [round(x * 256) for x in xs]
 
 
+def test_commit_marks_every_slot_unwritten():
+    block = new_block()
+    draw(block, NEAR_CROSSING)
+    sent = len(block.beats)
+    block.commit(*VIEWPORT, 1, 0)
+    block.index(index_word(0, 1, 2))
+    assert len(block.beats) == sent and block.errors == 0x4
+    draw(block, NEAR_CROSSING)
+    assert len(block.beats) == 2 * sent
+
+
 def test_reset_core():
     block = new_block(guard_minus_one=3, cull_word=1)
     block.vertex(vertex_word(0.0, 0.0, 0.0, 1.0, 200))
@@ -333,9 +344,52 @@ def test_divide_flag_outside_near_and_far_is_kept():
     assert_on_screen(block)
 
 
+def test_point_at_infinity_outside_guard_band_is_clipped():
+    block = new_block()
+    draw(block, [(1.0, 0.0, 0.0, 0.0), (0.0, 0.0, 0.0, 1.0), (0.0, 0.5, 0.0, 1.0)])
+    stored = block.store[0]
+    assert stored.w_zero and not stored.outcodes & (0x3 << 4) and stored.outcodes & (1 << 7)
+    assert block.counters["clipped"] == 1 and block.counters["tri_out"] >= 1
+    assert_on_screen(block)
+
+
+@pytest.mark.parametrize("w", [0x00000000, 0x00000001])
+def test_flagged_vertex_inside_every_clip_plane_is_discarded(w):
+    block = new_block()
+    draw(block, [(0.0, 0.0, 0.0, w), CCW[1], CCW[2]])
+    assert not block.store[0].outcodes & (0x3F << 4)
+    assert block.beats == [] and counters(block) == (3, 1, 0, 0, 0)
+
+
 # ----------------------------------------------------------------------------
 #  Clipping
 # ----------------------------------------------------------------------------
+
+
+def shared_edge_point(block):
+    """Screen x, y, z and 1/w of the one vertex with b2 = 0 and 0 < b1 < 1."""
+    points = set()
+    for triangle in triangles(block):
+        for beat in triangle:
+            if beat["b2"] == 0 and beat["b1"] not in (0, ONE):
+                points.add((beat["x"], beat["y"], beat["z"], beat["inv_w"]))
+    assert len(points) == 1
+    return points.pop()
+
+
+def test_shared_edge_gives_one_point():
+    inside = (0.3, -0.2, 0.1, 1.0)
+    behind = (-0.35, 0.45, -2.7, 1.3)
+    third = (0.1, 0.6, 0.2, 1.0)
+    wide = (7.0, 0.6, 0.2, 1.0)
+
+    first = new_block()
+    draw(first, [inside, behind, third])
+    second = new_block()
+    draw(second, [behind, inside, wide])
+    assert first.counters["clipped"] == 1 and second.counters["clipped"] == 1
+    assert second.store[2].outcodes & (1 << 7)
+    assert shared_edge_point(first) == shared_edge_point(second)
 
 
 def test_near_clip_fan():
