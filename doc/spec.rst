@@ -587,13 +587,15 @@ about 10 um that holds their address and data registers. The execution core
 runs along the south edge next to the clock entry, with the register file
 between the two lanes. The vertex stage is against the west pins, the order
 buffer against the east pins and the AHB slave in the north-west corner.
-Signals route on M1 to M7, and power on M8 and M9. The M1 and M2 rails reach
-M9 straps through via stacks, and the M9 straps are the block's supply pins.
-Because the M2 rails run in the direction of M8, a core-wide M8 layer would
-cut the stacks of the rails beneath it, so M8 straps run only over the SRAM
-row, where they tie the row's M9 straps together. The M9 pitch puts a VDD and
-a VSS strap across every SRAM, and those straps join the SRAMs' M4 supply
-stripes directly.
+Signals route on M1 to M7, and power on M9, with M8 used only inside the via
+stacks. The M1 and M2 rails reach M9 straps through via stacks, and the M9
+straps are the block's supply pins. The M9 pitch puts a VDD and a VSS strap
+across every SRAM, and each strap joins every M4 supply stripe that it crosses
+by a stack of its own, about 40 stacks a strap on the 33.6 um SRAMs. No M8
+strap is used anywhere. The M2 rails and the SRAM stripes both run in the
+direction of M8, so an M8 strap of one net would cut the stacks of the other
+net beneath it, and over an SRAM it would leave the whole SRAM current to the
+few stacks that land on it.
 
 The core clock tree starts at the SW corner with a trunk on M6 and M7 to the
 middle of the execution core, then a balanced tree over the registers and the

@@ -1,6 +1,6 @@
 # ============================================================================
 #  4_power.tcl
-#  Rails, M8 and M9 straps, SRAM supplies
+#  Rails, M9 straps, SRAM supplies
 # ============================================================================
 
 source flow/common.tcl
@@ -33,15 +33,13 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $upper_cut_pitch
 #  SRAM grid
 # ----------------------------------------------------------------------------
 
-# The SRAM supply stripes run on M4 in the direction of M8, so the M9 straps
-# that cross each SRAM join them directly. M8 straps over the SRAMs tie the
-# M9 straps of the row together.
+# The SRAM supply stripes run on M4 in the direction of M8, so every M9 strap
+# that crosses an SRAM joins each of its stripes by a stack. No M8 strap runs
+# over the row, because a strap of the other net would cut those stacks and
+# leave only a few of them to carry the whole SRAM current.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing $m8_space \
-    -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $upper_cut_pitch
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 pdngen
 

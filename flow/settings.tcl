@@ -97,16 +97,11 @@ set rail_pitch   0.54
 
 # M9 straps stay under 0.5 um, so that the narrow spacing rule holds beside
 # their via stacks, and their pitch leaves a VDD and a VSS strap over every
-# SRAM, whose width is 8.36 um. M8 straps run only over the SRAM row, because
-# a rail under an M8 strap of the other net could not reach M9.
+# SRAM, whose width is 8.36 um.
 set m9_width     0.48
 set m9_space     1.0
 set m9_pitch     5.4
 set m9_offset    1.0
-set m8_width     1.2
-set m8_space     1.0
-set m8_pitch     6.72
-set m8_offset    1.0
 
 set upper_cut_pitch {0.114 0.114}
 
