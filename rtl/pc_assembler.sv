@@ -15,6 +15,7 @@ module pc_assembler
     input  logic [31:0]            idx_data,
 
     input  logic                   hold_input,
+    input  logic                   commit_clear,
     input  config_t                active_config,
 
     // vertex order
@@ -267,6 +268,11 @@ module pc_assembler
                     plan_valid <= 1'b0;
                 end
             end
+
+            // held vertices predate the commit
+            if (commit_clear) begin
+                last_usable <= 1'b0;
+            end
         end
     end
 
@@ -445,6 +451,9 @@ module pc_assembler
     logic       clip_needed;
     logic       cull_needed;
 
+    // A vertex with w = 0 or a failed divide goes on only when it lies
+    // outside a clip plane, so the clip engine removes it and the cull never
+    // sees one.
     always_comb begin
         outcode_and    = decide_word[0].outcodes & decide_word[1].outcodes & decide_word[2].outcodes;
         outcode_or     = decide_word[0].outcodes | decide_word[1].outcodes | decide_word[2].outcodes;
@@ -455,8 +464,7 @@ module pc_assembler
             any_non_finite = any_non_finite | decide_word[j].non_finite;
             any_bad_divide = any_bad_divide
                            | ((decide_word[j].w_zero | decide_word[j].divide_flag)
-                              & ~decide_word[j].outcodes[OC_NEAR]
-                              & ~decide_word[j].outcodes[OC_FAR]);
+                              & ~(|decide_word[j].outcodes[OC_GB_TOP:OC_NEAR]));
         end
         discard     = decide_range_error | any_unwritten | any_non_finite | any_bad_divide;
         reject      = ~discard & (|outcode_and[OC_FAR:OC_LEFT]);

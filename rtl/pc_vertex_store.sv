@@ -6,6 +6,7 @@
 module pc_vertex_store (
     input  logic                  clk,
     input  logic                  reset,
+    input  logic                  commit_clear,
 
     input  logic                  write_valid,
     output logic                  write_ready,
@@ -62,12 +63,17 @@ module pc_vertex_store (
     // ------------------------------------------------------------------------
 
     // Both change at the edge that writes the macros, so a read presented
-    // after it sees the new word and the set bit together.
+    // after it sees the new word and the set bit together. The commit clear
+    // comes only while the core is empty and the ports are held, so no write
+    // meets it.
     always_ff @(posedge clk) begin
         if (reset) begin
             slot_written  <= '0;
             retired_count <= '0;
         end else begin
+            if (commit_clear) begin
+                slot_written <= '0;
+            end
             if (store_write) begin
                 slot_written[store_slot] <= 1'b1;
             end

@@ -70,6 +70,7 @@ module pevensey_clip #(
     logic                   hold_input;
     config_t                active_config;
     load_op_t               config_load;
+    logic                   commit_clear;
     logic                   core_idle;
 
     logic                   vertex_bundle_valid;
@@ -137,6 +138,10 @@ module pevensey_clip #(
 
     assign core_idle = vertex_idle & assembler_idle & clip_idle;
 
+    // Slots are marked unwritten while a configuration loads, because loads
+    // run only with the core empty and both input ports held.
+    assign commit_clear = config_load.valid;
+
     // ------------------------------------------------------------------------
     //  Vertex stage and stores
     // ------------------------------------------------------------------------
@@ -173,6 +178,7 @@ module pevensey_clip #(
     pc_vertex_store u_store (
         .clk                 (clk),
         .reset               (reset),
+        .commit_clear        (commit_clear),
         .write_valid         (store_write_valid),
         .write_ready         (store_write_ready),
         .write_drop          (store_write_drop),
@@ -200,6 +206,7 @@ module pevensey_clip #(
         .idx_ready           (idx_ready),
         .idx_data            (idx_data),
         .hold_input          (hold_input),
+        .commit_clear        (commit_clear),
         .active_config       (active_config),
         .accepted_count      (accepted_count),
         .vertex_accepted     (vertex_accepted),

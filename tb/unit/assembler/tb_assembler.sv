@@ -36,6 +36,7 @@ module tb_assembler;
     logic                   idx_ready;
     logic [31:0]            idx_data;
     logic                   hold_input;
+    logic                   commit_clear;
     config_t                active_config;
     logic [7:0]             accepted_count;
     logic                   vertex_accepted;
@@ -84,6 +85,7 @@ module tb_assembler;
         .idx_ready           (idx_ready),
         .idx_data            (idx_data),
         .hold_input          (hold_input),
+        .commit_clear        (commit_clear),
         .active_config       (active_config),
         .accepted_count      (accepted_count),
         .vertex_accepted     (vertex_accepted),
@@ -504,9 +506,9 @@ module tb_assembler;
                 bad = 1'b1;
             end
         end
+        // a flagged vertex outside a clip plane is left to the clip engine
         for (int j = 0; j < 3; j++) begin
-            if ((words[j].w_zero || words[j].divide_flag)
-                && !words[j].outcodes[OC_NEAR] && !words[j].outcodes[OC_FAR]) begin
+            if ((words[j].w_zero || words[j].divide_flag) && !(|words[j].outcodes[9:4])) begin
                 bad = 1'b1;
             end
         end
@@ -595,6 +597,13 @@ module tb_assembler;
                     && $urandom_range(0, 99) < idx_rate) begin
                     idx_valid <= 1'b1;
                     idx_data  <= beat_offers[0].data;
+                end
+            end
+
+            // a commit marks every slot unwritten
+            if (commit_clear) begin
+                for (int s = 0; s < 128; s++) begin
+                    store_written[s] <= 1'b0;
                 end
             end
 
@@ -1253,6 +1262,143 @@ module tb_assembler;
         fan_style = -1;
     endtask
 
+    // vertices with w = 0 or a failed divide, inside and outside the clip planes
+    task automatic test_flagged_vertices();
+        logic [9:0] outcodes [10];
+        logic [1:0] outcome [10];
+        int         clipped_want;
+        int         culled_want;
+        int         out_want;
+        start_phase();
+        active_config.cull_mode = CULL_NONE;
+        vertex_gap    = 1;
+        idx_rate      = 100;
+        ready_rate    = 100;
+        fan_style     = 0;
+        fan_triangles = 1;
+
+        // outcome 0 discarded, 1 clipped, 2 rejected
+        outcodes = '{10'h082, 10'h000, 10'h002, 10'h00f, 10'h010, 10'h020,
+                     10'h040, 10'h100, 10'h200, 10'h082};
+        outcome  = '{2'd1, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd1, 2'd1, 2'd1, 2'd2};
+        clipped_want = 0;
+        culled_want  = 0;
+        out_want     = 0;
+        for (int c = 0; c < 20; c++) begin
+            int           k;
+            screen_word_t word;
+            k = c % 10;
+            for (int j = 0; j < 3; j++) begin
+                word = plain_word(2560 * j, 2560 * (j == 2 ? 1 : 0));
+                if (j == 0) begin
+                    word.outcodes    = outcodes[k];
+                    word.w_zero      = (c < 10);
+                    word.divide_flag = (c >= 10);
+                end else if (outcome[k] == 2'd2) begin
+                    word.outcodes = 10'h002;
+                end
+                send_vertex(8'(40 + 3 * k + j), word);
+            end
+            send_beat(8'(40 + 3 * k), 8'(40 + 3 * k + 1), 8'(40 + 3 * k + 2), 3 * c + 3);
+            clipped_want += int'(outcome[k] == 2'd1);
+            culled_want  += int'(outcome[k] == 2'd2);
+            out_want     += int'(outcome[k] == 2'd1);
+        end
+        finish_phase("flagged_vertex_discard_or_clip");
+        report("flagged_vertex_outcomes",
+               seen_clipped == clipped_want && seen_culled == culled_want && triangles_measured == out_want,
+               $sformatf("(%0d clipped, %0d rejected, %0d out; want %0d, %0d, %0d)", seen_clipped,
+                         seen_culled, triangles_measured, clipped_want, culled_want, out_want));
+        fan_style     = -1;
+        fan_triangles = 0;
+    endtask
+
+    // Commit as the core applies it: inputs held, units empty, then the
+    // clear pulses and the inputs open again.
+    task automatic apply_commit();
+        hold_input = 1'b1;
+        wait_cycles(2);
+        while (!idle || in_flight.size() > 0 || head_valid || vertex_accepted || clip_busy
+               || (idx_valid && idx_ready)) begin
+            @(negedge clk);
+        end
+        wait_cycles(2);
+        for (int s = 0; s < 128; s++) begin
+            slot_newest[s] = -1;
+        end
+        commit_clear = 1'b1;
+        wait_cycles(8);
+        commit_clear = 1'b0;
+        wait_cycles(2);
+        hold_input = 1'b0;
+    endtask
+
+    // slots written before a commit are unwritten after it, held vertices too
+    task automatic test_commit();
+        int errors_want;
+        int out_want;
+        start_phase();
+        active_config.cull_mode = CULL_NONE;
+        vertex_gap  = 1;
+        idx_rate    = 100;
+        ready_rate  = 100;
+        fan_style   = 0;
+        errors_want = 0;
+        out_want    = 0;
+
+        for (int round = 0; round < 4; round++) begin
+            for (int j = 0; j < 3; j++) begin
+                send_vertex(8'(j), plain_word(2560 * j + 256 * round, 2560 * (j == 2 ? 1 : 0)));
+            end
+            send_beat(8'd0, 8'd1, 8'd2, vertices_accepted - phase_vertex_base + 3);
+            send_beat(8'd0, 8'd1, 8'd2, vertices_accepted - phase_vertex_base + 3);
+            out_want += 2;
+            wait_cycles(60);
+
+            // Even rounds: a new slot 5 retires first, so the beat after the
+            // commit bypasses the queue. Odd rounds: the beat waits in the
+            // queue for slot 5. Both must not reuse the held slots 1 and 2.
+            send_vertex(8'd5, plain_word(-2560, 0));
+            if (round % 2 == 0) begin
+                apply_commit();
+                wait_cycles(30);
+                send_beat(8'd5, 8'd1, 8'd2);
+            end else begin
+                send_beat(8'd5, 8'd1, 8'd2, vertices_accepted - phase_vertex_base + 1);
+                apply_commit();
+            end
+            send_beat(8'd0, 8'd1, 8'd2);
+            send_beat(8'd1, 8'd2, 8'd0);
+            errors_want += 3;
+            wait_cycles(40);
+
+            // sent again after the commit, drawn again
+            for (int j = 0; j < 3; j++) begin
+                send_vertex(8'(j), plain_word(2560 * j - 512 * round, 2560 * (j == 2 ? 1 : 0)));
+            end
+            send_beat(8'd0, 8'd1, 8'd2, vertices_accepted - phase_vertex_base + 3);
+            send_beat(8'd5, 8'd1, 8'd2, vertices_accepted - phase_vertex_base + 3);
+            out_want += 2;
+            wait_cycles(60);
+        end
+
+        // vertices and a beat waiting at the port while the inputs are held
+        for (int j = 0; j < 3; j++) begin
+            send_vertex(8'(20 + j), plain_word(2560 * j, 2560 * (j == 2 ? 1 : 0)));
+        end
+        send_beat(8'd20, 8'd21, 8'd22, vertices_accepted - phase_vertex_base + 3);
+        send_beat(8'd0, 8'd21, 8'd22, vertices_accepted - phase_vertex_base + 3);
+        apply_commit();
+        out_want    += 1;
+        errors_want += 1;
+
+        finish_phase("commit_marks_slots_unwritten");
+        report("commit_outcomes", seen_unwritten_errors == errors_want && triangles_measured == out_want,
+               $sformatf("(%0d unwritten errors, %0d out; want %0d, %0d)", seen_unwritten_errors,
+                         triangles_measured, errors_want, out_want));
+        fan_style = -1;
+    endtask
+
     // core reset in mid-traffic, with a beat offered in the first cycle after
     task automatic test_reset();
         bit ok;
@@ -1307,6 +1453,7 @@ module tb_assembler;
         idx_rate         = 100;
         ready_rate       = 100;
         hold_input       = 1'b0;
+        commit_clear     = 1'b0;
         active_config    = '0;
         war_waits        = 0;
         vertices_accepted = 0;
@@ -1336,6 +1483,8 @@ module tb_assembler;
         for (int r = 0; r < 6; r++) begin
             test_random(400, (r % 2 == 0) ? 100 : 40, $sformatf("random_mix_%0d", r));
         end
+        test_flagged_vertices();
+        test_commit();
         test_reset();
         report("no_ready_in_reset", !reset_ready_seen);
 

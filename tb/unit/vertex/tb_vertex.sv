@@ -110,6 +110,7 @@ module tb_vertex;
     pc_vertex_store u_store (
         .clk                 (clk),
         .reset               (reset),
+        .commit_clear        (1'b0),
         .write_valid         (store_write_valid),
         .write_ready         (store_write_ready),
         .write_drop          (store_write_drop),
