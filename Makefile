@@ -150,7 +150,8 @@ $(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb tools/equiv_job.py
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wno-fatal --top-module $(TOP) rtl/models/*.v $(RTL_FILES)
+	verilator --lint-only -Wno-fatal --top-module $(TOP) rtl/models/*.v \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_FILES)
 
 model-test:
 	python3 -m pytest model/tests -q

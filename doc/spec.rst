@@ -568,7 +568,9 @@ meet. The interfaces between units are these.
                                    slots, tag, base, record index
    assembler to order buffer       reservation (size 3 or 21; base and record back), beat
                                    write (entry, 192 bits), completion (record, count)
-   AHB slave to core               commit apply: load port, active configuration, input hold
+   AHB slave to core               commit apply: load port (its valid also marks every slot
+                                   unwritten and drops held vertices), active configuration,
+                                   input hold
    units to AHB slave              counter increments, error bits, idle, core reset
    ==============================  ===========================================================
 
