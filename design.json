@@ -80,7 +80,8 @@
       "+test=ordering",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=review"
+      "+test=review",
+      "+test=powerup"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,17 +27,26 @@ ports run side by side and may be stalled. The runs are listed below.
    ======================  ====================================================================
    ``workload``            Strip of 1,200 triangles, nothing culled or clipped, setup always
                            ready; prints ``strip_cycles_per_triangle``; power activity
-   ``clip_latency``        One triangle crossing each of the six planes, its vertices retired,
-                           block idle; prints ``clip_one_plane_cycles`` (the worst)
+   ``clip_latency``        One triangle crossing each of the six planes, and two near-plane
+                           triangles with a vertex behind the eye (negative w), each with its
+                           vertices retired and the block idle; prints
+                           ``clip_one_plane_cycles`` (the worst)
    ``random``, seeds 1, 2  Visible, culled, rejected and clipped triangles with random stalls
                            on all three ports
    ``ahb``                 Register access and reset values, ERROR responses, commits during
                            traffic, error clearing, counters
    ``errors``              Slot errors, NaN and infinite positions, zero and denormal w,
                            divide overflow inside the view volume, a clipped primitive
-                           discarded for an infinite Z followed by one that is not
+                           discarded for an infinite Z followed by one that is not; points
+                           at infinity and divide overflows outside a guard-band plane, which
+                           are clipped, and flagged vertices inside every clip plane, which
+                           discard their triangle even when another vertex is outside one
    ``ordering``            Slot ordering: rewritten held slots, a ring of three slots, vertices
-                           that older beats still need
+                           that older beats still need; beats on slots written before a commit
+                           (discarded with ``ERRORS[2]``, then drawn under the new viewport
+                           once the vertices are sent again), and a commit between two strip
+                           beats on the same slots, written while the core is idle and while
+                           it is busy
    ``reset_core``          ``rst_n`` alone in mid-traffic, after every vertex count modulo
                            eight and during each commit phase, with a transfer in the first
                            cycle after it ends
@@ -45,11 +54,53 @@ ports run side by side and may be stalled. The runs are listed below.
                            cycle after it ends, and a commit behind an abandoned one
    ``review``              Directed cases of the design review (R3, R4, R5, R8), guard-band
                            and FMA rounding corner cases, zero-area triangles across the 16.8
-                           range, areas of plus and minus 2^i, zero-area fan triangles
+                           range, areas of plus and minus 2^i, zero-area fan triangles;
+                           32 pairs of triangles (A, B, C) and (B, A, D) sharing an edge cut by
+                           the near plane, in both orders, half of them with D outside gb right
+   ``powerup``             Both resets from power-up: every register read from the first
+                           cycle after ``hresetn``, no commit in flight, beats on every
+                           unwritten slot, triangles under the reset configuration, then the
+                           first commit
    ======================  ====================================================================
 
 ``python3 tb/run.py`` builds the bench with Verilator and runs it outside the
-sign-off command; ``TB_BUILD`` chooses the build folder.
+sign-off command; ``TB_BUILD`` chooses the build folder. It takes its runs from
+the bench section of design.json, which the sign-off command runs.
+
+The generator also checks the model where a rule is easy to break unseen. For
+each pair of triangles that share a clipped edge it stops unless the one output
+vertex with b2 = 0 and 0 < b1 < 1 has the same X, Y, Z and 1/w in both.
+
+A simulation that starts every flip-flop at 0 cannot show a missing reset, so
+``python3 tb/run.py powerup_random`` builds a second bench in which every
+flip-flop, SRAM word and bench variable starts at a value drawn from a seed,
+and runs ``powerup`` from seeds 1 to 16. It fails if any seed fails, and it is
+not part of the sign-off bench. Note that the simulator gives every word of one
+SRAM the same start value, so a slot whose valid bit powers up set may hold a
+word that its flags discard. The first beat of ``powerup`` therefore names one
+slot alone, and ``ERRORS[2]`` is checked after it.
+
+The checks for the commit rule, flagged vertices outside a clip plane, points on
+a shared clipped edge, the near-plane latency with a vertex behind the eye, and
+power-up were first run on RTL that predates those rules, with the results
+below. Each failing check was also run alone on that RTL and failed alone.
+
+.. table:: Runs on the RTL that predates the commit and flagged-vertex rules
+
+   ==================  =======  ==============================================================
+   Run                 Result   Cause
+   ==================  =======  ==============================================================
+   ``errors``          FAIL     The point at infinity and the divide overflows outside a
+                                guard-band plane are discarded, not clipped; the bench stops
+                                at its watchdog
+   ``ordering``        FAIL     Beats on slots written before a commit are drawn with the old
+                                screen words, ``ERRORS[2]`` stays 0
+   ``clip_latency``    PASS     ``clip_one_plane_cycles`` reads 159 against 64, from the two
+                                triangles behind the eye, whose guard-band passes are not
+                                yet skipped (doc/spec.rst, section 6.5)
+   ``review``          PASS     Shared clipped edges give one point
+   ``powerup``         PASS     Also from random starts, seeds 1 to 16
+   ==================  =======  ==============================================================
 
 2. Unit benches
 ===============

@@ -5,12 +5,19 @@
 # ============================================================================
 
 """tb/run.py [TEST ...] [--build-only] [--no-build] [--period NS] [--all-rtl] [--ports-only]
+          [--random-init] [--seeds FIRST-LAST]
 
 TEST is a run name (workload, clip_latency, random, ahb, errors, ordering,
-reset_core, reset_fabric, review) or 'all', the default. 'random' runs every
-seed listed below. The bench is built once into build/tb/, or the folder that
-TB_BUILD names, and every run is started from the project root, as sign-off
-runs it.
+reset_core, reset_fabric, review, powerup), 'all', the default, or
+'powerup_random'. The runs and their plusargs are those of design.json's
+"bench", which sign-off runs, and 'random' runs every seed listed there. The
+bench is built once into build/tb/, or the folder that TB_BUILD names, and
+every run is started from the project root, as sign-off runs it.
+
+'powerup_random' runs powerup on a second build in which every flip-flop,
+SRAM word and variable starts random, once for each seed 1 to 16, and fails
+if any seed fails. --random-init runs the selected tests on that build the
+same way, and --seeds changes the seeds.
 
 The RTL comes from design.json's "files". --all-rtl takes every rtl/*.sv
 instead, for units not yet listed there. --ports-only builds the bench
@@ -27,20 +34,28 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.environ.get("TB_BUILD", os.path.join(ROOT, "build", "tb"))
-BINARY = os.path.join(BUILD, "obj", "Vtb_pevensey_clip")
+OBJECTS = {False: "obj", True: "obj_random"}
 
-RUNS = [
-    ("workload", "+test=workload"),
-    ("clip_latency", "+test=clip_latency"),
-    ("random_1", "+test=random +seed=1"),
-    ("random_2", "+test=random +seed=2"),
-    ("ahb", "+test=ahb"),
-    ("errors", "+test=errors"),
-    ("ordering", "+test=ordering"),
-    ("reset_core", "+test=reset_core"),
-    ("reset_fabric", "+test=reset_fabric"),
-    ("review", "+test=review"),
-]
+# Unknown values become random ones that the seed fixes, and every variable
+# starts at such a value.
+RANDOM_BUILD = ["--x-assign", "unique", "--x-initial", "unique"]
+RANDOM_SEEDS = "1-16"
+
+
+def binary(random_init):
+    return os.path.join(BUILD, OBJECTS[random_init], "Vtb_pevensey_clip")
+
+
+def bench_runs():
+    """(name, plusargs) of every run in design.json's bench."""
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    runs = []
+    for entry in plusargs:
+        values = dict(item.lstrip("+").split("=", 1) for item in entry.split())
+        name = values["test"] + ("_" + values["seed"] if "seed" in values else "")
+        runs.append((name, entry))
+    return runs
 
 # the clock-gate cell has no model in the repository
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -82,21 +97,29 @@ def sources(all_rtl=False, ports_only=False):
     return files
 
 
-def build(all_rtl, ports_only):
+def build(all_rtl, ports_only, random_init):
     os.makedirs(BUILD, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--top-module", "tb_pevensey_clip",
-               "-Mdir", os.path.join(BUILD, "obj"), "-j", "2"] + sources(all_rtl, ports_only)
-    with open(os.path.join(BUILD, "build.log"), "w") as log:
+               "-Mdir", os.path.join(BUILD, OBJECTS[random_init]), "-j", "2"]
+    if random_init:
+        command += RANDOM_BUILD
+    command += sources(all_rtl, ports_only)
+    log_path = os.path.join(BUILD, "build_random.log" if random_init else "build.log")
+    with open(log_path, "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        print("build failed, see %s" % os.path.relpath(os.path.join(BUILD, "build.log"), ROOT))
+        print("build failed, see %s" % os.path.relpath(log_path, ROOT))
         return False
     return True
 
 
-def run(name, plusargs, period):
-    arguments = [BINARY] + plusargs.split() + ["+period_ns=%s" % period]
+def run(name, plusargs, period, seed=None):
+    arguments = [binary(seed is not None)] + plusargs.split()
+    if seed is not None:
+        name = "%s_seed%d" % (name, seed)
+        arguments += ["+verilator+rand+reset+2", "+verilator+seed+%d" % seed]
+    arguments += ["+period_ns=%s" % period]
     start = time.time()
     result = subprocess.run(arguments, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                             text=True)
@@ -107,7 +130,7 @@ def run(name, plusargs, period):
     last = bench_lines[-1] if bench_lines else ""
     passed = last == "BENCH PASS" and "BENCH FAIL" not in result.stdout
     figures = [line for line in bench_lines if line.startswith("FIGURE")]
-    print("%-14s %-10s %6.1f s  %s" % (name, "PASS" if passed else "FAIL", elapsed, "  ".join(figures)))
+    print("%-20s %-6s %6.1f s  %s" % (name, "PASS" if passed else "FAIL", elapsed, "  ".join(figures)))
     return passed, elapsed
 
 
@@ -119,26 +142,36 @@ def main():
     parser.add_argument("--period", default="1.176")
     parser.add_argument("--all-rtl", action="store_true")
     parser.add_argument("--ports-only", action="store_true")
+    parser.add_argument("--random-init", action="store_true")
+    parser.add_argument("--seeds", default=RANDOM_SEEDS)
     options = parser.parse_args()
 
-    if not options.no_build and not build(options.all_rtl, options.ports_only):
+    tests = list(options.tests)
+    random_init = options.random_init
+    if "powerup_random" in tests:
+        tests = ["powerup" if test == "powerup_random" else test for test in tests]
+        random_init = True
+    first, _, last = options.seeds.partition("-")
+    seeds = list(range(int(first), int(last or first) + 1)) if random_init else [None]
+
+    if not options.no_build and not build(options.all_rtl, options.ports_only, random_init):
         return 1
     if options.build_only:
         return 0
 
     selected = []
-    for name, plusargs in RUNS:
+    for name, plusargs in bench_runs():
         base = name.split("_")[0] if name.startswith("random") else name
-        if "all" in options.tests or name in options.tests or base in options.tests:
-            selected.append((name, plusargs))
+        if "all" in tests or name in tests or base in tests:
+            selected.extend((name, plusargs, seed) for seed in seeds)
     if not selected:
         print("no such run: %s" % " ".join(options.tests))
         return 1
 
     failures = 0
     total = 0.0
-    for name, plusargs in selected:
-        passed, elapsed = run(name, plusargs, options.period)
+    for name, plusargs, seed in selected:
+        passed, elapsed = run(name, plusargs, options.period, seed)
         failures += 0 if passed else 1
         total += elapsed
     print("%d passed, %d failed (%.1f s of simulation, logs in %s)"

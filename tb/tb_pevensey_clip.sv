@@ -64,6 +64,7 @@ module tb_pevensey_clip;
     localparam logic [11:0] REG_ERRORS      = 12'h028;
     localparam logic [11:0] REG_ID          = 12'h02C;
     localparam logic [11:0] REG_CNT_VERTEX  = 12'h030;
+    localparam int          REG_WORDS       = 17;
 
     localparam logic [31:0] ID_VALUE        = 32'h5043_0200;
     localparam logic [8:0]  DEFAULT_FIELDS  = 9'h009;
@@ -432,7 +433,7 @@ module tb_pevensey_clip;
     //  AHB-Lite master
     // ------------------------------------------------------------------------
 
-    localparam int AHB_QUEUE = 8;
+    localparam int AHB_QUEUE = 20;
 
     bit          ahb_write_q [AHB_QUEUE];
     logic [11:0] ahb_addr_q  [AHB_QUEUE];
@@ -883,6 +884,68 @@ module tb_pevensey_clip;
     endtask
 
     // ------------------------------------------------------------------------
+    //  Power-up test
+    // ------------------------------------------------------------------------
+
+    // Both resets have been asserted together since time 0. hresetn rises
+    // with the first read on the bus, and every register is read before
+    // anything is written.
+    task automatic powerup_test();
+        logic [31:0] defaults [8];
+        logic [31:0] status;
+
+        defaults = '{32'h3F80_0000, 32'h0, 32'h3F80_0000, 32'h0, 32'h3F80_0000, 32'h0, 32'h0, 32'h0};
+        for (int k = 0; k < REG_WORDS; k++) begin
+            ahb_queue(k, 1'b0, 12'(4 * k), 3'd2, 32'd0);
+        end
+        ahb_run(REG_WORDS, 1'b1);
+        for (int k = 0; k < REG_WORDS; k++) begin
+            if (ahb_error_q[k]) begin
+                fail($sformatf("ERROR response to 0x%03h after power-up", ahb_addr_q[k]));
+            end
+        end
+
+        // shadow registers, commit, identifier, errors and counters
+        for (int k = 0; k < 8; k++) begin
+            if (ahb_rdata_q[k] !== defaults[k]) begin
+                fail($sformatf("register 0x%03h reads %h after power-up, expected %h", ahb_addr_q[k],
+                               ahb_rdata_q[k], defaults[k]));
+            end
+        end
+        if (ahb_rdata_q[8][0] !== 1'b0) begin
+            fail($sformatf("COMMIT reads %h after power-up, a commit in flight", ahb_rdata_q[8]));
+        end
+        if (ahb_rdata_q[10] !== 32'd0 || ahb_rdata_q[11] !== ID_VALUE) begin
+            fail($sformatf("ERRORS and ID read %h %h after power-up", ahb_rdata_q[10], ahb_rdata_q[11]));
+        end
+        for (int k = 12; k < REG_WORDS; k++) begin
+            if (ahb_rdata_q[k] !== 32'd0) begin
+                fail($sformatf("counter 0x%03h reads %h after power-up", ahb_addr_q[k], ahb_rdata_q[k]));
+            end
+        end
+
+        // STATUS but bit 0 reads 0 until the first snapshot
+        status = ahb_rdata_q[9];
+        if (!status[12] && status[31:1] !== 31'd0) begin
+            fail($sformatf("STATUS reads %h after power-up, before the first snapshot", status));
+        end
+        if (status[12] && (status[31:13] !== 19'd0 || status[11:3] !== DEFAULT_FIELDS || status[2:1] !== 2'b00)) begin
+            fail($sformatf("STATUS reads %h after power-up", status));
+        end
+
+        // first snapshot: defaults, no commit in flight or waiting
+        read_settled_status(status);
+        if (status !== (32'h0000_1000 | (32'(DEFAULT_FIELDS) << 3))) begin
+            fail($sformatf("STATUS reads %h once settled after power-up", status));
+        end
+        ahb_check(REG_COMMIT, 32'h0, 32'h1);
+        ahb_check(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
+        for (int k = 0; k < 5; k++) begin
+            ahb_check(REG_CNT_VERTEX + 12'(4 * k), 32'h0, 32'hFFFF_FFFF);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     //  Phases
     // ------------------------------------------------------------------------
 
@@ -988,7 +1051,7 @@ module tb_pevensey_clip;
                 core_step();
             end
             latency = last_beat_cycle - index_accept_cycle;
-            $display("clip latency, plane %0d: %0d cycles", latency_count, latency);
+            $display("clip latency, triangle %0d: %0d cycles", latency_count, latency);
             latency_count++;
             if (latency > worst_latency) begin
                 worst_latency = latency;
@@ -1117,8 +1180,12 @@ module tb_pevensey_clip;
         index_accepted  = 0;
         beat_count      = 0;
         core_reset_hold = 1'b0;
-        fabric_release(32'h3E80_0000);
-        ahb_write(REG_VP_OX, 32'h0);
+        if (test_name == "powerup") begin
+            powerup_test();
+        end else begin
+            fabric_release(32'h3E80_0000);
+            ahb_write(REG_VP_OX, 32'h0);
+        end
 
         if (test_name == "ahb") begin
             register_test();
