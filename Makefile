@@ -20,7 +20,7 @@ CHECK_DIR  := build/check
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture check-floorplan early equiv lint \
-        model-test table-check bench ci clean cts route final signoff
+        model-test table-check bench powerup-random ci clean cts route final signoff
 
 all: place picture check-floorplan
 
@@ -162,6 +162,10 @@ table-check:
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
+# The power-up run again, with every flip-flop and SRAM word started random.
+powerup-random:
+	TB_BUILD=build/tb python3 tb/run.py powerup_random
+
 # ----------------------------------------------------------------------------
 #  Own checks
 # ----------------------------------------------------------------------------
@@ -213,7 +217,7 @@ signoff: final
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench model-test table-check place equiv early check-floorplan
+ci: bench powerup-random model-test table-check place equiv early check-floorplan
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own
