@@ -5,6 +5,7 @@
     "rtl/pc_ahb_regs.sv",
     "rtl/pc_assembler.sv",
     "rtl/pc_clip_engine.sv",
+    "rtl/pc_clip_outcodes.sv",
     "rtl/pc_clip_scale.sv",
     "rtl/pc_clip_slot.sv",
     "rtl/pc_clip_snap.sv",

@@ -10,6 +10,10 @@ module pc_clip_engine
     input  logic                reset,
     input  logic                scan_en,
 
+    // guard-band exponents of the active configuration
+    input  logic [2:0]          guard_x,
+    input  logic [2:0]          guard_y,
+
     // triangle from the assembler
     input  logic                clip_valid,
     output logic                clip_ready,
@@ -1071,6 +1075,126 @@ module pc_clip_engine
     end
 
     // ------------------------------------------------------------------------
+    //  Plane masks
+    // ------------------------------------------------------------------------
+
+    // A vertex inside a plane by the exact comparison has a distance d >= 0,
+    // because the rounded FMA keeps the sign of the exact sum and a flush
+    // gives a zero, which counts as inside. A pass against a plane that no
+    // vertex of the polygon lies outside would send the polygon unchanged, so
+    // such planes are dropped. A mask may hold a plane that no vertex lies
+    // outside any more, but never misses one that a vertex does.
+    logic             code_round;
+    logic             code_slot;
+    logic [4:0]       code_select;
+    logic [4:0]       result_select;
+    logic [3:0][31:0] code_word;
+    logic [5:1]       code_outside;
+    logic [2:0][5:1]  original_outside;
+    logic [1:0][5:1]  slot_outside;
+    logic [5:1]       base_outside;
+    logic [5:1]       next_round_outside;
+    logic [5:1]       round_outside;
+    logic [5:1]       polygon_outside;
+    logic             planes_clear;
+    logic             last_candidate;
+    logic             late_last;
+    logic [5:0]       skip_planes;
+    logic [5:0]       copy_planes;
+
+    // One comparison serves every vertex, two cycles after it is selected.
+    // An original vertex is selected the cycle after its clip-space word
+    // arrives, and the two slots take turns during a round and its drain.
+    // The originals are compared again rather than read from their screen
+    // words, because a commit may have changed the guard band since those
+    // were written.
+    assign code_round = (state == S_ROUND || state == S_DRAIN) && !arrive;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            code_slot     <= 1'b0;
+            code_select   <= '0;
+            result_select <= '0;
+        end else begin
+            code_slot      <= !code_slot;
+            code_select[0] <= arrive && arrive_vertex == 2'd0;
+            code_select[1] <= arrive && arrive_vertex == 2'd1;
+            code_select[2] <= arrive && arrive_vertex == 2'd2;
+            code_select[3] <= code_round && !code_slot;
+            code_select[4] <= code_round && code_slot;
+            result_select  <= code_select;
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            code_word[c] = ({32{code_select[0]}} & hold[0][c])
+                         | ({32{code_select[1]}} & hold[1][c])
+                         | ({32{code_select[2]}} & hold[2][c])
+                         | ({32{code_select[3]}} & slot_clip[0][c])
+                         | ({32{code_select[4]}} & slot_clip[1][c]);
+        end
+    end
+
+    pc_clip_outcodes u_outcodes (
+        .clk     (clk),
+        .x       (code_word[COMPONENT_X]),
+        .y       (code_word[COMPONENT_Y]),
+        .z       (code_word[COMPONENT_Z]),
+        .w       (code_word[COMPONENT_W]),
+        .guard_x (guard_x),
+        .guard_y (guard_y),
+        .outside (code_outside)
+    );
+
+    always_ff @(posedge clk) begin
+        for (int v = 0; v < 3; v++) begin
+            if (result_select[v]) begin
+                original_outside[v] <= code_outside;
+            end
+        end
+        for (int k = 0; k < 2; k++) begin
+            if (result_select[3 + k]) begin
+                slot_outside[k] <= code_outside;
+            end
+        end
+    end
+
+    // outcodes of the polygon a round leaves: the kept originals, or the
+    // mask of the source polygon, and the new vertices
+    always_comb begin
+        logic [5:1] kept;
+        kept = '0;
+        for (int v = 0; v < 3; v++) begin
+            if (inside_plane[v]) begin
+                kept = kept | original_outside[v];
+            end
+        end
+        base_outside       = source_original ? kept : polygon_outside;
+        next_round_outside = base_outside;
+        for (int k = 0; k < 2; k++) begin
+            if (slot_used[k]) begin
+                next_round_outside = next_round_outside | slot_outside[k];
+            end
+        end
+    end
+
+    // In a store round n_z of a slot issues at least seven bundles before its
+    // Z, and the slot's outcodes follow its last result within four cycles,
+    // so the round mask and planes_clear have settled when the slot is done.
+    always_ff @(posedge clk) begin
+        round_outside <= next_round_outside;
+        planes_clear  <= ({next_round_outside, 1'b1} & planes_after) == 6'd0;
+    end
+
+    // A pass over the original vertices with planes after it is a store
+    // round, but its fan can still leave from the drain when the new
+    // vertices leave no plane to clip.
+    assign late_last   = last_candidate && planes_clear;
+    assign skip_planes = {base_outside, 1'b1} & planes_after;
+    assign copy_planes = {polygon_outside, 1'b1} & planes_after;
+
+    // ------------------------------------------------------------------------
     //  SRAM traffic of a pass
     // ------------------------------------------------------------------------
 
@@ -1159,8 +1283,11 @@ module pc_clip_engine
     logic            fan_open;
     logic            fan_done;
 
+    // A candidate for a late last pass fills its window before the decision.
+    // Its vertices come from the buffers and slots, with no SRAM read, so a
+    // pass that turns out not to be the last loses nothing.
     assign resolve_entry  = list[fan_next[3:0]];
-    assign resolve_enable = last_pass && walk_done && (state == S_DRAIN || state == S_FAN)
+    assign resolve_enable = (last_pass || last_candidate) && walk_done && (state == S_DRAIN || state == S_FAN)
                          && fan_next < output_count && !resolve_busy && !resolve_arrive;
 
     always_comb begin
@@ -1259,7 +1386,7 @@ module pc_clip_engine
     // The first message can leave from the drain itself once every slot is
     // done and finite, which saves a cycle on the one-plane path.
     assign fan_open       = (state == S_FAN)
-                         || (state == S_DRAIN && last_pass && slots_done && walk_done
+                         || (state == S_DRAIN && (last_pass || late_last) && slots_done && walk_done
                              && !slots_not_finite && !overflow);
     assign fan_valid      = (fan_open && window_count == 2'd3) || state == S_END;
     assign message_last   = ({1'b0, fan_number} + 5'd3 == output_count);
@@ -1538,17 +1665,18 @@ module pc_clip_engine
 
                 S_DIST, S_EVAL: begin
                     if (early_start) begin
-                        last_pass     <= !more_planes;
-                        round_ordinal <= 4'd0;
-                        changes_left  <= '0;
-                        slot_used     <= 2'b01;
-                        late_wait     <= 1'b1;
-                        walk_pending  <= 1'b1;
-                        swap          <= order_rotate;
-                        window_count  <= 2'd0;
-                        fan_next      <= 5'd0;
-                        fan_number    <= 4'd0;
-                        state         <= S_ROUND;
+                        last_pass      <= !more_planes;
+                        last_candidate <= more_planes;
+                        round_ordinal  <= 4'd0;
+                        changes_left   <= '0;
+                        slot_used      <= 2'b01;
+                        late_wait      <= 1'b1;
+                        walk_pending   <= 1'b1;
+                        swap           <= order_rotate;
+                        window_count   <= 2'd0;
+                        fan_next       <= 5'd0;
+                        fan_number     <= 4'd0;
+                        state          <= S_ROUND;
                     end else begin
                         round_step <= 5'd0;
                     end
@@ -1558,21 +1686,27 @@ module pc_clip_engine
                             state <= S_END;
                         end else if (outside_count == 5'd0 && more_planes) begin
                             // nothing outside, so the polygon passes unchanged
-                            planes_left <= planes_after;
-                            plane       <= lowest_plane(planes_after);
+                            planes_left <= skip_planes;
+                            plane       <= lowest_plane(skip_planes);
                             issue_index <= 4'd0;
                             received    <= 5'd0;
                             fetch       <= F_START;
-                            state       <= S_DIST;
+                            if (skip_planes != 6'd0) begin
+                                state <= S_DIST;
+                            end else begin
+                                inside_plane <= '1;
+                                state        <= S_EVAL;
+                            end
                         end else begin
-                            last_pass     <= !more_planes && change_count <= 5'd2;
-                            round_ordinal <= 4'd0;
-                            changes_left  <= pair_rest & (pair_rest - 1'b1);
-                            slot_used     <= pair_valid;
-                            round_step    <= 5'd0;
-                            window_count  <= 2'd0;
-                            fan_next      <= 5'd0;
-                            fan_number    <= 4'd0;
+                            last_pass      <= !more_planes && change_count <= 5'd2;
+                            last_candidate <= source_original && more_planes;
+                            round_ordinal  <= 4'd0;
+                            changes_left   <= pair_rest & (pair_rest - 1'b1);
+                            slot_used      <= pair_valid;
+                            round_step     <= 5'd0;
+                            window_count   <= 2'd0;
+                            fan_next       <= 5'd0;
+                            fan_number     <= 4'd0;
                             if (!pair_valid[0]) begin
                                 state <= S_DRAIN;
                             end else if (source_original) begin
@@ -1607,11 +1741,13 @@ module pc_clip_engine
 
                 S_DRAIN: begin
                     if (slots_done && walk_done) begin
+                        polygon_outside <= round_outside;
                         if (slots_not_finite || overflow) begin
                             discard <= 1'b1;
                             state   <= S_END;
-                        end else if (last_pass) begin
-                            state <= fan_done ? S_IDLE : S_FAN;
+                        end else if (last_pass || late_last) begin
+                            last_pass <= 1'b1;
+                            state     <= fan_done ? S_IDLE : S_FAN;
                         end else begin
                             store_slot <= 1'b0;
                             store_word <= 3'd0;
@@ -1633,16 +1769,17 @@ module pc_clip_engine
 
                 S_COPY: begin
                     if (copy_position >= output_count) begin
-                        // pass end: the written polygon is the next source
+                        // pass end: the written polygon is the next source, and
+                        // the planes that none of its vertices lie outside are dropped
                         vertex_count    <= output_count[3:0];
                         source_original <= 1'b0;
                         source_ram      <= target_ram;
-                        planes_left     <= planes_after;
-                        plane           <= lowest_plane(planes_after);
+                        planes_left     <= copy_planes;
+                        plane           <= lowest_plane(copy_planes);
                         issue_index     <= 4'd0;
                         received        <= 5'd0;
                         fetch           <= F_START;
-                        if (more_planes) begin
+                        if (copy_planes != 6'd0) begin
                             state <= S_DIST;
                         end else begin
                             inside_plane <= '1;

@@ -23,6 +23,7 @@ SOURCES := \
 	$(ROOT)/rtl/pc_clip_scale.sv \
 	$(ROOT)/rtl/pc_clip_snap.sv \
 	$(ROOT)/rtl/pc_clip_slot.sv \
+	$(ROOT)/rtl/pc_clip_outcodes.sv \
 	$(ROOT)/rtl/pc_clip_engine.sv \
 	icg_cell_model.sv \
 	tb_clip_engine.sv

@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from pevensey_model import fp32                                  # noqa: E402
 from pevensey_model.block import (                               # noqa: E402
     CLIP_MASK, CLIP_SHIFT, FAR, NEAR, VIEW_MASK, WEIGHTS, Config,
-    clip_polygon, transform_vertex,
+    clip_pass, clip_polygon, outcodes, transform_vertex,
 )
 from dataclasses import replace                                  # noqa: E402
 
@@ -32,6 +32,7 @@ RECORD_WORDS  = HEADER_WORDS + MESSAGES * MESSAGE_WORDS
 # case kinds, for the bench's figures
 KIND_OTHER     = 0
 KIND_ONE_PLANE = 1
+KIND_ONE_PASS  = 2
 
 PLANE_NAMES = ("near", "far", "gb_left", "gb_right", "gb_bottom", "gb_top")
 
@@ -182,6 +183,19 @@ def outcome_of(vertices, planes, config):
     return expected_messages(vertices, planes, config)[1]
 
 
+def planes_after_first(vertices, planes, config):
+    """Later planes that some vertex of the first pass's polygon lies outside."""
+    originals = [replace(v, b1=b1, b2=b2) for v, (b1, b2) in zip(vertices, WEIGHTS)]
+    first = first_plane(planes)
+    polygon = clip_pass(originals, first, config)
+    if not polygon:
+        return None
+    needed = 0
+    for v in polygon:
+        needed |= (outcodes(v.x, v.y, v.z, v.w, config.guard_x, config.guard_y) >> CLIP_SHIFT) & CLIP_MASK
+    return needed & planes & ~((2 << first) - 1)
+
+
 def build(seed):
     rng = random.Random(seed)
     cases = []
@@ -300,6 +314,66 @@ def build(seed):
                  [encode(0.0), encode(0.5), encode(0.5), encode(1.0)]]
     vertices = store_vertices(positions, config)
     cases.append((config, positions, vertices, 0x01, KIND_OTHER, "on_plane"))
+
+    # Several planes of which the first pass leaves none: the fan leaves from
+    # that pass. The first has a vertex with a negative w, outside the near
+    # plane and every guard-band plane.
+    wide = Config(sx=encode(960.0), ox=encode(960.0), sy=encode(540.0), oy=encode(540.0),
+                  sz=encode(0.5), oz=encode(0.5), guard=1)
+    one_pass = [
+        [[0.0, 0.0, 0.0, 1.0], [0.5, 0.0, 0.0, 1.0], [0.0, 0.5, -3.0, -1.0]],
+        [[0.0, 0.0, 0.0, 1.0], [0.5, 0.0, 0.0, 1.0], [0.0, 0.5, 3.0, -1.0]],
+        [[0.0, 0.5, -3.0, -1.0], [0.2, 0.1, 0.5, 2.0], [-0.5, 0.3, 0.1, 1.0]],
+    ]
+    for corners in one_pass:
+        positions = [[encode(value) for value in corner] for corner in corners]
+        vertices = store_vertices(positions, wide)
+        planes = clip_planes(vertices)
+        assert bin(planes).count("1") >= 2 and planes_after_first(vertices, planes, wide) == 0
+        cases.append((wide, positions, vertices, planes, KIND_ONE_PASS, "one_pass"))
+    for _ in range(4):
+        add(search(rng, lambda p, v, c: bin(p).count("1") >= 2 and planes_after_first(v, p, c) == 0,
+                   spread=2.5),
+            KIND_ONE_PASS, "one_pass")
+
+    # the new vertices of the near pass lie outside the gb right plane
+    positions = [[encode(value) for value in corner]
+                 for corner in ([0.0, 0.0, 0.0, 1.0], [0.5, 0.0, 0.0, 1.0], [12.0, 0.0, -3.0, 1.0])]
+    vertices = store_vertices(positions, wide)
+    planes = clip_planes(vertices)
+    assert planes_after_first(vertices, planes, wide) == 1 << 3
+    cases.append((wide, positions, vertices, planes, KIND_OTHER, "second_pass"))
+    for _ in range(3):
+        add(search(rng, lambda p, v, c: bool(planes_after_first(v, p, c)), spread=2.5),
+            KIND_OTHER, "second_pass")
+
+    # Vertices stored under one guard band and clipped under another. Their
+    # outcodes decide the planes, but not whether a plane can be dropped.
+    broad = replace(wide, guard=4)
+    positions = [[encode(value) for value in corner]
+                 for corner in ([0.0, 0.0, 0.0, 1.0], [8.0, 0.0, 0.0, 1.0], [0.0, 0.5, -3.0, -1.0])]
+    for stored, clipped in ((broad, wide), (wide, broad)):
+        assert stored.guard_x != clipped.guard_x
+        vertices = store_vertices(positions, stored)
+        planes = clip_planes(vertices)
+        cases.append((clipped, positions, vertices, planes, KIND_OTHER, "stale_guard"))
+
+    # A kept original lies outside a guard-band plane under the new band
+    # only, and the new vertices inside it. With the stored outcodes the
+    # plane would be dropped and the fan would differ.
+    for stored_guard, clipped_guard, corners in (
+            (3, 1, [[19.528112411499023, 1.33759343624115, -1.7821067571640015, -0.8970552086830139],
+                    [2.8615150451660156, 2.316591262817383, -2.0247185230255127, -0.7560290694236755],
+                    [-2.9398229122161865, -0.3580257296562195, 0.9367765188217163, 1.2205606698989868]]),
+            (4, 2, [[-16.110572814941406, 2.9202113151550293, -0.082806795835495, -1.705905795097351],
+                    [4.289934158325195, -2.8495967388153076, -1.5190571546554565, 1.294863224029541],
+                    [8.013850212097168, -1.8993449211120605, 1.3446464538574219, 0.6809782981872559]])):
+        stored = replace(wide, guard=stored_guard)
+        clipped = replace(wide, guard=clipped_guard)
+        positions = [[encode(value) for value in corner] for corner in corners]
+        vertices = store_vertices(positions, stored)
+        planes = clip_planes(vertices)
+        cases.append((clipped, positions, vertices, planes, KIND_OTHER, "stale_guard"))
 
     return cases
 

@@ -14,6 +14,7 @@ module tb_clip_engine;
     localparam int RECORD_WORDS  = HEADER_WORDS + 16 * MESSAGE_WORDS;
     localparam int MAX_CASES     = 200;
     localparam int KIND_ONE_PLANE = 1;
+    localparam int KIND_ONE_PASS  = 2;
 
     logic clk;
     logic reset;
@@ -46,11 +47,15 @@ module tb_clip_engine;
     logic            idle;
     load_op_t        config_load;
     logic            stall;
+    logic [2:0]      guard_x;
+    logic [2:0]      guard_y;
 
     pc_clip_engine u_clip (
         .clk              (clk),
         .reset            (reset),
         .scan_en          (1'b0),
+        .guard_x          (guard_x),
+        .guard_y          (guard_y),
         .clip_valid       (clip_valid),
         .clip_ready       (clip_ready),
         .clip_request     (clip_request),
@@ -201,6 +206,10 @@ module tb_clip_engine;
                                                  y: word(number, 15 + 4 * k), x: word(number, 14 + 4 * k)};
         end
 
+        // guard exponents of the active configuration, from G_x and G_y
+        guard_x = 3'(word(number, 7)[30:23] - 8'd127);
+        guard_y = 3'(word(number, 8)[30:23] - 8'd127);
+
         packed_word          = word(number, 10);
         clip_request         = '0;
         clip_request.tag     = packed_word[7:0];
@@ -348,6 +357,7 @@ module tb_clip_engine;
         int          worst [6];
         int          worst_any;
         int          worst_all;
+        int          worst_one_pass;
         bit          verbose;
         int          plane;
 
@@ -369,12 +379,15 @@ module tb_clip_engine;
         clip_valid    = 1'b0;
         clip_request  = '0;
         config_load   = '0;
+        guard_x       = 3'd0;
+        guard_y       = 3'd0;
         random_stalls  = 1'b0;
         vertex_traffic = 1'b0;
         passed         = 0;
         failed         = 0;
         worst          = '{default: 0};
         worst_all      = 0;
+        worst_one_pass = 0;
         repeat (4) @(negedge clk);
         reset = 1'b0;
 
@@ -403,6 +416,9 @@ module tb_clip_engine;
                     if (latency > worst[plane]) begin
                         worst[plane] = latency;
                     end
+                end
+                if (!random_stalls && word(number, 39) == KIND_ONE_PASS && latency > worst_one_pass) begin
+                    worst_one_pass = latency;
                 end
             end
         end
@@ -453,6 +469,16 @@ module tb_clip_engine;
             end
         end
         $display("FIGURE clip_engine_one_plane_cycles %0d", worst_any);
+
+        // Planes that the first pass leaves nothing outside of cost no pass,
+        // and the fan leaves from the first pass's drain.
+        $display("several planes, one pass: %0d cycles from request to last fan message", worst_one_pass);
+        if (worst_one_pass > worst_any + 1) begin
+            $display("FAIL several planes in one pass take %0d cycles, one plane %0d", worst_one_pass, worst_any);
+            failed++;
+        end else begin
+            passed++;
+        end
         $display("worst case without stalls: %0d cycles", worst_all);
         $display("other client bundles issued beside the engine: %0d", vertex_issued);
         $display("%0d passed, %0d failed", passed, failed);
