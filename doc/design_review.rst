@@ -56,6 +56,23 @@ flow run that covers it.
    R15   A request that no reset clears powers up high    high      Request and acknowledge are cleared by their    ``reset_core``,
          with random held data, and the core applies a              own reset; a sender reset during a transfer     ``reset_fabric``
          random configuration after reset                           applies it whole or not at all
+   R16   Two triangles share a clipped edge in opposite   high      The inside vertex always comes first, and a     ``review``
+         vertex orders, or one of them takes a second               new vertex keeps the screen values computed
+         pass, and the cut point rounds differently in              when it was made (spec 5.9)
+         each, which leaves a crack
+   R17   A request flop powers up high with random held   high      Already handled by R15; both resets overlap at  ``powerup``, and
+         data, so the core loads a random configuration             power-up (spec 3.2)                             ``make powerup-random``
+         and the first commit gets an ERROR                                                                         from random states
+   R18   A point at infinity (w = 0) outside the guard    high      A flagged vertex discards its triangle only     ``errors``
+         band discards a visible triangle                           when it is inside all six clip planes;
+                                                                    otherwise clipping removes it (spec 6.4)
+   R19   A near-plane triangle whose far vertex has       high      The engine skips a plane that no polygon        ``clip_latency``
+         w < 0 is outside all four guard-band planes                vertex lies outside, comparing each new         (clip figure)
+         too, and five passes take about 159 cycles                 vertex when it is made (spec 6.5)
+         against 64
+   R20   After a commit, stored vertices keep the old     high      An applied commit marks every slot unwritten    ``ordering``
+         viewport while new clip points use the new one,            and drops the held strip vertices; vertices
+         so one triangle mixes two viewports                        must be sent again (spec 6.2)
    ====  ===============================================  ========  ==============================================  ===========================
 
 2. Changes after review
@@ -69,3 +86,9 @@ reset. A commit that ``hresetn`` interrupts is applied whole when the core has
 already captured it, and is otherwise abandoned and reads as not in flight.
 This changes what ``hresetn`` alone does to a commit in flight, as
 doc/interface.rst section 5 states.
+
+R16 to R20 come from a second review of the plan, which worked concrete cases
+through it. R16 and R17 were already handled by the specification, R16 by its
+intersection rule and R17 by R15, and their tests pass on the design as it
+was. R18, R19 and R20 failed their new tests (``errors``, ``clip_latency`` and
+``ordering``) before the changes in the table, and pass after them.

@@ -422,9 +422,11 @@ n - 1 looks at the edge from P = V[i-1] (V[n-1] for i = 0) to C = V[i]:
    ==========  ==========  =====================================
 
 A plane is skipped when no vertex of the current polygon lies outside it by
-the exact comparison of section 5.4. Original vertices use their stored
-outcodes, and a new vertex is compared with the far and guard-band planes
-when it is made. A vertex that is inside by that comparison has d >= 0 for the
+the exact comparison of section 5.4. Every vertex is compared with the far and
+guard-band planes as it enters the engine, the original vertices when their
+clip-space words arrive and a new vertex when it is made. A pass over the
+original vertices whose new vertices leave no plane to clip sends its fan
+directly, as a one-plane triangle does. A vertex that is inside by that comparison has d >= 0 for the
 plane, because the distance FMA rounds to a value of the same sign or flushes
 to a zero, which is inside. A skipped pass would therefore have returned the
 polygon unchanged, so skipping changes no output and the reference model may
@@ -569,8 +571,8 @@ meet. The interfaces between units are these.
    assembler to order buffer       reservation (size 3 or 21; base and record back), beat
                                    write (entry, 192 bits), completion (record, count)
    AHB slave to core               commit apply: load port (its valid also marks every slot
-                                   unwritten and drops held vertices), active configuration,
-                                   input hold
+                                   unwritten and drops held vertices), active configuration
+                                   (its guard exponents also to the clip engine), input hold
    units to AHB slave              counter increments, error bits, idle, core reset
    ==============================  ===========================================================
 

@@ -249,6 +249,8 @@ module pevensey_clip #(
         .clk              (clk),
         .reset            (reset),
         .scan_en          (scan_en),
+        .guard_x          (active_config.guard_x),
+        .guard_y          (active_config.guard_y),
         .clip_valid       (clip_valid),
         .clip_ready       (clip_ready),
         .clip_request     (clip_request),
