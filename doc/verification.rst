@@ -74,8 +74,8 @@ vertex with b2 = 0 and 0 < b1 < 1 has the same X, Y, Z and 1/w in both.
 A simulation that starts every flip-flop at 0 cannot show a missing reset, so
 ``python3 tb/run.py powerup_random`` builds a second bench in which every
 flip-flop, SRAM word and bench variable starts at a value drawn from a seed,
-and runs ``powerup`` from seeds 1 to 16. It fails if any seed fails, and it is
-not part of the sign-off bench. Note that the simulator gives every word of one
+and runs ``powerup`` from seeds 1 to 16. It fails if any seed fails. It runs
+in CI as ``make powerup-random`` and is not part of the sign-off bench. Note that the simulator gives every word of one
 SRAM the same start value, so a slot whose valid bit powers up set may hold a
 word that its flags discard. The first beat of ``powerup`` therefore names one
 slot alone, and ``ERRORS[2]`` is checked after it.
@@ -101,6 +101,14 @@ below. Each failing check was also run alone on that RTL and failed alone.
    ``review``          PASS     Shared clipped edges give one point
    ``powerup``         PASS     Also from random starts, seeds 1 to 16
    ==================  =======  ==============================================================
+
+On the RTL of commit ea5decc, which skips clip planes that no vertex lies
+outside, marks the slots unwritten on a commit and clips flagged vertices
+outside a clip plane, ``tb/run.py all`` passed all eleven runs, with
+``strip_cycles_per_triangle`` 3.000 and ``clip_one_plane_cycles`` 59 (the
+behind-the-eye triangles; the six single-plane triangles take 58), and
+``powerup_random`` passed on all 16 seeds. The clip unit bench passed 230
+checks, and the four-state X check of the RTL passed.
 
 2. Unit benches
 ===============
