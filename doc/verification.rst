@@ -56,7 +56,9 @@ ports run side by side and may be stalled. The runs are listed below.
                            and FMA rounding corner cases, zero-area triangles across the 16.8
                            range, areas of plus and minus 2^i, zero-area fan triangles;
                            32 pairs of triangles (A, B, C) and (B, A, D) sharing an edge cut by
-                           the near plane, in both orders, half of them with D outside gb right
+                           the near plane, in both orders, half of them with D outside gb right;
+                           vertices just beyond the far plane whose z and w differ only in the
+                           low fraction bits, which keep the far pass after a near pass
    ``powerup``             Both resets from power-up: every register read from the first
                            cycle after ``hresetn``, no commit in flight, beats on every
                            unwritten slot, triangles under the reset configuration, then the

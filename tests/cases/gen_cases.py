@@ -1298,6 +1298,19 @@ def case_review():
     assert case.triangle(distance_flush_triangle(1)) > 0
     assert case.block.counters["clipped"] == clipped + 1
 
+    # A vertex just beyond the far plane, whose z and w share the exponent and
+    # the upper fraction bits, must keep the far pass after the near pass,
+    # which removes the vertex behind the eye. Without the far pass it would
+    # leave as it is, so the beats differ.
+    for low_bits in (0x100, 0x8001, 0x7FFF):
+        beyond = (f32(0.05), f32(0.1), 0x3F800000 + low_bits, f32(1.0))
+        assert fp32.to_float(beyond[2]) > 1.0
+        first = len(case.block.beats)
+        made = case.triangle([beyond, clip_point(0.4, -0.3, 0.2, 1.0), clip_point(-0.3, -0.2, -2.5, 1.0)])
+        assert made > 0
+        # the vertex itself, weights (0, 0), is gone
+        assert all((beat >> 112) & ((1 << 64) - 1) != 0 for beat in case.block.beats[first:])
+
     # working polygons of eight and nine vertices
     for corners in (((-3.29, -0.978, 1.225), (3.574, 4.427, 0.751), (-2.593, -5.882, -2.106)),
                     ((-3.811, 5.236, -1.787), (0.652, -5.931, 2.568), (2.094, -0.5, -0.609))):
