@@ -31,15 +31,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {$cell_area / $core_utilization}]
-# The die, which is the block's outline, holds the aspect ratio; the core
-# keeps whole rows and sites inside the margin.
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-set core_width  [expr {round(($die_height * $core_aspect - 2 * $core_margin) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
+set core_width  [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
 
-puts [format "Cell area %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "Cell area %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $core_width $core_height [expr {100 * $start_utilization}]]
+
+# A start well above the target means the RTL has outgrown the frozen outline.
+if {$start_utilization > $core_utilization + 0.02} {
+    error "the RTL no longer fits the outline at a start near [expr {100 * $core_utilization}]%"
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

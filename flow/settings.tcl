@@ -51,6 +51,11 @@ set core_utilization 0.53
 set core_aspect      1.5
 set core_margin      2.16
 
+# The outline was fixed at RTL freeze, sized for the starting utilization above
+# on the RTL of that time, and holds for every later run.
+set die_width        196.452
+set die_height       130.950
+
 # Unit regions are sized from each unit's cell area at this fill.
 set region_fill      0.55
 
