@@ -20,7 +20,7 @@ CHECK_DIR  := build/check
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture check-floorplan early equiv lint \
-        model-test table-check bench powerup-random ci clean cts route final signoff
+        model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
 
@@ -124,6 +124,29 @@ $(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
 	    > $(FLOW_DIR)/routed_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+
+# The SS session also writes the LEF abstract, the functional SDC and the
+# register file's read-port report.
+VIEW_DIR := build/views
+
+views: $(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib \
+       $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb flow/13_views.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(PNR) flow/13_views.tcl > $(VIEW_DIR)/views_$*.log 2>&1
+
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/final.%
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 #  Checks of the placed design
 # ----------------------------------------------------------------------------
 
@@ -206,7 +229,7 @@ own-check-tests:
 # The sign-off command runs on the final layout, then the project's own checks
 # on its netlist, DEF and database. Every one runs, and the target fails if any
 # of them did.
-signoff: final
+signoff: final views
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
@@ -220,4 +243,4 @@ signoff: final
 ci: bench powerup-random model-test table-check place equiv early check-floorplan
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own
+	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views
