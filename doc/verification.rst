@@ -152,6 +152,11 @@ not be seen at the ports, by the reasoning given; it is not proved.
                                                           Reasoning only.
    =====================================================  =========================================================
 
+Run 10 also left a bit of the far-plane comparison in ``pc_clip_outcodes``
+alive (``key_z[26]`` stuck at 0 in the equality of the upper key halves). The
+``review`` run gained vertices just beyond the far plane whose z and w share
+their upper key bits, and a copy of the RTL with that bit forced to 0 fails it.
+
 Lines and branches that the benches do not reach are listed with their reason
 below.
 

@@ -10,7 +10,7 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
-``runs/signoff.csv`` holds the main figures of run 8, as written by
+``runs/signoff.csv`` holds the main figures of run 12, as written by
 ``signoff run signoff/pevensey_clip.toml --record``; the sign-off command
 compares later runs with it.
 
@@ -34,4 +34,11 @@ compares later runs with it.
                                                                                              deck 0
    8    cc24be2   sign-off            70,593    +13.2      0.0       +6.4 FF   as run 3      router 0,       14,909  `r04_first_signoff.rst`
                                                                                              deck 0
+   9    3548e4f   sign-off, grid,     70,593    +17.8      0.0       +7.7 FF   4 gcell       router 0,       not     `r05_review_fixes.rst`
+                  routing, DRC,                 (flow)               (flow)    edges short   deck 0          read
+                  power, IR
+   10   77a160e   sign-off            70,966    +42.5      0.0       +7.8 FF   0 gcell       router 0,       14,806  `r05_review_fixes.rst`
+                                                                               edges short   deck 0
+   11   78b203a   sign-off            70,966    +42.1      0.0       +4.3 FF   0 gcell       router 0,       14,815  `r05_review_fixes.rst`
+                                                                               edges short   deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

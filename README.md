@@ -8,63 +8,66 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout, run 7](doc/images/routed.png)
+![Routed layout, run 11](doc/images/routed.png)
 
-The block is **not signed off**. The first full sign-off run (run 7, a clean
-`make signoff` of commit 8a2c7c6) ended `SIGNOFF FAIL` on static IR drop and
-on two configuration items (an unread AHB input and a crossing entry for a
-mode that is not searched). With those two mended, run 8 (the sign-off
-command with `--record` on the same layout, configuration of commit cc24be2)
-ended `SIGNOFF FAIL` on IR drop alone: timing in both modes at every corner,
-clocks, routing, DRC, LVS, equivalence, gate-level simulation, coverage and
-mutants passed. A later `--only power,ir` run reads the drop as open under
-its pending rows. The RTL is frozen at commit d20e9ea, with the outline below.
+The block is **signed off**: run 12, the sign-off command with `--record` on
+the layout of run 11 (a clean `make signoff` of commit 78b203a), ended
+`SIGNOFF PASS pevensey_clip: 28 passed`. Run 11 itself passed every check but
+the record, because its setup slack had improved by more than the record
+allows, and its own checks all passed. The RTL was frozen at commit d20e9ea;
+the review findings R18 to R20 (doc/design_review.rst) changed it afterwards,
+in the outline fixed at freeze.
 
 ## Targets and results
 
-Figures come from runs 7 and 8 (`runs/r04_first_signoff.rst`), which share
-one layout: the sign-off command's report and the project's own checks on the
-final layout.
+Figures come from run 11 (`runs/r05_review_fixes.rst`), a clean `make signoff`
+of commit 78b203a: the sign-off command's report and the project's own checks
+on the final layout. Run 12, the sign-off command with `--record` on the same
+layout, gave the same figures.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns | +13.2 ps (func), +717 ps (shift) | met |
-| Hold, every corner | 0 ps | +6.4 ps at FF | met |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +42.1 ps (func), +814 ps (shift) | met |
+| Hold, every corner | 0 ps | +4.3 ps at FF | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
-| `clip_one_plane_cycles` | at most 64 | 58 | met |
-| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 293.7 ps, 56.7 ps | met |
-| SLVT share of cells | at most 28% | 3.3% | met |
-| Outline | 1.5 : 1, start at 53% | 196.452 x 130.950 um (25,725 um2); 52.4% at the floorplan, 61.3% final | met |
+| `clip_one_plane_cycles` | at most 64 | 59 | met |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 279.2 ps, 38.5 ps | met |
+| SLVT share of cells | at most 28% | 4.4% | met |
+| Outline | 1.5 : 1, start at 53% | 196.452 x 130.950 um (25,725 um2), fixed at RTL freeze; 52.7% at the floorplan, 61.3% final | met |
 | Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
-| Static IR drop per rail | 2% | 7.34% VDD, 8.03% VSS | **open**, signoff/pending |
+| Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
 | Routing, DRC, LVS | no violation | 0, 0, clean | met |
-| Synthesized cells | planned 53,000, at most 159,000 | 70,593 | met |
-| Coverage, lines and branches | 90% | 99.35%, 98.09% | met |
+| Synthesized cells | planned 53,000, at most 106,000 | 70,966 | met |
+| Coverage, lines and branches | 90% | 99.16%, 97.93% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on ir alone (run 8) | **open** |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 12) | met |
 
-The IR drop is taken with the locked limit's SRAM power added to each SRAM
-view's own 4.6 to 4.7 mW, so every SRAM counts 5.7 to 6.2 mW where the
-specification takes 1.0 to 1.5 mW; the ten worst nodes are the SRAM pins.
 The SRAM views are typical only, so every figure that rests on them (SRAM
-paths, power, IR drop) is an estimate. There is one level, so flat timing
-across a hierarchy does not apply.
+paths, power of 79.3 mW, of which 60.7 mW in the SRAMs, and IR drop) is an
+estimate. The IR drop takes the locked limit's SRAM power added to each SRAM
+view's own 4.6 to 4.7 mW, which is more than the 1.0 to 1.5 mW that the
+specification takes. There is one level, so flat timing across a hierarchy
+does not apply.
 
 ## Use
 
-The test command, which CI runs in about 14 minutes, is:
+The test command, which CI runs in about 15 minutes, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and mutants, the reference
+It runs `signoff` on the lock, design, bench and mutants, the power-up run
+from random flip-flop and SRAM states under 16 seeds, the reference
 model's tests and the reciprocal table check, synthesis and the layout flow
 through detailed placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the floorplan and scan check. `make signoff`
-rebuilds everything from a clean checkout to GDS and runs the full sign-off
-and the project's own checks (about 47 minutes). `make` alone builds the
-placed design, its picture and the floorplan check.
+rebuilds everything from a clean checkout to GDS and the hand-off views, and
+runs the full sign-off and the project's own checks (about 42 minutes with
+THREADS=8). `make views` writes the hand-off views into build/views: GDS, LEF
+abstract, netlist, SPEF, functional SDC, SS and FF timing models, and the
+register file's worst read-path slack for each read port at SS. `make` alone
+builds the placed design, its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
 `$FLOW_HOME`, Verilator, OpenROAD, KLayout and Python 3. The synthesis,
@@ -86,6 +89,6 @@ them. `build/` holds every result and is never committed.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout stages and their settings |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job |
