@@ -41,4 +41,8 @@ compares later runs with it.
                                                                                edges short   deck 0
    11   78b203a   sign-off            70,966    +42.1      0.0       +4.3 FF   0 gcell       router 0,       14,815  `r05_review_fixes.rst`
                                                                                edges short   deck 0
+   12   78b203a   sign-off            70,966    +42.1      0.0       +4.3 FF   as run 11     router 0,       14,815  `r05_review_fixes.rst`
+                                                                                             deck 0
+   13   018ac4f   sign-off            70,966    +42.1      0.0       +4.3 FF   as run 11     router 0,       14,815  `r05_review_fixes.rst`
+                                                                                             deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -146,3 +146,39 @@ runs/signoff.csv with the figures of run 11, and ended
 
    SIGNOFF PASS pevensey_clip: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
+
+Run 13 is ``make signoff`` on a clean checkout of commit 018ac4f, which adds
+runs/signoff.csv and the hand-off views to run 11's commit (51 minutes 5
+seconds, beside a CI run). Its layout came out equal to run 11's, figure for
+figure, and it ended
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pevensey_clip: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+with every one of the project's own checks passing, as in run 11.
+
+Hand-off views
+==============
+
+``make views``, which ``make signoff`` now runs, wrote the views of the run 11
+layout again in run 13. The register file's read ports, with the flow's own
+timing on extracted wires at SS, are these.
+
+.. code-block:: text
+
+   Port  Operand         Slack (ps)  Worst path start
+   0     lane 0 a              93.7  u_vertex.bundle_lane_ops[124]$_DFFE_PP_/QN
+   1     lane 0 b              98.2  u_vertex.bundle_lane_ops[84]$_DFFE_PP_/QN
+   2     lane 0 c              88.3  u_vertex.bundle_lane_ops[50]$_DFFE_PP_/QN
+   3     lane 1 a              89.4  u_clip.bundle_lane_ops[259]$_DFF_P_/QN
+   4     lane 1 b              94.3  u_vertex.bundle_lane_ops[217]$_DFFE_PP_/QN
+   5     lane 1 c              85.4  u_clip.bundle_lane_ops[259]$_DFF_P_/QN
+   6     reciprocal            67.6  u_clip.recip_valid$_DFF_P_/QN
+
+Every worst path starts at a client's bundle register and runs through the
+read index decode and the read multiplexer into the operand register. The
+timing models leave out exceptions given with ``-through`` or ``-to``, so they
+may be tighter than the block.

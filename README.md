@@ -10,20 +10,18 @@ Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
 ![Routed layout, run 11](doc/images/routed.png)
 
-The block is **signed off**: run 12, the sign-off command with `--record` on
-the layout of run 11 (a clean `make signoff` of commit 78b203a), ended
-`SIGNOFF PASS pevensey_clip: 28 passed`. Run 11 itself passed every check but
-the record, because its setup slack had improved by more than the record
-allows, and its own checks all passed. The RTL was frozen at commit d20e9ea;
-the review findings R18 to R20 (doc/design_review.rst) changed it afterwards,
-in the outline fixed at freeze.
+The block is **signed off**. Run 13, a clean `make signoff` of commit 018ac4f,
+ended `SIGNOFF PASS pevensey_clip: 29 passed`, with the lock and the record
+compared, and every one of the project's own checks passed. It rebuilt the
+layout of run 11 exactly. The RTL was frozen at commit d20e9ea; the review
+findings R18 to R20 (doc/design_review.rst) changed it afterwards, in the
+outline fixed at freeze.
 
 ## Targets and results
 
 Figures come from run 11 (`runs/r05_review_fixes.rst`), a clean `make signoff`
 of commit 78b203a: the sign-off command's report and the project's own checks
-on the final layout. Run 12, the sign-off command with `--record` on the same
-layout, gave the same figures.
+on the final layout. Runs 12 and 13 gave the same figures on the same layout.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -40,7 +38,7 @@ layout, gave the same figures.
 | Synthesized cells | planned 53,000, at most 106,000 | 70,966 | met |
 | Coverage, lines and branches | 90% | 99.16%, 97.93% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run 12) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run 13) | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power of 79.3 mW, of which 60.7 mW in the SRAMs, and IR drop) is an
@@ -51,7 +49,7 @@ does not apply.
 
 ## Use
 
-The test command, which CI runs in about 15 minutes, is:
+The test command, which CI runs in about 17 minutes, is:
 
     make ci
 
