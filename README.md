@@ -47,6 +47,17 @@ view's own 4.6 to 4.7 mW, which is more than the 1.0 to 1.5 mW that the
 specification takes. There is one level, so flat timing across a hierarchy
 does not apply.
 
+## Open items
+
+The hold slack at FF is thin, +4.3 ps beyond the 8 ps of hold uncertainty. The
+design has 70,966 cells against the planned 53,000, at two lanes
+(`runs/r01_first_placement.rst`). The equivalence job leaves free the values
+that the clip engine reads past the end of an array in states where they are
+unused, one surviving mutant is explained by reasoning only, and the
+unreached coverage points are listed (`doc/verification.rst`). The far and
+guard-band comparison of `pc_clip_outcodes` repeats that of
+`pc_vertex_classify` in a two-stage form.
+
 ## Use
 
 The test command, which CI runs in about 17 minutes, is:
