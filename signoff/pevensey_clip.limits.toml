@@ -100,3 +100,12 @@ max    = 3.0
 [[goal]]
 figure = "bench_clip_one_plane_cycles"
 max    = 64
+
+# ------------------------------------------------------------------------------
+#  Outline fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 196.452 x 130.950 um, aspect 1.5, sized for a 53% start
+[[goal]]
+figure = "die_area_um2"
+max    = 25725.4
