@@ -172,8 +172,10 @@ $(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb tools/equiv_job.py
 #  RTL, model and bench
 # ----------------------------------------------------------------------------
 
+# Under -Wno-fatal an elaboration $fatal is only a warning, so it is made an
+# error again.
 lint:
-	verilator --lint-only -Wno-fatal --top-module $(TOP) rtl/models/*.v \
+	verilator --lint-only -Wno-fatal -Werror-USERFATAL --top-module $(TOP) rtl/models/*.v \
 	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_FILES)
 
 model-test:

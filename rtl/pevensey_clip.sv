@@ -48,6 +48,16 @@ module pevensey_clip #(
     import pc_pkg::*;
 
     // ------------------------------------------------------------------------
+    //  Lane count
+    // ------------------------------------------------------------------------
+
+    // The execution core takes any lane count, but the vertex stage and the
+    // clip engine schedule their bundles for two lanes, so stop on any other.
+    if (LANES != 2) begin : g_lane_count
+        $fatal(1, "LANES is %0d, but the vertex and intersection schedules are written for two lanes", LANES);
+    end
+
+    // ------------------------------------------------------------------------
     //  Core reset
     // ------------------------------------------------------------------------
 
