@@ -180,4 +180,20 @@ module pc_clip_slot
         end
     end
 
+    // ------------------------------------------------------------------------
+    //  Difference check
+    // ------------------------------------------------------------------------
+
+    // s = dA' - dB' is left out of not_finite, because the scaled distances
+    // keep it finite. A fault there would not show at the ports, so every
+    // simulation asserts it.
+    for (genvar k = 0; k < 2; k++) begin : g_difference
+        always @(posedge clk) begin
+            if (!reset && hit[k] && hit_code[k] == CODE_DIFF) begin
+                difference_finite : assert (results[k].value[30:23] != 8'hff)
+                else $error("s = %h is not finite at an intersection", results[k].value);
+            end
+        end
+    end
+
 endmodule
