@@ -470,6 +470,13 @@ from flip-flops: one ``lane_op_t`` for each lane, one ``recip_op_t``, and a
 valid bit. The configuration loader has a third port, ``load_op_t``, used only
 while both clients are idle.
 
+The plan accepts 1 to 3 lanes, and this design builds two. The execution core
+itself takes any value of ``LANES``, but the vertex schedule (section 7.2) and
+the clip engine's intersection schedule place their operations on two lanes.
+For any other value ``pevensey_clip`` therefore stops at elaboration with the
+message "LANES is N, but the vertex and intersection schedules are written for
+two lanes", where N is the value given.
+
 .. table:: Pipelines
 
    ==========  ==============  ================================

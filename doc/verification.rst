@@ -69,6 +69,17 @@ ports run side by side and may be stalled. The runs are listed below.
 sign-off command; ``TB_BUILD`` chooses the build folder. It takes its runs from
 the bench section of design.json, which the sign-off command runs.
 
+Besides the checks at the ports, every bench run on the RTL checks one
+assertion. ``difference_finite`` in ``pc_clip_slot`` fails when a clip slot
+captures an s = dA' - dB' that is infinite or NaN. It stands in the RTL,
+because the sign-off command does not let the bench reach inside the design,
+so the clip unit bench carries it too, and it is checked under Verilator and
+under the simulator alike. Synthesis drops it, as does the reading of the RTL
+for mutants, so the netlist, the gate-level runs and the mutants are as before.
+The eleven runs check it at 1,550 intersections, all finite. A copy of the RTL
+whose s operation takes an infinite dA' fails it at the first intersection of
+``clip_latency`` and of both ``random`` runs, in both simulators.
+
 The generator also checks the model where a rule is easy to break unseen. For
 each pair of triangles that share a clipped edge it stops unless the one output
 vertex with b2 = 0 and 0 < b1 < 1 has the same X, Y, Z and 1/w in both.
@@ -151,6 +162,11 @@ not be seen at the ports, by the reasoning given; it is not proved.
                                                           clip result is discarded first, so s is always finite.
                                                           Reasoning only.
    =====================================================  =========================================================
+
+The bench now checks that reasoning in every run with the assertion
+``difference_finite`` (section 1), which holds s finite at every intersection.
+It does not catch the mutant, which only adds s to the finiteness check, but
+it fails any run in which s is not finite.
 
 Run 10 also left a bit of the far-plane comparison in ``pc_clip_outcodes``
 alive (``key_z[26]`` stuck at 0 in the equality of the upper key halves). The
