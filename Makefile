@@ -127,16 +127,21 @@ $(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
 #  Hand-off views
 # ----------------------------------------------------------------------------
 
-# The SS session also writes the LEF abstract, the functional SDC and the
-# register file's read-port report.
+# Each corner's session also writes the mean clock arrival at the registers,
+# and the SS session the LEF abstract, the functional SDC and the register
+# file's read-port report. A session of its own writes the shift mode's SDC.
 VIEW_DIR := build/views
 
-views: $(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib \
+views: $(VIEW_DIR)/$(TOP)_SS.lib $(VIEW_DIR)/$(TOP)_FF.lib $(VIEW_DIR)/$(TOP)_shift.sdc \
        $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb flow/13_views.tcl
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb flow/13_views.tcl constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* $(PNR) flow/13_views.tcl > $(VIEW_DIR)/views_$*.log 2>&1
+
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(FLOW_DIR)/final.odb flow/13_views.tcl constraints/shift.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=SS VIEW_MODE=shift $(PNR) flow/13_views.tcl > $(VIEW_DIR)/views_shift.log 2>&1
 
 $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEW_DIR)
