@@ -76,8 +76,8 @@ if {$corner ne "SS"} {
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 write_sdc -no_timestamp $view_dir/${design}_func.sdc
 
-# Read port p of a lane k feeds its operand register a, b or c, and the
-# last port feeds the reciprocal's operand.
+# Read port p of lane k feeds its operand register a, b or c, and the last
+# port feeds the reciprocal's operand.
 set ports {}
 foreach k {0 1} {
     foreach operand {a b c} {
@@ -86,20 +86,63 @@ foreach k {0 1} {
 }
 lappend ports [list "reciprocal" "u_exec.recip_operand\\\[*\\\]*"]
 
-set report [open $view_dir/regfile_read_ports.rpt w]
-puts $report "Register file read ports, worst setup slack at SS on extracted wires"
-puts $report [format "%-4s  %-14s  %10s  %s" Port Operand "Slack (ps)" "Worst path start"]
+# A read takes its word from the array's registers, or through the bypass
+# from a write-back register of a lane, the reciprocal or the load port.
+set sources [list \
+    "array"      [get_cells u_exec.u_regfile.storage*] \
+    "lane 0"     [get_cells "u_exec.g_lane\\\[0\\\].u_lane.out_*"] \
+    "lane 1"     [get_cells "u_exec.g_lane\\\[1\\\].u_lane.out_*"] \
+    "reciprocal" [get_cells u_exec.u_recip.out_*] \
+    "load"       [get_cells {u_exec.load_valid* u_exec.load_dest* u_exec.load_value*}]]
+
+proc worst_path {args} {
+    set path [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {[llength $path] == 0} {
+        error "no timed path $args"
+    }
+    return $path
+}
+
+set report_file $view_dir/regfile_read_ports.rpt
+set report [open $report_file w]
+puts $report "Register file read ports, worst setup slack at SS on extracted wires (ps)"
+puts $report ""
+puts $report [format "%-4s  %-10s  %9s  %9s  %9s  %9s  %9s  %9s  %s" \
+    Port Operand "Any start" Array "Lane 0 W" "Lane 1 W" "Recip. W" "Load W" "Worst path start"]
 set number 0
+set worst {}
 foreach port $ports {
     lassign $port label pattern
-    set registers [get_cells $pattern]
-    set endpoints [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]
-    set path [find_timing_paths -to $endpoints -path_delay max -group_path_count 1]
-    if {[llength $path] == 0} {
-        error "no timed path reaches the operand registers of $label"
+    set endpoints {}
+    foreach pin [get_pins -of_objects [get_cells $pattern]] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend endpoints $pin
+        }
     }
+    set path  [worst_path -to $endpoints]
     set start [get_full_name [get_property $path startpoint]]
-    puts $report [format "%-4d  %-14s  %10.1f  %s" $number $label [get_property $path slack] $start]
+    set slacks [list [get_property $path slack]]
+    foreach {source registers} $sources {
+        set slack [get_property [worst_path -from $registers -to $endpoints] slack]
+        lappend slacks $slack
+        if {![dict exists $worst $source] || $slack < [lindex [dict get $worst $source] 0]} {
+            dict set worst $source [list $slack $number $label]
+        }
+    }
+    puts $report [format "%-4d  %-10s  %9.1f  %9.1f  %9.1f  %9.1f  %9.1f  %9.1f  %s" \
+        $number $label {*}$slacks $start]
+    set endpoints_of($number) $endpoints
     incr number
 }
+puts $report ""
+puts $report "Worst path from each source"
 close $report
+
+foreach {source registers} $sources {
+    lassign [dict get $worst $source] slack number label
+    set channel [open $report_file a]
+    puts $channel "\nFrom $source to port $number ($label)"
+    close $channel
+    report_checks -from $registers -to $endpoints_of($number) -path_delay max \
+        -format full_clock_expanded -digits 1 >> $report_file
+}
