@@ -152,6 +152,32 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/
 	cp $< $@
 
 # ----------------------------------------------------------------------------
+#  Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+
+# The views are timed in a fresh session inside a wrapper of registers and
+# compared port by port with the final layout, with and without the driving
+# cell of the clock pins. The abstract's pins are held to their edges.
+CHECK_VIEW_DIR := build/views_check
+
+.PHONY: views-check
+
+views-check: views
+	mkdir -p $(CHECK_VIEW_DIR)
+	python3 views_check/pin_edges.py --lef $(VIEW_DIR)/$(TOP).lef --report $(CHECK_VIEW_DIR)/pin_edges.rpt
+	python3 -m pytest tests/test_pin_edges.py -q
+	python3 views_check/write_wrapper.py --lib $(VIEW_DIR)/$(TOP)_SS.lib --output $(CHECK_VIEW_DIR)/wrapper.v
+	for corner in SS FF; do \
+	    VIEW_CORNER=$$corner $(PNR) views_check/block_ports.tcl \
+	        > $(CHECK_VIEW_DIR)/block_ports_$$corner.log 2>&1 && \
+	    CLOCK_DRIVE=0 VIEW_CORNER=$$corner $(PNR) views_check/block_ports.tcl \
+	        > $(CHECK_VIEW_DIR)/block_ports_$${corner}_undriven.log 2>&1 && \
+	    VIEW_CORNER=$$corner openroad -no_init -threads $(THREADS) -exit views_check/wrapper.tcl \
+	        > $(CHECK_VIEW_DIR)/wrapper_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 views_check/compare_ports.py --dir $(CHECK_VIEW_DIR) --report $(CHECK_VIEW_DIR)/ports.rpt
+
+# ----------------------------------------------------------------------------
 #  Checks of the placed design
 # ----------------------------------------------------------------------------
 
@@ -250,4 +276,5 @@ signoff: final views
 ci: bench powerup-random model-test table-check place equiv early check-floorplan
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views
+	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \
+	    build/views_check
