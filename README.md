@@ -74,9 +74,14 @@ the equivalence proof of the placed netlist against the RTL, `signoff run
 rebuilds everything from a clean checkout to GDS and the hand-off views, and
 runs the full sign-off and the project's own checks (about 42 minutes with
 THREADS=8). `make views` writes the hand-off views into build/views: GDS, LEF
-abstract, netlist, SPEF, functional SDC, SS and FF timing models, and the
-register file's worst read-path slack for each read port at SS. `make` alone
-builds the placed design, its picture and the floorplan check.
+abstract, netlist, SPEF, functional and shift SDC, SS and FF timing models,
+the mean clock arrival at the registers at each corner, and the register
+file's worst read-path slack for each read port at SS, from the array and
+through the bypass of each write-back. `make views-check` reads the views
+back in a fresh timing session, with the block inside a wrapper of registers,
+compares each port's slack with the final layout's, and holds the abstract's
+pins to their edges (`runs/r06_views.rst`). `make` alone builds the placed
+design, its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
 `$FLOW_HOME`, Verilator, OpenROAD, KLayout and Python 3. The synthesis,
@@ -98,6 +103,7 @@ them. `build/` holds every result and is never committed.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Layout stages and their settings |
 | `scripts/` | The project's own checks |
+| `views_check/` | Read-back of the hand-off views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table and records of the layout runs |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job |
