@@ -88,21 +88,22 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 #  Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-ROUTE_STAGES := 9_cts 10_global_route 11_detail_route
+ROUTE_STAGES := 9_cts 10_global_route 11_detail_route 11_hold_eco
 
 cts: $(FLOW_DIR)/9_cts.odb
-route: $(FLOW_DIR)/11_detail_route.odb
+route: $(FLOW_DIR)/11_hold_eco.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/routed.png
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb
+$(FLOW_DIR)/11_hold_eco.odb: $(FLOW_DIR)/11_detail_route.odb
 
 $(foreach stage,$(ROUTE_STAGES),$(eval \
   $(FLOW_DIR)/$(stage).odb: $(call stamp,$(stage),flow/$(stage).tcl $(FLOW_COMMON))))
 
 # The finish stage writes final.odb, final.def, final.v and final.spef.
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_detail_route.odb \
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_hold_eco.odb \
                        $(call stamp,12_finish,flow/12_finish.tcl $(FLOW_COMMON))
 	$(PNR) flow/12_finish.tcl > $(FLOW_DIR)/12_finish.log 2>&1
 

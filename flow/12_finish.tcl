@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 set clock_tree_built 1
-load_corner_stage 11_detail_route
+load_corner_stage 11_hold_eco
 
 # ----------------------------------------------------------------------------
 #  Fillers

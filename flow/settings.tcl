@@ -201,6 +201,12 @@ set clock_max_skew     40
 set setup_margin 0
 set hold_margin  10
 
+# Hold is repaired once more on the routed block's extracted wires, because
+# routing moves the gated clock branches apart by up to 11 ps against their
+# estimate. The sign-off extraction reads the same paths up to 2 ps tighter
+# than the flow's, so that repair aims 2 ps above the margin.
+set eco_hold_margin 12
+
 # ----------------------------------------------------------------------------
 #  Global route
 # ----------------------------------------------------------------------------
