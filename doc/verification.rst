@@ -218,3 +218,77 @@ fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
    ============================  ================================================================
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+5. Sign-off notes
+=================
+
+Each check of the sign-off command may add a note on what it left out or
+estimated. The notes of run 14, a whole ``make signoff`` of e5cf599, are
+listed below with what each means for this block.
+
+.. table:: Notes of the sign-off report, run 14
+
+   ============  ====================================================  ==========================================================
+   Check         Note                                                  Meaning for this block
+   ============  ====================================================  ==========================================================
+   structure     Unread inputs that are listed: 1                      ``htrans[0]``, listed with its reason in the configuration.
+                                                                       An AHB-Lite slave tells IDLE and BUSY apart by
+                                                                       ``htrans[1]`` alone.
+   coverage      31 points in constant functions, or in code that      Package functions evaluated at elaboration and the arms that
+                 constants switch off, are not counted                 the parameters switch off (the lane-count stop among them)
+                                                                       are outside the line and branch figures.
+   crossings     Mode shift only shifts scan chains, and was not       Crossings are searched in func mode only. Each chain stays
+                 searched                                              on one clock (chains 0 to 6 on ``clk``, chain 7 on
+                                                                       ``hclk``), so shift has no crossing of its own.
+   crossings     An input that the SDC times against a clock is        Every port but ``rst_n`` has a budget against ``clk`` or
+                 taken as synchronous unless a crossing names it       ``hclk``. The integrator must drive each from its own
+                                                                       clock's registers, ``hresetn`` included.
+   crossings     Structure only: Gray coding, pulse widths and the     The held configuration and snapshot words are checked for
+                 data's stability are left to the bench                structure only. Their stability from request to
+                                                                       acknowledge follows from the four-phase handshakes and is
+                                                                       exercised by the bench's commit and snapshot runs, which
+                                                                       compare every result with the model. No assertion holds
+                                                                       the held words stable.
+   equiv, rtl    Compared only with ``scan_en`` = 0, outputs           The scan path is not proved. The own check
+                 ``scan_out[0]`` to ``scan_out[7]`` not compared       ``scan_shift.py`` shifts a pattern through all eight
+                                                                       chains of the final netlist.
+   rtl           Not a full proof: 27 of 43,446 compare points rest    The clip slots' ``held_inside`` and ``held_outside``
+                 on 20,000 random cycles                               registers are matched by simulation only in this check.
+                                                                       The project's equivalence job proves the placed netlist
+                                                                       equal to the RTL with those registers included, with the
+                                                                       clip engine's out-of-range reads left free.
+   mutants       Survivor 11, ``hit_code[k] != CODE_DIFF`` stuck at 1  Listed in section 3, with the assertion that checks its
+                                                                       reasoning.
+   lvs, drc      Black boxes with no layout, taken as their LEF pins   The SRAMs have no layout in the kit. Their pins and
+                                                                       metal obstructions are checked, their insides are not.
+   lvs           No LVS deck: metal and vias traced to the cells'      LVS is a connectivity check. Each pin of each instance is
+                 pins, no device extracted                             on the net that the database gives it.
+   drc           The deck ran on 56 of the die's 280 windows           A fifth of the die was checked by the deck in this run. The
+                                                                       router's own check of the filled layout covers the whole
+                                                                       die and found no violation.
+   drc           74,766 markers in 15 rules that stock blocks break    These rules are broken by the kit's own cells and are not
+                 too, not judged                                       judged.
+   electrical    Neither Liberty nor the SDC limits fanout             Fanout is not judged. The largest data fanout on the ten
+                                                                       worst setup paths is 23.
+   slack         Paths that touch the SRAMs are estimates              The SRAM views are typical only. Their paths carry a 10%
+                                                                       derate in the SDC, and none is among the worst setup or
+                                                                       hold paths.
+   corners       One set of RC rules serves the slow and the fast      Hold at FF is judged with nominal wires, not minimum ones.
+                 corner                                                The hold margin at FF (run 15: +13.8 ps beyond the 8 ps
+                                                                       uncertainty) has to cover that.
+   power         Activity from a run without cell delays, glitch       The 79.35 mW of run 14 leaves out glitches in the FMA
+                 power left out                                        lanes and the reciprocal.
+   power, ir     SRAM power is only what Liberty and the limit's       The SRAM power, 60.68 mW of the 79.35 mW, and the IR drop
+                 ``macro_mw`` state, so power and IR drop are          are estimates. The limit's figure is added to each
+                 estimates                                             SRAM view's own, so they are pessimistic.
+   routing       Nets with a non-default rule held to the LEF's        The clock trunk's double spacing is not checked, only the
+                 spacing, not to that rule's                           layer's own spacing.
+   ir            Static, with ideal supplies over the 36 M9 pin        The drop is static and assumes that the top feeds every M9
+                 shapes of each net                                    strap. No dynamic drop is computed.
+   constrained   Timed by ``set_max_delay`` alone, with no port        ``rst_n`` is asynchronous and goes straight into its
+                 budget: ``rst_n``                                     synchronizer, so the top must bound its delay to one
+                                                                       period (1.176 ns).
+   goals         The design's claimed 3.0 is not judged, the run       The claim in design.json is only recorded. The locked goal
+                 gives 3                                               ``bench_strip_cycles_per_triangle`` (at most 3.0) is judged
+                                                                       and passes.
+   ============  ====================================================  ==========================================================
