@@ -19,8 +19,8 @@ CHECK_DIR  := build/check
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan early equiv lint \
-        model-test table-check bench powerup-random ci clean cts route final views signoff
+.PHONY: all synth unit-cells floorplan place picture check-floorplan early equiv \
+        lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
 
@@ -53,6 +53,15 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/too
 	cp $(RTL_FILES) $(SYNTH_DIR)/sources/
 	$(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(SOURCES) > $(SYNTH_DIR)/synth.log 2>&1
 	$(call synth_ref,$(SYNTH_DIR)/ref.v,$(SOURCES)) > $(SYNTH_DIR)/ref.log 2>&1
+
+# The execution core's register file, lanes and reciprocal are counted apart
+# from it. The area is that of the cells' physical views, which the floorplan
+# sums.
+UNIT_PARTS := u_exec.u_regfile u_exec.u_recip u_exec.g_lane[0].u_lane u_exec.g_lane[1].u_lane
+
+unit-cells: $(SYNTH_DIR)/$(TOP).v
+	python3 scripts/unit_cells.py $< $(foreach part,$(UNIT_PARTS),--unit '$(part)') \
+	    --lef $(GDS_LEFS) --report $(SYNTH_DIR)/units.rpt
 
 # ----------------------------------------------------------------------------
 #  Layout through detailed placement
