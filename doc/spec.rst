@@ -19,8 +19,12 @@ or guard-band planes, and sends the survivors to setup in input order.
 
 It is delivered as one flat ASAP7 hard macro named ``pevensey_clip``. The core
 clock ``clk`` runs at 850 MHz (1.176 ns) and the AHB-Lite fabric clock ``hclk``
-at 400 MHz (2.5 ns), asynchronous to it. The planned size is about 53,000
-standard cells and ten SRAM macros.
+at 400 MHz (2.5 ns), asynchronous to it. The planned size is the synthesized
+netlist at two lanes, 70,966 standard cells (13,921 of them registers) and ten
+SRAM macros, at commit e5cf599. It replaces the first estimate of about 53,000
+cells, which left out much of the state that the vertex stage, the assembler
+and the clip engine hold (section 7.3). The outline of 196.452 x 130.950 um was
+fixed at RTL freeze from the 70,593 cells of that time (section 8).
 
 The plane clipping follows the one-vertex-in, one-vertex-out processing element
 and the fan re-triangulation of *Design of an Efficient Clipping Engine for
@@ -537,22 +541,55 @@ the schedule; a new vertex enters a slot only if the result buffer has room.
 7.3 Units and interfaces
 ------------------------
 
+Each unit's estimated cell count was made before the RTL. Beside it stand the
+cells and registers of the unit in the synthesized netlist of commit
+e5cf599, which is that of runs 11 to 13, counted from each cell's instance path
+by ``make unit-cells``. The SRAMs are not counted.
+
 .. table:: Units
 
-   ===================================  =================  ==================  =============
-   Unit                                 Module             Instance            Planned cells
-   ===================================  =================  ==================  =============
-   Vertex stage                         pc_vertex_stage    u_vertex            4,500
-   Vertex stores                        pc_vertex_store    u_store             1,500
-   Assembler and cull                   pc_assembler       u_assembler         6,000
-   Clip engine                          pc_clip_engine     u_clip              3,500
-   Execution core                       pc_exec_core       u_exec              2,000
-   Register file                        pc_regfile         u_exec.u_regfile    9,000
-   FMA lanes                            pc_fma_lane        u_exec.u_lane0/1    2 x 9,500
-   Reciprocal                           pc_recip           u_exec.u_recip      3,000
-   Order buffer                         pc_order_buffer    u_order             2,000
-   AHB slave, configuration, crossings  pc_ahb_regs        u_ahb               2,500
-   ===================================  =================  ==================  =============
+   ===================================  =================  =======================  =========  ===========  =========
+   Unit                                 Module             Instance                 Estimated  Synthesized  Registers
+                                                                                    cells      cells
+   ===================================  =================  =======================  =========  ===========  =========
+   Vertex stage                         pc_vertex_stage    u_vertex                 4,500      8,704        2,596
+   Vertex stores                        pc_vertex_store    u_store                  1,500      2,418        402
+   Assembler and cull                   pc_assembler       u_assembler              6,000      13,081       2,813
+   Clip engine                          pc_clip_engine     u_clip                   3,500      13,054       3,172
+   Execution core                       pc_exec_core       u_exec                   2,000      10,344       340
+   Register file                        pc_regfile         u_exec.u_regfile         9,000      1,056        1,024
+   FMA lanes                            pc_fma_lane        u_exec.g_lane[k].u_lane  2 x 9,500  4,315 and    2 x 571
+                                                                                               4,363
+   Reciprocal                           pc_recip           u_exec.u_recip           3,000      3,071        390
+   Order buffer                         pc_order_buffer    u_order                  2,000      3,480        765
+   AHB slave, configuration, crossings  pc_ahb_regs        u_ahb                    2,500      3,263        1,275
+   Core reset synchronizer              pc_sync            u_reset_sync             none       3            2
+   Logic between units                                     top level                none       3,814        0
+   Total                                                                            53,000     70,966       13,921
+   ===================================  =================  =======================  =========  ===========  =========
+
+Synthesis optimizes across the unit borders and only then groups each cell
+into a module. The register file's write decode, bypass and read multiplexers
+were grouped into the execution core, so the register file's row holds only its
+1,024 flip-flops and 32 clock gates. Together the two rows come to 11,400 cells
+against 11,000 estimated. In the same way 3,814 cells, 1,764 of them inverters,
+were left at the top level between the units and belong to none of them. The
+ten SRAMs sit four in ``u_store``, three in ``u_clip`` and three in ``u_order``.
+
+The netlist is 17,966 cells above the estimate. The vertex stage, the assembler
+and the clip engine are 20,839 cells above theirs, because they hold more state
+than the plan allowed for: the input and result buffers, the index queue, two
+triangle buffers for the cull, the held vertices and the fan buffers
+(``runs/r01_first_placement.rst``). These three units hold 8,581 of the 13,921
+registers. The two lanes are 10,322 cells below their estimate, and the logic
+between the units adds 3,814 cells that the plan did not count. Synthesis also
+keeps every register under its RTL name and polarity, so that sign-off and the
+equivalence check can pair it with the RTL. A synthesis of the same RTL without
+that setting, made once for this comparison and not used, gave 67,571 cells and
+13,597 registers, so the setting costs about 3,400 cells (4.8%). The netlist
+holds the RTL's 116 clock gates and no scan flip-flops. The scan flip-flops
+replace plain ones one for one after the floorplan, so scan adds area but no
+cells.
 
 SRAMs, clock gates and synchronizers sit behind ``pc_sram_128x64``,
 ``pc_sram_64x64``, ``pc_clock_gate`` and ``pc_sync``. The SRAM wrappers read
@@ -587,10 +624,54 @@ meet. The interfaces between units are these.
 ============
 
 The die is 1.5 times as wide as it is tall, sized for a starting utilization of
-53%. At about 0.13 um2 a cell, 53,000 cells take about 6,900 um2; the ten
-SRAMs take 2,669 um2 (seven of 8.36 x 33.6 um and three of 8.36 x 28.0 um).
-The core is then about 18,100 um2, or 165 x 110 um; the first synthesis fixes
-the real figure.
+53%. Before the RTL it was estimated as follows. At about 0.13 um2 a cell,
+53,000 cells take about 6,900 um2; the ten SRAMs take 2,669 um2 (seven of
+8.36 x 33.6 um and three of 8.36 x 28.0 um). The core is then about 18,100 um2,
+or 165 x 110 um; the first synthesis fixes the real figure.
+
+The outline was fixed at RTL freeze (commit d20e9ea) from the synthesized
+netlist of that RTL, in the same way, and every later run holds it
+(``flow/settings.tcl``). The netlist's 70,593 standard cells take 10,079.0 um2
+by their physical views, or 0.143 um2 a cell, and the ten SRAMs 2,668.5 um2,
+so 12,747.5 um2 in all. At 53% the core needs 24,051.8 um2, which at 1.5 to 1
+is 126.628 um high. Rounded up to whole rows of 0.270 um, that is 469 rows, or
+126.630 um. With a margin of 2.16 um on each side, the die is 130.950 um high.
+The die, not the core, holds the aspect ratio. A die 1.5 x 130.950 = 196.425 um
+wide leaves 192.105 um for the core, which is rounded to the nearest whole
+site of 0.054 um (3,557.5 rounds up to 3,558 sites), or 192.132 um. The die is
+then 196.452 um wide. The core of 192.132 x 126.630 um (24,329.7 um2) starts at
+52.4%, as the floorplan of run 7 measured. The floorplan stage of commit
+d20e9ea, run again on a new synthesis of that commit, reads the same 12,747.5
+um2 and sets the same core.
+
+The same steps are set out below, beside the netlist of commit e5cf599 (runs 11
+to 13), whose RTL carries the review fixes. The cell counts and areas are those
+that ``make unit-cells`` gives for each netlist.
+
+.. table:: Outline from the synthesized netlist
+
+   ===========================================  =======================  =======================
+   Step                                         RTL freeze, d20e9ea      Commit e5cf599
+   ===========================================  =======================  =======================
+   Standard cells (registers)                   70,593 (13,856)          70,966 (13,921)
+   Standard-cell area                           10,079.0 um2             10,146.0 um2
+   SRAM area                                    2,668.5 um2              2,668.5 um2
+   Cell and SRAM area                           12,747.5 um2             12,814.5 um2
+   Core area at 53%                             24,051.8 um2             24,178.4 um2
+   Core height at 1.5 to 1                      126.628 um               126.960 um
+   Core height in rows of 0.270 um              469 rows, 126.630 um     471 rows, 127.170 um
+   Die height, two margins of 2.16 um added     130.950 um               131.490 um
+   Core width, 1.5 x die height less margins    192.105 um               192.915 um
+   Core width in sites of 0.054 um              3,558 sites, 192.132 um  3,573 sites, 192.942 um
+   Die width                                    196.452 um               197.262 um
+   Start in the frozen core                     52.4%                    52.7%
+   ===========================================  =======================  =======================
+
+The outline of the left column is the one in use. Sized anew, the later netlist
+would give the die of the right column, as run 10 did before the outline was
+held, and that moved the SRAM row against the M9 straps
+(``runs/r05_review_fixes.rst``). The floorplan therefore takes the frozen
+outline, and stops if a netlist would start more than two points above 53%.
 
 The SRAMs stand in one row along the north edge in facing pairs, N and FN, so
 that their pins (all on one long side, on M4) open into a shared channel of
