@@ -19,8 +19,8 @@ CHECK_DIR  := build/check
 
 include tools/tools.mk
 
-.PHONY: all synth unit-cells floorplan place picture check-floorplan early equiv \
-        lint model-test table-check bench powerup-random ci clean cts route final views signoff
+.PHONY: all synth unit-cells floorplan place picture floorplan-picture check-floorplan early \
+        equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
 
@@ -110,6 +110,16 @@ $(FLOW_DIR)/11_hold_eco.odb: $(FLOW_DIR)/11_detail_route.odb
 
 $(foreach stage,$(ROUTE_STAGES),$(eval \
   $(FLOW_DIR)/$(stage).odb: $(call stamp,$(stage),flow/$(stage).tcl $(FLOW_COMMON))))
+
+floorplan-picture: $(FLOW_DIR)/reports/floorplan.png
+
+# The units, SRAMs and clock trunk are drawn from the clock tree stage, the
+# first with a trunk. The highlights need the GUI, which runs offscreen, and
+# the picture is cut to 27 colors to keep it small.
+$(FLOW_DIR)/reports/floorplan.png: $(FLOW_DIR)/9_cts.odb flow/floorplan_picture.tcl flow/palette_png.py
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/floorplan_picture.tcl \
+	    > $(FLOW_DIR)/floorplan_picture.log 2>&1
+	python3 flow/palette_png.py $(FLOW_DIR)/reports/floorplan_full.png $@
 
 # The finish stage writes final.odb, final.def, final.v and final.spef.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_hold_eco.odb \
