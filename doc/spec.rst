@@ -695,6 +695,23 @@ SRAM clock pins. Clock gates (``pc_clock_gate``, test enable on ``scan_en``)
 sit on the lane pipelines, the register file's registers and the idle units.
 The fabric tree is local to the AHB slave.
 
+The placement after the clock tree stage is shown below. It is drawn by ``make
+floorplan-picture`` from the clock tree stage of a rebuild of the layout of
+commit e5cf599, which is the layout of run 11.
+
+.. figure:: images/floorplan.png
+   :alt: Placement after the clock tree stage, with each unit in its own color
+
+   Cells by unit: ``u_vertex`` green, ``u_store`` magenta, ``u_assembler``
+   cyan, ``u_clip`` blue, ``u_exec`` red, ``u_order`` dark green and ``u_ahb``
+   purple, each named where most of its cells lie. The cells left at the top
+   level and the tap cells are not colored. The ten SRAMs are the solid grey
+   blocks along the north edge. Yellow lines join each buffer of the ``clk``
+   and ``hclk`` trees to the buffers that it drives, from the clock pins down
+   to the last level, which is left out. The ruler marks the ``clk`` trunk
+   from its root buffer at the south-west corner to the buffer in the middle
+   of the execution core, with the length of each leg in um.
+
 9. Budgets
 ==========
 
