@@ -290,6 +290,27 @@ signoff: final views
 	exit $$status
 
 # ----------------------------------------------------------------------------
+#  Integration notes
+# ----------------------------------------------------------------------------
+
+# The figure tables of doc/integration.rst, written in place from the final
+# layout, the views and the report of make signoff. One timing session a mode
+# and corner reads the final DEF and SPEF on two threads.
+INTEGRATION_DIR := build/integration
+
+.PHONY: integration-figures
+
+integration-figures: $(FLOW_DIR)/final.odb
+	mkdir -p $(INTEGRATION_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	    INTEGRATION_MODE=$$mode INTEGRATION_CORNER=$$corner INTEGRATION_DEF=$(FLOW_DIR)/final.def \
+	    INTEGRATION_SPEF=$(FLOW_DIR)/final.spef INTEGRATION_REPORT=$(INTEGRATION_DIR)/timing_$${mode}_$${corner}.rpt \
+	    openroad -no_init -exit -threads 2 scripts/integration_timing.tcl \
+	        > $(INTEGRATION_DIR)/timing_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	done; done
+	python3 scripts/integration_figures.py --update doc/integration.rst
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
