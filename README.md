@@ -95,6 +95,7 @@ them. `build/` holds every result and is never committed.
 |---|---|
 | `doc/spec.rst` | Block specification: ports, clocks, crossings, arithmetic, units, floorplan, budgets |
 | `doc/interface.rst` | Behaviour at the ports and registers, and the register map |
+| `doc/integration.rst` | Integration notes: pins, supply, clocks, port timing, resets, scan, exceptions, views |
 | `doc/design_review.rst` | Faults found in the plan and their fixes |
 | `doc/verification.rst` | Bench runs, unit benches, surviving mutants, own checks |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models |
