@@ -110,7 +110,7 @@ proc group_ports {patterns} {
     return $ports
 }
 
-# Worst slack of the paths from or to a group; a group with no timed path fails.
+# Worst slack of the paths from or to a group. A group with no timed path fails.
 proc group_slack {name direction patterns side} {
     set ports [group_ports $patterns]
     if {$direction eq "in"} {
