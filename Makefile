@@ -139,9 +139,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
 	    > $(FLOW_DIR)/merge_gds.log 2>&1
 
-$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+# The small picture is cut to 27 colors for the documents.
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl flow/palette_png.py
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl \
 	    > $(FLOW_DIR)/routed_picture.log 2>&1
+	python3 flow/palette_png.py $(FLOW_DIR)/reports/routed_small.png $(FLOW_DIR)/reports/routed_doc.png
 
 # ----------------------------------------------------------------------------
 #  Hand-off views
