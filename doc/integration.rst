@@ -18,8 +18,8 @@ doc/spec.rst and doc/interface.rst. These notes give what the chip needs to
 place, supply, clock, constrain and test the block.
 
 Unless a section names another source, the figures of these notes come from
-run 14, a rebuild of commit e5cf599 that reproduces the layout of run 11
-(runs/index.rst). ``scripts/integration_figures.py`` collects their tables
+run 16, a clean ``make signoff`` of commit c28ad1c, whose layout carries the
+hold repair on extracted wires (runs/index.rst, runs/r07_hold_eco.rst). ``scripts/integration_figures.py`` collects their tables
 from the final DEF, the
 LEF abstract and timing models of ``make views``, the flow's reports, the
 sign-off report and the reports of ``scripts/integration_timing.tcl``, and
@@ -164,7 +164,7 @@ shape of its net in the DEF and in the LEF. M1 and M2 rails follow the cell
 rows every 0.54 um and reach the M9 straps through via stacks. The M9 pitch
 puts a VDD and a VSS strap over every SRAM, whose width is 8.36 um, and each
 strap joins every M4 supply stripe of the SRAM that it crosses by a stack of
-its own. The straps of run 14 are these.
+its own. The straps of run 16 are these.
 
 ..  figures straps
 
@@ -239,7 +239,7 @@ stay within the rest.
 ------------------
 
 The sign-off command computes the static drop at SS on the power of the
-bench's strip workload. The figures of run 14 follow.
+bench's strip workload. The figures of run 16 follow.
 
 ..  figures ir
 
@@ -269,7 +269,7 @@ ones. The power that the drop rests on is given below.
    fakeregfile_128x64  7      4.71 to 4.74  1.5    6.21 to 6.24
    fakeregfile_64x64   3      4.70 to 4.70  1.0    5.70 to 5.70
    all SRAMs           10     47.18         13.5   60.68
-   block                                           79.35
+   block                                           79.38
    ==================  =====  ============  =====  ============
 
 3. Clocks
@@ -283,7 +283,7 @@ are built first, so that the rest of the tree is balanced against their delay.
 The fabric tree is local to the AHB slave in the north-west corner.
 
 The arrivals below are the late arrival of the rising edge at each clock pin,
-propagated from the clock pin on the extracted wires of run 14, with the 5%
+propagated from the clock pin on the extracted wires of run 16, with the 5%
 derates, in mode ``func``. The port registers are those that a port path
 starts or ends at, found from the fan-out of the input ports and the fan-in of
 the output ports, so the core reset synchronizer, which gates ``idx_ready``
@@ -300,21 +300,21 @@ every register and SRAM clock pin.
    Clock  Clock pins                         Count  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
    clk    Vertex port registers              148    251.0   254.6    262.6   11.6     168.3   174.6    182.4   14.0
-   clk    Index port registers               35     248.9   257.8    260.2   11.3     167.8   176.7    179.5   11.7
-   clk    Setup port registers               196    245.3   253.9    259.0   13.7     165.2   172.3    178.3   13.1
+   clk    Index port registers               35     248.9   257.8    260.3   11.4     167.8   176.8    179.5   11.7
+   clk    Setup port registers               196    245.3   254.0    259.0   13.7     165.2   172.3    178.3   13.1
    clk    All port registers                 378    245.3   254.5    262.6   17.2     165.2   173.6    182.4   17.2
-   clk    Register file                      1024   250.9   258.9    268.4   17.5     164.8   172.0    180.4   15.6
-   clk    FMA lanes                          1368   253.6   264.5    279.2   25.5     171.6   180.3    193.4   21.8
-   clk    Every register and SRAM clock pin  13345  240.7   255.9    279.2   38.5     161.3   172.9    193.4   32.0
-   hclk   AHB port registers                 395    122.8   125.5    128.4   5.6      77.7    80.1     83.5    5.9
-   hclk   Every register                     596    122.8   125.5    128.4   5.6      77.7    80.1     83.5    5.9
+   clk    Register file                      1024   250.9   259.0    268.4   17.5     164.8   172.0    180.4   15.6
+   clk    FMA lanes                          1368   253.7   264.6    279.3   25.6     171.7   180.3    193.4   21.8
+   clk    Every register and SRAM clock pin  13345  240.7   256.0    279.3   38.6     161.3   173.0    193.4   32.1
+   hclk   AHB port registers                 395    122.8   125.5    128.5   5.6      77.6    80.1     83.5    5.9
+   hclk   Every register                     596    122.8   125.5    128.5   5.6      77.6    80.1     83.5    5.9
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
 
 The port budgets count from the mean arrival over all registers of a clock
 (section 4.1), so what a neighbor must match is the distance of the block's
 port registers from that mean. The sign-off command requires the arrival at
 every port register to lie within 5% of its clock's period of that mean. The
-sign-off timing of run 14 gives the figures below.
+sign-off timing of run 16 gives the figures below.
 
 ..  figures port_skew
 
@@ -323,9 +323,9 @@ sign-off timing of run 14 gives the figures below.
    ======  =====  =========  =====  ========  =====  ========================================================  ===========
    Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                                         Its arrival
    ======  =====  =========  =====  ========  =====  ========================================================  ===========
-   SS      clk    392        241.3  18.3      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  259.6
-   SS      hclk   395        116.0  2.7       125.0  u_ahb.g_viewport[5].value[15]$_SDFF_PP0_/CLK              118.7
-   FF      clk    392        164.4  16.7      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  181.1
+   SS      clk    392        241.4  18.3      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  259.7
+   SS      hclk   395        116.0  2.7       125.0  u_ahb.g_viewport[5].value[15]$_SDFF_PP0_/CLK              118.8
+   FF      clk    392        164.5  16.7      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  181.1
    FF      hclk   395        74.5   3.6       125.0  u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_/CLK       78.0
    ======  =====  =========  =====  ========  =====  ========================================================  ===========
 
@@ -345,18 +345,18 @@ input budget of 470 ps thus means that the data reaches the pin at most 470
 ps after the clock edge reaches the block's registers, on average. The
 minimum delays are 0, so every input holds its data until the block's
 registers have been clocked. The mean arrivals and the reference registers in
-the sign-off timing of run 14 are these.
+the sign-off timing of run 16 are these.
 
 ..  figures references
 
 .. table:: Mean clock arrival at the registers in the sign-off timing of mode func (midway between early and late, ps), and the register whose arrival is nearest to it
 
-   =====  =======  ==============================================  =======  =================================================================
-   Clock  SS mean  SS reference pin                                FF mean  FF reference pin
-   =====  =======  ==============================================  =======  =================================================================
-   clk    241.3    u_assembler.buffer[0][534]$_DFFE_PP_/CLK        164.4    u_clip.g_slot[1].u_slot.g_result[10].g_word.value[21]$_DFF_P_/CLK
-   hclk   116.0    u_ahb.u_snapshot_receive.status[8]$_DFF_P_/CLK  74.4     u_ahb.u_snapshot_receive.counters[96]$_DFF_P_/CLK
-   =====  =======  ==============================================  =======  =================================================================
+   =====  =======  ==================================================  =======  ============================================
+   Clock  SS mean  SS reference pin                                    FF mean  FF reference pin
+   =====  =======  ==================================================  =======  ============================================
+   clk    241.4    u_vertex.bundle_recip_op[41]$_DFFE_PP_/CLK          164.5    u_vertex.entry_y[6][6]$_DFFE_PP_/CLK
+   hclk   116.0    u_ahb.u_commit_send.held_viewport[160]$_DFF_P_/CLK  74.5     u_ahb.g_viewport[3].value[20]$_SDFF_PP0_/CLK
+   =====  =======  ==================================================  =======  ============================================
 
 The SDC also takes the drivers, loads, uncertainty and derates below, which
 the limits fix.
@@ -378,7 +378,7 @@ the limits fix.
 ---------
 
 The table below gives the budget of each port group in mode ``func`` and its
-worst setup and hold slack at SS and FF on the extracted wires of run 14, from
+worst setup and hold slack at SS and FF on the extracted wires of run 16, from
 ``integration_timing.tcl``. The scan ports keep the budgets of their clock's
 neighbors in mode ``func``, so that the chain ends stay timed there. ``rst_n``
 is bounded by a maximum delay and has no hold check (section 7).
@@ -390,19 +390,19 @@ is bounded by a maximum delay and has no hold check (section 7).
    ========================  =====  ==============  ========  ========  ========  ========
    Ports                     Clock  Budget          SS setup  SS hold   FF setup  FF hold
    ========================  =====  ==============  ========  ========  ========  ========
-   vtx_valid, vtx_data       clk    input 470       +249.5    +55.7     +461.5    +17.5
-   vtx_ready                 clk    output 530      +310.9    +245.0    +463.2    +120.7
-   idx_valid, idx_data       clk    input 470       +423.2    +37.7     +545.2    +13.7
-   idx_ready                 clk    output 530      +226.3    +212.9    +415.3    +105.4
-   tri_ready                 clk    input 470       +316.4    +90.2     +483.3    +32.1
-   tri_valid, tri_data       clk    output 530      +94.6     +146.1    +306.7    +65.8
-   AHB inputs, hresetn       hclk   input 1250      +724.1    +43.4     +974.5    +16.7
-   hreadyout, hresp, hrdata  hclk   output 1250     +586.8    +154.1    +881.1    +74.4
-   rst_n                     clk    max delay 1176  +816.2    no check  +951.2    no check
-   scan_in[0] to [6]         clk    input 470       +415.1    +70.6     +551.0    +20.5
-   scan_out[0] to [6]        clk    output 530      +241.4    +217.8    +439.5    +102.0
-   scan_in[7]                hclk   input 1250      +1051.6   +56.8     +1133.4   +27.5
-   scan_out[7]               hclk   output 1250     +908.5    +255.8    +1064.2   +123.0
+   vtx_valid, vtx_data       clk    input 470       +250.8    +71.9     +461.8    +19.9
+   vtx_ready                 clk    output 530      +310.1    +243.5    +463.1    +120.2
+   idx_valid, idx_data       clk    input 470       +416.1    +67.7     +545.5    +20.4
+   idx_ready                 clk    output 530      +226.3    +211.7    +415.7    +105.1
+   tri_ready                 clk    input 470       +317.6    +91.5     +483.6    +32.4
+   tri_valid, tri_data       clk    output 530      +93.4     +144.8    +306.5    +65.5
+   AHB inputs, hresetn       hclk   input 1250      +723.8    +52.5     +974.6    +23.0
+   hreadyout, hresp, hrdata  hclk   output 1250     +587.6    +154.5    +881.2    +74.4
+   rst_n                     clk    max delay 1176  +817.4    no check  +951.4    no check
+   scan_in[0] to [6]         clk    input 470       +416.3    +71.9     +551.3    +23.0
+   scan_out[0] to [6]        clk    output 530      +240.2    +216.6    +439.2    +101.7
+   scan_in[7]                hclk   input 1250      +1051.0   +56.4     +1133.4   +27.5
+   scan_out[7]               hclk   output 1250     +908.9    +256.3    +1064.2   +123.0
    ========================  =====  ==============  ========  ========  ========  ========
 
 The worst setup path of each group at SS runs between the points below.
@@ -414,19 +414,19 @@ The worst setup path of each group at SS runs between the points below.
    ========================  ==========  ================================================  =======================================================
    Ports                     Slack (ps)  From                                              To
    ========================  ==========  ================================================  =======================================================
-   vtx_valid, vtx_data       +249.5      vtx_valid                                         u_vertex.accepted_count[1]$_DFFE_PP_/D
-   vtx_ready                 +310.9      u_vertex.vtx_ready$_DFF_P_/QN                     vtx_ready
-   idx_valid, idx_data       +423.2      idx_data[1]                                       u_assembler.port_data[1]$_DFF_P_/D
+   vtx_valid, vtx_data       +250.8      vtx_valid                                         u_vertex.accepted_count[1]$_DFFE_PP_/D
+   vtx_ready                 +310.1      u_vertex.vtx_ready$_DFF_P_/QN                     vtx_ready
+   idx_valid, idx_data       +416.1      idx_data[22]                                      u_assembler.port_data[22]$_DFF_P_/D
    idx_ready                 +226.3      u_reset_sync.q$_DFF_P_/QN                         idx_ready
-   tri_ready                 +316.4      tri_ready                                         u_order.out_data[141]$_DFFE_PP_/D
-   tri_valid, tri_data       +94.6       u_reset_sync.q$_DFF_P_/QN                         tri_valid
-   AHB inputs, hresetn       +724.1      haddr[10]                                         u_ahb.data_valid$_SDFF_PP0_/D
-   hreadyout, hresp, hrdata  +586.8      u_ahb.data_index[2]$_SDFF_PP0_/QN                 hrdata[22]
-   rst_n                     +816.2      rst_n                                             u_reset_sync.first_stage$_DFF_P_/D
-   scan_in[0] to [6]         +415.1      scan_in[6]                                        u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/SI
-   scan_out[0] to [6]        +241.4      u_assembler.buffer[1][140]$_DFFE_PP_/QN           scan_out[6]
-   scan_in[7]                +1051.6     scan_in[7]                                        u_ahb.u_core_reset_sync.q$_DFF_P_/SI
-   scan_out[7]               +908.5      u_ahb.u_snapshot_receive.counters[87]$_DFF_P_/QN  scan_out[7]
+   tri_ready                 +317.6      tri_ready                                         u_order.out_data[141]$_DFFE_PP_/D
+   tri_valid, tri_data       +93.4       u_reset_sync.q$_DFF_P_/QN                         tri_valid
+   AHB inputs, hresetn       +723.8      haddr[10]                                         u_ahb.data_valid$_SDFF_PP0_/D
+   hreadyout, hresp, hrdata  +587.6      u_ahb.data_index[2]$_SDFF_PP0_/QN                 hrdata[22]
+   rst_n                     +817.4      rst_n                                             u_reset_sync.first_stage$_DFF_P_/D
+   scan_in[0] to [6]         +416.3      scan_in[6]                                        u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/SI
+   scan_out[0] to [6]        +240.2      u_assembler.buffer[1][140]$_DFFE_PP_/QN           scan_out[6]
+   scan_in[7]                +1051.0     scan_in[7]                                        u_ahb.u_core_reset_sync.q$_DFF_P_/SI
+   scan_out[7]               +908.9      u_ahb.u_snapshot_receive.counters[87]$_DFF_P_/QN  scan_out[7]
    ========================  ==========  ================================================  =======================================================
 
 The sign-off command extracts the parasitics afresh, so its timing differs a
@@ -440,14 +440,14 @@ The worst slack of the whole block in both is given below.
    =====  ======  =====  ========  ======================
    Mode   Corner  Check  Sign-off  integration_timing.tcl
    =====  ======  =====  ========  ======================
-   func   SS      setup  +42.1     +28.2
-   func   SS      hold   +26.8     +26.4
-   func   FF      setup  +310.0    +306.7
-   func   FF      hold   +4.3      +5.9
-   shift  SS      setup  +814.5    +818.5
-   shift  SS      hold   +26.8     +26.4
-   shift  FF      setup  +948.4    +952.1
-   shift  FF      hold   +4.3      +5.9
+   func   SS      setup  +42.0     +28.1
+   func   SS      hold   +34.2     +34.4
+   func   FF      setup  +310.6    +306.5
+   func   FF      hold   +13.8     +13.9
+   shift  SS      setup  +813.2    +819.8
+   shift  SS      hold   +34.2     +34.4
+   shift  FF      setup  +947.7    +952.0
+   shift  FF      hold   +13.8     +13.9
    =====  ======  =====  ========  ======================
 
 5. Resets
@@ -543,7 +543,7 @@ global placement (flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on
 Each chain stays on one clock, so no lockup latch is needed, and no chain ends
 on a synchronizer's first stage. The scan flop has an inverting output only,
 so every flop passes its bit inverted, and a chain of odd length delivers the
-complement of what was shifted in. The chains of run 14, from the stitch
+complement of what was shifted in. The chains of run 16, from the stitch
 stage's log and the final DEF, are these.
 
 ..  figures chains
@@ -586,12 +586,12 @@ taken out, which keeps the gated registers timed.
    ==================================  ========  =======  ========  =======
    Paths                               SS setup  SS hold  FF setup  FF hold
    ==================================  ========  =======  ========  =======
-   scan_in[0] to [6]                   +5711.4   +68.5    +5845.9   +20.4
-   scan_out[0] to [6]                  +5593.1   +219.9   +5792.6   +102.2
-   scan_in[7]                          +5800.8   +58.6    +5880.1   +30.9
-   scan_out[7]                         +5659.3   +253.9   +5817.5   +119.7
-   scan_en to clk registers and gates  +4586.5   -30.2    +5277.4   -22.2
-   Worst of the block                  +818.5    +26.4    +952.1    +5.9
+   scan_in[0] to [6]                   +5712.7   +69.9    +5845.9   +22.5
+   scan_out[0] to [6]                  +5591.8   +218.5   +5792.6   +102.2
+   scan_in[7]                          +5800.7   +58.7    +5880.1   +30.9
+   scan_out[7]                         +5659.2   +253.9   +5817.5   +119.7
+   scan_en to clk registers and gates  +4587.6   -28.9    +5277.3   -22.3
+   Worst of the block                  +819.8    +34.4    +952.0    +13.9
    ==================================  ========  =======  ========  =======
 
 6.3 Scan enable
@@ -615,11 +615,11 @@ early one those on ``clk``.
    ======  ==========  ===========  ============  ==========
    Corner  Scan flops  Clock gates  Least, early  Most, late
    ======  ==========  ===========  ============  ==========
-   SS      13921       116          17.9          1234.4
-   FF      13921       116          8.8           603.5
+   SS      13921       116          17.9          1234.5
+   FF      13921       116          8.8           603.6
    ======  ==========  ===========  ============  ==========
 
-The hold slack of ``scan_en`` is negative in run 14 because a scan flop of
+The hold slack of ``scan_en`` is negative in run 16 because a scan flop of
 the register file takes its enable straight from the pin's net. A change of
 ``scan_en`` at the clock edge, which the shift mode's minimum input delay of 0
 allows, would reach that flop within its hold time. The chip must therefore switch
@@ -637,7 +637,7 @@ is driven by ``scan_en``, so every gated register is clocked while ``scan_en``
 is high. The gates sit on the 32 registers of the register file, the lane
 and reciprocal pipelines and their operand registers, the clip engine's
 working registers, the AHB shadow registers, and the held and capture
-registers of both crossings. The gates of run 14 and the source of their test
+registers of both crossings. The gates of run 16 and the source of their test
 enable are these.
 
 ..  figures gates
@@ -716,7 +716,7 @@ reason in a comment. They are these.
 The timing models are written by ``write_timing_model``, which leaves out every
 exception given with ``-through`` or ``-to`` and warns so in its log. Of the
 block's exceptions that drops the four between the clocks, while the two on
-``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 14
+``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 16
 are listed below by related clock.
 
 ..  figures model_arcs
@@ -784,17 +784,15 @@ would otherwise be counted into every arc from an input.
    ``pevensey_clip.spef``           Parasitics extracted by the flow with the kit's rules
    ===============================  ==========================================================================
 
-The views session does not mark the clock tree as built, so ``at_mean_arrival``
-gives no reference register there, and ``pevensey_clip_func.sdc`` states every
-input and output delay against the clock pin rather than the mean arrival.
-constraints/func.sdc, read with the tree marked as built, is the statement of
-the budgets (section 4.1).
+The views session marks the clock tree as built before it reads the SDC, so
+``pevensey_clip_func.sdc`` states every input and output delay against the
+mean clock arrival, as constraints/func.sdc does (section 4.1).
 
 8.2 Views read back
 -------------------
 
-The SS and FF timing models and the LEF abstract of the rebuild of e5cf599's
-layout (run 14) were read back in a fresh OpenROAD session, with the block
+The SS and FF timing models and the LEF abstract of the final layout of
+run 16 were read back in a fresh OpenROAD session, with the block
 inside a wrapper of registers whose latencies put each port exactly at its
 budget from the block's mean clock arrival (227.2 ps for clk and 101.6 ps for
 hclk at SS, 156.5 and 68.1 ps at FF). The port of each group and direction
@@ -804,52 +802,52 @@ the views leave out, the SDC's reference register against the mean arrival,
 the SDC's input driving cell, and the rest, which lies inside the block or
 its model. Setup is at SS and hold at FF.
 
-.. table:: Port slack of run 14: sign-off, final layout and views (ps)
+.. table:: Port slack of run 16: sign-off, final layout and views (ps)
 
    ============  ======  ========  ======  =====  ======  =====  =====  ======
    Port          Check   Sign-off  Layout  Views  Clock   Ref.   Input  Inside
    ============  ======  ========  ======  =====  ======  =====  =====  ======
-   vtx_valid     setup   257.4     249.9   274.6  -2.6    -17.2  -5.1   0.2
-   vtx_valid     hold    31.3      30.4    40.4   -1.1    -11.0  2.1    0.0
-   vtx_ready     setup   320.0     285.3   291.6  0.0     -7.3   0.0    1.0
-   vtx_ready     hold    116.5     105.4   110.2  0.0     -4.0   0.0    -0.8
-   idx_data[1]   setup   432.1     424.3   488.3  -2.6    -17.2  -43.1  -1.1
-   idx_data[1]   hold    36.1      40.0    41.2   -1.1    -11.0  10.4   0.5
-   idx_ready     setup   234.7     200.7   206.3  0.0     -7.3   0.0    1.7
-   idx_ready     hold    103.2     90.1    99.2   0.0     -4.0   0.0    -5.1
-   tri_ready     setup   322.7     317.3   353.9  -2.6    -20.2  -13.6  -0.2
-   tri_ready     hold    30.7      32.4    39.6   -1.1    -11.0  4.9    0.0
-   tri_valid     setup   102.3     69.0    74.1   0.0     -7.3   0.0    2.2
-   tri_valid     hold    81.4      74.7    76.1   0.0     2.9    0.0    -4.3
-   haddr[10]     setup   728.5     719.9   755.2  -2.9    -8.7   -23.1  -0.6
-   haddr[10]     hold    not kept  108.3   105.4  -1.2    -6.8   10.1   0.8
-   hrdata[22]    setup   600.6     573.7   594.2  -0.1    -4.9   0.0    -15.5
-   hrdata[22]    hold    150.8     145.7   132.7  0.0     -3.1   0.0    16.1
+   vtx_valid     setup   256.4     250.3   274.6  -2.6    -16.8  -5.1   0.2
+   vtx_valid     hold    30.8      30.0    40.4   -1.1    -11.4  2.1    0.0
+   vtx_ready     setup   321.5     286.0   292.0  0.0     -6.9   0.0    0.9
+   vtx_ready     hold    116.9     104.7   110.0  0.0     -4.4   0.0    -0.9
+   idx_data[22]  setup   419.9     416.4   476.4  -2.6    -16.8  -39.3  -1.3
+   idx_data[22]  hold    31.7      34.5    35.8   -1.1    -11.4  10.6   0.6
+   idx_ready     setup   237.0     202.4   207.5  0.0     -6.9   0.0    1.8
+   idx_ready     hold    103.7     89.6    99.2   0.0     -4.4   0.0    -5.2
+   tri_ready     setup   321.7     317.7   353.9  -2.6    -19.8  -13.6  -0.2
+   tri_ready     hold    30.1      32.0    39.6   -1.1    -11.4  4.9    0.0
+   tri_valid     setup   103.4     69.4    74.2   0.0     -6.9   0.0    2.1
+   tri_valid     hold    82.0      67.4    76.1   0.0     -4.4   0.0    -4.3
+   haddr[10]     setup   728.6     720.5   755.3  -2.5    -8.7   -23.0  -0.6
+   haddr[10]     hold    not kept  108.2   105.3  -1.5    -6.4   10.1   0.7
+   hrdata[22]    setup   601.0     574.5   594.5  0.4     -4.9   0.0    -15.5
+   hrdata[22]    hold    150.3     145.6   132.6  -2.9    -2.8   0.0    18.7
    ============  ======  ========  ======  =====  ======  =====  =====  ======
 
 8.3 Register file read ports
 ----------------------------
 
 The register file's read ports were timed at SS on extracted wires on the
-rebuild of e5cf599's layout (run 14). Each port's worst setup slack is given
+final layout of run 16. Each port's worst setup slack is given
 for any start point, from the array registers, and through the write-back
 bypass of each lane, the reciprocal and the load port, with the sign-off
 command's worst slack over the same operand registers. Every read through a
-lane's bypass keeps at least 82.0 ps, so a read with bypass from both lanes
+lane's bypass keeps at least 81.4 ps, so a read with bypass from both lanes
 finishes in one cycle.
 
-.. table:: Register file read ports, worst setup slack at SS (ps), run 14
+.. table:: Register file read ports, worst setup slack at SS (ps), run 16
 
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
    Port  Operand     Any start  Array  Lane 0  Lane 1  Recip.  Load   Sign-off  Sign-off worst path start
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
-   0     lane 0 a         93.7  484.1   123.8   114.4   116.6  120.2     134.1  reciprocal write-back tag
-   1     lane 0 b         98.2  511.1   116.4   100.3    98.6  102.3     112.0  reciprocal write-back tag
-   2     lane 0 c         88.3  539.5   115.7   113.9   102.5   95.9     114.8  vertex stage bundle
-   3     lane 1 a         89.4  487.6   124.8    95.0   110.9  106.3     107.0  clip engine bundle valid
-   4     lane 1 b         94.3  454.8   120.5    98.8   116.0  104.7     120.8  lane 1 write-back valid
-   5     lane 1 c         85.4  425.2   154.7   130.6   121.4  111.8     111.9  clip engine bundle
-   6     reciprocal       67.6  490.1    90.8    82.0    79.7   89.1      95.2  clip engine reciprocal valid
+   0     lane 0 a         93.7  484.0   124.2   113.5   116.3  119.5     134.0  reciprocal write-back tag
+   1     lane 0 b         97.7  509.6   116.3   100.5    98.4  101.8     111.9  reciprocal write-back tag
+   2     lane 0 c         88.2  539.4   115.8   113.6   102.5   95.8     114.8  vertex stage bundle
+   3     lane 1 a         89.4  485.8   124.7    94.2   110.8  105.7     106.9  clip engine bundle valid
+   4     lane 1 b         93.9  454.7   119.7    98.0   115.3  103.9     120.1  lane 1 write-back valid
+   5     lane 1 c         85.3  425.0   154.2   130.1   121.3  111.5     111.8  clip engine bundle
+   6     reciprocal       67.6  489.6    90.3    81.4    79.3   88.7      95.3  clip engine reciprocal valid
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
 
 9. What rests on estimates
@@ -880,7 +878,7 @@ The kit has no sign-off DRC deck. The sign-off command runs the flow's KLayout
 deck and fails only on rules that stock blocks do not break. The markers of
 the rules that stock blocks break are counted as stock markers and not judged,
 and a die of this size is checked on a fifth of its 10 um windows. The
-figures of run 14 follow.
+figures of run 16 follow.
 
 ..  figures drc
 
@@ -890,7 +888,7 @@ figures of run 14 follow.
    Item                       Value
    =========================  =================
    Markers judged             0
-   Stock markers, not judged  74766 in 15 rules
+   Stock markers, not judged  74832 in 15 rules
    Windows checked            56 of 280
    Router violations          0
    Verdict of the run         PASS
