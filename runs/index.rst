@@ -45,4 +45,10 @@ compares later runs with it.
                                                                                              deck 0
    13   018ac4f   sign-off            70,966    +42.1      0.0       +4.3 FF   as run 11     router 0,       14,815  `r05_review_fixes.rst`
                                                                                              deck 0
+   14   e5cf599   sign-off            70,966    +42.1      0.0       +4.3 FF   as run 11     router 0,       14,815  `r06_views.rst`,
+                                                                                             deck 0                  `r07_hold_eco.rst`
+   15   1f1f288   sign-off timing     70,966    +42.0      0.0       +13.8 FF  none at raw   router 0        14,906  `r07_hold_eco.rst`
+                                                                               capacity
+   16   c28ad1c   sign-off            70,966    +42.0      0.0       +13.8 FF  as run 15     router 0,       14,906  `r07_hold_eco.rst`
+                                                                                             deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

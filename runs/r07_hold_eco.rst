@@ -14,7 +14,9 @@ Its hold slack at FF was +4.3 ps beyond the 8 ps hold uncertainty, although
 the flow repairs hold with a margin of 10 ps and read +10.9 ps at global
 route. Run 15 is the same layout with the new stage
 ``flow/11_hold_eco.tcl``, timed by ``signoff run --only
-slack,electrical,clocks,parasitics,corners`` on its final DEF.
+slack,electrical,clocks,parasitics,corners`` on its final DEF. That run was
+stopped during its clocks check, once run 16 (section 5) had begun to judge
+the same layout whole.
 
 1. The thin paths
 =================
@@ -159,8 +161,30 @@ Eight of the ten start at ``u_clip.inside_plane[7]`` or ``[3]``, which
 drive 23 loads, and run through the clip engine's choice of the next
 operation into the lane-op bundle. No change is made while the margin holds.
 
-5. Not done
-===========
+5. Whole sign-off
+=================
 
-Run 15 was judged by the timing groups of the sign-off command only. Power,
-IR drop, DRC, LVS and the rest are judged in the next whole sign-off run.
+Run 16 is a clean ``make signoff`` of commit c28ad1c from a fresh clone, at
+THREADS=8, in 51 minutes. Its flow rebuilt the layout of run 15 exactly, and
+it ended ``SIGNOFF PASS pevensey_clip: 29 passed``, with the lock, the
+die-area goal and the record compared, and every own check passed.
+
+.. table:: Whole sign-off before and after the hold repair
+
+   =====================================  ===========  ===========
+   Figure                                 Run 14       Run 16
+   =====================================  ===========  ===========
+   Setup slack at SS, func (ps)           +42.1        +42.0
+   Hold slack at FF (ps)                  +4.3         +13.8
+   Placed cells                           81,418       82,600
+   Utilization, final                     61.3%        61.7%
+   Wire length (um)                       773,720      774,545
+   Power (mW, estimate)                   79.35        79.38
+   Static IR drop, VDD (estimate)         1.63%        1.63%
+   Clock insertion delay, skew (ps)       279.2, 38.5  279.2, 38.5
+   SLVT share                             4.4%         4.3%
+   DRC markers judged, stock              0, 74,766    0, 74,832
+   =====================================  ===========  ===========
+
+The hold repair costs 0.4 points of utilization and 0.03 mW. The clock tree
+is untouched, since the repair adds buffers on data pins only.
