@@ -8,59 +8,101 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout, run 11](doc/images/routed.png)
-
-The block is **signed off**. Run 13, a clean `make signoff` of commit 018ac4f,
-ended `SIGNOFF PASS pevensey_clip: 29 passed`, with the lock and the record
-compared, and every one of the project's own checks passed. It rebuilt the
-layout of run 11 exactly. The RTL was frozen at commit d20e9ea; the review
-findings R18 to R20 (doc/design_review.rst) changed it afterwards, in the
-outline fixed at freeze.
+![Routed layout, run 16](doc/images/routed.png)
 
 ## Targets and results
 
-Figures come from run 11 (`runs/r05_review_fixes.rst`), a clean `make signoff`
-of commit 78b203a: the sign-off command's report and the project's own checks
-on the final layout. Runs 12 and 13 gave the same figures on the same layout.
+The figures come from run 16 (`runs/r07_hold_eco.rst`), a clean `make
+signoff` of commit c28ad1c from a fresh clone: the sign-off command's report
+and the project's own checks on the final layout. It ended `SIGNOFF PASS
+pevensey_clip: 29 passed`, with the lock, the die-area goal and the record
+compared, and every own check passed.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (run 16, c28ad1c) | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns | +42.1 ps (func), +814 ps (shift) | met |
-| Hold, every corner | 0 ps | +4.3 ps at FF | met |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +42.0 ps (func), +813 ps (shift) | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.8 ps at FF, +21.8 TT, +34.2 SS | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 59 | met |
+| Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
+| Start and final utilization | 53% at the floorplan | 52.7%, 61.7% final | met |
 | Core clock insertion delay, skew at SS | 350 ps, 80 ps | 279.2 ps, 38.5 ps | met |
-| SLVT share of cells | at most 28% | 4.4% | met |
-| Outline | 1.5 : 1, start at 53% | 196.452 x 130.950 um (25,725 um2), fixed at RTL freeze; 52.7% at the floorplan, 61.3% final | met |
+| SLVT share of cells | at most 28% | 4.3% | met |
 | Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
 | Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
-| Routing, DRC, LVS | no violation | 0, 0, clean | met |
-| Synthesized cells | planned 53,000, at most 106,000 | 70,966 | met |
-| Coverage, lines and branches | 90% | 99.16%, 97.93% | met |
+| Routing, DRC, LVS | no violation | 0, 0 judged, clean | met |
+| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
+| Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run 13) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
-paths, power of 79.3 mW, of which 60.7 mW in the SRAMs, and IR drop) is an
-estimate. The IR drop takes the locked limit's SRAM power added to each SRAM
-view's own 4.6 to 4.7 mW, which is more than the 1.0 to 1.5 mW that the
-specification takes. There is one level, so flat timing across a hierarchy
-does not apply.
+paths, power of 79.38 mW, of which 60.68 mW in the SRAMs, and the IR drop) is
+an estimate. The IR drop takes the limit's SRAM power added to each SRAM
+view's own 4.6 to 4.7 mW, more than the 1.0 to 1.5 mW that the specification
+takes, so it is pessimistic. The planned size is the synthesized count at two
+lanes; doc/spec.rst (sections 1, 7.3 and 8) keeps the first estimate beside
+it, gives each unit's count and derives the frozen outline from the netlist.
 
-## Open items
+## Closed and open
 
-The hold slack at FF is thin, +4.3 ps beyond the 8 ps of hold uncertainty. The
-design has 70,966 cells against the planned 53,000, at two lanes
-(`runs/r01_first_placement.rst`). The equivalence job leaves free the values
-that the clip engine reads past the end of an array in states where they are
-unused, one surviving mutant is explained by reasoning only, and the
-unreached coverage points are listed (`doc/verification.rst`). The far and
-guard-band comparison of `pc_clip_outcodes` repeats that of
-`pc_vertex_classify` in a two-stage form.
+Closed: timing in both modes at every corner, with the hold margin at FF now
++13.8 ps after a hold repair on the routed block's extracted wires
+(`runs/r07_hold_eco.rst`); the throughput figures; the outline and
+utilization; routing, DRC and LVS; power and IR drop within their limits;
+coverage and mutants; the hand-off views and their read-back.
+
+Open:
+
+- Lane counts. The plan accepts 1 to 3 lanes; only two are built. Any other
+  value of `LANES` stops at elaboration, because the vertex and intersection
+  schedules are written for two lanes. One and three lanes are not available.
+- The RTL changed after the freeze at d20e9ea, for the review fixes R18 to
+  R20 (doc/design_review.rst), inside the frozen outline.
+- `scan_en` is held by case analysis in both modes, so its switching is not
+  timed. Timed with the case lifted, its hold slack is -28.9 ps at SS and
+  -22.3 ps at FF, so the chip must switch it with the clocks stopped or
+  between active edges (doc/integration.rst, section 6.3).
+- The sign-off DRC deck ran on 56 of the die's 280 windows. The router's own
+  check of the filled layout covers the whole die and found no violation.
+- The sign-off `rtl` check matches 22 of 43,446 compare points (the clip
+  slots' inside and outside flags) by 20,000 random cycles, not by proof. The
+  project's equivalence job proves the placed netlist equal to the RTL, but
+  leaves free the values that the clip engine reads past the end of an array
+  in states where they are unused.
+- One mutant survives, explained by reasoning only. The assertion
+  `difference_finite` now checks that reasoning in every bench run, but does
+  not catch the mutant (doc/verification.rst).
+- The far and guard-band comparison of `pc_clip_outcodes` repeats that of
+  `pc_vertex_classify` in a two-stage form.
+- The timing models leave out the exceptions given with `-through` or `-to`;
+  doc/integration.rst (section 7.3) says what the chip must add. The models
+  are 16 to 32 ps pessimistic for hold on the `hrdata` outputs and 16.5 ps off
+  on `scan_out[2]` at SS, for reasons not found, and the flow reads register
+  file read port 0 about 21 ps tighter than an OpenROAD session on the same
+  wires (runs/r06_views.rst).
+- The power-up run from random flip-flop and SRAM states runs in CI, not in
+  the sign-off bench, whose simulator chooses its own start values.
+- The first transfer after each reset (doc/integration.rst, section 5.3) was
+  counted by a probe that is not part of the repository.
+
+## Hand-off views
+
+`make views` writes the views into build/views from the final layout, one
+timing corner a session: the GDS, the LEF abstract, the final netlist and
+SPEF, the functional and shift SDC without driving cells, the SS and FF timing
+models, the mean clock arrival at each corner, and the register file's worst
+read-path slack of each read port at SS, from the array and through each
+write-back bypass. `make views-check` reads the views back in a fresh timing
+session inside a wrapper of registers, compares each port with the final
+layout and holds the LEF pins to their edges. doc/integration.rst gives the
+integrator the outline, pins, supply, clocks, budgets, resets, scan,
+crossings and what rests on estimates; `make integration-figures` writes its
+tables again from a new build.
 
 ## Use
 
-The test command, which CI runs in about 17 minutes, is:
+The test command, which CI runs in about 18 minutes, is:
 
     make ci
 
@@ -72,16 +114,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the floorplan and scan check. `make signoff`
 rebuilds everything from a clean checkout to GDS and the hand-off views, and
-runs the full sign-off and the project's own checks (about 42 minutes with
-THREADS=8). `make views` writes the hand-off views into build/views: GDS, LEF
-abstract, netlist, SPEF, functional and shift SDC, SS and FF timing models,
-the mean clock arrival at the registers at each corner, and the register
-file's worst read-path slack for each read port at SS, from the array and
-through the bypass of each write-back. `make views-check` reads the views
-back in a fresh timing session, with the block inside a wrapper of registers,
-compares each port's slack with the final layout's, and holds the abstract's
-pins to their edges (`runs/r06_views.rst`). `make` alone builds the placed
-design, its picture and the floorplan check.
+runs the full sign-off and the project's own checks (about 51 minutes with
+THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
+`make floorplan-picture` draws the units, SRAMs and clock trunk after the
+clock tree (doc/images/floorplan.png). `make` alone builds the placed design,
+its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
 `$FLOW_HOME`, Verilator, OpenROAD, KLayout and Python 3. The synthesis,
