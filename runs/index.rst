@@ -10,9 +10,10 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
-``runs/signoff.csv`` holds the main figures of run 12, as written by
-``signoff run signoff/pevensey_clip.toml --record``; the sign-off command
-compares later runs with it.
+``runs/signoff.csv`` holds the main figures of run 17, as written by
+``signoff run signoff/pevensey_clip.toml --only slack,placement,routing,power
+--record`` on its build, over those of run 12 for the other checks; the
+sign-off command compares later runs with it.
 
 .. table:: Runs
 
