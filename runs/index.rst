@@ -52,4 +52,6 @@ sign-off command compares later runs with it.
                                                                                capacity
    16   c28ad1c   sign-off            70,966    +42.0      0.0       +13.8 FF  as run 15     router 0,       14,906  `r07_hold_eco.rst`
                                                                                              deck 0
+   17   09ad5f3   sign-off,           70,966    +42.0      0.0       +13.8 FF  as run 15     router 0,       14,906  `r08_release.rst`
+                  release bars                                                               deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -8,17 +8,18 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout, run 16](doc/images/routed.png)
+![Routed layout of release 1.0, run 17](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 16 (`runs/r07_hold_eco.rst`), a clean `make
-signoff` of commit c28ad1c from a fresh clone: the sign-off command's report
-and the project's own checks on the final layout. It ended `SIGNOFF PASS
-pevensey_clip: 29 passed`, with the lock, the die-area goal and the record
-compared, and every own check passed.
+The figures come from run 17 (`runs/r08_release.rst`), a clean `make
+signoff` of commit 09ad5f3, release 1.0, from a fresh clone: the sign-off
+command's report and the project's own checks on the final layout. It ended
+`SIGNOFF PASS pevensey_clip: 29 passed`, with the lock, the die-area goal and
+the record compared, and every own check passed. It rebuilt the layout of run
+16 exactly.
 
-| Target | Limit | Measured (run 16, c28ad1c) | Status |
+| Target | Limit | Measured (run 17, 09ad5f3) | Status |
 |---|---|---|---|
 | Core clock, setup at SS with OCV, both modes | 1.176 ns | +42.0 ps (func), +813 ps (shift) | met |
 | Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.8 ps at FF, +21.8 TT, +34.2 SS | met |
@@ -63,8 +64,10 @@ Open:
   timed. Timed with the case lifted, its hold slack is -28.9 ps at SS and
   -22.3 ps at FF, so the chip must switch it with the clocks stopped or
   between active edges (doc/integration.rst, section 6.3).
-- The sign-off DRC deck ran on 56 of the die's 280 windows. The router's own
-  check of the filled layout covers the whole die and found no violation.
+- The sign-off DRC deck runs on 56 of the die's 280 windows. A second draw of
+  56 windows (`--seed 2`) also found no judged marker; the overlap of the two
+  draws was not measured. The router's own check of the filled layout covers
+  the whole die and found no violation.
 - The sign-off `rtl` check matches 22 of 43,446 compare points (the clip
   slots' inside and outside flags) by 20,000 random cycles, not by proof. The
   project's equivalence job proves the placed netlist equal to the RTL, but
@@ -99,6 +102,17 @@ layout and holds the LEF pins to their edges. doc/integration.rst gives the
 integrator the outline, pins, supply, clocks, budgets, resets, scan,
 crossings and what rests on estimates; `make integration-figures` writes its
 tables again from a new build.
+
+## Release 1.0
+
+Release 1.0 is commit 09ad5f3. Run 17 built it from a fresh clone with `make
+signoff` (`SIGNOFF PASS pevensey_clip: 29 passed`, every own check passed),
+and `signoff run signoff/pevensey_clip.toml --release` then passed every
+release bar on that build, also with 29 checks passed
+(`runs/r08_release.rst`). The figures above are that run's. CI passed at the
+same commit in 938 s. The open items listed above stand in release 1.0. The
+commits after it add only the run record, the renewed runs/signoff.csv and
+this section.
 
 ## Use
 
