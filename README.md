@@ -35,7 +35,7 @@ the record compared, and every own check passed. It rebuilt the layout of run
 | Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
 | Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also under the release bars | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power of 79.38 mW, of which 60.68 mW in the SRAMs, and the IR drop) is
