@@ -712,6 +712,122 @@ commit e5cf599, which is the layout of run 11.
    from its root buffer at the south-west corner to the buffer in the middle
    of the execution core, with the length of each leg in um.
 
+8.1 Pin map
+-----------
+
+Every signal pin has a fixed place, given in the table below. The map is fixed
+for the abutting neighbors from release 1.1 on; a later release changes it
+only with a new map in this section. It depends on the outline alone, not on
+any placement or netlist: the layout places each pin where the table puts it,
+and a new placement or a later netlist with the same ports gives the same
+pins.
+
+Positions are those of the pin's centre, in um from the die's south-west
+corner along the edge: y on the west and east edges, x on the north and south
+edges. Every pin lies on a routing track of its layer. M4 runs horizontally
+with tracks at y = 0.012 + 0.048 k um, M5 vertically with tracks at
+x = 0.012 + 0.048 k um, so a pitch is given both in um and in whole tracks. A
+bus's bits stand in the order given, at the pitch given, with no other pin
+between them. A handshake pin (valid, then ready) continues its bus's run at
+the same pitch beyond the bus's last bit, so it stands beside the run's end,
+never inside it.
+
+The runs are placed as follows. The spans named are those of the unit regions
+in the frozen outline (``flow/1_floorplan.tcl``, netlist of commit e5cf599):
+the execution core fills the rows up to y = 31.32 um, the vertex stage stands
+against the west edge and the order buffer against the east edge from there up
+to y = 93.96 um (232 rows of 0.270 um), and the AHB slave holds the north-west
+corner above 93.96 um and west of x = 49.84 um.
+
+- Vertex port, west. The vertex stage behind it registers all 136 bits of
+  ``vtx_data``, each through a select gate, and ``vtx_valid`` and
+  ``vtx_ready`` belong to the same stage. Its 138 pins spread over the
+  stage's 62.64 um: 62.64 / 137 = 0.457 um, so the pitch is the widest whole
+  number of M4 tracks below that, 9 tracks or 0.432 um, which is 1.6 rows a
+  pin. A bit's input buffer, select gate and scan register take about 2.1 um
+  of one row (0.324 + 0.432 + 1.350 um), so the 136 bits stand in bit order
+  in a strip about 3.5 um deep beside the edge, one bit every 1.6 rows, and
+  each pin's M4 track leaves eight free tracks beside it for the stage's own
+  wires. The run of 59.184 um is centred on the stage's span (62.64 um) and
+  starts on the track below, 33.036 um.
+
+- ``rst_n``, west, outside both buses: 1.44 um (30 tracks) above the vertex
+  run, beside the reset synchronizer, which stands where the vertex stage
+  meets the AHB slave and the assembler.
+
+- Index port, west. Its 32 registers stand in the assembler, which lies east
+  of the vertex stage and the AHB slave, so its 34 wires cross the AHB
+  slave's region, whose cells fill only about a third of it. The run starts
+  1.44 um (30 tracks) above ``rst_n`` and takes 12 tracks (0.576 um, 2.1 rows)
+  a pin, which spreads the 34 pins over 19.0 um of the slave's 34.8 um along
+  the edge and leaves eleven free M4 tracks beside each wire.
+
+- Setup port, east. The order buffer behind it drives all 192 bits of
+  ``tri_data`` from its output registers, and ``tri_valid`` and ``tri_ready``
+  belong to it. Its 194 pins spread over the buffer's 62.64 um: 62.64 / 193
+  = 0.325 um, so 6 tracks or 0.288 um, 1.07 rows a pin. A bit's output
+  register, skid register, select gates, inverter and output buffer take
+  about 4 um of row, so the 192 bits stand in bit order in a strip about 4 um
+  deep, and each pin's track leaves five free tracks beside it. The run of
+  55.584 um is centred on the span and starts on the track above, 34.860 um.
+
+- AHB port, north, within the western 30% of the edge (up to 58.94 um) and
+  above the AHB slave (2.16 to 49.84 um, centre 26.0 um). The inputs come
+  first from the west in the order of their declaration (``hresetn``, then
+  ``hsel`` to ``hready``), then ``hclk``, then the outputs (``hreadyout``,
+  ``hresp``, ``hrdata``). The pitch is 10 M5 tracks (0.480 um), and ``hclk``
+  has two pitches free on each side, so that no data pin runs beside the
+  clock. The 87 pitches and two gaps take 42.72 um, centred on the slave's
+  span and starting on the track below, 4.620 um. The slave's 400 MHz
+  budgets of 1,250 ps leave the pitch free of timing, so it is set by the
+  span.
+
+- South. ``clk`` on the first M5 track inside the core margin of 2.16 um,
+  2.172 um, where the shader engine's clock spine ends. The eight chains'
+  pins stand 24.000 um apart (500 tracks, the core width over eight chains,
+  24.02 um, on whole tracks), each ``scan_out`` 2.016 um (42 tracks) east of
+  its ``scan_in``, with chain 7 (on ``hclk``) westmost under the AHB slave and
+  chains 0 to 6 after it. ``scan_en`` stands on the track nearest the edge's
+  middle, 98.220 um.
+
+.. table:: Pin map, pin centres from the die's south-west corner along the edge
+
+   =========  =====  =====  ==========  =========  ==========  ======  ==================================
+   Port       Edge   Layer  First (um)  Last (um)  Pitch (um)  Tracks  Bit order
+   =========  =====  =====  ==========  =========  ==========  ======  ==================================
+   vtx_data   west   M4     33.036      91.356     0.432       9       0 to 135, south to north
+   vtx_valid  west   M4     91.788      91.788     -           -       -
+   vtx_ready  west   M4     92.220      92.220     -           -       -
+   rst_n      west   M4     93.660      93.660     -           -       -
+   idx_data   west   M4     95.100      112.956    0.576       12      0 to 31, south to north
+   idx_valid  west   M4     113.532     113.532    -           -       -
+   idx_ready  west   M4     114.108     114.108    -           -       -
+   tri_data   east   M4     34.860      89.868     0.288       6       0 to 191, south to north
+   tri_valid  east   M4     90.156      90.156     -           -       -
+   tri_ready  east   M4     90.444      90.444     -           -       -
+   hresetn    north  M5     4.620       4.620      -           -       -
+   hsel       north  M5     5.100       5.100      -           -       -
+   haddr      north  M5     5.580       10.860     0.480       10      0 to 11, west to east
+   htrans     north  M5     11.340      11.820     0.480       10      0 to 1, west to east
+   hwrite     north  M5     12.300      12.300     -           -       -
+   hsize      north  M5     12.780      13.740     0.480       10      0 to 2, west to east
+   hwdata     north  M5     14.220      29.100     0.480       10      0 to 31, west to east
+   hready     north  M5     29.580      29.580     -           -       -
+   hclk       north  M5     30.540      30.540     -           -       -
+   hreadyout  north  M5     31.500      31.500     -           -       -
+   hresp      north  M5     31.980      31.980     -           -       -
+   hrdata     north  M5     32.460      47.340     0.480       10      0 to 31, west to east
+   clk        south  M5     2.172       2.172      -           -       -
+   scan_in    south  M5     13.164      181.164    24.000      500     7, 0, 1, 2, 3, 4, 5, 6, west to east
+   scan_out   south  M5     15.180      183.180    24.000      500     7, 0, 1, 2, 3, 4, 5, 6, west to east
+   scan_en    south  M5     98.220      98.220     -           -       -
+   =========  =====  =====  ==========  =========  ==========  ======  ==================================
+
+Pins on M4 are 0.084 um long into the die and 0.024 um wide, pins on M5 0.024
+um wide and 0.084 um long. ``make check-floorplan`` holds the placed layout to
+this table and ``make views-check`` holds the LEF abstract to it, each pin by
+edge, layer and position within one database unit (0.001 um).
+
 9. Budgets
 ==========
 

@@ -1,68 +1,100 @@
 # ============================================================================
 #  2_pins.tcl
-#  Port placement by edge
+#  Signal pins from the pin map
 # ============================================================================
+
+# Every signal pin is placed where the pin map of doc/spec.rst, section 8.1,
+# puts it ($pin_map in flow/settings.tcl). Positions come from the die and the
+# track grid of the pin layer alone, so any placement and any netlist with the
+# same ports gets the same pins. No pin is left to the pin placer.
 
 source flow/common.tcl
 load_stage 1_floorplan
 
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
 
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
+# Tracks of a layer across the edge's direction: y on the west and east edges,
+# x on the north and south edges.
+proc edge_tracks {edge layer_name} {
+    set layer [$::tech findLayer $layer_name]
+    set grid  [$::block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "no track grid on $layer_name"
+    }
+    if {$edge in {west east}} {
+        return [$grid getGridY]
+    }
+    return [$grid getGridX]
+}
+
+# Pin names of a run, with name[a:b] written out bit by bit
+proc run_pins {names} {
+    set pins {}
+    foreach name $names {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$base\[$bit\]"
             }
+        } else {
+            lappend pins $name
         }
     }
-    return $names
+    return $pins
 }
 
-# ----------------------------------------------------------------------------
-#  Core clock and scan
-# ----------------------------------------------------------------------------
-
-# The shader engine's clock spine ends at the south-west corner.
-place_pin -pin_name clk -layer $pin_layer_vertical \
-    -location [list $core_margin 0] -force_to_die_boundary
-
-# Scan pins are spread along the south edge, one pair a chain, so that each
-# chain can take the stripe of the core above its pins.
-set chain_count [expr {[llength $scan_chains] / 2}]
-set chain_pitch [expr {($die_width - 2 * $core_margin) / $chain_count}]
-set slot 0
-foreach {chain clock} $scan_chains {
-    set x [expr {$core_margin + ($slot + 0.5) * $chain_pitch}]
-    incr slot
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-        -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-        -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+set placed [dict create]
+foreach {edge first_track pitch names} $pin_map {
+    set layer [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+    set tracks [edge_tracks $edge $layer]
+    set track $first_track
+    foreach pin [run_pins $names] {
+        if {[$block findBTerm $pin] eq "NULL"} {
+            error "the pin map names $pin, which is not a port"
+        }
+        if {[dict exists $placed $pin]} {
+            error "the pin map places $pin twice"
+        }
+        if {$track >= [llength $tracks]} {
+            error "$pin falls beyond the last $layer track of the $edge edge"
+        }
+        set along [lindex $tracks $track]
+        switch $edge {
+            west  { set location [list 0 $along] }
+            east  { set location [list [$die xMax] $along] }
+            south { set location [list $along 0] }
+            north { set location [list $along [$die yMax]] }
+        }
+        set location_um [list [expr {double([lindex $location 0]) / $dbu}] \
+                              [expr {double([lindex $location 1]) / $dbu}]]
+        place_pin -pin_name $pin -layer $layer -location $location_um -force_to_die_boundary
+        dict set placed $pin [list $edge $layer $along]
+        incr track $pitch
+    }
 }
-place_pin -pin_name $scan_enable -layer $pin_layer_vertical \
-    -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
-# ----------------------------------------------------------------------------
-#  Data ports
-# ----------------------------------------------------------------------------
-
-set west_pins   [port_names {rst_n vtx_* idx_*}]
-set east_pins   [port_names {tri_*}]
-set fabric_pins [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}]
-
-set fabric_end [expr {$fabric_pin_span * $die_width}]
-
-set_io_pin_constraint -pin_names $west_pins   -region left:*
-set_io_pin_constraint -pin_names $east_pins   -region right:*
-set_io_pin_constraint -pin_names $fabric_pins -region top:0-$fabric_end
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+# Every signal port is in the map, and each pin stands where the map put it.
+set missing {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed $name]} {
+        lappend missing $name
+        continue
+    }
+    lassign [dict get $placed $name] edge layer along
+    set box [$bterm getBBox]
+    set centre [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {$centre != $along} {
+        error "$name stands at [expr {double($centre) / $dbu}] um, not at [expr {double($along) / $dbu}] um of the map"
+    }
+}
+if {[llength $missing] > 0} {
+    error "[llength $missing] ports are not in the pin map, such as [lrange $missing 0 4]"
+}
+puts "Pin map: [dict size $placed] signal pins placed"
 
 save_stage 2_pins

@@ -69,6 +69,26 @@ set pin_layer_vertical   M5
 # AHB pins take this share of the north edge, from the west corner.
 set fabric_pin_span 0.30
 
+# The pin map of doc/spec.rst, section 8.1, fixed from release 1.1 on. Each
+# run is an edge, the track of its first pin, the pitch in tracks of the
+# edge's pin layer, and its pins in order. A bus written name[a:b] stands for
+# its bits from a to b. Tracks count from the layer's first track at the die's
+# south-west corner, along y on the west and east edges and along x on the
+# north and south edges.
+set pin_map {
+    west   688  9  {vtx_data[0:135] vtx_valid vtx_ready}
+    west  1951  1  {rst_n}
+    west  1981 12  {idx_data[0:31] idx_valid idx_ready}
+    east   726  6  {tri_data[0:191] tri_valid tri_ready}
+    north   96 10  {hresetn hsel haddr[0:11] htrans[0:1] hwrite hsize[0:2] hwdata[0:31] hready}
+    north  636  1  {hclk}
+    north  656 10  {hreadyout hresp hrdata[0:31]}
+    south   45  1  {clk}
+    south  274 500 {scan_in[7] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+    south  316 500 {scan_out[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    south 2046  1  {scan_en}
+}
+
 # ----------------------------------------------------------------------------
 #  Macros
 # ----------------------------------------------------------------------------
