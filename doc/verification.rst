@@ -206,7 +206,7 @@ fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
    ============================  ================================================================
    Script                        Check
    ============================  ================================================================
-   ``check_floorplan.py``        Outline, starting utilization, keep-outs, pin sides, SRAM row and
+   ``check_floorplan.py``        Outline, starting utilization, keep-outs, pin map, SRAM row and
                                  orientation, scan chains, routing layers (CI)
    ``scan_shift.py``             A pattern pushed through every chain of a netlist with
                                  ``scan_en`` high arrives intact at ``scan_out``

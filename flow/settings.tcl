@@ -66,9 +66,6 @@ set region_fill      0.55
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
-# AHB pins take this share of the north edge, from the west corner.
-set fabric_pin_span 0.30
-
 # The pin map of doc/spec.rst, section 8.1, fixed from release 1.1 on. Each
 # run is an edge, the track of its first pin, the pitch in tracks of the
 # edge's pin layer, and its pins in order. A bus written name[a:b] stands for

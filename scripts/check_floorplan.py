@@ -5,10 +5,11 @@
 # ============================================================================
 
 import argparse
-import math
 import os
 import re
 import sys
+
+from pin_map import PinMapError, compare_pins, read_pin_map
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
@@ -18,19 +19,65 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # clock and buffer cells that a chain or a clock path passes through
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
 
+# pin shape corner (x, y) turned by a DEF orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+
 
 # ----------------------------------------------------------------------------
 #  Readers
 # ----------------------------------------------------------------------------
 
+def braced(text, start):
+    """End of the brace group that opens at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError(f"unbalanced braces from offset {start}")
+
+
+def list_words(text):
+    """Words of a Tcl list, with a braced word given as its inner text."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            end = braced(text, index)
+            words.append(text[index + 1:end - 1].strip())
+            index = end
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
 def read_settings(path):
     """Values of the flow's settings file, as text or word lists."""
     text = open(path).read()
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+    for match in re.finditer(r"^set[ \t]+(\w+)[ \t]+(\{|\S+)", text, re.M):
         value = match.group(2)
-        if value.startswith("{"):
-            value = value[1:-1].split()
+        if value == "{":
+            end = braced(text, match.start(2))
+            value = list_words(text[match.start(2) + 1:end - 1])
         settings[match.group(1)] = value
     return settings
 
@@ -58,11 +105,29 @@ def def_sections(text):
     return sections
 
 
+def pin_shapes(statement):
+    """Layer and box in database units of every shape of a DEF pin."""
+    shapes = []
+    for port in statement.split("+ PORT")[1:] or [statement]:
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if place is None:
+            raise ValueError(f"unplaced pin: {statement[:60]}")
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        turn = ORIENTATIONS[orientation]
+        pattern = r"\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+        for layer, *corners in re.findall(pattern, port):
+            x0, y0, x1, y1 = map(int, corners)
+            (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+            shapes.append((layer, (x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by))))
+    return shapes
+
+
 class Layout:
     def __init__(self, path):
         text = open(path).read()
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die_units = die
         self.die = [value / self.dbu for value in die]
         sections = def_sections(text)
 
@@ -76,6 +141,7 @@ class Layout:
             self.components[words[1]] = (words[2], location)
 
         self.pins = {}
+        self.pin_shapes = {}
         for statement in sections.get("PINS", []):
             name = statement.split()[1]
             layers = re.findall(r"\+ LAYER (\w+)", statement)
@@ -85,6 +151,8 @@ class Layout:
                 location = (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu)
             special = "+ SPECIAL" in statement
             self.pins.setdefault(name, []).append((layers, location, special))
+            if not special:
+                self.pin_shapes.setdefault(name.replace("\\", ""), []).extend(pin_shapes(statement))
 
         self.nets = {}
         for statement in sections.get("NETS", []):
@@ -114,10 +182,11 @@ class Layout:
 # ----------------------------------------------------------------------------
 
 class Checker:
-    def __init__(self, layout, settings, sizes):
+    def __init__(self, layout, settings, sizes, spec):
         self.layout = layout
         self.settings = settings
         self.sizes = sizes
+        self.spec = spec
         self.failures = []
         self.lines = []
 
@@ -210,45 +279,19 @@ class Checker:
             self.fail(f"{len(intruders)} cells inside an SRAM halo, such as {intruders[:3]}")
         self.note(f"SRAM halo of {halo} um kept")
 
-    def side(self, location):
-        x, y = location
-        x0, y0, x1, y1 = self.layout.die
-        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
-        return min(distances, key=distances.get)
-
     def check_pins(self):
-        x0, y0, x1, y1 = self.layout.die
-        fabric_end = x0 + float(self.settings["fabric_pin_span"]) * (x1 - x0)
-        rules = [
-            (r"^(rst_n|vtx_.*|idx_.*)$", "west"),
-            (r"^tri_.*$", "east"),
-            (r"^(hclk|hresetn|hsel|haddr.*|htrans.*|hwrite|hsize.*|hwdata.*|hready|hreadyout|hresp|hrdata.*)$", "north"),
-            (r"^(scan_en|scan_in.*|scan_out.*)$", "south"),
-        ]
-        wrong = []
-        for name, shapes in self.layout.pins.items():
-            for layers, location, special in shapes:
-                if special:
-                    continue
-                plain = name.replace("\\", "")
-                side = self.side(location)
-                if plain == "clk":
-                    if math.hypot(location[0] - x0, location[1] - y0) > 10.0:
-                        wrong.append(f"clk at {location}, not the south-west corner")
-                    continue
-                for pattern, expected in rules:
-                    if re.match(pattern, plain):
-                        if side != expected:
-                            wrong.append(f"{plain} on the {side} edge, not the {expected}")
-                        elif expected == "north" and location[0] > fabric_end:
-                            wrong.append(f"{plain} east of the north-west part")
-                        break
-                else:
-                    wrong.append(f"{plain} has no edge assigned")
-        for text in wrong[:10]:
+        try:
+            expected = read_pin_map(self.spec)
+        except (OSError, PinMapError) as error:
+            self.fail(f"pin map: {error}")
+            return
+        faults = compare_pins(self.layout.pin_shapes, expected, self.layout.die_units, self.layout.dbu)
+        for text in faults[:20]:
             self.fail(text)
-        if not wrong:
-            self.note("every port on its edge")
+        if len(faults) > 20:
+            self.fail(f"{len(faults) - 20} more pin faults")
+        if not faults:
+            self.note(f"{len(expected)} signal pins held to the pin map of {self.spec}")
 
     def check_layers(self):
         top_signal = self.settings["max_route_layer"]
@@ -364,10 +407,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spec", default="doc/spec.rst")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
-    checker = Checker(Layout(arguments.def_file), read_settings(arguments.settings), read_macro_sizes(LEF_DIR))
+    checker = Checker(Layout(arguments.def_file), read_settings(arguments.settings), read_macro_sizes(LEF_DIR),
+                      arguments.spec)
     for check in (checker.check_outline, checker.check_utilization, checker.check_macros, checker.check_halos,
                   checker.check_pins, checker.check_layers, checker.check_chains):
         check()

@@ -13,9 +13,9 @@ PLACED = ROOT / "build" / "flow" / "8_detail_place.def"
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run_check(def_file):
+def run_check(def_file, spec_file=ROOT / "doc" / "spec.rst"):
     return subprocess.run([sys.executable, str(CHECK), "--def", str(def_file),
-                           "--settings", str(ROOT / "flow" / "settings.tcl")],
+                           "--settings", str(ROOT / "flow" / "settings.tcl"), "--spec", str(spec_file)],
                           capture_output=True, text=True, cwd=ROOT)
 
 
@@ -29,17 +29,88 @@ def test_placed_layout_passes():
     assert result.returncode == 0, result.stdout
 
 
+def pin_place(text, name):
+    match = re.search(r"- " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)
+    assert match, f"{name} is not placed in the DEF"
+    return int(match.group(1)), int(match.group(2))
+
+
+def move_pin(text, name, x, y):
+    pin = re.compile(r"(- " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))", re.S)
+    moved, count = pin.subn(lambda match: f"{match.group(1)}{x} {y}{match.group(2)}", text, count=1)
+    assert count == 1
+    return moved
+
+
+def swap_pins(text, first, second):
+    first_place = pin_place(text, first)
+    second_place = pin_place(text, second)
+    text = move_pin(text, first, *second_place)
+    return move_pin(text, second, *first_place)
+
+
+def check_bad(tmp_path, name, text):
+    bad_def = tmp_path / name
+    bad_def.write_text(text)
+    result = run_check(bad_def)
+    assert result.returncode == 1
+    return result.stdout
+
+
 def test_pin_on_wrong_edge_fails(tmp_path):
     # tri_valid belongs on the east edge; move it to the west
     text = placed_text()
-    pin = re.compile(r"(- tri_valid \+ NET tri_valid .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )(\w+)", re.S)
-    bad, count = pin.subn(lambda match: match.group(1) + "24" + match.group(3) + "E", text, count=1)
+    x, y = pin_place(text, "tri_valid")
+    output = check_bad(tmp_path, "pin_west.def", move_pin(text, "tri_valid", 42, y))
+    assert "FAIL tri_valid on the west edge, map east" in output
+
+
+def test_swapped_bus_bits_fail(tmp_path):
+    text = placed_text()
+    third = pin_place(text, "tri_data[3]")[1] / 1000
+    fourth = pin_place(text, "tri_data[4]")[1] / 1000
+    output = check_bad(tmp_path, "bits_swapped.def", swap_pins(text, "tri_data[3]", "tri_data[4]"))
+    assert f"FAIL tri_data[3] at {fourth:.3f} um, map {third:.3f} um" in output
+    assert f"FAIL tri_data[4] at {third:.3f} um, map {fourth:.3f} um" in output
+
+
+def test_pin_one_track_off_fails(tmp_path):
+    # one M4 track is 0.048 um
+    text = placed_text()
+    x, y = pin_place(text, "idx_data[7]")
+    output = check_bad(tmp_path, "track_off.def", move_pin(text, "idx_data[7]", x, y + 48))
+    assert f"FAIL idx_data[7] at {(y + 48) / 1000:.3f} um, map {y / 1000:.3f} um" in output
+
+
+def test_ready_inside_its_bus_fails(tmp_path):
+    # vtx_ready takes the track of vtx_data[70], which moves to the ready pin's track
+    text = placed_text()
+    ready = pin_place(text, "vtx_ready")[1] / 1000
+    bit = pin_place(text, "vtx_data[70]")[1] / 1000
+    output = check_bad(tmp_path, "ready_in_bus.def", swap_pins(text, "vtx_ready", "vtx_data[70]"))
+    assert f"FAIL vtx_ready at {bit:.3f} um, map {ready:.3f} um" in output
+    assert f"FAIL vtx_data[70] at {ready:.3f} um, map {bit:.3f} um" in output
+
+
+def test_pin_map_out_of_step_fails(tmp_path):
+    # a Last that the pitch does not reach is a fault of the table
+    spec = (ROOT / "doc" / "spec.rst").read_text()
+    row = re.compile(r"^(   idx_data +west +M4 +95\.100 +)112\.956", re.M)
+    bad, count = row.subn(lambda match: match.group(1) + "112.957", spec)
     assert count == 1
-    bad_def = tmp_path / "pin_west.def"
-    bad_def.write_text(bad)
-    result = run_check(bad_def)
+    bad_spec = tmp_path / "spec.rst"
+    bad_spec.write_text(bad)
+    result = run_check(PLACED, spec_file=bad_spec)
     assert result.returncode == 1
-    assert "tri_valid on the west edge" in result.stdout
+    assert "idx_data ends at 112.956 um by its pitch, not at its Last of 112.957 um" in result.stdout
+
+
+def test_missing_pin_map_fails(tmp_path):
+    bad_spec = tmp_path / "spec.rst"
+    bad_spec.write_text((ROOT / "doc" / "spec.rst").read_text().replace(".. table:: Pin map", ".. table:: Pins"))
+    result = run_check(PLACED, spec_file=bad_spec)
+    assert result.returncode == 1
+    assert "has no pin map table" in result.stdout
 
 
 def test_sram_facing_away_fails(tmp_path):

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 # ============================================================================
 #  pin_edges.py
-#  Edge of each LEF pin against the specification
+#  LEF pins against the port edges and pin map
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
+from decimal import Decimal, InvalidOperation
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from pin_map import PinMapError, compare_pins, read_pin_map  # noqa: E402
 
 # A corner pin lies on either edge, this close to the corner.
 CORNER_REACH = 10.0
@@ -64,33 +69,48 @@ def spec_edges(spec_path, port_order):
 # ----------------------------------------------------------------------------
 
 def lef_pins(lef_path):
-    """Die size and the rectangles of each signal pin of the one macro."""
+    """Database units, die size and the layer and rectangle of each signal
+    pin shape of the one macro, with coordinates as written (um)."""
+    units = Decimal(1000)
     size = None
     pins = {}
     pin = None
     use = None
-    for line in open(lef_path):
+    layer = None
+    for number, line in enumerate(open(lef_path), 1):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif words[0] == "PIN":
-            pin = words[1].replace("\\", "")
-            use = "SIGNAL"
-            pins[pin] = []
-        elif pin and words[0] == "USE":
-            use = words[1]
-        elif pin and words[0] == "RECT":
-            if use not in ("POWER", "GROUND"):
-                pins[pin].append(tuple(float(value) for value in words[1:5]))
-        elif pin and words[:2] == ["END", pin]:
-            if use in ("POWER", "GROUND"):
-                del pins[pin]
-            pin = None
+        try:
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                units = Decimal(words[2])
+            elif words[0] == "SIZE":
+                size = (Decimal(words[1]), Decimal(words[3]))
+            elif words[0] == "ORIGIN" and any(Decimal(value) != 0 for value in words[1:3]):
+                raise ValueError("a macro origin other than 0 0 is not read")
+            elif words[0] == "PIN":
+                pin = words[1].replace("\\", "")
+                use = "SIGNAL"
+                layer = None
+                pins[pin] = []
+            elif pin and words[0] == "USE":
+                use = words[1]
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT":
+                corners = words[3:7] if words[1] == "MASK" else words[1:5]
+                pins[pin].append((layer, tuple(Decimal(value) for value in corners)))
+            elif pin and words[0] == "POLYGON":
+                raise ValueError("polygon pin shapes are not read")
+            elif pin and words[:2] == ["END", pin]:
+                if use in ("POWER", "GROUND"):
+                    del pins[pin]
+                pin = None
+        except (IndexError, InvalidOperation, ValueError) as error:
+            raise ValueError(f"{lef_path} line {number} not read ({error}): {line.strip()}") from None
     if size is None:
         raise ValueError(f"{lef_path} gives no macro size")
-    return size, pins
+    return units, size, pins
 
 
 def touched_edges(size, rectangles):
@@ -128,7 +148,8 @@ def near_corner(size, rectangles, corner):
 def compare(size, pins, edges):
     """Rows of (port, pins, found, expected, verdict) and the failures."""
     groups = {}
-    for pin, rectangles in pins.items():
+    for pin, shapes in pins.items():
+        rectangles = [tuple(float(value) for value in box) for _, box in shapes]
         groups.setdefault(re.sub(r"\[\d+\]$", "", pin), []).append((pin, rectangles))
 
     rows = []
@@ -164,7 +185,7 @@ def compare(size, pins, edges):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Edge of each LEF pin against the specification")
+    parser = argparse.ArgumentParser(description="LEF pins against the port edges and pin map")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--spec", default="doc/spec.rst")
     parser.add_argument("--rtl", default="rtl/pevensey_clip.sv")
@@ -173,15 +194,20 @@ def main():
 
     try:
         edges = spec_edges(options.spec, top_ports(options.rtl))
-        size, pins = lef_pins(options.lef)
-    except (OSError, ValueError) as error:
+        mapped = read_pin_map(options.spec)
+        units, size, pins = lef_pins(options.lef)
+    except (OSError, ValueError, PinMapError) as error:
         print(f"FAIL  pin edges: {error}")
         return 1
     if not pins:
         print(f"FAIL  pin edges: {options.lef} has no signal pin")
         return 1
 
-    rows, failures = compare(size, pins, edges)
+    rows, failures = compare((float(size[0]), float(size[1])), pins, edges)
+    in_units = {name: [(layer, tuple(value * units for value in box)) for layer, box in shapes]
+                for name, shapes in pins.items()}
+    die = (0, 0, size[0] * units, size[1] * units)
+    faults = compare_pins(in_units, mapped, die, units)
     lines = [f"Pin edges of {options.lef} ({size[0]} x {size[1]} um) against {options.spec}",
              f"{'Port':<12}  {'Pins':>4}  {'Edge in LEF':<20}  {'Edge in spec':<12}  Verdict"]
     for port, count, found, expected, verdict in rows:
@@ -192,12 +218,21 @@ def main():
         lines.append(f"FAIL  pin edges: {len(failures)} of {len(rows)} ports off their edge")
     else:
         lines.append(f"PASS  pin edges: {total} pins of {len(rows)} ports on their edges")
+
+    lines += [f"  {fault}" for fault in faults[:20]]
+    if len(faults) > 20:
+        lines.append(f"  {len(faults) - 20} more pin faults")
+    if faults:
+        noun = "fault" if len(faults) == 1 else "faults"
+        lines.append(f"FAIL  pin map: {len(faults)} {noun} against the {len(mapped)} pins of the map")
+    else:
+        lines.append(f"PASS  pin map: {len(mapped)} signal pins held to the pin map by edge, layer and centre")
     text = "\n".join(lines)
     print(text)
     if options.report:
         with open(options.report, "w") as handle:
             handle.write(text + "\n")
-    return 1 if failures else 0
+    return 1 if failures or faults else 0
 
 
 if __name__ == "__main__":

@@ -98,7 +98,8 @@ models, the mean clock arrival at each corner, and the register file's worst
 read-path slack of each read port at SS, from the array and through each
 write-back bypass. `make views-check` reads the views back in a fresh timing
 session inside a wrapper of registers, compares each port with the final
-layout and holds the LEF pins to their edges. doc/integration.rst gives the
+layout and holds the LEF pins to their edges and to the pin map of
+doc/spec.rst (section 8.1). doc/integration.rst gives the
 integrator the outline, pins, supply, clocks, budgets, resets, scan,
 crossings and what rests on estimates; `make integration-figures` writes its
 tables again from a new build.
