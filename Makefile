@@ -19,7 +19,7 @@ CHECK_DIR  := build/check
 
 include tools/tools.mk
 
-.PHONY: all synth unit-cells floorplan place picture floorplan-picture check-floorplan early \
+.PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures check-floorplan early \
         equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
@@ -120,6 +120,15 @@ $(FLOW_DIR)/reports/floorplan.png: $(FLOW_DIR)/9_cts.odb flow/floorplan_picture.
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/floorplan_picture.tcl \
 	    > $(FLOW_DIR)/floorplan_picture.log 2>&1
 	python3 flow/palette_png.py $(FLOW_DIR)/reports/floorplan_full.png $@
+
+edge-pictures: $(FLOW_DIR)/reports/edge_west.png
+
+# The port cells beside the west and east pins, drawn from the placed layout
+$(FLOW_DIR)/reports/edge_west.png: $(FLOW_DIR)/8_detail_place.odb flow/edge_picture.tcl flow/palette_png.py
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/edge_picture.tcl \
+	    > $(FLOW_DIR)/edge_picture.log 2>&1
+	python3 flow/palette_png.py $(FLOW_DIR)/reports/edge_west_full.png $@
+	python3 flow/palette_png.py $(FLOW_DIR)/reports/edge_east_full.png $(FLOW_DIR)/reports/edge_east.png
 
 # The finish stage writes final.odb, final.def, final.v and final.spef.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_hold_eco.odb \

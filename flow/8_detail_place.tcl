@@ -14,6 +14,38 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 buffer_ports
+
+# A port buffer joins the group of the unit region beside its pin. Outside a
+# group, legalization pushes it out of the region to the region's far side,
+# 17 to 60 um from its pin, and every port wire runs there and back.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set joined 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+    set beside "NULL"
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set beside $group
+            }
+        }
+    }
+    if {$beside eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL" && [regexp {^(input|output)\d+$} [$inst getName]]} {
+            $beside addInst $inst
+            incr joined
+        }
+    }
+}
+puts "Port buffers joined to the region beside their pin: $joined"
+
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
