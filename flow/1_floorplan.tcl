@@ -108,4 +108,42 @@ foreach {unit x0 y0 x1 y1} $regions {
         [expr {[dict get $unit_area $unit] / double($x1 - $x0) / ($y1 - $y0)}]]
 }
 
+# A top-level cell on a port net whose other pins all reach one fenced unit
+# joins that unit, such as the inverters between the order buffer's output
+# registers and tri_data. Outside the fence, legalization would push it to the
+# region's far side, away from both its register and its pin.
+set joined 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string first . [$inst getName]] >= 0 || [$inst getGroup] ne "NULL"} continue
+        set units {}
+        foreach pin [$inst getITerms] {
+            set other [$pin getNet]
+            if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+            foreach neighbor [$other getITerms] {
+                set cell [$neighbor getInst]
+                if {$cell eq $inst} continue
+                set unit [lindex [split [$cell getName] .] 0]
+                if {$unit eq [$cell getName]} {
+                    set unit top
+                }
+                if {$unit ni $units} {
+                    lappend units $unit
+                }
+            }
+        }
+        if {[llength $units] == 1} {
+            set group [$block findGroup [lindex $units 0]]
+            if {$group ne "NULL"} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+}
+puts "Top-level port cells joined to their unit: $joined"
+
 save_stage 1_floorplan
