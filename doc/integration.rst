@@ -51,12 +51,20 @@ are these.
 1.2 Pins
 --------
 
+Every signal pin stands where the pin map of doc/spec.rst, section 8.1, puts
+it. The map is fixed for the abutting neighbors from release 1.1 on, and a
+later release changes it only with a new map in the specification. It follows
+from the outline alone, so a new placement or netlist of the same ports keeps
+every pin in place.
+
 The vertex and index ports and ``rst_n`` lie on the west edge on M4, the setup
 port on the east edge on M4, and the AHB-Lite port with ``hclk`` in the
 western 30% of the north edge on M5. The core clock, the scan enable and the
-scan pins lie on the south edge on M5. No supply pin is on an edge (section
-2). The signal pins of each edge are summarized below, with positions along
-the edge from its west or south end.
+scan pins lie on the south edge on M5. Each bus stands in index order in one
+contiguous run, with its valid and ready pins beside the run's end at the same
+pitch. The AHB inputs and outputs form two groups with ``hclk`` between them.
+No supply pin is on an edge (section 2). The signal pins of each edge are
+summarized below, with positions along the edge from its west or south end.
 
 ..  figures pin_edges
 
@@ -71,13 +79,12 @@ the edge from its west or south end.
    south  18    M5     2.172       183.276    1.968
    =====  ====  =====  ==========  =========  ================
 
-The table below lists the ports of each edge in the order of their first pin.
-The pin placer ordered the bits of each bus by where their registers stand,
-not by index, so the bits of ``vtx_data``, ``idx_data``, ``tri_data`` and the
-AHB buses do not follow their index, and the AHB inputs and outputs interleave.
-The column Runs counts the separate runs that a port's pins form along the
-edge. The LEF abstract gives the place of every pin, and an abutting neighbor
-must take its pin order from it.
+The table below is the map as the final layout places it, measured from the
+final DEF. ``make views-check`` holds every pin of the LEF abstract, and
+``make check-floorplan`` every pin of the placed layout, to the map of the
+specification by edge, layer and position within 0.001 um. The column Runs
+counts the separate runs that a port's pins form along the edge. The scan pins
+form one run a chain, each ``scan_in`` beside its ``scan_out``.
 
 ..  figures pins
 
@@ -118,8 +125,8 @@ must take its pin order from it.
 --------------
 
 ``clk`` enters at the south-west corner of the die, where the shader engine's
-clock spine ends, and ``hclk`` enters on the north edge among the AHB pins.
-Their places are these.
+clock spine ends, and ``hclk`` enters on the north edge between the AHB inputs
+and outputs. Their places are these.
 
 ..  figures clock_pins
 

@@ -14,6 +14,9 @@ import tomllib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = "pevensey_clip"
 
+# M4 and M5, the pin layers, both have tracks 0.048 um apart
+PIN_TRACK_PITCH = 0.048
+
 
 class Failure(Exception):
     pass
@@ -408,9 +411,21 @@ def pin_position(layout, pin, edge):
     return pin["y"] if edge in ("west", "east") else pin["x"]
 
 
-def pin_table(layout):
+def bit_index(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else None
+
+
+def bit_order(bits, edge):
+    direction = "south to north" if edge in ("west", "east") else "west to east"
+    if bits == list(range(bits[0], bits[0] + len(bits))):
+        return "%d to %d, %s" % (bits[0], bits[-1], direction)
+    return "%s, %s" % (", ".join(str(bit) for bit in bits), direction)
+
+
+def pin_table(layout, track_pitch):
     rows = []
-    for edge in ("west", "north", "east", "south"):
+    for edge in ("west", "east", "north", "south"):
         pins = sorted((pin for pin in layout.pins if layout.edge(pin) == edge),
                       key=lambda pin: pin_position(layout, pin, edge))
         if not pins:
@@ -426,11 +441,23 @@ def pin_table(layout):
             members = groups[bus]
             positions = [pin_position(layout, pin, edge) for pin in members]
             layers = sorted({pin["layer"] for pin in members})
-            rows.append([edge, bus, len(members), ", ".join(layers), "%.3f" % min(positions),
-                         "%.3f" % max(positions), runs.count(bus)])
-    return table("Signal pins by edge, west and east from the south corner, north and south from the west corner "
-                 "(um), in the order of their first pin",
-                 ["Edge", "Pins", "Count", "Layer", "First", "Last", "Runs"], rows)
+            steps = {round(b - a, 3) for a, b in zip(positions, positions[1:])}
+            if not steps:
+                pitch, tracks, order = "-", "-", "-"
+            elif len(steps) == 1:
+                step = steps.pop()
+                pitch = "%.3f" % step
+                tracks = "%g" % round(step / track_pitch, 3)
+                order = bit_order([bit_index(pin["name"]) for pin in members], edge)
+            else:
+                pitch, tracks = "uneven", "-"
+                order = bit_order([bit_index(pin["name"]) for pin in members], edge)
+            rows.append([bus, edge, ", ".join(layers), len(members), "%.3f" % positions[0],
+                         "%.3f" % positions[-1], pitch, tracks, order, runs.count(bus)])
+    return table("Signal pins of the final DEF by edge, in the form of the pin map, positions of pin centres "
+                 "from the die's south-west corner along the edge",
+                 ["Port", "Edge", "Layer", "Pins", "First (um)", "Last (um)", "Pitch (um)", "Tracks", "Bit order",
+                  "Runs"], rows)
 
 
 def pin_pitch_table(layout):
@@ -994,7 +1021,7 @@ class Inputs:
 
 TABLES = {
     "outline":      lambda i: outline_table(i.layout()),
-    "pins":         lambda i: pin_table(i.layout()),
+    "pins":         lambda i: pin_table(i.layout(), PIN_TRACK_PITCH),
     "pin_edges":    lambda i: pin_pitch_table(i.layout()),
     "clock_pins":   lambda i: clock_pin_table(i.layout()),
     "obstructions": lambda i: obstruction_table(i.options.lef, i.layout()),
