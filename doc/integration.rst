@@ -18,10 +18,12 @@ doc/spec.rst and doc/interface.rst. These notes give what the chip needs to
 place, supply, clock, constrain and test the block.
 
 Unless a section names another source, the figures of these notes come from
-run 16, a clean ``make signoff`` of commit c28ad1c, whose layout carries the
-hold repair on extracted wires (runs/index.rst, runs/r07_hold_eco.rst). ``scripts/integration_figures.py`` collects their tables
-from the final DEF, the
-LEF abstract and timing models of ``make views``, the flow's reports, the
+run 18, the layout of commit f167a7e, which places every signal pin from the
+pin map of release 1.1 and carries the hold repair on extracted wires
+(runs/index.rst, runs/r09_pin_map.rst, runs/r07_hold_eco.rst). Run 18 was
+judged by ``signoff run --record`` and the project's own checks on its build.
+``scripts/integration_figures.py`` collects their tables from the final DEF,
+the LEF abstract and timing models of ``make views``, the flow's reports, the
 sign-off report and the reports of ``scripts/integration_timing.tcl``, and
 prints them again for any later run (section 10). Figures that rest on the
 typical-only SRAM views are estimates (section 9).
@@ -73,10 +75,10 @@ summarized below, with positions along the edge from its west or south end.
    =====  ====  =====  ==========  =========  ================
    Edge   Pins  Layer  First (um)  Last (um)  Least pitch (um)
    =====  ====  =====  ==========  =========  ================
-   west   173   M4     42.972      119.484    0.096
-   north  88    M5     2.172       51.132     0.096
-   east   194   M4     33.468      93.468     0.096
-   south  18    M5     2.172       183.276    1.968
+   west   173   M4     33.036      114.108    0.432
+   north  88    M5     4.620       47.340     0.480
+   east   194   M4     34.860      90.444     0.288
+   south  18    M5     2.172       183.180    2.016
    =====  ====  =====  ==========  =========  ================
 
 The table below is the map as the final layout places it, measured from the
@@ -88,38 +90,38 @@ form one run a chain, each ``scan_in`` beside its ``scan_out``.
 
 ..  figures pins
 
-.. table:: Signal pins by edge, west and east from the south corner, north and south from the west corner (um), in the order of their first pin
+.. table:: Signal pins of the final DEF by edge, in the form of the pin map, positions of pin centres from the die's south-west corner along the edge
 
-   =====  =========  =====  =====  =======  =======  ====
-   Edge   Pins       Count  Layer  First    Last     Runs
-   =====  =========  =====  =====  =======  =======  ====
-   west   vtx_data   136    M4     42.972   91.644   1
-   west   vtx_ready  1      M4     95.004   95.004   1
-   west   vtx_valid  1      M4     95.484   95.484   1
-   west   idx_data   32     M4     96.828   119.484  3
-   west   idx_ready  1      M4     97.980   97.980   1
-   west   idx_valid  1      M4     98.076   98.076   1
-   west   rst_n      1      M4     113.916  113.916  1
-   north  htrans     2      M5     2.172    46.428   2
-   north  hwdata     32     M5     25.212   48.540   17
-   north  hrdata     32     M5     26.460   51.132   18
-   north  hresetn    1      M5     40.284   40.284   1
-   north  haddr      12     M5     44.028   46.812   4
-   north  hsize      3      M5     44.604   45.084   2
-   north  hsel       1      M5     46.332   46.332   1
-   north  hready     1      M5     46.524   46.524   1
-   north  hwrite     1      M5     47.100   47.100   1
-   north  hclk       1      M5     47.484   47.484   1
-   north  hreadyout  1      M5     48.348   48.348   1
-   north  hresp      1      M5     49.020   49.020   1
-   east   tri_data   192    M4     33.468   93.468   2
-   east   tri_ready  1      M4     53.628   53.628   1
-   east   tri_valid  1      M4     53.820   53.820   1
-   south  clk        1      M5     2.172    2.172    1
-   south  scan_in    8      M5     13.164   181.308  8
-   south  scan_out   8      M5     15.180   183.276  8
-   south  scan_en    1      M5     98.220   98.220   1
-   =====  =========  =====  =====  =======  =======  ====
+   =========  =====  =====  ====  ==========  =========  ==========  ======  ====================================  ====
+   Port       Edge   Layer  Pins  First (um)  Last (um)  Pitch (um)  Tracks  Bit order                             Runs
+   =========  =====  =====  ====  ==========  =========  ==========  ======  ====================================  ====
+   vtx_data   west   M4     136   33.036      91.356     0.432       9       0 to 135, south to north              1
+   vtx_valid  west   M4     1     91.788      91.788     -           -       -                                     1
+   vtx_ready  west   M4     1     92.220      92.220     -           -       -                                     1
+   rst_n      west   M4     1     93.660      93.660     -           -       -                                     1
+   idx_data   west   M4     32    95.100      112.956    0.576       12      0 to 31, south to north               1
+   idx_valid  west   M4     1     113.532     113.532    -           -       -                                     1
+   idx_ready  west   M4     1     114.108     114.108    -           -       -                                     1
+   tri_data   east   M4     192   34.860      89.868     0.288       6       0 to 191, south to north              1
+   tri_valid  east   M4     1     90.156      90.156     -           -       -                                     1
+   tri_ready  east   M4     1     90.444      90.444     -           -       -                                     1
+   hresetn    north  M5     1     4.620       4.620      -           -       -                                     1
+   hsel       north  M5     1     5.100       5.100      -           -       -                                     1
+   haddr      north  M5     12    5.580       10.860     0.480       10      0 to 11, west to east                 1
+   htrans     north  M5     2     11.340      11.820     0.480       10      0 to 1, west to east                  1
+   hwrite     north  M5     1     12.300      12.300     -           -       -                                     1
+   hsize      north  M5     3     12.780      13.740     0.480       10      0 to 2, west to east                  1
+   hwdata     north  M5     32    14.220      29.100     0.480       10      0 to 31, west to east                 1
+   hready     north  M5     1     29.580      29.580     -           -       -                                     1
+   hclk       north  M5     1     30.540      30.540     -           -       -                                     1
+   hreadyout  north  M5     1     31.500      31.500     -           -       -                                     1
+   hresp      north  M5     1     31.980      31.980     -           -       -                                     1
+   hrdata     north  M5     32    32.460      47.340     0.480       10      0 to 31, west to east                 1
+   clk        south  M5     1     2.172       2.172      -           -       -                                     1
+   scan_in    south  M5     8     13.164      181.164    24.000      500     7, 0, 1, 2, 3, 4, 5, 6, west to east  8
+   scan_out   south  M5     8     15.180      183.180    24.000      500     7, 0, 1, 2, 3, 4, 5, 6, west to east  8
+   scan_en    south  M5     1     98.220      98.220     -           -       -                                     1
+   =========  =====  =====  ====  ==========  =========  ==========  ======  ====================================  ====
 
 1.3 Clock pins
 --------------
@@ -136,7 +138,7 @@ and outputs. Their places are these.
    Pin   Edge   Layer  Location (um)
    ====  =====  =====  =================
    clk   south  M5     (2.172, 0.042)
-   hclk  north  M5     (47.484, 130.908)
+   hclk  north  M5     (30.540, 130.908)
    ====  =====  =====  =================
 
 1.4 Obstructions
@@ -171,7 +173,7 @@ shape of its net in the DEF and in the LEF. M1 and M2 rails follow the cell
 rows every 0.54 um and reach the M9 straps through via stacks. The M9 pitch
 puts a VDD and a VSS strap over every SRAM, whose width is 8.36 um, and each
 strap joins every M4 supply stripe of the SRAM that it crosses by a stack of
-its own. The straps of run 16 are these.
+its own. The straps of run 18 are these.
 
 ..  figures straps
 
@@ -246,7 +248,7 @@ stay within the rest.
 ------------------
 
 The sign-off command computes the static drop at SS on the power of the
-bench's strip workload. The figures of run 16 follow.
+bench's strip workload. The figures of run 18 follow.
 
 ..  figures ir
 
@@ -275,8 +277,8 @@ ones. The power that the drop rests on is given below.
    ==================  =====  ============  =====  ============
    fakeregfile_128x64  7      4.71 to 4.74  1.5    6.21 to 6.24
    fakeregfile_64x64   3      4.70 to 4.70  1.0    5.70 to 5.70
-   all SRAMs           10     47.18         13.5   60.68
-   block                                           79.38
+   all SRAMs           10     47.17         13.5   60.67
+   block                                           79.40
    ==================  =====  ============  =====  ============
 
 3. Clocks
@@ -290,7 +292,7 @@ are built first, so that the rest of the tree is balanced against their delay.
 The fabric tree is local to the AHB slave in the north-west corner.
 
 The arrivals below are the late arrival of the rising edge at each clock pin,
-propagated from the clock pin on the extracted wires of run 16, with the 5%
+propagated from the clock pin on the extracted wires of run 18, with the 5%
 derates, in mode ``func``. The port registers are those that a port path
 starts or ends at, found from the fan-out of the input ports and the fan-in of
 the output ports, so the core reset synchronizer, which gates ``idx_ready``
@@ -306,35 +308,35 @@ every register and SRAM clock pin.
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
    Clock  Clock pins                         Count  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
-   clk    Vertex port registers              148    251.0   254.6    262.6   11.6     168.3   174.6    182.4   14.0
-   clk    Index port registers               35     248.9   257.8    260.3   11.4     167.8   176.8    179.5   11.7
-   clk    Setup port registers               196    245.3   254.0    259.0   13.7     165.2   172.3    178.3   13.1
-   clk    All port registers                 378    245.3   254.5    262.6   17.2     165.2   173.6    182.4   17.2
-   clk    Register file                      1024   250.9   259.0    268.4   17.5     164.8   172.0    180.4   15.6
-   clk    FMA lanes                          1368   253.7   264.6    279.3   25.6     171.7   180.3    193.4   21.8
-   clk    Every register and SRAM clock pin  13345  240.7   256.0    279.3   38.6     161.3   173.0    193.4   32.1
-   hclk   AHB port registers                 395    122.8   125.5    128.5   5.6      77.6    80.1     83.5    5.9
-   hclk   Every register                     596    122.8   125.5    128.5   5.6      77.6    80.1     83.5    5.9
+   clk    Vertex port registers              148    249.5   259.9    263.0   13.5     170.7   181.8    185.0   14.3
+   clk    Index port registers               35     251.8   254.4    256.4   4.7      170.8   173.4    175.7   5.0
+   clk    Setup port registers               196    249.1   250.9    256.4   7.3      171.1   173.3    175.7   4.6
+   clk    All port registers                 378    249.1   254.7    263.0   13.9     170.7   176.7    185.0   14.3
+   clk    Register file                      1024   251.6   261.9    270.9   19.3     167.4   178.1    186.0   18.6
+   clk    FMA lanes                          1368   255.6   266.2    289.9   34.3     172.4   183.7    203.2   30.8
+   clk    Every register and SRAM clock pin  13345  243.5   257.2    289.9   46.4     165.4   176.4    203.2   37.8
+   hclk   AHB port registers                 395    137.0   138.5    139.8   2.8      86.1    88.1     91.8    5.7
+   hclk   Every register                     596    136.6   138.4    139.8   3.2      86.1    87.9     91.8    5.7
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
 
 The port budgets count from the mean arrival over all registers of a clock
 (section 4.1), so what a neighbor must match is the distance of the block's
 port registers from that mean. The sign-off command requires the arrival at
 every port register to lie within 5% of its clock's period of that mean. The
-sign-off timing of run 16 gives the figures below.
+sign-off timing of run 18 gives the figures below.
 
 ..  figures port_skew
 
 .. table:: Port registers in the sign-off timing of mode func: the mean arrival over all registers, the largest distance of a port register from it, and that register (ps)
 
-   ======  =====  =========  =====  ========  =====  ========================================================  ===========
-   Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                                         Its arrival
-   ======  =====  =========  =====  ========  =====  ========================================================  ===========
-   SS      clk    392        241.4  18.3      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  259.7
-   SS      hclk   395        116.0  2.7       125.0  u_ahb.g_viewport[5].value[15]$_SDFF_PP0_/CLK              118.8
-   FF      clk    392        164.5  16.7      58.8   u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/CLK  181.1
-   FF      hclk   395        74.5   3.6       125.0  u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_/CLK       78.0
-   ======  =====  =========  =====  ========  =====  ========================================================  ===========
+   ======  =====  =========  =====  ========  =====  ============================================  ===========
+   Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                             Its arrival
+   ======  =====  =========  =====  ========  =====  ============================================  ===========
+   SS      clk    392        241.8  15.0      58.8   u_exec.u_recip.e1_square[6]$_DFF_P_/CLK       256.8
+   SS      hclk   395        128.3  1.7       125.0  u_ahb.g_viewport[2].value[10]$_SDFF_PP0_/CLK  130.0
+   FF      clk    392        167.0  20.0      58.8   u_exec.u_recip.e1_square[6]$_DFF_P_/CLK       187.1
+   FF      hclk   395        82.1   3.9       125.0  u_ahb.data_index[0]$_SDFF_PP0_/CLK            86.0
+   ======  =====  =========  =====  ========  =====  ============================================  ===========
 
 4. Port timing
 ==============
@@ -352,7 +354,7 @@ input budget of 470 ps thus means that the data reaches the pin at most 470
 ps after the clock edge reaches the block's registers, on average. The
 minimum delays are 0, so every input holds its data until the block's
 registers have been clocked. The mean arrivals and the reference registers in
-the sign-off timing of run 16 are these.
+the sign-off timing of run 18 are these.
 
 ..  figures references
 
@@ -361,8 +363,8 @@ the sign-off timing of run 16 are these.
    =====  =======  ==================================================  =======  ============================================
    Clock  SS mean  SS reference pin                                    FF mean  FF reference pin
    =====  =======  ==================================================  =======  ============================================
-   clk    241.4    u_vertex.bundle_recip_op[41]$_DFFE_PP_/CLK          164.5    u_vertex.entry_y[6][6]$_DFFE_PP_/CLK
-   hclk   116.0    u_ahb.u_commit_send.held_viewport[160]$_DFF_P_/CLK  74.5     u_ahb.g_viewport[3].value[20]$_SDFF_PP0_/CLK
+   clk    241.8    u_vertex.bundle_lane_ops[253]$_DFFE_PP_/CLK         167.0    u_vertex.entry_screen_x[0][11]$_DFFE_PP_/CLK
+   hclk   128.3    u_ahb.u_snapshot_receive.counters[132]$_DFF_P_/CLK  82.1     u_ahb.g_viewport[1].value[14]$_SDFF_PP0_/CLK
    =====  =======  ==================================================  =======  ============================================
 
 The SDC also takes the drivers, loads, uncertainty and derates below, which
@@ -385,7 +387,7 @@ the limits fix.
 ---------
 
 The table below gives the budget of each port group in mode ``func`` and its
-worst setup and hold slack at SS and FF on the extracted wires of run 16, from
+worst setup and hold slack at SS and FF on the extracted wires of run 18, from
 ``integration_timing.tcl``. The scan ports keep the budgets of their clock's
 neighbors in mode ``func``, so that the chain ends stay timed there. ``rst_n``
 is bounded by a maximum delay and has no hold check (section 7).
@@ -397,19 +399,19 @@ is bounded by a maximum delay and has no hold check (section 7).
    ========================  =====  ==============  ========  ========  ========  ========
    Ports                     Clock  Budget          SS setup  SS hold   FF setup  FF hold
    ========================  =====  ==============  ========  ========  ========  ========
-   vtx_valid, vtx_data       clk    input 470       +250.8    +71.9     +461.8    +19.9
-   vtx_ready                 clk    output 530      +310.1    +243.5    +463.1    +120.2
-   idx_valid, idx_data       clk    input 470       +416.1    +67.7     +545.5    +20.4
-   idx_ready                 clk    output 530      +226.3    +211.7    +415.7    +105.1
-   tri_ready                 clk    input 470       +317.6    +91.5     +483.6    +32.4
-   tri_valid, tri_data       clk    output 530      +93.4     +144.8    +306.5    +65.5
-   AHB inputs, hresetn       hclk   input 1250      +723.8    +52.5     +974.6    +23.0
-   hreadyout, hresp, hrdata  hclk   output 1250     +587.6    +154.5    +881.2    +74.4
-   rst_n                     clk    max delay 1176  +817.4    no check  +951.4    no check
-   scan_in[0] to [6]         clk    input 470       +416.3    +71.9     +551.3    +23.0
-   scan_out[0] to [6]        clk    output 530      +240.2    +216.6    +439.2    +101.7
-   scan_in[7]                hclk   input 1250      +1051.0   +56.4     +1133.4   +27.5
-   scan_out[7]               hclk   output 1250     +908.9    +256.3    +1064.2   +123.0
+   vtx_valid, vtx_data       clk    input 470       +140.5    +84.1     +402.6    +20.0
+   vtx_ready                 clk    output 530      +316.0    +253.1    +470.6    +113.8
+   idx_valid, idx_data       clk    input 470       +430.3    +57.3     +544.0    +21.9
+   idx_ready                 clk    output 530      +316.6    +213.0    +475.0    +101.7
+   tri_ready                 clk    input 470       +255.5    +63.3     +458.1    +21.1
+   tri_valid, tri_data       clk    output 530      +225.7    +106.6    +386.3    +47.7
+   AHB inputs, hresetn       hclk   input 1250      +747.5    +45.0     +1001.2   +17.6
+   hreadyout, hresp, hrdata  hclk   output 1250     +533.8    +124.6    +885.4    +59.6
+   rst_n                     clk    max delay 1176  +820.0    no check  +944.4    no check
+   scan_in[0] to [6]         clk    input 470       +374.5    +90.5     +538.6    +24.8
+   scan_out[0] to [6]        clk    output 530      +292.3    +189.0    +455.1    +87.7
+   scan_in[7]                hclk   input 1250      +1028.9   +63.0     +1126.1   +29.6
+   scan_out[7]               hclk   output 1250     +960.3    +213.0    +1086.6   +101.6
    ========================  =====  ==============  ========  ========  ========  ========
 
 The worst setup path of each group at SS runs between the points below.
@@ -418,23 +420,23 @@ The worst setup path of each group at SS runs between the points below.
 
 .. table:: Worst setup path of each port group at SS
 
-   ========================  ==========  ================================================  =======================================================
-   Ports                     Slack (ps)  From                                              To
-   ========================  ==========  ================================================  =======================================================
-   vtx_valid, vtx_data       +250.8      vtx_valid                                         u_vertex.accepted_count[1]$_DFFE_PP_/D
-   vtx_ready                 +310.1      u_vertex.vtx_ready$_DFF_P_/QN                     vtx_ready
-   idx_valid, idx_data       +416.1      idx_data[22]                                      u_assembler.port_data[22]$_DFF_P_/D
-   idx_ready                 +226.3      u_reset_sync.q$_DFF_P_/QN                         idx_ready
-   tri_ready                 +317.6      tri_ready                                         u_order.out_data[141]$_DFFE_PP_/D
-   tri_valid, tri_data       +93.4       u_reset_sync.q$_DFF_P_/QN                         tri_valid
-   AHB inputs, hresetn       +723.8      haddr[10]                                         u_ahb.data_valid$_SDFF_PP0_/D
-   hreadyout, hresp, hrdata  +587.6      u_ahb.data_index[2]$_SDFF_PP0_/QN                 hrdata[22]
-   rst_n                     +817.4      rst_n                                             u_reset_sync.first_stage$_DFF_P_/D
-   scan_in[0] to [6]         +416.3      scan_in[6]                                        u_exec.g_lane[0].u_lane.e1_product_carry[19]$_DFF_P_/SI
-   scan_out[0] to [6]        +240.2      u_assembler.buffer[1][140]$_DFFE_PP_/QN           scan_out[6]
-   scan_in[7]                +1051.0     scan_in[7]                                        u_ahb.u_core_reset_sync.q$_DFF_P_/SI
-   scan_out[7]               +908.9      u_ahb.u_snapshot_receive.counters[87]$_DFF_P_/QN  scan_out[7]
-   ========================  ==========  ================================================  =======================================================
+   ========================  ==========  ===================================================  =============================================
+   Ports                     Slack (ps)  From                                                 To
+   ========================  ==========  ===================================================  =============================================
+   vtx_valid, vtx_data       +140.5      vtx_valid                                            u_vertex.input_data[33]$_DFFE_PP_/D
+   vtx_ready                 +316.0      u_vertex.vtx_ready$_DFF_P_/QN                        vtx_ready
+   idx_valid, idx_data       +430.3      idx_data[22]                                         u_assembler.port_data[22]$_DFF_P_/D
+   idx_ready                 +316.6      u_assembler.ready_register$_DFF_P_/QN                idx_ready
+   tri_ready                 +255.5      tri_ready                                            u_order.out_data[18]$_DFFE_PP_/D
+   tri_valid, tri_data       +225.7      u_reset_sync.q$_DFF_P_/QN                            tri_valid
+   AHB inputs, hresetn       +747.5      haddr[10]                                            u_ahb.data_valid$_SDFF_PP0_/D
+   hreadyout, hresp, hrdata  +533.8      u_ahb.data_index[0]$_SDFF_PP0_/QN                    hrdata[0]
+   rst_n                     +820.0      rst_n                                                u_reset_sync.first_stage$_DFF_P_/D
+   scan_in[0] to [6]         +374.5      scan_in[6]                                           u_exec.u_recip.e1_square[6]$_DFF_P_/SI
+   scan_out[0] to [6]        +292.3      u_ahb.u_snapshot_send.held_counters[122]$_DFF_P_/QN  scan_out[2]
+   scan_in[7]                +1028.9     scan_in[7]                                           u_ahb.u_snapshot_receive.status[7]$_DFF_P_/SI
+   scan_out[7]               +960.3      u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_/QN   scan_out[7]
+   ========================  ==========  ===================================================  =============================================
 
 The sign-off command extracts the parasitics afresh, so its timing differs a
 little from that of ``integration_timing.tcl``, which reads the flow's SPEF.
@@ -447,14 +449,14 @@ The worst slack of the whole block in both is given below.
    =====  ======  =====  ========  ======================
    Mode   Corner  Check  Sign-off  integration_timing.tcl
    =====  ======  =====  ========  ======================
-   func   SS      setup  +42.0     +28.1
-   func   SS      hold   +34.2     +34.4
-   func   FF      setup  +310.6    +306.5
-   func   FF      hold   +13.8     +13.9
-   shift  SS      setup  +813.2    +819.8
-   shift  SS      hold   +34.2     +34.4
-   shift  FF      setup  +947.7    +952.0
-   shift  FF      hold   +13.8     +13.9
+   func   SS      setup  +33.9     +21.2
+   func   SS      hold   +32.2     +32.7
+   func   FF      setup  +386.6    +386.3
+   func   FF      hold   +13.4     +13.8
+   shift  SS      setup  +817.9    +824.7
+   shift  SS      hold   +32.2     +32.7
+   shift  FF      setup  +941.3    +945.8
+   shift  FF      hold   +13.4     +13.8
    =====  ======  =====  ========  ======================
 
 5. Resets
@@ -550,26 +552,26 @@ global placement (flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on
 Each chain stays on one clock, so no lockup latch is needed, and no chain ends
 on a synchronizer's first stage. The scan flop has an inverting output only,
 so every flop passes its bit inverted, and a chain of odd length delivers the
-complement of what was shifted in. The chains of run 16, from the stitch
+complement of what was shifted in. The chains of run 18, from the stitch
 stage's log and the final DEF, are these.
 
 ..  figures chains
 
 .. table:: Scan chains, with their pins on the south edge (x in um)
 
-   =====  =====  =====  =======  ========  =============================================
+   =====  =====  =====  =======  ========  ================================================
    Chain  Clock  Flops  scan_in  scan_out  Last flop
-   =====  =====  =====  =======  ========  =============================================
-   0      clk    1904   37.164   39.180    u_ahb.u_event_counters.counters[92]$_DFF_P_
-   1      clk    1904   61.212   63.180    u_ahb.u_event_counters.counters[114]$_DFF_P_
-   2      clk    1904   85.212   87.228    u_ahb.u_event_counters.clipped_event$_DFF_P_
-   3      clk    1904   109.212  111.228   u_assembler.decide_word[2][112]$_DFFE_PP_
-   4      clk    1904   133.260  135.228   u_clip.source_ram[1]$_DFFE_PP_
-   5      clk    1904   157.260  159.276   u_clip.g_buffer[1].g_pair[1].pair[11]$_DFF_P_
-   6      clk    1901   181.308  183.276   u_assembler.buffer[1][140]$_DFFE_PP_
-   7      hclk   596    13.164   15.180    u_ahb.u_snapshot_receive.counters[87]$_DFF_P_
+   =====  =====  =====  =======  ========  ================================================
+   0      clk    1904   37.164   39.180    u_ahb.u_event_counters.counters[16]$_DFF_P_
+   1      clk    1904   61.164   63.180    u_ahb.u_event_counters.counters[23]$_DFF_P_
+   2      clk    1904   85.164   87.180    u_ahb.u_snapshot_send.held_counters[122]$_DFF_P_
+   3      clk    1904   109.164  111.180   u_clip.g_hold[3].g_pair[2].pair[54]$_DFF_P_
+   4      clk    1904   133.164  135.180   u_clip.g_buffer[0].g_pair[1].pair[41]$_DFF_P_
+   5      clk    1904   157.164  159.180   u_clip.g_buffer[1].g_pair[1].pair[6]$_DFF_P_
+   6      clk    1901   181.164  183.180   u_assembler.buffer[0][444]$_DFFE_PP_
+   7      hclk   596    13.164   15.180    u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_
    all           13921
-   =====  =====  =====  =======  ========  =============================================
+   =====  =====  =====  =======  ========  ================================================
 
 ``make signoff`` shifts a pattern through every chain of the final netlist
 with ``scan_en`` high (``scripts/scan_shift.py``).
@@ -593,12 +595,12 @@ taken out, which keeps the gated registers timed.
    ==================================  ========  =======  ========  =======
    Paths                               SS setup  SS hold  FF setup  FF hold
    ==================================  ========  =======  ========  =======
-   scan_in[0] to [6]                   +5712.7   +69.9    +5845.9   +22.5
-   scan_out[0] to [6]                  +5591.8   +218.5   +5792.6   +102.2
-   scan_in[7]                          +5800.7   +58.7    +5880.1   +30.9
-   scan_out[7]                         +5659.2   +253.9   +5817.5   +119.7
-   scan_en to clk registers and gates  +4587.6   -28.9    +5277.3   -22.3
-   Worst of the block                  +819.8    +34.4    +952.0    +13.9
+   scan_in[0] to [6]                   +5673.2   +89.3    +5834.0   +23.4
+   scan_out[0] to [6]                  +5641.7   +190.2   +5807.7   +89.1
+   scan_in[7]                          +5778.2   +64.0    +5873.6   +32.2
+   scan_out[7]                         +5711.0   +212.0   +5839.1   +98.9
+   scan_en to clk registers and gates  +4721.9   -48.8    +5336.5   -34.0
+   Worst of the block                  +824.7    +32.7    +945.8    +13.8
    ==================================  ========  =======  ========  =======
 
 6.3 Scan enable
@@ -622,11 +624,11 @@ early one those on ``clk``.
    ======  ==========  ===========  ============  ==========
    Corner  Scan flops  Clock gates  Least, early  Most, late
    ======  ==========  ===========  ============  ==========
-   SS      13921       116          17.9          1234.5
-   FF      13921       116          8.8           603.6
+   SS      13921       116          8.4           1144.3
+   FF      13921       116          4.8           565.9
    ======  ==========  ===========  ============  ==========
 
-The hold slack of ``scan_en`` is negative in run 16 because a scan flop of
+The hold slack of ``scan_en`` is negative in run 18 because a scan flop of
 the register file takes its enable straight from the pin's net. A change of
 ``scan_en`` at the clock edge, which the shift mode's minimum input delay of 0
 allows, would reach that flop within its hold time. The chip must therefore switch
@@ -644,7 +646,7 @@ is driven by ``scan_en``, so every gated register is clocked while ``scan_en``
 is high. The gates sit on the 32 registers of the register file, the lane
 and reciprocal pipelines and their operand registers, the clip engine's
 working registers, the AHB shadow registers, and the held and capture
-registers of both crossings. The gates of run 16 and the source of their test
+registers of both crossings. The gates of run 18 and the source of their test
 enable are these.
 
 ..  figures gates
@@ -723,7 +725,7 @@ reason in a comment. They are these.
 The timing models are written by ``write_timing_model``, which leaves out every
 exception given with ``-through`` or ``-to`` and warns so in its log. Of the
 block's exceptions that drops the four between the clocks, while the two on
-``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 16
+``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 18
 are listed below by related clock.
 
 ..  figures model_arcs
@@ -798,63 +800,67 @@ mean clock arrival, as constraints/func.sdc does (section 4.1).
 8.2 Views read back
 -------------------
 
+``make views-check`` found the 473 signal pins of the LEF abstract of run 18
+on their edges and held every one to the pin map of the specification by edge,
+layer and centre.
+
 The SS and FF timing models and the LEF abstract of the final layout of
-run 16 were read back in a fresh OpenROAD session, with the block
+run 18 were read back in a fresh OpenROAD session, with the block
 inside a wrapper of registers whose latencies put each port exactly at its
-budget from the block's mean clock arrival (227.2 ps for clk and 101.6 ps for
-hclk at SS, 156.5 and 68.1 ps at FF). The port of each group and direction
+budget from the block's mean clock arrival (228.7 ps for clk and 114.2 ps for
+hclk at SS, 159.8 and 75.8 ps at FF). The port of each group and direction
 with the least setup slack is compared below with the final layout and with
 sign-off. Layout less views splits into the clock pins' driving cell, which
 the views leave out, the SDC's reference register against the mean arrival,
 the SDC's input driving cell, and the rest, which lies inside the block or
 its model. Setup is at SS and hold at FF.
 
-.. table:: Port slack of run 16: sign-off, final layout and views (ps)
+.. table:: Port slack of run 18: sign-off, final layout and views (ps)
 
    ============  ======  ========  ======  =====  ======  =====  =====  ======
    Port          Check   Sign-off  Layout  Views  Clock   Ref.   Input  Inside
    ============  ======  ========  ======  =====  ======  =====  =====  ======
-   vtx_valid     setup   256.4     250.3   274.6  -2.6    -16.8  -5.1   0.2
-   vtx_valid     hold    30.8      30.0    40.4   -1.1    -11.4  2.1    0.0
-   vtx_ready     setup   321.5     286.0   292.0  0.0     -6.9   0.0    0.9
-   vtx_ready     hold    116.9     104.7   110.0  0.0     -4.4   0.0    -0.9
-   idx_data[22]  setup   419.9     416.4   476.4  -2.6    -16.8  -39.3  -1.3
-   idx_data[22]  hold    31.7      34.5    35.8   -1.1    -11.4  10.6   0.6
-   idx_ready     setup   237.0     202.4   207.5  0.0     -6.9   0.0    1.8
-   idx_ready     hold    103.7     89.6    99.2   0.0     -4.4   0.0    -5.2
-   tri_ready     setup   321.7     317.7   353.9  -2.6    -19.8  -13.6  -0.2
-   tri_ready     hold    30.1      32.0    39.6   -1.1    -11.4  4.9    0.0
-   tri_valid     setup   103.4     69.4    74.2   0.0     -6.9   0.0    2.1
-   tri_valid     hold    82.0      67.4    76.1   0.0     -4.4   0.0    -4.3
-   haddr[10]     setup   728.6     720.5   755.3  -2.5    -8.7   -23.0  -0.6
-   haddr[10]     hold    not kept  108.2   105.3  -1.5    -6.4   10.1   0.7
-   hrdata[22]    setup   601.0     574.5   594.5  0.4     -4.9   0.0    -15.5
-   hrdata[22]    hold    150.3     145.6   132.6  -2.9    -2.8   0.0    18.7
+   vtx_valid     setup   146.7     141.1   176.8  -2.6    -17.5  -15.3  -0.3
+   vtx_valid     hold    43.7      45.0    51.5   -1.1    -12.5  6.7    0.4
+   vtx_ready     setup   324.3     295.6   297.0  0.0     -1.4   0.0    0.0
+   vtx_ready     hold    111.9     98.4    104.2  0.0     -3.9   0.0    -1.9
+   idx_data[22]  setup   435.9     431.7   458.6  -2.5    -22.1  -2.6   0.3
+   idx_data[22]  hold    34.4      38.1    49.8   -1.1    -11.4  0.9    -0.1
+   idx_ready     setup   322.3     296.4   296.7  0.0     -1.4   0.0    1.1
+   idx_ready     hold    100.8     86.3    94.5   0.0     -3.9   0.0    -4.3
+   tri_ready     setup   259.2     256.5   279.2  -2.6    -17.5  -2.8   0.2
+   tri_ready     hold    18.9      21.2    33.2   -1.0    -12.1  1.2    -0.1
+   tri_valid     setup   228.7     205.5   205.7  0.0     -1.4   0.0    1.2
+   tri_valid     hold    65.1      48.7    55.8   0.0     -3.9   0.0    -3.2
+   haddr[10]     setup   753.0     743.4   757.5  -2.9    -8.6   -2.7   0.1
+   haddr[10]     hold    not kept  77.4    83.7   -1.2    -6.3   1.2    0.0
+   hrdata[0]     setup   552.5     503.2   507.0  0.0     -6.3   0.0    2.5
+   hrdata[0]     hold    102.2     87.6    99.8   0.0     -2.1   0.0    -10.1
    ============  ======  ========  ======  =====  ======  =====  =====  ======
 
 8.3 Register file read ports
 ----------------------------
 
 The register file's read ports were timed at SS on extracted wires on the
-final layout of run 16. Each port's worst setup slack is given
+final layout of run 18. Each port's worst setup slack is given
 for any start point, from the array registers, and through the write-back
 bypass of each lane, the reciprocal and the load port, with the sign-off
 command's worst slack over the same operand registers. Every read through a
-lane's bypass keeps at least 81.4 ps, so a read with bypass from both lanes
+lane's bypass keeps at least 92.6 ps, so a read with bypass from both lanes
 finishes in one cycle.
 
-.. table:: Register file read ports, worst setup slack at SS (ps), run 16
+.. table:: Register file read ports, worst setup slack at SS (ps), run 18
 
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
    Port  Operand     Any start  Array  Lane 0  Lane 1  Recip.  Load   Sign-off  Sign-off worst path start
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
-   0     lane 0 a         93.7  484.0   124.2   113.5   116.3  119.5     134.0  reciprocal write-back tag
-   1     lane 0 b         97.7  509.6   116.3   100.5    98.4  101.8     111.9  reciprocal write-back tag
-   2     lane 0 c         88.2  539.4   115.8   113.6   102.5   95.8     114.8  vertex stage bundle
-   3     lane 1 a         89.4  485.8   124.7    94.2   110.8  105.7     106.9  clip engine bundle valid
-   4     lane 1 b         93.9  454.7   119.7    98.0   115.3  103.9     120.1  lane 1 write-back valid
-   5     lane 1 c         85.3  425.0   154.2   130.1   121.3  111.5     111.8  clip engine bundle
-   6     reciprocal       67.6  489.6    90.3    81.4    79.3   88.7      95.3  clip engine reciprocal valid
+   0     lane 0 a         82.9  492.7   125.6   107.8   117.9  106.6     122.2  clip engine bundle
+   1     lane 0 b         91.4  494.0   110.4    92.6   102.7   91.4     110.0  lane 1 write-back tag
+   2     lane 0 c         77.7  509.0   139.0   102.9   125.1   84.6     105.9  clip engine bundle
+   3     lane 1 a         89.2  530.9   138.1   113.0   139.5  111.7     124.1  clip engine bundle
+   4     lane 1 b         78.9  481.5   131.0   105.2   124.6  132.0     103.0  clip engine bundle
+   5     lane 1 c         86.7  469.5   118.1   125.0   116.2  144.0     110.7  vertex stage bundle
+   6     reciprocal       88.4  466.0   110.1   104.2    94.8  119.0     108.1  clip engine reciprocal valid
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
 
 9. What rests on estimates
@@ -885,7 +891,7 @@ The kit has no sign-off DRC deck. The sign-off command runs the flow's KLayout
 deck and fails only on rules that stock blocks do not break. The markers of
 the rules that stock blocks break are counted as stock markers and not judged,
 and a die of this size is checked on a fifth of its 10 um windows. The
-figures of run 16 follow.
+figures of run 18 follow.
 
 ..  figures drc
 
@@ -895,7 +901,7 @@ figures of run 16 follow.
    Item                       Value
    =========================  =================
    Markers judged             0
-   Stock markers, not judged  74832 in 15 rules
+   Stock markers, not judged  75631 in 15 rules
    Windows checked            56 of 280
    Router violations          0
    Verdict of the run         PASS

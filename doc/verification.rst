@@ -223,10 +223,10 @@ There is one level, so flat timing across a hierarchy does not apply.
 =================
 
 Each check of the sign-off command may add a note on what it left out or
-estimated. The notes of run 16, a clean ``make signoff`` of c28ad1c, are
-listed below with what each means for this block.
+estimated. The notes of run 18, ``signoff run --record`` on the build of
+commit f167a7e, are listed below with what each means for this block.
 
-.. table:: Notes of the sign-off report, run 16
+.. table:: Notes of the sign-off report, run 18
 
    ============  ====================================================  ==========================================================
    Check         Note                                                  Meaning for this block
@@ -252,7 +252,7 @@ listed below with what each means for this block.
    equiv, rtl    Compared only with ``scan_en`` = 0, outputs           The scan path is not proved. The own check
                  ``scan_out[0]`` to ``scan_out[7]`` not compared       ``scan_shift.py`` shifts a pattern through all eight
                                                                        chains of the final netlist.
-   rtl           Not a full proof: 22 of 43,446 compare points rest    The clip slots' ``held_inside`` and ``held_outside``
+   rtl           Not a full proof: 26 of 43,446 compare points rest    The clip slots' ``held_inside`` and ``held_outside``
                  on 20,000 random cycles                               registers are matched by simulation only in this check.
                                                                        The project's equivalence job proves the placed netlist
                                                                        equal to the RTL with those registers included, with the
@@ -266,19 +266,19 @@ listed below with what each means for this block.
    drc           The deck ran on 56 of the die's 280 windows           A fifth of the die was checked by the deck in this run. The
                                                                        router's own check of the filled layout covers the whole
                                                                        die and found no violation.
-   drc           74,832 markers in 15 rules that stock blocks break    These rules are broken by the kit's own cells and are not
+   drc           75,631 markers in 15 rules that stock blocks break    These rules are broken by the kit's own cells and are not
                  too, not judged                                       judged.
-   electrical    Neither Liberty nor the SDC limits fanout             Fanout is not judged. The largest data fanout on the ten
-                                                                       worst setup paths is 23.
+   electrical    Neither Liberty nor the SDC limits fanout             Fanout is not judged. The largest data fanout on the five
+                                                                       worst setup paths of each clock group is 24.
    slack         Paths that touch the SRAMs are estimates              The SRAM views are typical only. Their paths carry a 10%
                                                                        derate in the SDC, and none is among the worst setup or
                                                                        hold paths.
    corners       One set of RC rules serves the slow and the fast      Hold at FF is judged with nominal wires, not minimum ones.
-                 corner                                                The hold margin at FF (run 16: +13.8 ps beyond the 8 ps
+                 corner                                                The hold margin at FF (run 18: +13.4 ps beyond the 8 ps
                                                                        uncertainty) has to cover that.
-   power         Activity from a run without cell delays, glitch       The 79.38 mW of run 16 leaves out glitches in the FMA
+   power         Activity from a run without cell delays, glitch       The 79.40 mW of run 18 leaves out glitches in the FMA
                  power left out                                        lanes and the reciprocal.
-   power, ir     SRAM power is only what Liberty and the limit's       The SRAM power, 60.68 mW of the 79.38 mW, and the IR drop
+   power, ir     SRAM power is only what Liberty and the limit's       The SRAM power, 60.67 mW of the 79.40 mW, and the IR drop
                  ``macro_mw`` state, so power and IR drop are          are estimates. The limit's figure is added to each
                  estimates                                             SRAM view's own, so they are pessimistic.
    routing       Nets with a non-default rule held to the LEF's        The clock trunk's double spacing is not checked, only the

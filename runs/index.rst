@@ -10,10 +10,9 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
-``runs/signoff.csv`` holds the main figures of run 17, as written by
-``signoff run signoff/pevensey_clip.toml --only slack,placement,routing,power
---record`` on its build, over those of run 12 for the other checks; the
-sign-off command compares later runs with it.
+``runs/signoff.csv`` holds the figures of run 18, as written by ``signoff
+run signoff/pevensey_clip.toml --record`` on its build; the sign-off command
+compares later runs with it.
 
 .. table:: Runs
 
@@ -54,4 +53,6 @@ sign-off command compares later runs with it.
                                                                                              deck 0
    17   09ad5f3   sign-off,           70,966    +42.0      0.0       +13.8 FF  as run 15     router 0,       14,906  `r08_release.rst`
                   release bars                                                               deck 0
+   18   f167a7e   sign-off, record    70,966    +33.9      0.0       +13.4 FF  none at raw   router 0,       14,946  `r09_pin_map.rst`
+                                                                               capacity      deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

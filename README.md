@@ -8,37 +8,39 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout of release 1.0, run 17](doc/images/routed.png)
+![Routed layout of run 18, with the fixed pin map](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 17 (`runs/r08_release.rst`), a clean `make
-signoff` of commit 09ad5f3, release 1.0, from a fresh clone: the sign-off
-command's report and the project's own checks on the final layout. It ended
-`SIGNOFF PASS pevensey_clip: 29 passed`, with the lock, the die-area goal and
-the record compared, and every own check passed. It rebuilt the layout of run
-16 exactly.
+The figures come from run 18 (`runs/r09_pin_map.rst`), the layout of commit
+f167a7e with every signal pin placed from the pin map of doc/spec.rst
+(section 8.1), built at THREADS=8 and judged by `signoff run
+signoff/pevensey_clip.toml --record` and the project's own checks. It ended
+`SIGNOFF PASS pevensey_clip: 28 passed`, with the lock and the die-area goal
+compared and the record written (runs/signoff.csv), and every own check
+passed.
 
-| Target | Limit | Measured (run 17, 09ad5f3) | Status |
+| Target | Limit | Measured (run 18, f167a7e) | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns | +42.0 ps (func), +813 ps (shift) | met |
-| Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.8 ps at FF, +21.8 TT, +34.2 SS | met |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +33.9 ps (func), +818 ps (shift) | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.4 ps at FF, +21.7 TT, +32.2 SS | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 59 | met |
+| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473, placed layout and LEF abstract | met |
 | Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
-| Start and final utilization | 53% at the floorplan | 52.7%, 61.7% final | met |
-| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 279.2 ps, 38.5 ps | met |
-| SLVT share of cells | at most 28% | 4.3% | met |
+| Start and final utilization | 53% at the floorplan | 52.7%, 61.8% final | met |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.9 ps, 46.5 ps | met |
+| SLVT share of cells | at most 28% | 3.7% | met |
 | Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
 | Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
 | Routing, DRC, LVS | no violation | 0, 0 judged, clean | met |
 | Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
 | Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also under the release bars | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, record written | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
-paths, power of 79.38 mW, of which 60.68 mW in the SRAMs, and the IR drop) is
+paths, power of 79.40 mW, of which 60.67 mW in the SRAMs, and the IR drop) is
 an estimate. The IR drop takes the limit's SRAM power added to each SRAM
 view's own 4.6 to 4.7 mW, more than the 1.0 to 1.5 mW that the specification
 takes, so it is pessimistic. The planned size is the synthesized count at two
@@ -47,9 +49,11 @@ it, gives each unit's count and derives the frozen outline from the netlist.
 
 ## Closed and open
 
-Closed: timing in both modes at every corner, with the hold margin at FF now
-+13.8 ps after a hold repair on the routed block's extracted wires
-(`runs/r07_hold_eco.rst`); the throughput figures; the outline and
+Closed: the fixed pin map for the abutting neighbors, placed by the flow and
+held to the specification in the placed layout and the LEF abstract
+(`runs/r09_pin_map.rst`); timing in both modes at every corner, with the hold
+margin at FF +13.4 ps after a hold repair on the routed block's extracted
+wires (`runs/r07_hold_eco.rst`); the throughput figures; the outline and
 utilization; routing, DRC and LVS; power and IR drop within their limits;
 coverage and mutants; the hand-off views and their read-back.
 
@@ -61,14 +65,15 @@ Open:
 - The RTL changed after the freeze at d20e9ea, for the review fixes R18 to
   R20 (doc/design_review.rst), inside the frozen outline.
 - `scan_en` is held by case analysis in both modes, so its switching is not
-  timed. Timed with the case lifted, its hold slack is -28.9 ps at SS and
-  -22.3 ps at FF, so the chip must switch it with the clocks stopped or
-  between active edges (doc/integration.rst, section 6.3).
+  timed. Timed with the case lifted, its hold slack is -48.8 ps at SS and
+  -34.0 ps at FF in run 18 (-28.9 and -22.3 ps in release 1.0), so the chip
+  must switch it with the clocks stopped or between active edges
+  (doc/integration.rst, section 6.3).
 - The sign-off DRC deck runs on 56 of the die's 280 windows. A second draw of
   56 windows (`--seed 2`) also found no judged marker; the overlap of the two
   draws was not measured. The router's own check of the filled layout covers
   the whole die and found no violation.
-- The sign-off `rtl` check matches 22 of 43,446 compare points (the clip
+- The sign-off `rtl` check matches 26 of 43,446 compare points (the clip
   slots' inside and outside flags) by 20,000 random cycles, not by proof. The
   project's equivalence job proves the placed netlist equal to the RTL, but
   leaves free the values that the clip engine reads past the end of an array
@@ -104,16 +109,21 @@ integrator the outline, pins, supply, clocks, budgets, resets, scan,
 crossings and what rests on estimates; `make integration-figures` writes its
 tables again from a new build.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 09ad5f3. Run 17 built it from a fresh clone with `make
-signoff` (`SIGNOFF PASS pevensey_clip: 29 passed`, every own check passed),
-and `signoff run signoff/pevensey_clip.toml --release` then passed every
-release bar on that build, also with 29 checks passed
-(`runs/r08_release.rst`). The figures above are that run's. CI passed at the
-same commit in 938 s. The open items listed above stand in release 1.0. The
-commits after it add only the run record, the renewed runs/signoff.csv and
-this section.
+Release 1.1 fixes every signal pin by the pin map of doc/spec.rst (section
+8.1), which the abutting neighbors can design against, and which a later
+release changes only with a new map in the specification. The flow places
+each pin from the map, and the floorplan check and the LEF pin check hold the
+layout to it. The port buffers and the inverters behind `tri_data` now stand
+beside their pins, inside the regions of their units. The RTL, the outline and
+the limits are those of release 1.0. Run 18 is its layout
+(`runs/r09_pin_map.rst`), and the release is built from a fresh clone of the
+commit that carries this section and judged with the release bars.
+
+Release 1.0 stays at its tag, v1.0 (commit 09ad5f3), with the figures of run
+17 (`runs/r08_release.rst`): setup +42.0 ps and hold +13.8 ps at FF, with the
+pins where the pin placer put them.
 
 ## Use
 
@@ -132,7 +142,9 @@ rebuilds everything from a clean checkout to GDS and the hand-off views, and
 runs the full sign-off and the project's own checks (about 51 minutes with
 THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
 `make floorplan-picture` draws the units, SRAMs and clock trunk after the
-clock tree (doc/images/floorplan.png). `make` alone builds the placed design,
+clock tree (doc/images/floorplan.png), and `make edge-pictures` the port
+cells beside the west and east pins (doc/images/edge_west.png and
+edge_east.png). `make` alone builds the placed design,
 its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
