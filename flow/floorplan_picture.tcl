@@ -3,16 +3,8 @@
 #  Picture of unit placement, SRAM row and clock trunk
 # ============================================================================
 
-source flow/settings.tcl
-file mkdir $report_dir
-
-read_lef $tech_lef
-foreach file $cell_lefs {
-    read_lef $file
-}
-foreach master $sram_masters {
-    read_lef $platform_dir/lef/$master.lef
-}
+source flow/common.tcl
+read_physical_views
 read_def $flow_dir/9_cts.def
 
 set block [ord::get_db_block]
