@@ -55,4 +55,6 @@ compares later runs with it.
                   release bars                                                               deck 0
    18   f167a7e   sign-off, record    70,966    +33.9      0.0       +13.4 FF  none at raw   router 0,       14,946  `r09_pin_map.rst`
                                                                                capacity      deck 0
+   19   de7ae5a   sign-off,           70,966    +33.9      0.0       +13.4 FF  as run 18     router 0,       14,946  `r10_release.rst`
+                  release bars                                                               deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -8,19 +8,20 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout of run 18, with the fixed pin map](doc/images/routed.png)
+![Routed layout of release 1.1, run 19](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 18 (`runs/r09_pin_map.rst`), the layout of commit
-f167a7e with every signal pin placed from the pin map of doc/spec.rst
-(section 8.1), built at THREADS=8 and judged by `signoff run
-signoff/pevensey_clip.toml --record` and the project's own checks. It ended
-`SIGNOFF PASS pevensey_clip: 28 passed`, with the lock and the die-area goal
-compared and the record written (runs/signoff.csv), and every own check
-passed.
+The figures come from run 19 (`runs/r10_release.rst`), a clean `make
+signoff` of commit de7ae5a, release 1.1, from a fresh clone: the sign-off
+command's report and the project's own checks on the final layout. It ended
+`SIGNOFF PASS pevensey_clip: 29 passed`, with the lock, the die-area goal and
+the record compared, and every own check passed. It rebuilt exactly the
+layout of run 18 (`runs/r09_pin_map.rst`), the first with every signal pin
+placed from the pin map of doc/spec.rst (section 8.1), whose record it was
+compared with.
 
-| Target | Limit | Measured (run 18, f167a7e) | Status |
+| Target | Limit | Measured (run 19, de7ae5a) | Status |
 |---|---|---|---|
 | Core clock, setup at SS with OCV, both modes | 1.176 ns | +33.9 ps (func), +818 ps (shift) | met |
 | Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.4 ps at FF, +21.7 TT, +32.2 SS | met |
@@ -37,7 +38,7 @@ passed.
 | Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
 | Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, record written | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also under the release bars | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power of 79.40 mW, of which 60.67 mW in the SRAMs, and the IR drop) is
@@ -117,9 +118,14 @@ release changes only with a new map in the specification. The flow places
 each pin from the map, and the floorplan check and the LEF pin check hold the
 layout to it. The port buffers and the inverters behind `tri_data` now stand
 beside their pins, inside the regions of their units. The RTL, the outline and
-the limits are those of release 1.0. Run 18 is its layout
-(`runs/r09_pin_map.rst`), and the release is built from a fresh clone of the
-commit that carries this section and judged with the release bars.
+the limits are those of release 1.0. Release 1.1 is commit de7ae5a (tag
+v1.1). Run 19 built it from a fresh clone with `make signoff` (`SIGNOFF PASS
+pevensey_clip: 29 passed`, every own check passed), and `signoff run
+signoff/pevensey_clip.toml --release` then passed every release bar on that
+build (`runs/r10_release.rst`). The figures above are that run's. CI passed at
+the same commit in 1,006 s. The open items listed above stand in release 1.1.
+The commits after it add only the run record, a clean-up of the picture
+scripts and this paragraph.
 
 Release 1.0 stays at its tag, v1.0 (commit 09ad5f3), with the figures of run
 17 (`runs/r08_release.rst`): setup +42.0 ps and hold +13.8 ps at FF, with the
@@ -139,7 +145,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the floorplan and scan check. `make signoff`
 rebuilds everything from a clean checkout to GDS and the hand-off views, and
-runs the full sign-off and the project's own checks (about 51 minutes with
+runs the full sign-off and the project's own checks (about 52 minutes with
 THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
 `make floorplan-picture` draws the units, SRAMs and clock trunk after the
 clock tree (doc/images/floorplan.png), and `make edge-pictures` the port
