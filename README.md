@@ -27,7 +27,7 @@ compared with.
 | Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.4 ps at FF, +21.7 TT, +32.2 SS | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 59 | met |
-| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473, placed layout and LEF abstract | met |
+| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473 in the placed layout and the LEF abstract (make check-floorplan and make views-check on the layout of run 18) | met |
 | Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
 | Start and final utilization | 53% at the floorplan | 52.7%, 61.8% final | met |
 | Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.9 ps, 46.5 ps | met |
