@@ -263,7 +263,10 @@ OWN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 OWN_DEF     ?= $(FLOW_DIR)/8_detail_place.def
 OWN_TREE_DB ?= $(FLOW_DIR)/9_cts.odb
 
-.PHONY: own-checks scan-shift xcheck vt-share utilization clock-tree own-check-tests
+HOLD_FLOW_DIR ?= $(FLOW_DIR)
+HOLD_POWER    ?= build/signoff/full/power/instances.tsv
+
+.PHONY: own-checks scan-shift xcheck vt-share utilization clock-tree own-check-tests hold-buffers
 
 own-checks: scan-shift xcheck vt-share utilization clock-tree
 
@@ -285,6 +288,11 @@ clock-tree:
 
 own-check-tests:
 	python3 tests/own_checks/run.py --xcheck-run '$(XCHECK_RUN)' --pnr '$(PNR)'
+
+hold-buffers:
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/hold_buffers.py --flow $(HOLD_FLOW_DIR) --power $(HOLD_POWER) \
+	    --report $(CHECK_DIR)/hold_buffers.rpt
 
 # ----------------------------------------------------------------------------
 #  Sign-off

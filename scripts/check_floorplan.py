@@ -176,6 +176,29 @@ class Layout:
             for instance, pin in terminals:
                 self.net_of[(instance, pin)] = net
 
+    def driver(self, net):
+        for instance, pin in self.nets.get(net, []):
+            if instance == "PIN":
+                return ("PIN", pin)
+            master = self.components[instance][0]
+            if pin in ("Y", "QN", "GCLK", "H", "L") or master.startswith(("fakeregfile",)):
+                return (instance, pin)
+        return None
+
+    def clock_branch(self, instance):
+        """The clock gate nearest a register's clock pin, or the clock port if none."""
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            driver = None if net is None else self.driver(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN" or driver[1] == "GCLK":
+                return driver[1] if driver[0] == "PIN" else driver[0]
+            if driver[1] != "Y":
+                return None
+            net = self.net_of.get((driver[0], "A"))
+        return None
+
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -321,21 +344,12 @@ class Checker:
     def loads(self, net):
         return [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if instance != "PIN"]
 
-    def driver(self, net):
-        for instance, pin in self.layout.nets.get(net, []):
-            if instance == "PIN":
-                return ("PIN", pin)
-            master = self.layout.components[instance][0]
-            if pin in ("Y", "QN", "GCLK", "H", "L") or master.startswith(("fakeregfile",)):
-                return (instance, pin)
-        return None
-
     def clock_of(self, instance):
         net = self.layout.net_of.get((instance, "CLK"))
         for _ in range(64):
             if net is None:
                 return None
-            driver = self.driver(net)
+            driver = self.layout.driver(net)
             if driver is None:
                 return None
             if driver[0] == "PIN":
