@@ -828,6 +828,59 @@ um wide and 0.084 um long. ``make check-floorplan`` holds the placed layout to
 this table and ``make views-check`` holds the LEF abstract to it, each pin by
 edge, layer and position within one database unit (0.001 um).
 
+8.2 Scan chains
+---------------
+
+Every flip-flop is a scan flop, and the flops are stitched into eight chains
+after global placement (``flow/7_scan_stitch.tcl``): chains 0 to 6 on ``clk``
+and chain 7 on ``hclk``. A scan hop runs from one flop's QN straight to the
+next flop's SI, so its hold margin is the clock-to-output delay less the skew
+between the two flops. Flops behind one clock gate, or the ungated flops of
+one clock, form a clock branch, whose leaves the tree builder balances closely.
+Two different branches were clocked 15 to 36 ps apart at FF in the layout of
+run 14 (``runs/r07_hold_eco.rst``), more than a hop can take, so every such
+hop needed a hold buffer. The chains are therefore ordered by branch:
+
+- The scan flops of each clock are grouped by branch. The branch of a flop is
+  the driver of its clock pin before the tree is built: a clock gate, or the
+  clock port for an ungated flop.
+- The flops of a branch are walked up and down the core in bands of 10.8 um.
+- The branches follow one another, starting from the scan input of the
+  clock's first chain. Each next branch is the one whose walk starts nearest
+  to where the last one ended.
+- This order is cut into chains of equal length, so a branch is split only
+  where one chain ends and the next begins, and a chain crosses between
+  branches once fewer than the number of branches that it holds.
+- A chain that would end on a synchronizer's first stage ends on the nearest
+  other flop of the same branch instead.
+
+The order is set before the clock tree exists, so the clock arrivals are not
+known, and the direction of a crossing cannot be chosen from them. The hold
+repair buffers each crossing that needs it. ``clk`` has 109 branches (108
+clock gates and the ungated tree) and ``hclk`` 9, so the chains cross at least
+108 and 8 times. The chains are the following.
+
+.. table:: Scan chains
+
+   =====  =====  =====  ========  =========
+   Chain  Clock  Flops  Branches  Crossings
+   =====  =====  =====  ========  =========
+   0      clk    1903   28        27
+   1      clk    1904   44        43
+   2      clk    1903   34        33
+   3      clk    1904   1         0
+   4      clk    1903   1         0
+   5      clk    1904   1         0
+   6      clk    1904   6         5
+   7      hclk   596    9         8
+   =====  =====  =====  ========  =========
+
+``make check-floorplan`` holds the placed layout to this rule. Each chain must
+run on its clock, hold within two flops of its length above, and cross between
+branches no more often than the table gives. The chains of one clock may
+differ in length by two flops at most. A branch may hold more than one run
+only where one chain ends and the next begins.
+
 9. Budgets
 ==========
 

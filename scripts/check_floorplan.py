@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from pin_map import PinMapError, compare_pins, read_pin_map
+from pin_map import PinMapError, cells, compare_pins, read_pin_map, table_lines
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
@@ -18,6 +18,12 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # clock and buffer cells that a chain or a clock path passes through
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
+
+SCAN_TITLE = ".. table:: Scan chains"
+SCAN_HEADING = ["Chain", "Clock", "Flops", "Branches", "Crossings"]
+
+# largest difference in length between two chains of one clock, in flops
+LENGTH_SPREAD = 2
 
 # pin shape corner (x, y) turned by a DEF orientation
 ORIENTATIONS = {
@@ -198,6 +204,28 @@ class Layout:
                 return None
             net = self.net_of.get((driver[0], "A"))
         return None
+
+
+def read_scan_table(spec_path):
+    """Flops and crossings of each chain, from the specification's table."""
+    lines, borders = table_lines(spec_path, SCAN_TITLE, "scan chain")
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+    heading, _ = cells(lines[borders[0] + 1], spans)
+    if heading != SCAN_HEADING:
+        raise PinMapError(f"scan chain columns {heading}, expected {SCAN_HEADING}")
+    chains = {}
+    for index in range(borders[1] + 1, borders[2]):
+        line = lines[index]
+        if not line.strip():
+            continue
+        values, stray = cells(line, spans)
+        if stray or not all(values) or not all(value.isdigit() for value in values[:1] + values[2:]):
+            raise PinMapError(f"scan chain line {index + 1} does not fit the columns: {line.strip()!r}")
+        chain, clock, flops, branches, crossings = values
+        if chain in chains:
+            raise PinMapError(f"scan chain line {index + 1}: chain {chain} given twice")
+        chains[chain] = (clock, int(flops), int(branches), int(crossings))
+    return chains
 
 
 # ----------------------------------------------------------------------------
@@ -388,6 +416,7 @@ class Checker:
         if plain:
             self.fail(f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
         stitched = set()
+        orders = {}
         for chain, clock in zip(chains[0::2], chains[1::2]):
             net = self.layout.net_of.get(("PIN", f"scan_in[{chain}]"))
             order = []
@@ -410,11 +439,70 @@ class Checker:
             if re.fullmatch(pattern, last):
                 self.fail(f"chain {chain} ends on the synchronizer stage {last}")
             stitched.update(order)
-            self.note(f"chain {chain} on {clock}: {len(order)} flops")
+            orders[chain] = (clock, order)
         if len(chains) // 2 != 8:
             self.fail(f"{len(chains) // 2} chains, target 8")
         if stitched != flops:
             self.fail(f"{len(flops - stitched)} scan flops are in no chain")
+        self.check_chain_order(orders)
+
+    def check_chain_order(self, orders):
+        """Each clock branch in one run, lengths balanced, crossings as specified."""
+        try:
+            specified = read_scan_table(self.spec)
+        except (OSError, PinMapError) as error:
+            self.fail(f"scan chains: {error}")
+            specified = {}
+        if specified and set(specified) != set(orders):
+            self.fail(f"the scan chain table holds chains {sorted(specified)}, the layout {sorted(orders)}")
+
+        # a branch may leave one chain only at its end and go on at the start of the next
+        runs_of = {}
+        lengths_of = {}
+        sequence = {chain: index for index, chain in enumerate(orders)}
+        for chain, (clock, order) in orders.items():
+            branches = [self.layout.clock_branch(instance) for instance in order]
+            runs = [branch for index, branch in enumerate(branches) if index == 0 or branch != branches[index - 1]]
+            crossings = len(runs) - 1
+            lengths_of.setdefault(clock, []).append(len(order))
+            for position, branch in enumerate(runs):
+                runs_of.setdefault(branch, []).append((chain, position, len(runs)))
+            self.note(f"chain {chain} on {clock}: {len(order)} flops, {len(set(runs))} branches, "
+                      f"{crossings} crossings")
+
+            if chain not in specified:
+                continue
+            spec_clock, spec_flops, spec_branches, spec_crossings = specified[chain]
+            if spec_clock != clock:
+                self.fail(f"chain {chain} on {clock}, specified on {spec_clock}")
+            if abs(len(order) - spec_flops) > LENGTH_SPREAD:
+                self.fail(f"chain {chain} has {len(order)} flops, specified {spec_flops}")
+            if crossings > spec_crossings:
+                self.fail(f"chain {chain} crosses between clock branches {crossings} times, "
+                          f"specified at most {spec_crossings}")
+
+        split = []
+        for branch, places in sorted(runs_of.items(), key=lambda item: str(item[0])):
+            if len(places) == 1:
+                continue
+            inner = [chain for chain, position, count in places[1:-1] if count != 1]
+            broken = len({chain for chain, _, _ in places}) < len(places)
+            ends = places[0][1] == places[0][2] - 1 and places[-1][1] == 0
+            ends = ends and all(sequence[after[0]] == sequence[before[0]] + 1
+                                for before, after in zip(places, places[1:]))
+            if broken or inner or not ends:
+                names = ", ".join(sorted({str(chain) for chain, _, _ in places}))
+                split.append(f"clock branch {branch} is split into {len(places)} runs in chains {names}, "
+                             f"not only where one chain ends and the next begins")
+        for text in split[:10]:
+            self.fail(text)
+        if len(split) > 10:
+            self.fail(f"{len(split) - 10} more clock branches are split")
+
+        for clock, lengths in sorted(lengths_of.items()):
+            if max(lengths) - min(lengths) > LENGTH_SPREAD:
+                self.fail(f"the {clock} chains hold {min(lengths)} to {max(lengths)} flops, "
+                          f"more than {LENGTH_SPREAD} apart")
 
 
 def main():

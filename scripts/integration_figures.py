@@ -254,8 +254,10 @@ def read_lef_obstructions(path):
 
 def read_chains(path):
     chains = {}
-    for match in re.finditer(r"^Chain (\d+) on (\w+): (\d+) flops, last (\S+)$", read_text(path), re.M):
-        chains[int(match.group(1))] = (match.group(2), int(match.group(3)), match.group(4).replace("\\", ""))
+    pattern = r"^Chain (\d+) on (\w+): (\d+) flops, (\d+) branches, (\d+) crossings, last (\S+)$"
+    for match in re.finditer(pattern, read_text(path), re.M):
+        chains[int(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)), int(match.group(5)),
+                                       match.group(6).replace("\\", ""))
     if not chains:
         raise Failure("%s: no chain lines" % path)
     return chains
@@ -794,20 +796,21 @@ def chain_table(layout, chains, settings):
     if sorted(planned) != sorted(chains):
         raise Failure("chains in the stitch log %s differ from flow/settings.tcl %s" % (sorted(chains), sorted(planned)))
     scan_flops = sum(count for master, count in layout.masters.items() if master.startswith("SDF"))
-    stitched = sum(count for clock, count, last in chains.values())
+    stitched = sum(count for clock, count, branches, crossings, last in chains.values())
     if scan_flops != stitched:
         raise Failure("the final DEF holds %d scan flops, the chains %d" % (scan_flops, stitched))
     positions = {pin["name"]: pin["x"] for pin in layout.pins}
     rows = []
     for chain in sorted(chains):
-        clock, count, last = chains[chain]
+        clock, count, branches, crossings, last = chains[chain]
         if clock != planned[chain]:
             raise Failure("chain %d is on %s in the log and on %s in the settings" % (chain, clock, planned[chain]))
-        rows.append([chain, clock, count, um(positions["scan_in[%d]" % chain]), um(positions["scan_out[%d]" % chain]),
-                     last])
-    rows.append(["all", "", stitched, "", "", ""])
-    return table("Scan chains, with their pins on the south edge (x in um)",
-                 ["Chain", "Clock", "Flops", "scan_in", "scan_out", "Last flop"], rows)
+        rows.append([chain, clock, count, branches, crossings, um(positions["scan_in[%d]" % chain]),
+                     um(positions["scan_out[%d]" % chain]), last])
+    crossings = sum(chain[3] for chain in chains.values())
+    rows.append(["all", "", stitched, "", crossings, "", "", ""])
+    return table("Scan chains, with their clock branches and their pins on the south edge (x in um)",
+                 ["Chain", "Clock", "Flops", "Branches", "Crossings", "scan_in", "scan_out", "Last flop"], rows)
 
 
 def shift_table(timing, shift_periods):

@@ -46,11 +46,11 @@ def bit_order(text, edge, row):
     raise PinMapError(f"pin map line {row}: bit order {text!r} is neither a span nor a list")
 
 
-def table_lines(spec_path):
+def table_lines(spec_path, title=TITLE, what="pin map"):
     lines = open(spec_path).read().splitlines()
-    start = next((i for i, line in enumerate(lines) if line.strip().startswith(TITLE)), None)
+    start = next((i for i, line in enumerate(lines) if line.strip().startswith(title)), None)
     if start is None:
-        raise PinMapError(f"{spec_path} has no pin map table")
+        raise PinMapError(f"{spec_path} has no {what} table")
     borders = []
     for i in range(start + 1, len(lines)):
         if re.fullmatch(r"\s*=+(\s+=+)+\s*", lines[i]):
@@ -58,9 +58,9 @@ def table_lines(spec_path):
             if len(borders) == 3:
                 break
         elif not borders and lines[i].strip():
-            raise PinMapError(f"the pin map of {spec_path} is not a simple table")
+            raise PinMapError(f"the {what} of {spec_path} is not a simple table")
     if len(borders) < 3:
-        raise PinMapError(f"the pin map of {spec_path} is not a simple table")
+        raise PinMapError(f"the {what} of {spec_path} is not a simple table")
     return lines, borders
 
 

@@ -124,3 +124,65 @@ def test_sram_facing_away_fails(tmp_path):
     result = run_check(bad_def)
     assert result.returncode == 1
     assert "do not face each other" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+#  Scan chain order
+# ----------------------------------------------------------------------------
+
+def restitched_by_place(text, chain):
+    """The DEF with one chain stitched again by place alone, up and down bands of 10.8 um."""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from check_floorplan import Checker, Layout
+
+    layout = Layout(PLACED)
+    checker = Checker(layout, {}, {}, None)
+    members = []
+    net = layout.net_of[("PIN", f"scan_in[{chain}]")]
+    while True:
+        reached = checker.follow(net, f"scan_out[{chain}]")
+        if reached == "end":
+            break
+        assert reached is not None
+        members.append(reached)
+        net = layout.net_of[(reached, "QN")]
+
+    band = 10.8
+    def walk_key(name):
+        x, y, _ = layout.components[name][1]
+        row_band = int(y // band)
+        return (row_band, -x if row_band % 2 else x)
+    order = sorted(members, key=walk_key)
+    assert order != members
+
+    # every scan input and the scan output move to their new drivers
+    start, end = text.index("\nNETS "), text.index("\nEND NETS")
+    statements = text[start:end].split(";")
+    index_of = {statement.split()[1]: i for i, statement in enumerate(statements) if statement.strip().startswith("-")}
+    def move(terminal, old_net, new_net):
+        old, new = index_of[old_net], index_of[new_net]
+        assert terminal in statements[old]
+        statements[old] = statements[old].replace(terminal, "", 1)
+        name = new_net
+        statements[new] = statements[new].replace(f"- {name} ", f"- {name} {terminal} ", 1)
+
+    driver = layout.net_of[("PIN", f"scan_in[{chain}]")]
+    for instance in order:
+        move(f"( {instance} SI )", layout.net_of[(instance, "SI")], driver)
+        driver = layout.net_of[(instance, "QN")]
+    move(f"( PIN scan_out[{chain}] )", layout.net_of[("PIN", f"scan_out[{chain}]")], driver)
+    return text[:start] + ";".join(statements) + text[end:]
+
+
+def test_placed_chains_follow_the_branch_order():
+    result = run_check(PLACED)
+    assert re.search(r"^chain 1 on clk: \d+ flops, \d+ branches, \d+ crossings$", result.stdout, re.M)
+    assert "crosses between clock branches" not in result.stdout
+
+
+def test_chain_stitched_by_place_alone_fails(tmp_path):
+    # chain 1 holds many branches, which a walk by place interleaves
+    output = check_bad(tmp_path, "by_place.def", restitched_by_place(placed_text(), 1))
+    assert re.search(r"FAIL chain 1 crosses between clock branches \d+ times, specified at most \d+", output)
+    assert "not only where one chain ends and the next begins" in output
+    assert "FAIL chain 0 " not in output
