@@ -19,7 +19,8 @@ CHECK_DIR  := build/check
 
 include tools/tools.mk
 
-.PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures check-floorplan early \
+.PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures scan-picture \
+        congestion-picture check-floorplan early \
         equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
@@ -129,6 +130,27 @@ $(FLOW_DIR)/reports/edge_west.png: $(FLOW_DIR)/8_detail_place.odb flow/edge_pict
 	    > $(FLOW_DIR)/edge_picture.log 2>&1
 	python3 flow/palette_png.py $(FLOW_DIR)/reports/edge_west_full.png $@
 	python3 flow/palette_png.py $(FLOW_DIR)/reports/edge_east_full.png $(FLOW_DIR)/reports/edge_east.png
+
+# The scan flops in the color of their chain, drawn from any placed DEF, so
+# the target builds nothing. The full picture and the log stay in the reports.
+SCAN_DEF     ?= $(FLOW_DIR)/8_detail_place.def
+SCAN_PICTURE ?= $(FLOW_DIR)/reports/scan_chains.png
+SCAN_NAME    := $(FLOW_DIR)/reports/$(basename $(notdir $(SCAN_PICTURE)))
+
+scan-picture:
+	SCAN_DEF=$(SCAN_DEF) SCAN_IMAGE=$(SCAN_NAME)_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit flow/scan_picture.tcl 2>&1 | tee $(SCAN_NAME).log
+	python3 flow/palette_png.py $(SCAN_NAME)_full.png $(SCAN_PICTURE)
+
+# The gcell edges over capacity after global routing, from any run's report
+# and the DEF beside it
+CONGESTION_REPORT  ?= $(FLOW_DIR)/reports/congestion.rpt
+CONGESTION_DEF     ?= $(FLOW_DIR)/10_global_route.def
+CONGESTION_PICTURE ?= $(FLOW_DIR)/reports/congestion.png
+
+congestion-picture:
+	python3 flow/congestion_picture.py --report $(CONGESTION_REPORT) --def $(CONGESTION_DEF) \
+	    --lef $(GDS_LEFS) --output $(CONGESTION_PICTURE)
 
 # The finish stage writes final.odb, final.def, final.v and final.spef.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/11_hold_eco.odb \
