@@ -696,8 +696,8 @@ sit on the lane pipelines, the register file's registers and the idle units.
 The fabric tree is local to the AHB slave.
 
 The placement after the clock tree stage is shown below. It is drawn by ``make
-floorplan-picture`` from the clock tree stage of run 18, the layout of commit
-f167a7e with the pin map of section 8.1.
+floorplan-picture`` from the clock tree stage of run 20, the layout of commit
+011aa6e with the pin map of section 8.1 and the chains of section 8.2.
 
 .. figure:: images/floorplan.png
    :alt: Placement after the clock tree stage, with each unit in its own color

@@ -199,7 +199,11 @@ below.
 
 The checks that the sign-off command does not make are short scripts under
 scripts/. Each fails on a missing or unreadable input, and each was seen to
-fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
+fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``, or, for
+``check_floorplan.py`` and ``hold_buffers.py``, by ``tests/test_check_floorplan.py``
+and ``tests/test_hold_buffers.py``. The floorplan check fails on a chain of the
+placed layout stitched again by place alone, and it failed on the chains of
+release 1.1.
 
 .. table:: Own checks
 
@@ -207,7 +211,8 @@ fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
    Script                        Check
    ============================  ================================================================
    ``check_floorplan.py``        Outline, starting utilization, keep-outs, pin map, SRAM row and
-                                 orientation, scan chains, routing layers (CI)
+                                 orientation, scan chains and their order by clock branch
+                                 (section 8.2 of the specification), routing layers (CI)
    ``scan_shift.py``             A pattern pushed through every chain of a netlist with
                                  ``scan_en`` high arrives intact at ``scan_out``
    ``xcheck.py``                 No control output is unknown after both resets, four-state
@@ -215,6 +220,10 @@ fail on a bad input made by ``tests/own_checks/make_bad_inputs.py``.
    ``utilization.py``            Die aspect 1.5 and utilization
    ``clock_tree.tcl``            Core clock insertion delay at most 350 ps and skew at most
                                  80 ps at SS over every register and SRAM clock pin
+   ``hold_buffers.py``           Hold buffers of a finished layout by the stage that added them
+                                 and the endpoint that they serve, with cell area and power
+                                 (``make hold-buffers``, a measurement, not run by ``make
+                                 signoff``)
    ============================  ================================================================
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -223,10 +232,10 @@ There is one level, so flat timing across a hierarchy does not apply.
 =================
 
 Each check of the sign-off command may add a note on what it left out or
-estimated. The notes of run 18, ``signoff run --record`` on the build of
-commit f167a7e, are listed below with what each means for this block.
+estimated. The notes of run 20, ``signoff run --record`` on the build of
+commit 011aa6e, are listed below with what each means for this block.
 
-.. table:: Notes of the sign-off report, run 18
+.. table:: Notes of the sign-off report, run 20
 
    ============  ====================================================  ==========================================================
    Check         Note                                                  Meaning for this block
@@ -252,7 +261,7 @@ commit f167a7e, are listed below with what each means for this block.
    equiv, rtl    Compared only with ``scan_en`` = 0, outputs           The scan path is not proved. The own check
                  ``scan_out[0]`` to ``scan_out[7]`` not compared       ``scan_shift.py`` shifts a pattern through all eight
                                                                        chains of the final netlist.
-   rtl           Not a full proof: 26 of 43,446 compare points rest    The clip slots' ``held_inside`` and ``held_outside``
+   rtl           Not a full proof: 27 of 43,446 compare points rest    The clip slots' ``held_inside`` and ``held_outside``
                  on 20,000 random cycles                               registers are matched by simulation only in this check.
                                                                        The project's equivalence job proves the placed netlist
                                                                        equal to the RTL with those registers included, with the
@@ -266,7 +275,7 @@ commit f167a7e, are listed below with what each means for this block.
    drc           The deck ran on 56 of the die's 280 windows           A fifth of the die was checked by the deck in this run. The
                                                                        router's own check of the filled layout covers the whole
                                                                        die and found no violation.
-   drc           75,631 markers in 15 rules that stock blocks break    These rules are broken by the kit's own cells and are not
+   drc           74,057 markers in 15 rules that stock blocks break    These rules are broken by the kit's own cells and are not
                  too, not judged                                       judged.
    electrical    Neither Liberty nor the SDC limits fanout             Fanout is not judged. The largest data fanout on the five
                                                                        worst setup paths of each clock group is 24.
@@ -274,11 +283,11 @@ commit f167a7e, are listed below with what each means for this block.
                                                                        derate in the SDC, and none is among the worst setup or
                                                                        hold paths.
    corners       One set of RC rules serves the slow and the fast      Hold at FF is judged with nominal wires, not minimum ones.
-                 corner                                                The hold margin at FF (run 18: +13.4 ps beyond the 8 ps
+                 corner                                                The hold margin at FF (run 20: +10.5 ps beyond the 8 ps
                                                                        uncertainty) has to cover that.
-   power         Activity from a run without cell delays, glitch       The 79.40 mW of run 18 leaves out glitches in the FMA
+   power         Activity from a run without cell delays, glitch       The 79.23 mW of run 20 leaves out glitches in the FMA
                  power left out                                        lanes and the reciprocal.
-   power, ir     SRAM power is only what Liberty and the limit's       The SRAM power, 60.67 mW of the 79.40 mW, and the IR drop
+   power, ir     SRAM power is only what Liberty and the limit's       The SRAM power, 60.67 mW of the 79.23 mW, and the IR drop
                  ``macro_mw`` state, so power and IR drop are          are estimates. The limit's figure is added to each
                  estimates                                             SRAM view's own, so they are pessimistic.
    routing       Nets with a non-default rule held to the LEF's        The clock trunk's double spacing is not checked, only the

@@ -10,7 +10,7 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
-``runs/signoff.csv`` holds the figures of run 18, as written by ``signoff
+``runs/signoff.csv`` holds the figures of run 20, as written by ``signoff
 run signoff/pevensey_clip.toml --record`` on its build; the sign-off command
 compares later runs with it.
 
@@ -57,4 +57,6 @@ compares later runs with it.
                                                                                capacity      deck 0
    19   de7ae5a   sign-off,           70,966    +33.9      0.0       +13.4 FF  as run 18     router 0,       14,946  `r10_release.rst`
                   release bars                                                               deck 0
+   20   011aa6e   sign-off, record    70,966    +54.1      0.0       +10.5 FF  none at raw   router 0,       14,762  `r11_scan_order.rst`
+                                                                               capacity      deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -1,16 +1,16 @@
 name,figure,value
 pevensey_clip,bench_clip_one_plane_cycles,59
 pevensey_clip,bench_strip_cycles_per_triangle,3
-pevensey_clip,cell_area_um2,12277.5
+pevensey_clip,cell_area_um2,12093.8
 pevensey_clip,core_area_um2,24329.7
 pevensey_clip,die_area_um2,25725.4
 pevensey_clip,excepted_endpoints,1508
 pevensey_clip,exceptions,14
-pevensey_clip,hold_slack_ns,0.01342
+pevensey_clip,hold_slack_ns,0.010494
 pevensey_clip,max_delays_ns,1.176
 pevensey_clip,period_ns,1.176
-pevensey_clip,power_mw,79.402
-pevensey_clip,setup_slack_ns,0.033943
+pevensey_clip,power_mw,79.2339
+pevensey_clip,setup_slack_ns,0.054124
 pevensey_clip,synth_cells,70966
 pevensey_clip,timed_endpoints,57952
-pevensey_clip,wire_length_um,757509
+pevensey_clip,wire_length_um,738652
