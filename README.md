@@ -8,55 +8,61 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
-![Routed layout of release 1.1, run 19](doc/images/routed.png)
+![Routed layout of run 20](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 19 (`runs/r10_release.rst`), a clean `make
-signoff` of commit de7ae5a, release 1.1, from a fresh clone: the sign-off
-command's report and the project's own checks on the final layout. It ended
-`SIGNOFF PASS pevensey_clip: 29 passed`, with the lock, the die-area goal and
-the record compared, and every own check passed. It rebuilt exactly the
-layout of run 18 (`runs/r09_pin_map.rst`), the first with every signal pin
-placed from the pin map of doc/spec.rst (section 8.1), whose record it was
-compared with.
+The figures come from run 20 (`runs/r11_scan_order.rst`), the layout of
+commit 011aa6e, whose scan chains are ordered by clock branch: `signoff run
+signoff/pevensey_clip.toml --record` on its build and the project's own
+checks. It ended `SIGNOFF PASS pevensey_clip: 28 passed`, with the lock and
+the die-area goal compared and the record written, and every own check
+passed. The release figures are in the table of releases below.
 
-| Target | Limit | Measured (run 19, de7ae5a) | Status |
+| Target | Limit | Measured (run 20, 011aa6e) | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns | +33.9 ps (func), +818 ps (shift) | met |
-| Hold, every corner | 0 ps beyond 8 ps uncertainty | +13.4 ps at FF, +21.7 TT, +32.2 SS | met |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +54.1 ps (func), +767.3 ps (shift) | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty | +10.5 ps at FF, +18.4 TT, +29.0 SS | met |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 59 | met |
-| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473 in the placed layout and the LEF abstract (make check-floorplan and make views-check on the layout of run 18) | met |
+| Hold buffers (release 1.2) | at most 2,142, half of release 1.1's 4,284 | 1,908, of which 19 on scan hops across clock branches | met |
+| Power, bench workload (estimate) | none | 79.23 mW (79.40 in release 1.1), hold buffers 0.13 mW | measured |
+| Scan chains by clock branch (doc/spec.rst, section 8.2) | 8 chains, 116 crossings | 8 chains, 116 crossings, lengths 1,903 to 1,904 and 596 | met |
+| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473 in the placed layout and the LEF abstract | met |
 | Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
-| Start and final utilization | 53% at the floorplan | 52.7%, 61.8% final | met |
-| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.9 ps, 46.5 ps | met |
-| SLVT share of cells | at most 28% | 3.7% | met |
+| Start and final utilization | 53% at the floorplan | 52.7%, 61.1% final | met |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 285.9 ps, 35.0 ps | met |
+| SLVT share of cells | at most 28% | 3.6% | met |
 | Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
 | Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
 | Routing, DRC, LVS | no violation | 0, 0 judged, clean | met |
 | Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
 | Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
 | Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also under the release bars | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
-paths, power of 79.40 mW, of which 60.67 mW in the SRAMs, and the IR drop) is
-an estimate. The IR drop takes the limit's SRAM power added to each SRAM
-view's own 4.6 to 4.7 mW, more than the 1.0 to 1.5 mW that the specification
-takes, so it is pessimistic. The planned size is the synthesized count at two
-lanes; doc/spec.rst (sections 1, 7.3 and 8) keeps the first estimate beside
-it, gives each unit's count and derives the frozen outline from the netlist.
+paths, power, of which 60.67 mW in the SRAMs, and the IR drop) is an
+estimate. The IR drop takes the limit's SRAM power added to each SRAM view's
+own 4.6 to 4.7 mW, more than the 1.0 to 1.5 mW that the specification takes,
+so it is pessimistic. The planned size is the synthesized count at two lanes;
+doc/spec.rst (sections 1, 7.3 and 8) keeps the first estimate beside it,
+gives each unit's count and derives the frozen outline from the netlist. The
+hold buffers are counted by `make hold-buffers`, with their power from the
+sign-off power table.
 
 ## Closed and open
 
-Closed: the fixed pin map for the abutting neighbors, placed by the flow and
-held to the specification in the placed layout and the LEF abstract
-(`runs/r09_pin_map.rst`); timing in both modes at every corner, with the hold
-margin at FF +13.4 ps after a hold repair on the routed block's extracted
-wires (`runs/r07_hold_eco.rst`); the throughput figures; the outline and
-utilization; routing, DRC and LVS; power and IR drop within their limits;
-coverage and mutants; the hand-off views and their read-back.
+Closed: the scan chains ordered by clock branch, which cut the hold buffers
+from 4,284 to 1,908 and the crossings between clock branches from 4,743 to
+116, held to the specification by the floorplan check in CI
+(`runs/r11_scan_order.rst`); the fixed pin map for the abutting neighbors,
+placed by the flow and held to the specification in the placed layout and
+the LEF abstract (`runs/r09_pin_map.rst`); timing in both modes at every
+corner, with the hold margin at FF +10.5 ps after a hold repair on the routed
+block's extracted wires (`runs/r07_hold_eco.rst`); the throughput figures;
+the outline and utilization; routing, DRC and LVS; power and IR drop within
+their limits; coverage and mutants; the hand-off views and their read-back.
 
 Open:
 
@@ -66,15 +72,22 @@ Open:
 - The RTL changed after the freeze at d20e9ea, for the review fixes R18 to
   R20 (doc/design_review.rst), inside the frozen outline.
 - `scan_en` is held by case analysis in both modes, so its switching is not
-  timed. Timed with the case lifted, its hold slack is -48.8 ps at SS and
-  -34.0 ps at FF in run 18 (-28.9 and -22.3 ps in release 1.0), so the chip
-  must switch it with the clocks stopped or between active edges
-  (doc/integration.rst, section 6.3).
+  timed. Timed with the case lifted, its hold slack is -57.8 ps at SS and
+  -38.4 ps at FF in run 20 (-48.8 and -34.0 ps in release 1.1, -28.9 and
+  -22.3 ps in release 1.0), at a register file flop that takes the enable
+  straight from the pin's net, so the chip must switch it with the clocks
+  stopped or between active edges (doc/integration.rst, section 6.3;
+  `runs/r11_scan_order.rst`, section 5, gives the terms of each release).
+- The scan chains' hops are 21% longer than in release 1.1 (57,392 against
+  47,371 um), and after the global route's repairs 18% more gcell edges are
+  over their adjusted capacity, over the execution core, all with free
+  tracks. The walk inside a clock branch was not shortened. The 116 crossings
+  were placed before the clock tree, without the clock arrivals.
 - The sign-off DRC deck runs on 56 of the die's 280 windows. A second draw of
   56 windows (`--seed 2`) also found no judged marker; the overlap of the two
   draws was not measured. The router's own check of the filled layout covers
   the whole die and found no violation.
-- The sign-off `rtl` check matches 26 of 43,446 compare points (the clip
+- The sign-off `rtl` check matches 27 of 43,446 compare points (the clip
   slots' inside and outside flags) by 20,000 random cycles, not by proof. The
   project's equivalence job proves the placed netlist equal to the RTL, but
   leaves free the values that the clip engine reads past the end of an array
@@ -85,11 +98,12 @@ Open:
 - The far and guard-band comparison of `pc_clip_outcodes` repeats that of
   `pc_vertex_classify` in a two-stage form.
 - The timing models leave out the exceptions given with `-through` or `-to`;
-  doc/integration.rst (section 7.3) says what the chip must add. The models
-  are 16 to 32 ps pessimistic for hold on the `hrdata` outputs and 16.5 ps off
-  on `scan_out[2]` at SS, for reasons not found, and the flow reads register
-  file read port 0 about 21 ps tighter than an OpenROAD session on the same
-  wires (runs/r06_views.rst).
+  doc/integration.rst (section 7.3) says what the chip must add. In the
+  read-back of run 20 the models are up to 30.9 ps (SS) and 15.6 ps (FF)
+  pessimistic for hold on the `hrdata` outputs and up to 17.8 ps off for
+  setup at SS (`hrdata[14]`), for reasons not found, and the flow reads the
+  register file's read ports 18.6 to 35.8 ps tighter than the sign-off
+  command (runs/r06_views.rst, `make views-check`).
 - The power-up run from random flip-flop and SRAM states runs in CI, not in
   the sign-off bench, whose simulator chooses its own start values.
 - The first transfer after each reset (doc/integration.rst, section 5.3) was
@@ -112,24 +126,26 @@ tables again from a new build.
 
 ## Releases
 
-Release 1.1 fixes every signal pin by the pin map of doc/spec.rst (section
-8.1), which the abutting neighbors can design against, and which a later
-release changes only with a new map in the specification. The flow places
-each pin from the map, and the floorplan check and the LEF pin check hold the
-layout to it. The port buffers and the inverters behind `tri_data` now stand
-beside their pins, inside the regions of their units. The RTL, the outline and
-the limits are those of release 1.0. Release 1.1 is commit de7ae5a (tag
-v1.1). Run 19 built it from a fresh clone with `make signoff` (`SIGNOFF PASS
-pevensey_clip: 29 passed`, every own check passed), and `signoff run
-signoff/pevensey_clip.toml --release` then passed every release bar on that
-build (`runs/r10_release.rst`). The figures above are that run's. CI passed at
-the same commit in 1,006 s. The open items listed above stand in release 1.1.
-The commits after it add only the run record, a clean-up of the picture
-scripts and this paragraph.
+A release is a commit of main, rebuilt from a fresh clone by `make signoff`
+and then judged by `signoff run signoff/pevensey_clip.toml --release` on that
+build. Releases are named by commit, since a fresh clone carries no tags.
 
-Release 1.0 stays at its tag, v1.0 (commit 09ad5f3), with the figures of run
-17 (`runs/r08_release.rst`): setup +42.0 ps and hold +13.8 ps at FF, with the
-pins where the pin placer put them.
+| Release | Commit | Run | Setup at SS | Hold at FF | Hold buffers | Power (estimate) | Change |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 09ad5f3 | 17 (`runs/r08_release.rst`) | +42.0 ps | +13.8 ps | 4,072 | 79.38 mW | First sign-off |
+| 1.1 | de7ae5a | 19 (`runs/r10_release.rst`) | +33.9 ps | +13.4 ps | 4,284 | 79.40 mW | Fixed pin map |
+
+Release 1.2 orders the scan chains by clock branch (doc/spec.rst, section
+8.2): the flops behind each clock gate stand together in a chain, so the
+chains cross between branches 116 times instead of 4,743, and the hold repair
+no longer buffers nearly every scan hop. The hold buffers fall from 4,284 to
+1,908, their power from 0.18 to 0.13 mW (estimates), and setup at SS rises to
++54.1 ps, while hold at FF falls to +10.5 ps. The floorplan check in CI holds
+the chains to the specification, and `make hold-buffers` classes the hold
+buffers of any finished layout. The RTL, the outline, the pin map and the
+limits are those of release 1.1, and the testbench is now held equal to its
+locked copy as well. Its commit and sign-off run are added to the table once
+that run has passed.
 
 ## Use
 
@@ -148,9 +164,12 @@ rebuilds everything from a clean checkout to GDS and the hand-off views, and
 runs the full sign-off and the project's own checks (about 52 minutes with
 THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
 `make floorplan-picture` draws the units, SRAMs and clock trunk after the
-clock tree (doc/images/floorplan.png), and `make edge-pictures` the port
+clock tree (doc/images/floorplan.png), `make edge-pictures` the port
 cells beside the west and east pins (doc/images/edge_west.png and
-edge_east.png). `make` alone builds the placed design,
+edge_east.png), `make scan-picture` the scan flops by chain and `make
+congestion-picture` the global route's congestion. `make hold-buffers`
+classes the hold buffers of a finished layout by stage and endpoint, with
+their area and their power from the sign-off report. `make` alone builds the placed design,
 its picture and the floorplan check.
 
 The project needs the installed `signoff` command, the ASAP7 platform under
