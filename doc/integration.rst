@@ -18,10 +18,11 @@ doc/spec.rst and doc/interface.rst. These notes give what the chip needs to
 place, supply, clock, constrain and test the block.
 
 Unless a section names another source, the figures of these notes come from
-run 18, the layout of commit f167a7e, which places every signal pin from the
-pin map of release 1.1 and carries the hold repair on extracted wires
-(runs/index.rst, runs/r09_pin_map.rst, runs/r07_hold_eco.rst). Run 18 was
-judged by ``signoff run --record`` and the project's own checks on its build.
+run 20, the layout of commit 011aa6e, which places every signal pin from the
+pin map of release 1.1, orders the scan chains by clock branch and carries the
+hold repair on extracted wires (runs/index.rst, runs/r11_scan_order.rst,
+runs/r09_pin_map.rst, runs/r07_hold_eco.rst). Run 20 was judged by ``signoff
+run --record`` and the project's own checks on its build.
 ``scripts/integration_figures.py`` collects their tables from the final DEF,
 the LEF abstract and timing models of ``make views``, the flow's reports, the
 sign-off report and the reports of ``scripts/integration_timing.tcl``, and
@@ -173,7 +174,7 @@ shape of its net in the DEF and in the LEF. M1 and M2 rails follow the cell
 rows every 0.54 um and reach the M9 straps through via stacks. The M9 pitch
 puts a VDD and a VSS strap over every SRAM, whose width is 8.36 um, and each
 strap joins every M4 supply stripe of the SRAM that it crosses by a stack of
-its own. The straps of run 18 are these.
+its own. The straps of run 20 are these.
 
 ..  figures straps
 
@@ -248,7 +249,7 @@ stay within the rest.
 ------------------
 
 The sign-off command computes the static drop at SS on the power of the
-bench's strip workload. The figures of run 18 follow.
+bench's strip workload. The figures of run 20 follow.
 
 ..  figures ir
 
@@ -278,7 +279,7 @@ ones. The power that the drop rests on is given below.
    fakeregfile_128x64  7      4.71 to 4.74  1.5    6.21 to 6.24
    fakeregfile_64x64   3      4.70 to 4.70  1.0    5.70 to 5.70
    all SRAMs           10     47.17         13.5   60.67
-   block                                           79.40
+   block                                           79.23
    ==================  =====  ============  =====  ============
 
 3. Clocks
@@ -292,7 +293,7 @@ are built first, so that the rest of the tree is balanced against their delay.
 The fabric tree is local to the AHB slave in the north-west corner.
 
 The arrivals below are the late arrival of the rising edge at each clock pin,
-propagated from the clock pin on the extracted wires of run 18, with the 5%
+propagated from the clock pin on the extracted wires of run 20, with the 5%
 derates, in mode ``func``. The port registers are those that a port path
 starts or ends at, found from the fan-out of the input ports and the fan-in of
 the output ports, so the core reset synchronizer, which gates ``idx_ready``
@@ -308,22 +309,22 @@ every register and SRAM clock pin.
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
    Clock  Clock pins                         Count  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
-   clk    Vertex port registers              148    249.5   259.9    263.0   13.5     170.7   181.8    185.0   14.3
-   clk    Index port registers               35     251.8   254.4    256.4   4.7      170.8   173.4    175.7   5.0
-   clk    Setup port registers               196    249.1   250.9    256.4   7.3      171.1   173.3    175.7   4.6
-   clk    All port registers                 378    249.1   254.7    263.0   13.9     170.7   176.7    185.0   14.3
-   clk    Register file                      1024   251.6   261.9    270.9   19.3     167.4   178.1    186.0   18.6
-   clk    FMA lanes                          1368   255.6   266.2    289.9   34.3     172.4   183.7    203.2   30.8
-   clk    Every register and SRAM clock pin  13345  243.5   257.2    289.9   46.4     165.4   176.4    203.2   37.8
-   hclk   AHB port registers                 395    137.0   138.5    139.8   2.8      86.1    88.1     91.8    5.7
-   hclk   Every register                     596    136.6   138.4    139.8   3.2      86.1    87.9     91.8    5.7
+   clk    Vertex port registers              148    255.2   261.0    263.1   7.9      175.9   179.2    180.9   5.0
+   clk    Index port registers               35     256.1   258.1    259.6   3.5      174.6   176.6    178.0   3.5
+   clk    Setup port registers               196    255.9   258.2    263.3   7.4      176.3   178.1    181.3   4.9
+   clk    All port registers                 378    255.2   259.3    263.3   8.1      174.6   178.4    181.3   6.7
+   clk    Register file                      1024   262.0   273.3    285.1   23.1     176.0   185.3    198.2   22.3
+   clk    FMA lanes                          1368   260.0   272.6    285.6   25.6     176.3   184.8    195.4   19.1
+   clk    Every register and SRAM clock pin  13345  250.9   263.7    285.8   34.9     171.2   179.8    199.9   28.7
+   hclk   AHB port registers                 395    122.8   125.4    130.2   7.4      78.6    81.4     84.1    5.5
+   hclk   Every register                     596    121.3   124.5    130.2   8.9      77.5    80.5     84.1    6.6
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
 
 The port budgets count from the mean arrival over all registers of a clock
 (section 4.1), so what a neighbor must match is the distance of the block's
 port registers from that mean. The sign-off command requires the arrival at
 every port register to lie within 5% of its clock's period of that mean. The
-sign-off timing of run 18 gives the figures below.
+sign-off timing of run 20 gives the figures below.
 
 ..  figures port_skew
 
@@ -332,10 +333,10 @@ sign-off timing of run 18 gives the figures below.
    ======  =====  =========  =====  ========  =====  ============================================  ===========
    Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                             Its arrival
    ======  =====  =========  =====  ========  =====  ============================================  ===========
-   SS      clk    392        241.8  15.0      58.8   u_exec.u_recip.e1_square[6]$_DFF_P_/CLK       256.8
-   SS      hclk   395        128.3  1.7       125.0  u_ahb.g_viewport[2].value[10]$_SDFF_PP0_/CLK  130.0
-   FF      clk    392        167.0  20.0      58.8   u_exec.u_recip.e1_square[6]$_DFF_P_/CLK       187.1
-   FF      hclk   395        82.1   3.9       125.0  u_ahb.data_index[0]$_SDFF_PP0_/CLK            86.0
+   SS      clk    392        248.8  20.2      58.8   u_exec.u_regfile.storage[281]$_DFF_P_/CLK     269.0
+   SS      hclk   395        115.4  5.4       125.0  u_ahb.g_viewport[1].value[0]$_SDFF_PP0_/CLK   120.7
+   FF      clk    392        170.8  16.2      58.8   u_exec.u_regfile.storage[281]$_DFF_P_/CLK     187.0
+   FF      hclk   395        75.0   3.4       125.0  u_ahb.g_viewport[1].value[25]$_SDFF_PP0_/CLK  78.5
    ======  =====  =========  =====  ========  =====  ============================================  ===========
 
 4. Port timing
@@ -354,18 +355,18 @@ input budget of 470 ps thus means that the data reaches the pin at most 470
 ps after the clock edge reaches the block's registers, on average. The
 minimum delays are 0, so every input holds its data until the block's
 registers have been clocked. The mean arrivals and the reference registers in
-the sign-off timing of run 18 are these.
+the sign-off timing of run 20 are these.
 
 ..  figures references
 
 .. table:: Mean clock arrival at the registers in the sign-off timing of mode func (midway between early and late, ps), and the register whose arrival is nearest to it
 
-   =====  =======  ==================================================  =======  ============================================
-   Clock  SS mean  SS reference pin                                    FF mean  FF reference pin
-   =====  =======  ==================================================  =======  ============================================
-   clk    241.8    u_vertex.bundle_lane_ops[253]$_DFFE_PP_/CLK         167.0    u_vertex.entry_screen_x[0][11]$_DFFE_PP_/CLK
-   hclk   128.3    u_ahb.u_snapshot_receive.counters[132]$_DFF_P_/CLK  82.1     u_ahb.g_viewport[1].value[14]$_SDFF_PP0_/CLK
-   =====  =======  ==================================================  =======  ============================================
+   =====  =======  =================================================  =======  ==================================================
+   Clock  SS mean  SS reference pin                                   FF mean  FF reference pin
+   =====  =======  =================================================  =======  ==================================================
+   clk    248.8    u_vertex.retire_pointer[0]$_DFFE_PP_/CLK           170.8    u_assembler.buffer[1][140]$_DFFE_PP_/CLK
+   hclk   115.4    u_ahb.u_snapshot_receive.counters[18]$_DFF_P_/CLK  75.0     u_ahb.u_snapshot_receive.counters[104]$_DFF_P_/CLK
+   =====  =======  =================================================  =======  ==================================================
 
 The SDC also takes the drivers, loads, uncertainty and derates below, which
 the limits fix.
@@ -387,7 +388,7 @@ the limits fix.
 ---------
 
 The table below gives the budget of each port group in mode ``func`` and its
-worst setup and hold slack at SS and FF on the extracted wires of run 18, from
+worst setup and hold slack at SS and FF on the extracted wires of run 20, from
 ``integration_timing.tcl``. The scan ports keep the budgets of their clock's
 neighbors in mode ``func``, so that the chain ends stay timed there. ``rst_n``
 is bounded by a maximum delay and has no hold check (section 7).
@@ -399,19 +400,19 @@ is bounded by a maximum delay and has no hold check (section 7).
    ========================  =====  ==============  ========  ========  ========  ========
    Ports                     Clock  Budget          SS setup  SS hold   FF setup  FF hold
    ========================  =====  ==============  ========  ========  ========  ========
-   vtx_valid, vtx_data       clk    input 470       +140.5    +84.1     +402.6    +20.0
-   vtx_ready                 clk    output 530      +316.0    +253.1    +470.6    +113.8
-   idx_valid, idx_data       clk    input 470       +430.3    +57.3     +544.0    +21.9
-   idx_ready                 clk    output 530      +316.6    +213.0    +475.0    +101.7
-   tri_ready                 clk    input 470       +255.5    +63.3     +458.1    +21.1
-   tri_valid, tri_data       clk    output 530      +225.7    +106.6    +386.3    +47.7
-   AHB inputs, hresetn       hclk   input 1250      +747.5    +45.0     +1001.2   +17.6
-   hreadyout, hresp, hrdata  hclk   output 1250     +533.8    +124.6    +885.4    +59.6
-   rst_n                     clk    max delay 1176  +820.0    no check  +944.4    no check
-   scan_in[0] to [6]         clk    input 470       +374.5    +90.5     +538.6    +24.8
-   scan_out[0] to [6]        clk    output 530      +292.3    +189.0    +455.1    +87.7
-   scan_in[7]                hclk   input 1250      +1028.9   +63.0     +1126.1   +29.6
-   scan_out[7]               hclk   output 1250     +960.3    +213.0    +1086.6   +101.6
+   vtx_valid, vtx_data       clk    input 470       +144.5    +86.7     +395.4    +24.2
+   vtx_ready                 clk    output 530      +330.1    +238.8    +477.2    +108.4
+   idx_valid, idx_data       clk    input 470       +408.7    +79.9     +536.5    +28.7
+   idx_ready                 clk    output 530      +184.9    +236.3    +379.2    +110.5
+   tri_ready                 clk    input 470       +219.9    +105.0    +440.3    +38.8
+   tri_valid, tri_data       clk    output 530      +243.8    +103.9    +406.4    +48.6
+   AHB inputs, hresetn       hclk   input 1250      +751.1    +61.3     +1002.4   +25.6
+   hreadyout, hresp, hrdata  hclk   output 1250     +645.5    +126.8    +910.4    +61.0
+   rst_n                     clk    max delay 1176  +822.4    no check  +946.0    no check
+   scan_in[0] to [6]         clk    input 470       +326.6    +98.1     +488.0    +37.8
+   scan_out[0] to [6]        clk    output 530      +216.6    +167.2    +409.0    +77.1
+   scan_in[7]                hclk   input 1250      +1015.8   +86.7     +1119.8   +37.7
+   scan_out[7]               hclk   output 1250     +887.9    +274.2    +1064.0   +124.0
    ========================  =====  ==============  ========  ========  ========  ========
 
 The worst setup path of each group at SS runs between the points below.
@@ -420,23 +421,23 @@ The worst setup path of each group at SS runs between the points below.
 
 .. table:: Worst setup path of each port group at SS
 
-   ========================  ==========  ===================================================  =============================================
-   Ports                     Slack (ps)  From                                                 To
-   ========================  ==========  ===================================================  =============================================
-   vtx_valid, vtx_data       +140.5      vtx_valid                                            u_vertex.input_data[33]$_DFFE_PP_/D
-   vtx_ready                 +316.0      u_vertex.vtx_ready$_DFF_P_/QN                        vtx_ready
-   idx_valid, idx_data       +430.3      idx_data[22]                                         u_assembler.port_data[22]$_DFF_P_/D
-   idx_ready                 +316.6      u_assembler.ready_register$_DFF_P_/QN                idx_ready
-   tri_ready                 +255.5      tri_ready                                            u_order.out_data[18]$_DFFE_PP_/D
-   tri_valid, tri_data       +225.7      u_reset_sync.q$_DFF_P_/QN                            tri_valid
-   AHB inputs, hresetn       +747.5      haddr[10]                                            u_ahb.data_valid$_SDFF_PP0_/D
-   hreadyout, hresp, hrdata  +533.8      u_ahb.data_index[0]$_SDFF_PP0_/QN                    hrdata[0]
-   rst_n                     +820.0      rst_n                                                u_reset_sync.first_stage$_DFF_P_/D
-   scan_in[0] to [6]         +374.5      scan_in[6]                                           u_exec.u_recip.e1_square[6]$_DFF_P_/SI
-   scan_out[0] to [6]        +292.3      u_ahb.u_snapshot_send.held_counters[122]$_DFF_P_/QN  scan_out[2]
-   scan_in[7]                +1028.9     scan_in[7]                                           u_ahb.u_snapshot_receive.status[7]$_DFF_P_/SI
-   scan_out[7]               +960.3      u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_/QN   scan_out[7]
-   ========================  ==========  ===================================================  =============================================
+   ========================  ==========  ================================================  ================================================
+   Ports                     Slack (ps)  From                                              To
+   ========================  ==========  ================================================  ================================================
+   vtx_valid, vtx_data       +144.5      vtx_valid                                         u_vertex.input_data[65]$_DFFE_PP_/D
+   vtx_ready                 +330.1      u_vertex.vtx_ready$_DFF_P_/QN                     vtx_ready
+   idx_valid, idx_data       +408.7      idx_valid                                         u_assembler.port_valid$_DFF_P_/D
+   idx_ready                 +184.9      u_reset_sync.q$_DFF_P_/QN                         idx_ready
+   tri_ready                 +219.9      tri_ready                                         u_order.out_data[30]$_DFFE_PP_/D
+   tri_valid, tri_data       +243.8      u_reset_sync.q$_DFF_P_/QN                         tri_valid
+   AHB inputs, hresetn       +751.1      haddr[10]                                         u_ahb.data_valid$_SDFF_PP0_/D
+   hreadyout, hresp, hrdata  +645.5      u_ahb.data_index[0]$_SDFF_PP0_/QN                 hrdata[0]
+   rst_n                     +822.4      rst_n                                             u_reset_sync.first_stage$_DFF_P_/D
+   scan_in[0] to [6]         +326.6      scan_in[6]                                        u_ahb.u_commit_apply.config_load[8]$_DFFE_PP_/SI
+   scan_out[0] to [6]        +216.6      u_exec.g_lane[1].u_lane.e3_tag[9]$_DFF_P_/QN      scan_out[6]
+   scan_in[7]                +1015.8     scan_in[7]                                        u_ahb.g_viewport[3].value[9]$_SDFF_PP0_/SI
+   scan_out[7]               +887.9      u_ahb.u_snapshot_receive.counters[84]$_DFF_P_/QN  scan_out[7]
+   ========================  ==========  ================================================  ================================================
 
 The sign-off command extracts the parasitics afresh, so its timing differs a
 little from that of ``integration_timing.tcl``, which reads the flow's SPEF.
@@ -449,14 +450,14 @@ The worst slack of the whole block in both is given below.
    =====  ======  =====  ========  ======================
    Mode   Corner  Check  Sign-off  integration_timing.tcl
    =====  ======  =====  ========  ======================
-   func   SS      setup  +33.9     +21.2
-   func   SS      hold   +32.2     +32.7
-   func   FF      setup  +386.6    +386.3
-   func   FF      hold   +13.4     +13.8
-   shift  SS      setup  +817.9    +824.7
-   shift  SS      hold   +32.2     +32.7
-   shift  FF      setup  +941.3    +945.8
-   shift  FF      hold   +13.4     +13.8
+   func   SS      setup  +54.1     +42.6
+   func   SS      hold   +29.0     +29.3
+   func   FF      setup  +384.2    +379.2
+   func   FF      hold   +10.5     +11.0
+   shift  SS      setup  +767.3    +761.7
+   shift  SS      hold   +29.0     +29.3
+   shift  FF      setup  +942.4    +947.8
+   shift  FF      hold   +10.5     +11.0
    =====  ======  =====  ========  ======================
 
 5. Resets
@@ -546,32 +547,34 @@ high was answered OKAY. The bench checks those transfers itself
 ----------
 
 Every flip-flop is a scan flop. Flops are swapped for their scan versions
-after the floorplan (flow/5_scan_swap.tcl) and stitched by location after
-global placement (flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on
+after the floorplan (flow/5_scan_swap.tcl) and stitched after global
+placement (flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on
 ``clk`` and chain 7 on ``hclk``, as ``scan_chains`` in flow/settings.tcl sets.
 Each chain stays on one clock, so no lockup latch is needed, and no chain ends
-on a synchronizer's first stage. The scan flop has an inverting output only,
-so every flop passes its bit inverted, and a chain of odd length delivers the
-complement of what was shifted in. The chains of run 18, from the stitch
-stage's log and the final DEF, are these.
+on a synchronizer's first stage. The flops behind each clock gate stand
+together in a chain, so a chain crosses from one clock branch to another only
+once fewer than the branches it holds (doc/spec.rst, section 8.2). The scan
+flop has an inverting output only, so every flop passes its bit inverted, and
+a chain of odd length delivers the complement of what was shifted in. The
+chains of run 20, from the stitch stage's log and the final DEF, are these.
 
 ..  figures chains
 
-.. table:: Scan chains, with their pins on the south edge (x in um)
+.. table:: Scan chains, with their clock branches and their pins on the south edge (x in um)
 
-   =====  =====  =====  =======  ========  ================================================
-   Chain  Clock  Flops  scan_in  scan_out  Last flop
-   =====  =====  =====  =======  ========  ================================================
-   0      clk    1904   37.164   39.180    u_ahb.u_event_counters.counters[16]$_DFF_P_
-   1      clk    1904   61.164   63.180    u_ahb.u_event_counters.counters[23]$_DFF_P_
-   2      clk    1904   85.164   87.180    u_ahb.u_snapshot_send.held_counters[122]$_DFF_P_
-   3      clk    1904   109.164  111.180   u_clip.g_hold[3].g_pair[2].pair[54]$_DFF_P_
-   4      clk    1904   133.164  135.180   u_clip.g_buffer[0].g_pair[1].pair[41]$_DFF_P_
-   5      clk    1904   157.164  159.180   u_clip.g_buffer[1].g_pair[1].pair[6]$_DFF_P_
-   6      clk    1901   181.164  183.180   u_assembler.buffer[0][444]$_DFFE_PP_
-   7      hclk   596    13.164   15.180    u_ahb.u_snapshot_receive.settle[1]$_SDFFE_PP0P_
-   all           13921
-   =====  =====  =====  =======  ========  ================================================
+   =====  =====  =====  ========  =========  =======  ========  =============================================
+   Chain  Clock  Flops  Branches  Crossings  scan_in  scan_out  Last flop
+   =====  =====  =====  ========  =========  =======  ========  =============================================
+   0      clk    1903   28        27         37.164   39.180    u_clip.g_buffer[2].g_pair[1].pair[25]$_DFF_P_
+   1      clk    1904   44        43         61.164   63.180    u_exec.recip_tag[12]$_DFF_P_
+   2      clk    1903   34        33         85.164   87.180    u_assembler.u_cull.partial_q[3][33]$_DFFE_PP_
+   3      clk    1904   1         0          109.164  111.180   u_clip.original_outside[8]$_DFFE_PP_
+   4      clk    1903   1         0          133.164  135.180   u_assembler.writer_entry[3]$_DFFE_PP_
+   5      clk    1904   1         0          157.164  159.180   u_ahb.u_commit_apply.load_count[3]$_DFFE_PP_
+   6      clk    1904   6         5          181.164  183.180   u_exec.g_lane[1].u_lane.e3_tag[9]$_DFF_P_
+   7      hclk   596    9         8          13.164   15.180    u_ahb.u_snapshot_receive.counters[84]$_DFF_P_
+   all           13921            116
+   =====  =====  =====  ========  =========  =======  ========  =============================================
 
 ``make signoff`` shifts a pattern through every chain of the final netlist
 with ``scan_en`` high (``scripts/scan_shift.py``).
@@ -595,12 +598,12 @@ taken out, which keeps the gated registers timed.
    ==================================  ========  =======  ========  =======
    Paths                               SS setup  SS hold  FF setup  FF hold
    ==================================  ========  =======  ========  =======
-   scan_in[0] to [6]                   +5673.2   +89.3    +5834.0   +23.4
-   scan_out[0] to [6]                  +5641.7   +190.2   +5807.7   +89.1
-   scan_in[7]                          +5778.2   +64.0    +5873.6   +32.2
-   scan_out[7]                         +5711.0   +212.0   +5839.1   +98.9
-   scan_en to clk registers and gates  +4721.9   -48.8    +5336.5   -34.0
-   Worst of the block                  +824.7    +32.7    +945.8    +13.8
+   scan_in[0] to [6]                   +5624.9   +94.0    +5783.8   +35.7
+   scan_out[0] to [6]                  +5566.4   +171.4   +5761.2   +79.2
+   scan_in[7]                          +5765.7   +86.7    +5867.2   +40.9
+   scan_out[7]                         +5637.9   +274.2   +5816.6   +120.8
+   scan_en to clk registers and gates  +4328.2   -57.8    +5121.4   -38.4
+   Worst of the block                  +761.7    +29.3    +947.8    +11.0
    ==================================  ========  =======  ========  =======
 
 6.3 Scan enable
@@ -624,11 +627,11 @@ early one those on ``clk``.
    ======  ==========  ===========  ============  ==========
    Corner  Scan flops  Clock gates  Least, early  Most, late
    ======  ==========  ===========  ============  ==========
-   SS      13921       116          8.4           1144.3
-   FF      13921       116          4.8           565.9
+   SS      13921       116          8.5           1494.3
+   FF      13921       116          4.8           751.4
    ======  ==========  ===========  ============  ==========
 
-The hold slack of ``scan_en`` is negative in run 18 because a scan flop of
+The hold slack of ``scan_en`` is negative in run 20 because a scan flop of
 the register file takes its enable straight from the pin's net. A change of
 ``scan_en`` at the clock edge, which the shift mode's minimum input delay of 0
 allows, would reach that flop within its hold time. The chip must therefore switch
@@ -646,7 +649,7 @@ is driven by ``scan_en``, so every gated register is clocked while ``scan_en``
 is high. The gates sit on the 32 registers of the register file, the lane
 and reciprocal pipelines and their operand registers, the clip engine's
 working registers, the AHB shadow registers, and the held and capture
-registers of both crossings. The gates of run 18 and the source of their test
+registers of both crossings. The gates of run 20 and the source of their test
 enable are these.
 
 ..  figures gates
@@ -725,7 +728,7 @@ reason in a comment. They are these.
 The timing models are written by ``write_timing_model``, which leaves out every
 exception given with ``-through`` or ``-to`` and warns so in its log. Of the
 block's exceptions that drops the four between the clocks, while the two on
-``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 18
+``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 20
 are listed below by related clock.
 
 ..  figures model_arcs
@@ -800,68 +803,68 @@ mean clock arrival, as constraints/func.sdc does (section 4.1).
 8.2 Views read back
 -------------------
 
-``make views-check`` found the 473 signal pins of the LEF abstract of run 18
+``make views-check`` found the 473 signal pins of the LEF abstract of run 20
 on their edges and held every one to the pin map of the specification by edge,
 layer and centre.
 
 The SS and FF timing models and the LEF abstract of the final layout of
-run 18 were read back in a fresh OpenROAD session, with the block
+run 20 were read back in a fresh OpenROAD session, with the block
 inside a wrapper of registers whose latencies put each port exactly at its
-budget from the block's mean clock arrival (228.7 ps for clk and 114.2 ps for
-hclk at SS, 159.8 and 75.8 ps at FF). The port of each group and direction
+budget from the block's mean clock arrival (234.6 ps for clk and 101.8 ps for
+hclk at SS, 163.0 and 68.9 ps at FF). The port of each group and direction
 with the least setup slack is compared below with the final layout and with
 sign-off. Layout less views splits into the clock pins' driving cell, which
 the views leave out, the SDC's reference register against the mean arrival,
 the SDC's input driving cell, and the rest, which lies inside the block or
 its model. Setup is at SS and hold at FF.
 
-.. table:: Port slack of run 18: sign-off, final layout and views (ps)
+.. table:: Port slack of run 20: sign-off, final layout and views (ps)
 
-   ============  ======  ========  ======  =====  ======  =====  =====  ======
-   Port          Check   Sign-off  Layout  Views  Clock   Ref.   Input  Inside
-   ============  ======  ========  ======  =====  ======  =====  =====  ======
-   vtx_valid     setup   146.7     141.1   176.8  -2.6    -17.5  -15.3  -0.3
-   vtx_valid     hold    43.7      45.0    51.5   -1.1    -12.5  6.7    0.4
-   vtx_ready     setup   324.3     295.6   297.0  0.0     -1.4   0.0    0.0
-   vtx_ready     hold    111.9     98.4    104.2  0.0     -3.9   0.0    -1.9
-   idx_data[22]  setup   435.9     431.7   458.6  -2.5    -22.1  -2.6   0.3
-   idx_data[22]  hold    34.4      38.1    49.8   -1.1    -11.4  0.9    -0.1
-   idx_ready     setup   322.3     296.4   296.7  0.0     -1.4   0.0    1.1
-   idx_ready     hold    100.8     86.3    94.5   0.0     -3.9   0.0    -4.3
-   tri_ready     setup   259.2     256.5   279.2  -2.6    -17.5  -2.8   0.2
-   tri_ready     hold    18.9      21.2    33.2   -1.0    -12.1  1.2    -0.1
-   tri_valid     setup   228.7     205.5   205.7  0.0     -1.4   0.0    1.2
-   tri_valid     hold    65.1      48.7    55.8   0.0     -3.9   0.0    -3.2
-   haddr[10]     setup   753.0     743.4   757.5  -2.9    -8.6   -2.7   0.1
-   haddr[10]     hold    not kept  77.4    83.7   -1.2    -6.3   1.2    0.0
-   hrdata[0]     setup   552.5     503.2   507.0  0.0     -6.3   0.0    2.5
-   hrdata[0]     hold    102.2     87.6    99.8   0.0     -2.1   0.0    -10.1
-   ============  ======  ========  ======  =====  ======  =====  =====  ======
+   =========  =====  ========  ======  =====  =====  =====  =====  ======
+   Port       Check  Sign-off  Layout  Views  Clock  Ref.   Input  Inside
+   =========  =====  ========  ======  =====  =====  =====  =====  ======
+   vtx_valid  setup  149.6     144.2   171.0  -2.6   -17.7  -6.5   -0.0
+   vtx_valid  hold   77.6      55.1    66.6   -1.1   -13.3  2.9    0.0
+   vtx_ready  setup  337.1     312.7   311.9  0.0    0.5    0.0    0.3
+   vtx_ready  hold   106.0     91.9    98.5   0.0    -5.0   0.0    -1.6
+   idx_valid  setup  413.2     408.7   435.9  -2.6   -22.3  -2.6   0.3
+   idx_valid  hold   44.3      45.8    58.5   -1.1   -12.5  0.9    -0.0
+   idx_ready  setup  195.1     167.8   174.4  0.0    0.5    0.0    -7.1
+   idx_ready  hold   106.9     93.9    105.2  0.0    -5.0   0.0    -6.3
+   tri_ready  setup  226.5     219.6   242.1  -2.6   -17.7  -2.5   0.3
+   tri_ready  hold   36.4      37.9    51.3   -1.1   -13.2  1.0    -0.1
+   tri_valid  setup  247.1     226.7   243.3  0.0    0.5    0.0    -17.1
+   tri_valid  hold   76.1      59.6    69.2   0.0    -5.0   0.0    -4.6
+   haddr[10]  setup  758.1     747.4   760.2  -2.8   -7.5   -2.7   0.2
+   haddr[10]  hold   not kept  77.6    83.5   -1.2   -6.0   1.2    0.1
+   hrdata[0]  setup  657.7     637.0   632.7  0.0    4.2    0.0    0.1
+   hrdata[0]  hold   108.9     97.7    105.5  0.0    -3.4   0.0    -4.4
+   =========  =====  ========  ======  =====  =====  =====  =====  ======
 
 8.3 Register file read ports
 ----------------------------
 
 The register file's read ports were timed at SS on extracted wires on the
-final layout of run 18. Each port's worst setup slack is given
+final layout of run 20. Each port's worst setup slack is given
 for any start point, from the array registers, and through the write-back
 bypass of each lane, the reciprocal and the load port, with the sign-off
 command's worst slack over the same operand registers. Every read through a
-lane's bypass keeps at least 92.6 ps, so a read with bypass from both lanes
+lane's bypass keeps at least 79.9 ps, so a read with bypass from both lanes
 finishes in one cycle.
 
-.. table:: Register file read ports, worst setup slack at SS (ps), run 18
+.. table:: Register file read ports, worst setup slack at SS (ps), run 20
 
-   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
+   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
    Port  Operand     Any start  Array  Lane 0  Lane 1  Recip.  Load   Sign-off  Sign-off worst path start
-   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
-   0     lane 0 a         82.9  492.7   125.6   107.8   117.9  106.6     122.2  clip engine bundle
-   1     lane 0 b         91.4  494.0   110.4    92.6   102.7   91.4     110.0  lane 1 write-back tag
-   2     lane 0 c         77.7  509.0   139.0   102.9   125.1   84.6     105.9  clip engine bundle
-   3     lane 1 a         89.2  530.9   138.1   113.0   139.5  111.7     124.1  clip engine bundle
-   4     lane 1 b         78.9  481.5   131.0   105.2   124.6  132.0     103.0  clip engine bundle
-   5     lane 1 c         86.7  469.5   118.1   125.0   116.2  144.0     110.7  vertex stage bundle
-   6     reciprocal       88.4  466.0   110.1   104.2    94.8  119.0     108.1  clip engine reciprocal valid
-   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ==============================
+   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
+   0     lane 0 a         92.5  477.6   117.9   111.5   106.1  135.8     128.3  reciprocal write-back value
+   1     lane 0 b         94.1  465.2   106.0    97.6   101.5  103.1     114.0  reciprocal write-back tag
+   2     lane 0 c         79.9  486.1   104.6    79.9    89.9   90.9     105.6  lane 1 write-back value
+   3     lane 1 a         96.6  492.2   145.8   131.4   134.1  128.3     130.1  vertex stage bundle
+   4     lane 1 b         87.1  415.0   114.9    95.8    94.0  108.7     105.7  reciprocal write-back tag
+   5     lane 1 c         96.4  485.3   119.6    96.4   127.7  110.5     130.2  lane 1 write-back valid
+   6     reciprocal       80.3  487.3   126.8    96.8   135.1  113.1     106.1  clip engine reciprocal valid
+   ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
 
 9. What rests on estimates
 ==========================
@@ -891,7 +894,7 @@ The kit has no sign-off DRC deck. The sign-off command runs the flow's KLayout
 deck and fails only on rules that stock blocks do not break. The markers of
 the rules that stock blocks break are counted as stock markers and not judged,
 and a die of this size is checked on a fifth of its 10 um windows. The
-figures of run 18 follow.
+figures of run 20 follow.
 
 ..  figures drc
 
@@ -901,7 +904,7 @@ figures of run 18 follow.
    Item                       Value
    =========================  =================
    Markers judged             0
-   Stock markers, not judged  75631 in 15 rules
+   Stock markers, not judged  74057 in 15 rules
    Windows checked            56 of 280
    Router violations          0
    Verdict of the run         PASS
