@@ -59,4 +59,6 @@ compares later runs with it.
                   release bars                                                               deck 0
    20   011aa6e   sign-off, record    70,966    +54.1      0.0       +10.5 FF  none at raw   router 0,       14,762  `r11_scan_order.rst`
                                                                                capacity      deck 0
+   21   3935a2b   sign-off,           70,966    +54.1      0.0       +10.5 FF  as run 20     router 0,       14,762  `r12_release.rst`
+                  release bars                                                               deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

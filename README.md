@@ -134,6 +134,7 @@ build. Releases are named by commit, since a fresh clone carries no tags.
 |---|---|---|---|---|---|---|---|
 | 1.0 | 09ad5f3 | 17 (`runs/r08_release.rst`) | +42.0 ps | +13.8 ps | 4,072 | 79.38 mW | First sign-off |
 | 1.1 | de7ae5a | 19 (`runs/r10_release.rst`) | +33.9 ps | +13.4 ps | 4,284 | 79.40 mW | Fixed pin map |
+| 1.2 | 3935a2b | 21 (`runs/r12_release.rst`) | +54.1 ps | +10.5 ps | 1,908 | 79.23 mW | Scan chains by clock branch |
 
 Release 1.2 orders the scan chains by clock branch (doc/spec.rst, section
 8.2): the flops behind each clock gate stand together in a chain, so the
@@ -144,12 +145,18 @@ no longer buffers nearly every scan hop. The hold buffers fall from 4,284 to
 the chains to the specification, and `make hold-buffers` classes the hold
 buffers of any finished layout. The RTL, the outline, the pin map and the
 limits are those of release 1.1, and the testbench is now held equal to its
-locked copy as well. Its commit and sign-off run are added to the table once
-that run has passed.
+locked copy as well. Release 1.2 is commit 3935a2b. Run 21 built it from a
+fresh clone with `make signoff` (`SIGNOFF PASS pevensey_clip: 29 passed`,
+record compared, every own check passed), rebuilding the layout of run 20
+byte for byte, and `signoff run signoff/pevensey_clip.toml --release` then
+passed every release bar on that build (`runs/r12_release.rst`). The figures
+of the targets above are that layout's. The open items listed above stand in
+release 1.2. The commits after it add only the release record and this
+paragraph.
 
 ## Use
 
-The test command, which CI runs in about 18 minutes, is:
+The test command, which CI runs in about 14 minutes, is:
 
     make ci
 
@@ -161,7 +168,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the floorplan and scan check. `make signoff`
 rebuilds everything from a clean checkout to GDS and the hand-off views, and
-runs the full sign-off and the project's own checks (about 52 minutes with
+runs the full sign-off and the project's own checks (about 48 minutes with
 THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
 `make floorplan-picture` draws the units, SRAMs and clock trunk after the
 clock tree (doc/images/floorplan.png), `make edge-pictures` the port
