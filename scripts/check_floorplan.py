@@ -163,7 +163,8 @@ class Layout:
         self.nets = {}
         for statement in sections.get("NETS", []):
             name = statement.split()[1]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # Pins come before the first property; routed points follow it.
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
 
         self.straps = []
         for statement in sections.get("SPECIALNETS", []):
@@ -404,7 +405,8 @@ class Checker:
                     return instance
             for instance, pin in self.loads(net):
                 master = self.layout.components[instance][0]
-                if pin == "A" and master.startswith(("BUF", "HB")):
+                # Repair after placement may leave inverter pairs on a hop.
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
                     nets.append(self.layout.net_of.get((instance, "Y")))
         return None
 
