@@ -15,8 +15,11 @@ gds   = "build/eco/flow/final.gds"
 #  Frozen start: release 1.2's routed database
 # ------------------------------------------------------------------------------
 
+# The start is the DEF that the finish stage writes beside the database, since
+# the sign-off's reader takes an older database schema than the router writes.
+
 [frozen]
-start  = "build/flow/final.odb"
+start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = ["FILLER_*", "eco1_fill*"]
