@@ -354,6 +354,62 @@ integration-figures: $(FLOW_DIR)/final.odb
 	python3 scripts/integration_figures.py --update doc/integration.rst
 
 # ----------------------------------------------------------------------------
+#  Figures of the run records
+# ----------------------------------------------------------------------------
+
+# Figures of runs/r09_pin_map.rst, runs/r11_scan_order.rst and the first
+# transfers of doc/integration.rst (section 5.3), from any build. Set
+# RECORDS_FLOW_DIR to another build's flow folder and RECORDS_DIR to a report
+# folder of its own, such as build/check/records_run18.
+RECORDS_FLOW_DIR ?= $(FLOW_DIR)
+RECORDS_DIR      ?= $(CHECK_DIR)/records
+RECORD_STAGES    := 9_cts 10_global_route 11_detail_route 11_hold_eco
+
+.PHONY: record-figures stage-hold scan-enable-hold scan-hops port-cells reset-probe
+
+record-figures: stage-hold scan-enable-hold scan-hops port-cells reset-probe
+
+# One timing session a stage, each with the wire model that the flow used
+# after that stage
+stage-hold:
+	mkdir -p $(RECORDS_DIR)/stage_hold
+	for stage in $(RECORD_STAGES); do \
+	    STAGE_HOLD_FLOW=$(RECORDS_FLOW_DIR) STAGE_HOLD_STAGE=$$stage \
+	    STAGE_HOLD_OUTPUT=$(RECORDS_DIR)/stage_hold/$$stage.txt \
+	    $(PNR) scripts/stage_hold.tcl > $(RECORDS_DIR)/stage_hold/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/stage_hold.py --flow $(RECORDS_FLOW_DIR) --slacks $(RECORDS_DIR)/stage_hold \
+	    --report $(RECORDS_DIR)/stage_hold.rpt
+
+# The enable is timed in the same timer as by integration_timing.tcl, whose
+# figures the record repeats. A session takes five to ten minutes.
+scan-enable-hold:
+	mkdir -p $(RECORDS_DIR)/scan_enable
+	for corner in SS FF; do \
+	    SCAN_ENABLE_FLOW=$(RECORDS_FLOW_DIR) SCAN_ENABLE_CORNER=$$corner \
+	    SCAN_ENABLE_OUTPUT=$(RECORDS_DIR)/scan_enable/$$corner \
+	    openroad -no_init -exit -threads 2 scripts/scan_enable_hold.tcl \
+	        > $(RECORDS_DIR)/scan_enable/$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/scan_enable_terms.py --flow $(RECORDS_FLOW_DIR) --sessions $(RECORDS_DIR)/scan_enable \
+	    --report $(RECORDS_DIR)/scan_enable.rpt
+
+scan-hops:
+	mkdir -p $(RECORDS_DIR)
+	python3 scripts/scan_hops.py --def $(RECORDS_FLOW_DIR)/8_detail_place.def \
+	    --report $(RECORDS_DIR)/scan_hops.rpt
+
+port-cells:
+	mkdir -p $(RECORDS_DIR)
+	python3 scripts/port_cells.py --def $(RECORDS_FLOW_DIR)/8_detail_place.def \
+	    --report $(RECORDS_DIR)/port_cells.rpt
+
+# The probe simulates the copy of the RTL that the build was synthesized from.
+reset-probe:
+	python3 scripts/reset_probe.py --run '$(XCHECK_RUN)' --rtl-from $(RECORDS_FLOW_DIR)/../synth/sources \
+	    --build $(RECORDS_DIR)/reset_probe --report $(RECORDS_DIR)/reset_probe.rpt
+
+# ----------------------------------------------------------------------------
 #  ECO 1: cull mode 3
 # ----------------------------------------------------------------------------
 

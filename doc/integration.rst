@@ -529,16 +529,25 @@ applies it after the defaults, and holds the input ports again meanwhile.
                                        ``hresetn`` is high, answered OKAY in the next cycle
    =====================  ===========  ===================================================================
 
-These edges were read from the RTL of commit e5cf599 and seen in simulation.
-A probe bound into the top of the bench, outside the repository, counted the
-edges in the bench runs ``powerup``, ``reset_core`` and ``reset_fabric`` on
-that RTL, all three of which passed. At each of the 20 releases of ``rst_n``
-in those runs, including those during each commit phase, both ready signals
-were first high at edge 16, and in ``reset_core`` a vertex or an index beat
-was taken on that edge at 10 of its 18 releases. At each of the 15 releases of
-``hresetn``, the address phase on the first ``hclk`` edge with ``hresetn``
-high was answered OKAY. The bench checks those transfers itself
-(doc/verification.rst, section 1).
+These edges follow from the RTL and were counted in simulation by ``make
+reset-probe``, whose bench (``tests/probes/tb_reset_probe.sv``) offers a
+vertex and an index beat in every cycle and releases each reset at several
+phases. On the RTL of release 1.2, the copy that run 20 was synthesized from,
+both ready signals were first high at edge 16, and a vertex and an index beat
+were taken on that edge, at each of the 13 releases of ``rst_n``: at power-up,
+in traffic after each vertex count modulo eight, and at four phases of a
+commit. After each of the four releases during a commit, both input ports were
+held again for 48 edges while the commit was applied, and ``COMMIT[0]`` then
+read 0. The first triangle after every release came from an index beat taken
+after it. At each of the 9 releases of ``hresetn``, at power-up, in traffic
+and at four phases of a commit, a write in the address phase on the first
+``hclk`` edge with ``hresetn`` high was answered OKAY in the next cycle and
+read back. The counts that an earlier probe gave in the bench runs
+``powerup``, ``reset_core`` and ``reset_fabric`` (20 releases of ``rst_n``,
+with a transfer on edge 16 at 10 of the 18 in ``reset_core``, and 15 releases
+of ``hresetn``) are not reproduced, because that probe was bound into the
+top-level testbench, which stays as it is. The bench checks those transfers
+itself (doc/verification.rst, section 1).
 
 6. Scan
 =======

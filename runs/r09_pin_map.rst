@@ -75,12 +75,17 @@ all within their raw capacity. That is the layout of run 18.
    ``vtx_data``        40.3, 43.4           2.4, 3.1             3.0 x, 8.6 y; 31.6
    ``tri_data``        17.2, 21.4           2.9, 3.5             5.2 x, 4.5 y; 28.6
    ``idx_data``        49.8, 66.2           2.3, 2.5             54.0 x, 10.3 y
-   ``hwdata``          32.7, 41.2           2.5, 2.6             10.2 x, 21.7 y
+   ``hwdata``          32.7, 41.2           2.5, 2.6             9.9 x, 21.4 y
    ==================  ===================  ===================  ===================
 
-The registers column gives the median distance across and along the edge, and
-the worst distance along it. The vertex stage's input registers stand within
-3 um of the edge but up to 31.6 um along it from their pin, because each
+The distances are those of ``make port-cells`` (``scripts/port_cells.py``) on
+the DEF after detailed placement of each run. A buffer's is the Manhattan
+distance from its pin to the cell's origin. The registers column gives the
+median distance of the register's origin from the pin in x and y, and for the
+west and east edges the worst distance along the edge. Where a bit feeds
+several registers, as 31 of the 32 ``hwdata`` bits do, the nearest counts. The
+vertex stage's input registers stand a median of 3.0 um from the edge, and
+9.6 um at most, but up to 31.6 um along it from their pin, because each
 register also feeds the vertex transform, which pulls it to the middle of its
 field. The index registers stand in the assembler, east of the AHB slave, as
 in release 1.0. Neither is a hot spot: no gcell edge within 10 um of the west
@@ -160,7 +165,8 @@ clocks stopped or between active edges.
 
 The per-group slacks are those of ``integration_timing.tcl`` on the flow's
 extracted wires, as in doc/integration.rst, section 4.2, and the whole-block
-slacks those of the sign-off command. The registers' places were measured on
-the DEF after detailed placement by a scratch script that is not part of the
-repository. How the neighbors' own port registers stand against the new pins
-is outside this block and was not checked.
+slacks those of the sign-off command. The port cells' places were measured on
+the DEF after detailed placement by ``make port-cells``, with
+``RECORDS_FLOW_DIR`` set to each run's flow folder. How the neighbors' own
+port registers stand against the new pins is outside this block and was not
+checked.

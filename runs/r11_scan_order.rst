@@ -122,13 +122,20 @@ south edge, and chains 0 and 1 hold the gated registers of the clip engine.
 3. Hold paths at the tree and at global route
 =============================================
 
-The hold slack at FF of every register data pin was read in a timing session
-on the database of each stage, with the stage's own wire model: placement
-estimates after the tree, global-route estimates after global route, and the
-flow's extraction of the routed wires before and after the repair on them.
-Endpoints are classed as in section 1, the data pins (D) apart from the scan
-inputs (SI). Each cell gives the count of endpoints below 12 ps and the worst
-slack.
+The hold slack at FF of every register data pin was read by ``make
+stage-hold`` (``scripts/stage_hold.tcl`` and ``scripts/stage_hold.py``), in a
+timing session on the database of each stage, with the stage's own wire model:
+placement estimates after the tree, global-route estimates after global route,
+and the flow's extraction of the routed wires before and after the repair on
+them. The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. The flow reads them again
+after building the tree, so the tree's sessions read them again on the
+estimated wires, while the later sessions keep the choice made on loading,
+before any wire, as the flow's stages do. Endpoints are classed as in section
+1, the data pins (D) apart from the scan inputs (SI), and the first scan input
+of each chain is left out. The rows of run 18 come from the same target with
+``RECORDS_FLOW_DIR`` set to that build's flow folder. Each cell gives the count
+of endpoints below 12 ps and the worst slack.
 
 .. table:: Hold endpoints at FF below 12 ps, and the worst slack (ps), by stage
 
@@ -138,10 +145,10 @@ slack.
    ==========================  ==============  ==============  ==============  ==============
    Run 18, SI across branches  218, +10.0      3, +10.4        33, +7.8        0, +17.6
    Run 18, SI in one branch    26, +10.1       4, +10.9        3, +10.9        0, +13.8
-   Run 18, D                   42, +8.9        0, +12.7        0, +12.8        0, +16.4
+   Run 18, D                   87, +10.1       0, +12.7        0, +12.8        0, +16.4
    Run 20, SI across branches  0, +13.1        0, +16.4        0, +15.3        0, +25.7
    Run 20, SI in one branch    33, +10.2       1, +11.1        11, +8.8        1, +11.0
-   Run 20, D                   194, +5.9       0, +13.7        0, +14.3        0, +20.2
+   Run 20, D                   102, +9.5       0, +13.7        0, +14.3        0, +20.2
    ==========================  ==============  ==============  ==============  ==============
 
 The repairs before routing keep a margin of 10 ps, set in run 14 because the
@@ -178,7 +185,9 @@ worst hold slack of the block, against +13.4 ps in run 18.
 
 The table compares run 20 with run 18. Slack, area, wire length, power and IR
 drop are the sign-off command's, from ``signoff run --record`` on each build,
-and the hold buffers those of ``make hold-buffers``. Power rests on the
+the hold buffers those of ``make hold-buffers``, and the length of the scan
+hops, between the origins of consecutive flops in the placed DEF, that of
+``make scan-hops`` (``scripts/scan_hops.py``). Power rests on the
 typical-only SRAM views and is an estimate.
 
 .. table:: Run 18 (release 1.1) against run 20 (chains by clock branch)
@@ -258,8 +267,8 @@ worst hold slack was -28.9 ps at SS and -22.3 ps at FF in release 1.0 (run
 17), -48.8 and -34.0 ps in release 1.1 (run 18), and is -57.8 and -38.4 ps in
 run 20. In all three the endpoint is the scan enable of one register file
 flop, which takes it straight from the pin's net: ``storage[292]`` in run 17
-and ``storage[105]`` in runs 18 and 20, about 3 um from the pin. Every other
-scan enable has at least +42.9 ps at FF in run 18. The pin stood at x =
+and ``storage[105]`` in runs 18 and 20, 4.0 and 2.4 um from the pin. Every
+other scan enable has at least +42.9 ps at FF in run 18. The pin stood at x =
 98.220 um on M5 in every one of these layouts, and ``scan_en`` has no port
 buffer, so the flop and the root of the enable tree share the port net.
 
@@ -285,23 +294,45 @@ clock, later at that flop, mostly in the trunk and the tree's root. At FF the
 clock took 8.0 of the 11.8 ps. From run 18 to run 20 the port net is
 unchanged, and the capture clock at ``storage[105]`` arrives 13.7 ps later at
 SS, through the register file's row gate ``g_register[3]``, against 4.6 ps
-more on the data side. These figures come from timing sessions on the flow's
-extracted wires, whose scripts are not in the repository. Why global
-placement put the root of the enable tree beside the pin in run 18 was not
-traced. The record gives no reason to time ``scan_en``: the chip must still
-switch it with the clocks stopped or between active edges
-(doc/integration.rst, section 6.3).
+more on the data side. These figures come from ``make scan-enable-hold``
+(``scripts/scan_enable_hold.tcl`` and ``scripts/scan_enable_terms.py``), a
+timing session at each corner on each build's final DEF and the flow's SPEF,
+in the timer that ``integration_timing.tcl`` runs in. Why global placement put
+the root of the enable tree beside the pin in run 18 was not traced. The
+record gives no reason to time ``scan_en``: the chip must still switch it with
+the clocks stopped or between active edges (doc/integration.rst, section 6.3).
 
 6. What was not checked
 =======================
 
 The hold slack by stage (section 3) and the scan enable's terms (section 5)
-come from timing sessions outside the repository on the flow's databases and
-extracted wires, not from the sign-off command. On the routed wires they equal
-the flow's own worst hold slack. After the tree and at global route they
-differ from the flow's report by up to 4.1 ps (5.9 against 10.0 ps after the
-tree of run 20), for a reason not found, so those columns are approximate. The margins of the hold repair were
-not tried lower: section 3 gives the reason. The direction of the 116
-crossings was not chosen from clock arrivals, which do not exist when the
-chains are stitched. The within-branch walk was not shortened, so the scan
-wiring cost of section 4 stands.
+come from the timing sessions of ``make stage-hold`` and ``make
+scan-enable-hold`` on the flow's databases and extracted wires, not from the
+sign-off command. On the routed wires the worst slack of each session equals
+the flow's own report.
+
+After the tree the worst data pins are the vertex port's input registers,
+whose budget counts from the reference register that the constraints choose
+when they are read. Read with the constraints taken before any wire is
+loaded, as for the earlier figures of this record, those pins came out up to
+4.1 ps low against the flow's report (5.9 against 10.0 ps in run 20, with 194
+data pins below 12 ps), because another register was chosen. The tree's
+sessions now read the constraints again on the estimated wires, which gives
+9.5 against 10.0 ps in run 20 and 10.0 against 10.0 ps in run 18. The flow
+chooses its register right after building the tree, before the tree's wires
+are estimated (``u_exec.u_recip.e1_c2[11]`` in run 20, against
+``u_exec.u_regfile.storage[855]`` here), which may account for the 0.5 ps
+left. At global route the sessions differ from the flow's report
+by up to 0.4 ps (10.4 against 10.0 ps in run 18), whose estimate comes from
+the routing session itself. That difference was not traced.
+
+The router's own timer reads the scan enable's worst path at -53.6 ps at SS in
+run 20, not -57.8 ps, on the same files. The constraints' helper chooses
+another reference register there (``u_vertex.entry_slot[3][1]``, 4.1 ps later)
+and that timer gives the enable's wire 0.3 ps. The figures of section 5 are
+those of the timer of ``integration_timing.tcl``, as in doc/integration.rst.
+
+The margins of the hold repair were not tried lower: section 3 gives the
+reason. The direction of the 116 crossings was not chosen from clock arrivals,
+which do not exist when the chains are stitched. The within-branch walk was
+not shortened, so the scan wiring cost of section 4 stands.
