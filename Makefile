@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures scan-picture \
         congestion-picture check-floorplan early \
-        equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
+        equiv lint model-test table-check bench eco-bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
 
@@ -536,6 +536,23 @@ eco-picture: $(ECO_FLOW_DIR)/final.odb eco/picture.tcl flow/palette_png.py
 	python3 flow/palette_png.py $(ECO_FLOW_DIR)/reports/eco_cells_zoom_full.png \
 	    $(ECO_FLOW_DIR)/reports/eco_cells_zoom.png
 
+# Every endpoint's setup and hold slack in functional mode on both layouts,
+# and the losses away from the patch, which should stay within 2 ps. A
+# measurement for the run record, not run by make signoff.
+ECO_SLACK_DIR := $(ECO_DIR)/slacks
+
+.PHONY: eco-slacks
+
+eco-slacks: $(ECO_FLOW_DIR)/final.odb $(FLOW_DIR)/final.odb eco/endpoint_slacks.tcl eco/compare_slacks.py
+	mkdir -p $(ECO_SLACK_DIR)
+	SLACK_FLOW=$(FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/base.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO_SLACK_DIR)/base.log 2>&1
+	SLACK_FLOW=$(ECO_FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/eco1.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO_SLACK_DIR)/eco1.log 2>&1
+	python3 eco/compare_slacks.py --before $(ECO_SLACK_DIR)/base.tsv --after $(ECO_SLACK_DIR)/eco1.tsv \
+	    --netlist $(ECO_FLOW_DIR)/final.v --nets $(ECO_FLOW_DIR)/reports/eco_nets.txt \
+	    --lib $(SYNTH_LIBS) --report $(ECO_SLACK_DIR)/compare.rpt
+
 # The project's own checks on the ECO's layout
 .PHONY: eco-own-checks
 
@@ -553,8 +570,12 @@ eco-own-checks:
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench powerup-random model-test table-check place equiv early check-floorplan
+# The ECO's copy is patched and its bench run as the base's is.
+eco-bench: eco-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
+
+ci: bench eco-bench powerup-random model-test table-check place equiv early check-floorplan
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \
-	    build/views_check
+	    build/views_check build/eco
