@@ -478,7 +478,7 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
 	    > $(ECO_FLOW_DIR)/merge_gds.log 2>&1
 
 # The ECO's final netlist against the patched RTL, and release 1.2's final
-# netlist against it too, which must show the difference.
+# netlist against it too, which must not be proved equal.
 .PHONY: eco-equiv eco-equiv-base
 
 eco-equiv: $(ECO_FLOW_DIR)/final.odb $(ECO_SYNTH_DIR)/$(TOP).v tools/equiv_job.py

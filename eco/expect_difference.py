@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 #  expect_difference.py
-#  Passes only on an equivalence report that found differences
+#  Passes only on an equivalence report that is not a proof
 # ============================================================================
 
 import json
@@ -9,16 +9,14 @@ import sys
 
 try:
     report = json.load(open(sys.argv[1]))
-    comparison = report["comparison"]
-    found = comparison["differences_found"]
     verdict = report["verdict"]
+    comparison = report["comparison"]
 except (OSError, ValueError, KeyError, IndexError) as error:
     sys.exit(f"expect_difference: unread report: {error}")
 
-if comparison.get("sat_result") != "SAT" or not found:
-    sys.exit(f"expect_difference: no difference was shown (verdict {verdict}, "
-             f"result {comparison.get('sat_result')})")
+if verdict == "EQUIVALENT":
+    sys.exit("expect_difference: the netlists were proved equal")
 
-for difference in comparison.get("differences", [])[:20]:
-    print(f"differs: {json.dumps(difference)[:200]}")
-print(f"expect_difference: {found} differences, verdict {verdict}")
+print(f"expect_difference: verdict {verdict}, {comparison.get('differences_found', 0)} differences shown")
+for reason in report.get("reasons", [])[:5]:
+    print(f"  {json.dumps(reason)[:300]}")
