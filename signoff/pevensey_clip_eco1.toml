@@ -22,8 +22,7 @@ gds   = "build/eco/flow/final.gds"
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["FILLER_*", "eco1_fill*"]
-reason = "the new cells take the sites of the fillers that stood there, and a filler split by a new cell is filled again with one-site fillers named eco1_fill"
+reason = "the new cells take the sites of fillers, which the comparison does not count as cells"
 
 # The gate-level patch adds 9 cells and changes the pins of 36 nets. The
 # router may also reroute a neighbour of a new cell, so twice that many nets
