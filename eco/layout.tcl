@@ -255,6 +255,18 @@ foreach name [dict keys $nets_before] {
     }
 }
 
+proc wire_length {nets} {
+    set length 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set length_before [wire_length [dict values $changed_nets]]
+
 global_route -start_incremental
 foreach net [dict values $changed_nets] {
     set wire [$net getWire]
@@ -277,6 +289,9 @@ set violations [count_violations $drc_file]
 if {$violations > 0} {
     error "the ECO's routing left $violations violations, listed in $drc_file"
 }
+
+puts [format "Wire of the rerouted nets: %.1f um before, %.1f um after" \
+    $length_before [wire_length [dict values $changed_nets]]]
 
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 if {$antennas > 0} {
