@@ -937,3 +937,49 @@ alone, from the build folder of any run:
 It stops with ``integration_figures: FAIL`` and names the file and line on a
 missing input, a line that it cannot read, or figures that disagree, such as
 a count of scan flops in the DEF that differs from the chains.
+
+11. Release 1.3
+===============
+
+Release 1.3 is release 1.2's routed layout with ECO 1, which makes cull mode 3
+cull every triangle and moves ``ID`` to revision 3 (doc/interface.rst,
+section 6). Nine cells were added in filler sites and 56 nets were routed
+again; no cell moved (runs/r13_eco1.rst). Every figure of sections 1 to 10
+is that of release 1.2 unless this section says otherwise.
+
+11.1 Hand-off views
+-------------------
+
+The hand-off views of release 1.3 are those of the ECO's layout. ``make
+eco-views`` writes them into build/eco/views with the same scripts as ``make
+views``, run in a folder whose build/flow is the ECO's, and ``make
+eco-views-check`` reads them back as section 8.2 describes. The files are
+those of section 8.1.
+
+.. table:: Views of release 1.3 against release 1.2
+
+   ===============================  ==========================================================================
+   File                             Against release 1.2
+   ===============================  ==========================================================================
+   ``pevensey_clip.lef``            Equal, byte for byte (``make eco-views-check`` compares them)
+   ``pevensey_clip_func.sdc``,      Equal
+   ``pevensey_clip_shift.sdc``
+   ``regfile_read_ports.rpt``       Equal
+   ``pevensey_clip_SS.lib``,        Written again from the ECO's layout, with the same pins
+   ``pevensey_clip_FF.lib``
+   ``pevensey_clip.gds``,           Written again from the ECO's layout
+   ``pevensey_clip.v``,
+   ``pevensey_clip.spef``
+   ===============================  ==========================================================================
+
+11.2 What changes for the chip
+------------------------------
+
+The pins, the outline, the supply straps, the clock tree and its arrivals,
+and the port budgets are those of release 1.2, so a chip floorplan and its
+power grid need no change. Software reads revision 3 in ``ID[15:8]`` and must
+not program cull mode 3 on a block that reads revision 2, where it culls
+nothing. The worst setup slack inside the block at SS falls from +54.1 ps to
++26.1 ps, on the new paths from the applied cull mode to the order buffer.
+Hold is unchanged at +10.5 ps at FF.
+

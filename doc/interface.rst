@@ -200,7 +200,7 @@ registers are ignored with an OKAY response. The register map follows.
    0x010    ``VP_SZ``        RW    0x3F800000    Depth scale, FP32
    0x014    ``VP_OZ``        RW    0x00000000    Depth offset, FP32
    0x018    ``GUARD``        RW    0x00000000    [1:0] guard-band exponent g minus 1
-   0x01C    ``CULL``         RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 none),
+   0x01C    ``CULL``         RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 all),
                                                  [2] front face is clockwise
    0x020    ``COMMIT``       RW    0x00000000    Write [0] = 1 to commit, [1] = 1 to clear the error
                                                  bits with it. Reads [0] as commit in flight.
@@ -210,7 +210,8 @@ registers are ignored with an OKAY response. The register map follows.
                                                  mode, [11] active winding, [12] snapshot valid
    0x028    ``ERRORS``       RO    0x00000000    [0] vertex slot out of range, [1] index slot out of
                                                  range, [2] triangle used an unwritten slot
-   0x02C    ``ID``           RO    0x50430200    Block identifier and revision
+   0x02C    ``ID``           RO    0x50430300    [31:16] block identifier 0x5043, [15:8] revision,
+                                                 [7:0] reads 0
    0x030    ``CNT_VERTEX``   RO    0             Vertices accepted
    0x034    ``CNT_TRI_IN``   RO    0             Index beats accepted
    0x038    ``CNT_CULLED``   RO    0             Triangles rejected or culled, fan triangles included
@@ -231,8 +232,9 @@ whatever its data when a commit is in flight, including one written in the
 previous cycle. The core acknowledges a commit once it has applied it, so
 ``COMMIT[0]`` and ``STATUS[1]`` read 1 until then. A commit that ``hresetn``
 abandoned after the core captured it is still applied, and ``COMMIT[0]``
-reads 1 for up to six ``hclk`` cycles after ``hresetn`` rises. Cull mode 3 is
-applied as mode 0 and reads so in ``STATUS``. ``hrdata`` is 0 outside read
+reads 1 for up to six ``hclk`` cycles after ``hresetn`` rises. Cull mode 3
+culls every triangle that reaches the cull and reads 3 in ``STATUS[10:9]``.
+``hrdata`` is 0 outside read
 data phases. ``STATUS`` reads 0 until the first snapshot after ``hresetn``,
 which comes within about twenty ``hclk`` cycles while the core runs.
 
@@ -240,6 +242,15 @@ After the core reset the active configuration is the reset value of every
 shadow register: unit viewport, g = 1, no culling, counter-clockwise front
 faces. The guard-band exponents in use are derived from the viewport as
 doc/spec.rst section 5.7 says, and can be read in ``STATUS``.
+
+The revision in ``ID[15:8]`` tells software how cull mode 3 behaves. Revision
+3 (release 1.3) culls every triangle in mode 3, front- and back-facing alike,
+and counts it in ``CNT_CULLED``. Triangles discarded or rejected before the
+cull, and ``CNT_CLIPPED``, are the same in every mode. Revision 2 (releases
+1.0 to 1.2, whose layout 1.3 keeps) applies mode 3 as mode 0 and shows 0 in
+``STATUS[10:9]``. Release 1.3 was made as an ECO on release 1.2's routed
+layout, so its ports, pin map, timing views and abstract are those of release
+1.2 (doc/integration.rst, section 11).
 
 7. Throughput
 =============

@@ -395,12 +395,15 @@ one. A triangle then meets these steps in order:
 #. If any vertex has outcode bit 4, 5, 6, 7, 8 or 9 set, it is clipped. It is
    given 21 order-buffer entries and goes to the clip engine.
 #. Otherwise it is given 3 entries and goes to the cull, which culls it when
-   its area is zero, when it faces the culled way, or when its bounding box
-   holds no pixel center (section 5.6).
+   its area is zero, when it faces the culled way, when cull mode 3 is active,
+   or when its bounding box holds no pixel center (section 5.6).
 
 Entries are given in input order at step 6 or 7, which waits until they are
 free. Fan triangles from the clip engine pass through the same cull and have
-priority at its input.
+priority at its input. Cull mode 3 culls every triangle that reaches the cull,
+fan triangles included, whichever way it faces. A triangle that crosses a
+plane is still clipped and counted in ``CNT_CLIPPED`` under mode 3, and its
+fan triangles are then culled and counted in ``CNT_CULLED``.
 
 6.5 Clip engine
 ---------------
@@ -910,3 +913,26 @@ crossing one plane. The limits are 3.0 and 64.
 After the 470 ps input delay and 35 ps of uncertainty an input has about
 640 ps inside the block, and an output about 610 ps after its 530 ps, so every
 port register sits next to its pin, and the ready signals are registered.
+
+10. Revisions
+=============
+
+Release 1.3 is release 1.2's routed layout with one functional ECO. The
+frozen RTL, flow and bench are unchanged, and the change is held as patches in
+``eco/`` (doc/verification.rst, section 6). The table below gives the
+behaviour that differs.
+
+.. table:: Behaviour by release
+
+   ===========================  ===========================  ===========================
+   Item                         Releases 1.0 to 1.2          Release 1.3
+   ===========================  ===========================  ===========================
+   Cull mode 3                  Applied as mode 0            Culls every triangle that
+                                                             reaches the cull
+   ``STATUS[10:9]`` in mode 3   Reads 0                      Reads 3
+   ``ID``                       0x50430200 (revision 2)      0x50430300 (revision 3)
+   ===========================  ===========================  ===========================
+
+The ECO adds nine cells in filler sites and reroutes 36 nets. No cell of
+release 1.2 moves, and the pins, outline, clock tree and power straps are
+unchanged. The run record (runs/r13_eco1.rst) gives the patch cell by cell.

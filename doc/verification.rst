@@ -301,3 +301,110 @@ commit 011aa6e, are listed below with what each means for this block.
                  gives 3                                               ``bench_strip_cycles_per_triangle`` (at most 3.0) is judged
                                                                        and passes.
    ============  ====================================================  ==========================================================
+
+6. ECO 1, cull mode 3
+=====================
+
+Release 1.3 makes cull mode 3 cull every triangle that reaches the cull,
+shows 3 in ``STATUS[10:9]`` and reads 0x50430300 in ``ID``. The change is
+held as three patches, ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/bench.patch``, which ``make eco-src`` applies to a copy of the frozen
+sources in build/eco/src. The copy has its own design file,
+``eco/design.json``. Its bench reads the case files of the copy and checks
+``ID`` against 0x50430300 at every counter check.
+
+6.1 Tests
+---------
+
+The patched bench adds the run below, the twelfth, which the sign-off allows
+at most.
+
+.. table:: Run added by ECO 1
+
+   ==============  ==================================================================
+   Run             Contents
+   ==============  ==================================================================
+   ``cull_all``    Cull mode 3 committed during traffic, then mode 1 with clockwise
+                   front faces, then mode 3 with the winding bit set. Each commit is
+                   written while clipped and unclipped triangles of both windings are
+                   in the clip engine and the order buffer, with setup stalled, and
+                   the phase after it opens with the same mix. The mode 3 phases add
+                   an out-of-range slot, a NaN vertex, rejected triangles and a
+                   primitive that clipping empties. Every setup beat is compared
+                   with the model, and ``ERRORS``, the five counters, ``STATUS``
+                   and ``ID`` are read after each commit phase
+   ==============  ==================================================================
+
+Each commit of ``cull_all`` is checked to be written with triangles still on
+their way: ``CNT_CULLED`` plus ``CNT_TRI_OUT``, read after the ``COMMIT``
+write, must be below the previous phase's final sum. The snapshot lags the
+core, so this check can pass too easily, but it never fails wrongly. In the
+ECO's bench run it read 44 of 74, 171 of 194 and 284 of 313.
+
+Mode 3 changes one existing case. The last phase of ``ahb`` commits mode 3
+with clockwise front faces and sends 12 visible triangles of both windings,
+which are now culled, so ``STATUS[11:3]`` reads 0x1D2 instead of 0x112. Its
+beat and phase files were generated again, and every other case file is
+unchanged. The model's own tests (137) pass on the copy, and 12 of them fail
+on release 1.2's model.
+
+Built against release 1.2's RTL, the patched bench fails ``cull_all`` with
+these first lines::
+
+   ERROR at 530.370 ns: register 0x02c reads 50430200, expected 50430300 under mask ffffffff
+   ERROR at 1837.500 ns: beat 201
+         got      16603f32c338000000003f2341243f28afd00146ebf88000
+         expected 6a7900000000000000003ec11c1a3f2e277a0050d603cc4d
+
+The second line is a fan triangle of the first clipped triangle after the
+first mode 3 commit, which release 1.2 sends as in mode 0. With only the new
+``ID`` applied to release 1.2, the run still fails at the same beat. The
+``ahb`` run on release 1.2 fails on the status word (phase 5 commit:
+``STATUS[11:3]`` reads 112, expected 1d2).
+
+6.2 Mutants and coverage
+------------------------
+
+The figures below come from ``signoff run signoff/pevensey_clip_eco1.toml
+--only coverage,mutants`` on the patched copy.
+
+.. table:: Coverage and mutants of ECO 1
+
+   ==================  =========================  =========================
+   Figure              Release 1.2                ECO 1
+   ==================  =========================  =========================
+   Lines               99.16% (2,366 of 2,386)    99.16% (2,368 of 2,388)
+   Branches            97.94% (996 of 1,017)      97.94% (996 of 1,017)
+   Mutants, all        96.7% (29 of 30)           96.7% (29 of 30)
+   Mutants, control    100% (20 of 20)            100% (20 of 20)
+   ==================  =========================  =========================
+
+The draw is that of release 1.2, and no mutant falls on a line that the ECO
+changes, so the mutants do not test the ECO. That the bench sees the change
+rests on the runs against release 1.2's RTL above. The only survivor is the
+one of section 3.
+
+The unit benches under tb/unit are part of the frozen bench and still expect
+release 1.2's ``ID`` and mode 3 applied as mode 0. They run on the frozen RTL
+only. The power-up run from random starts (``make powerup-random``) reads the
+base design file and was not run on the copy.
+
+6.3 Netlists
+------------
+
+.. table:: Checks of ECO 1 and the netlists they ran on
+
+   ================================  ============================================================
+   Check                             Netlist and result
+   ================================  ============================================================
+   Sign-off ``bench``, ``gatesim``   Patched RTL; the patched copy's synthesized netlist and the
+                                     ECO's final netlist, all runs passing
+   Sign-off ``equiv`` and ``rtl``    The ECO's final netlist against the patched copy's netlist
+                                     and RTL
+   ``make eco-equiv``                The ECO's final netlist against the patched RTL, proved
+                                     equivalent
+   ``make eco-equiv-base``           Release 1.2's final netlist against the patched RTL, which
+                                     must not pass
+   ``scan_shift.py``, ``xcheck.py``  The ECO's final netlist (``make eco-own-checks``)
+   ``check_floorplan.py``            The ECO's final DEF
+   ================================  ============================================================

@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
     lappend xs $x
     lappend ys $y
     incr cells
+    set type [lindex [split [[$inst getMaster] getName] _] 0]
+    add_label -position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 0.6}]] \
+        -anchor center -color red -size 10 $type
 }
 
 set channel [open build/eco/flow/reports/eco_nets.txt]
@@ -53,7 +56,9 @@ gui::fit
 
 set image_dir build/eco/flow/reports
 set start [clock seconds]
-save_image -resolution 0.2 $image_dir/eco_cells_full.png
+set die [$block getDieArea]
+save_image -resolution 0.2 -area [list 0 0 [expr {double([$die xMax]) / $dbu}] \
+    [expr {double([$die yMax]) / $dbu}]] $image_dir/eco_cells_full.png
 
 set margin [expr {15 * $dbu}]
 set box [list [expr {double([tcl::mathfunc::min {*}$xs] - $margin) / $dbu}] \

@@ -11,8 +11,9 @@ Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
 ``runs/signoff.csv`` holds the figures of run 20, as written by ``signoff
-run signoff/pevensey_clip.toml --record`` on its build; the sign-off command
-compares later runs with it.
+run signoff/pevensey_clip.toml --record`` on its build, and those of ECO 1
+from run 23 (``signoff/pevensey_clip_eco1.toml``); the sign-off command
+compares later runs with them.
 
 .. table:: Runs
 
@@ -61,4 +62,8 @@ compares later runs with it.
                                                                                capacity      deck 0
    21   3935a2b   sign-off,           70,966    +54.1      0.0       +10.5 FF  as run 20     router 0,       14,762  `r12_release.rst`
                   release bars                                                               deck 0
+   22   600db0f   ECO 1, sign-off     70,966    +26.1      0.0       +10.5 FF  incremental   router 0,       14,763  `r13_eco1.rst`
+                  (frozen not read)   and 9                                                  deck 0
+   23   63ccee4   ECO 1, sign-off,    70,966    +26.1      0.0       +10.5 FF  as run 22     router 0,       14,763  `r13_eco1.rst`
+                  record              and 9                                                  deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
