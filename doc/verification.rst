@@ -407,4 +407,13 @@ base design file and was not run on the copy.
                                      must not pass
    ``scan_shift.py``, ``xcheck.py``  The ECO's final netlist (``make eco-own-checks``)
    ``check_floorplan.py``            The ECO's final DEF
+   ``make eco-slacks``               Both final layouts, every endpoint in functional mode
    ================================  ============================================================
+
+``eco/expect_difference.py`` passes only on an equivalence report that is not
+a proof, and was seen to fail on the ECO's own report, which is one.
+``eco/compare_slacks.py`` fails on an unread line, on endpoint lists that
+differ, and on any endpoint away from the patch that loses more than 2 ps; it
+failed so on the ECO's layout (runs/r13_eco1.rst, section 3). The floorplan
+and scan-order check now reads a routed DEF as well as a placed one, and
+passes on release 1.2's final DEF and the ECO's.
