@@ -120,8 +120,22 @@ The sign-off's reader takes an older database schema than the router writes,
 so the [frozen] start became release 1.2's final DEF. The goals failed only
 because the frozen figures were missing. A run of ``--only frozen,goals``
 then named two filler patterns under ``except`` that matched no change, since
-the comparison does not count fillers, and they were dropped. Run 23 then
-wrote the record.
+the comparison does not count fillers, and they were dropped. Run 23 wrote
+the record in 32 minutes 51 seconds, on a layout that the stage had built
+again byte for byte, and ended as below.
+
+::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pevensey_clip_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make eco-own-checks`` passed on the same layout: the scan shift through all
+eight chains, the four-state simulation, the SLVT share, utilization, the
+clock tree, the floorplan and scan-order check, ``make eco-equiv``
+(EQUIVALENT) and ``make eco-equiv-base`` (INCONCLUSIVE, as required). ``make
+eco-views-check`` read the ECO's views back and found its LEF abstract equal
+to release 1.2's.
 
 .. table:: Timing and power, release 1.2 (run 20) and ECO 1 (run 23)
 

@@ -8,25 +8,44 @@ cross the near, far or guard-band planes with two FP32 FMA lanes and a
 reciprocal unit, and sends the survivors to triangle setup in input order.
 Configuration comes over a 32-bit AHB-Lite slave on a separate 400 MHz clock.
 
+Release 1.3 is release 1.2's routed layout with one functional ECO: cull
+mode 3 now culls every triangle that reaches the cull, and `ID` reads
+revision 3 (doc/spec.rst, section 10). The frozen sources still rebuild
+release 1.2 byte for byte, and the ECO is held as patches and a scripted stage
+in `eco/`, with its own sign-off configuration.
+
 ![Routed layout of run 20](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 20 (`runs/r11_scan_order.rst`), the layout of
+The base figures come from run 20 (`runs/r11_scan_order.rst`), the layout of
 commit 011aa6e, whose scan chains are ordered by clock branch: `signoff run
 signoff/pevensey_clip.toml --record` on its build and the project's own
 checks. It ended `SIGNOFF PASS pevensey_clip: 28 passed`, with the lock and
 the die-area goal compared and the record written, and every own check
-passed. The release figures are in the table of releases below.
+passed. The ECO's figures come from run 23 (`runs/r13_eco1.rst`), `signoff
+run signoff/pevensey_clip_eco1.toml --record` on the ECO's layout of commit
+63ccee4, which is release 1.2's layout with nine cells added. The release
+figures are in the table of releases below.
+
+| Configuration | Layout | Verdict |
+|---|---|---|
+| `signoff/pevensey_clip.toml` | release 1.2 (run 20) | SIGNOFF PASS, 28 passed |
+| `signoff/pevensey_clip_eco1.toml` | ECO 1 (run 23) | SIGNOFF PASS, 29 passed, record written |
+
+The table below gives the base layout's figures. Where ECO 1 moves a figure,
+its value follows in the same cell.
 
 | Target | Limit | Measured (run 20, 011aa6e) | Status |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns | +54.1 ps (func), +767.3 ps (shift) | met |
-| Hold, every corner | 0 ps beyond 8 ps uncertainty | +10.5 ps at FF, +18.4 TT, +29.0 SS | met |
+| Core clock, setup at SS with OCV, both modes | 1.176 ns | +54.1 ps (func), +767.3 ps (shift); ECO 1: +26.1 ps, +767.1 ps | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty | +10.5 ps at FF, +18.4 TT, +29.0 SS; ECO 1 the same | met |
+| ECO 1: cells moved, added, nets rerouted ([frozen]) | 0, at most 9, at most 72 | 0, 9, 56 | met |
+| ECO 1: paths away from the patch | within 2 ps of release 1.2 | 18 setup and 3 hold endpoints lost 2.0 to 5.9 ps, all with at least 829 ps of setup and 49.9 ps of hold | not met, listed |
 | `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
 | `clip_one_plane_cycles` | at most 64 | 59 | met |
 | Hold buffers (release 1.2) | at most 2,142, half of release 1.1's 4,284 | 1,908, of which 19 on scan hops across clock branches | met |
-| Power, bench workload (estimate) | none | 79.23 mW (79.40 in release 1.1), hold buffers 0.13 mW | measured |
+| Power, bench workload (estimate) | none | 79.23 mW (79.40 in release 1.1), hold buffers 0.13 mW; ECO 1: 79.20 mW | measured |
 | Scan chains by clock branch (doc/spec.rst, section 8.2) | 8 chains, 116 crossings | 8 chains, 116 crossings, lengths 1,903 to 1,904 and 596 | met |
 | Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473 in the placed layout and the LEF abstract | met |
 | Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
@@ -36,10 +55,10 @@ passed. The release figures are in the table of releases below.
 | Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
 | Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
 | Routing, DRC, LVS | no violation | 0, 0 judged, clean | met |
-| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers) | met |
-| Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
-| Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | met |
+| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,966 (13,921 registers); ECO 1's patched copy 70,843 | met |
+| Coverage, lines and branches | 90% | 99.16%, 97.94%; ECO 1 the same | met |
+| Mutants, all and control | 85%, 70% | 96.7%, 100%; ECO 1 the same | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; ECO 1: SIGNOFF PASS, 29 passed | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power, of which 60.67 mW in the SRAMs, and the IR drop) is an
@@ -53,7 +72,15 @@ sign-off power table.
 
 ## Closed and open
 
-Closed: the scan chains ordered by clock branch, which cut the hold buffers
+Closed: ECO 1 on release 1.2's routed layout (`runs/r13_eco1.rst`): the
+patches and the ECO's bench run (which fails on release 1.2's RTL), the
+gate-level patch found by the cones that differ, the scripted stage that
+places nine cells in filler sites and reroutes only the nets whose pins
+changed, the equivalence proof of its final netlist against the patched RTL
+(which fails on release 1.2's netlist), its own sign-off configuration with a
+[frozen] table and goals, its hand-off views with a LEF abstract equal to
+release 1.2's, and its own checks (scan shift, four-state simulation,
+floorplan and scan order); the scan chains ordered by clock branch, which cut the hold buffers
 from 4,284 to 1,908 and the crossings between clock branches from 4,743 to
 116, held to the specification by the floorplan check in CI
 (`runs/r11_scan_order.rst`); the fixed pin map for the abutting neighbors,
@@ -106,8 +133,21 @@ Open:
   command (runs/r06_views.rst, `make views-check`).
 - The power-up run from random flip-flop and SRAM states runs in CI, not in
   the sign-off bench, whose simulator chooses its own start values.
-- The first transfer after each reset (doc/integration.rst, section 5.3) was
-  counted by a probe that is not part of the repository.
+- The first transfer after each reset (doc/integration.rst, section 5.3) is
+  now counted by `make reset-probe`, a bench of its own. The counts of the
+  earlier probe, which sat in the testbench, were not reproduced.
+- ECO 1: 18 setup and 3 hold endpoints away from the patch lost 2.0 to 5.9 ps
+  (more than the 2 ps asked for), beside the rerouted wires, with at least
+  829 ps of setup and 49.9 ps of hold left (`make eco-slacks`). The nine gates
+  of the old logic stay in the layout without loads. Setup at SS inside the
+  block fell from +54.1 to +26.1 ps on the new cull-mode paths, and no repair
+  was run.
+- ECO 1: release 1.2's netlist against the patched RTL gives the equivalence
+  job INCONCLUSIVE, not a counterexample. The gate-level patch picks its
+  change points by random simulation, and only its result is proved.
+- ECO 1: no mutant of the sign-off's draw falls on a changed line. The unit
+  benches and the power-up run from random states were not run on the
+  patched copy.
 
 ## Hand-off views
 
@@ -122,7 +162,9 @@ layout and holds the LEF pins to their edges and to the pin map of
 doc/spec.rst (section 8.1). doc/integration.rst gives the
 integrator the outline, pins, supply, clocks, budgets, resets, scan,
 crossings and what rests on estimates; `make integration-figures` writes its
-tables again from a new build.
+tables again from a new build. `make eco-views` and `make eco-views-check`
+do the same for the ECO's layout into build/eco/views, and compare its LEF
+abstract with the base's (doc/integration.rst, section 11).
 
 ## Releases
 
@@ -156,20 +198,26 @@ paragraph.
 
 ## Use
 
-The test command, which CI runs in about 14 minutes, is:
+The test command, which CI runs in 17 to 30 minutes as the machine is loaded (1,811 s at d21892e, beside two sign-off runs), is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and mutants, the power-up run
+It runs `signoff` on the lock, design, bench and mutants, the ECO's patched
+copy and its bench (`signoff run signoff/pevensey_clip_eco1.toml --only
+lock,design,bench`), the power-up run
 from random flip-flop and SRAM states under 16 seeds, the reference
 model's tests and the reciprocal table check, synthesis and the layout flow
 through detailed placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the floorplan and scan check. `make signoff`
-rebuilds everything from a clean checkout to GDS and the hand-off views, and
-runs the full sign-off and the project's own checks (about 48 minutes with
-THREADS=8). `make unit-cells` counts the synthesized cells of each unit, and
+rebuilds everything from a clean checkout to GDS and the hand-off views,
+applies ECO 1 to release 1.2's layout, and runs the full sign-off of both
+configurations and the project's own checks on both layouts, the ECO's
+equivalence jobs and view read-back included (about two hours with THREADS=8, estimated from runs 20 to 23).
+The ECO's steps can also be run alone: `make eco-src`, `eco-synth`,
+`eco-patch`, `eco-final`, `eco-equiv`, `eco-equiv-base`, `eco-views-check`,
+`eco-own-checks`, `eco-slacks` and `eco-picture`. `make unit-cells` counts the synthesized cells of each unit, and
 `make floorplan-picture` draws the units, SRAMs and clock trunk after the
 clock tree (doc/images/floorplan.png), `make edge-pictures` the port
 cells beside the west and east pins (doc/images/edge_west.png and
@@ -193,7 +241,8 @@ them. `build/` holds every result and is never committed.
 | `doc/interface.rst` | Behaviour at the ports and registers, and the register map |
 | `doc/integration.rst` | Integration notes: pins, supply, clocks, port timing, resets, scan, exceptions, views |
 | `doc/design_review.rst` | Faults found in the plan and their fixes |
-| `doc/verification.rst` | Bench runs, unit benches, surviving mutants, own checks |
+| `doc/verification.rst` | Bench runs, unit benches, surviving mutants, own checks, the ECO's tests |
+| `eco/` | ECO 1: RTL, model and bench patches, the copy's design file, the gate-level patch and the ECO's layout stage |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM models |
 | `model/` | Bit-exact reference model and the reciprocal table generator |
 | `tb/`, `tests/cases/` | Top-level and unit testbenches, generated stimulus and expected beats |
