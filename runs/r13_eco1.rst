@@ -184,7 +184,23 @@ rerouted wires in the AHB block and at one SRAM's data pin, where the new
 wires add coupling. The least of their slacks after the ECO are 829 ps of
 setup and 49.9 ps of hold, so the loss was left.
 
-4. Open points
+4. Bench on release 1.2's RTL
+=============================
+
+The patched bench was built once against release 1.2's RTL, and its
+``cull_all`` run failed with these first lines (doc/verification.rst,
+section 6.1)::
+
+   ERROR at 530.370 ns: register 0x02c reads 50430200, expected 50430300 under mask ffffffff
+   ERROR at 1837.500 ns: beat 201
+         got      16603f32c338000000003f2341243f28afd00146ebf88000
+         expected 6a7900000000000000003ec11c1a3f2e277a0050d603cc4d
+
+All twelve runs pass on the patched RTL, on the patched copy's synthesized
+netlist and on the ECO's final netlist (the sign-off's ``bench`` and
+``gatesim`` checks of run 23).
+
+5. Open points
 ==============
 
 - The 18 setup and 3 hold endpoints above lost more than 2 ps.
