@@ -954,7 +954,9 @@ The hand-off views of release 1.3 are those of the ECO's layout. ``make
 eco-views`` writes them into build/eco/views with the same scripts as ``make
 views``, run in a folder whose build/flow is the ECO's, and ``make
 eco-views-check`` reads them back as section 8.2 describes. The files are
-those of section 8.1.
+those of section 8.1. In the read-back of the ECO's views (run 23's layout),
+no sign-off, layout or view figure of the port table of section 8.2 moved by
+more than 1.1 ps from release 1.2's.
 
 .. table:: Views of release 1.3 against release 1.2
 

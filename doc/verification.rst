@@ -411,7 +411,10 @@ base design file and was not run on the copy.
    ================================  ============================================================
 
 ``eco/expect_difference.py`` passes only on an equivalence report that is not
-a proof, and was seen to fail on the ECO's own report, which is one.
+a proof, and was seen to fail on the ECO's own report, which is one. In run 24
+the job on release 1.2's netlist found the difference at ``hrdata[8]``
+(NOT-EQUIVALENT); at four threads, in runs 22 and 23, it stopped at
+INCONCLUSIVE.
 ``eco/compare_slacks.py`` fails on an unread line, on endpoint lists that
 differ, and on any endpoint away from the patch that loses more than 2 ps; it
 failed so on the ECO's layout (runs/r13_eco1.rst, section 3). The floorplan

@@ -206,8 +206,9 @@ netlist and on the ECO's final netlist (the sign-off's ``bench`` and
 - The 18 setup and 3 hold endpoints above lost more than 2 ps.
 - The nine dead gates stay in the layout.
 - Release 1.2's final netlist against the patched RTL gave the equivalence
-  job no counterexample, only INCONCLUSIVE (no relation between the registers
-  within 1,500 s). The job fails on it, as it must, but shows no trace.
+  job no counterexample at four threads, only INCONCLUSIVE (no relation
+  between the registers within 1,500 s). At eight threads, in run 24, it
+  found the difference at ``hrdata[8]`` (runs/r14_release.rst).
 - The gate-level patch rests on random simulation to pick its change points
   and to reuse nets. The equivalence proof of section 1 covers its result, not
   its method.
