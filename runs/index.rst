@@ -66,4 +66,6 @@ compares later runs with them.
                   (frozen not read)   and 9                                                  deck 0
    23   63ccee4   ECO 1, sign-off,    70,966    +26.1      0.0       +10.5 FF  as run 22     router 0,       14,763  `r13_eco1.rst`
                   record              and 9                                                  deck 0
+   24   f0a7e70   both sign-offs,     70,966    +26.1      0.0       +10.5 FF  as run 22     router 0,       14,763  `r14_release.rst`
+                  release bars        and 9                                                  deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

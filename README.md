@@ -142,9 +142,10 @@ Open:
   of the old logic stay in the layout without loads. Setup at SS inside the
   block fell from +54.1 to +26.1 ps on the new cull-mode paths, and no repair
   was run.
-- ECO 1: release 1.2's netlist against the patched RTL gives the equivalence
-  job INCONCLUSIVE, not a counterexample. The gate-level patch picks its
-  change points by random simulation, and only its result is proved.
+- ECO 1: release 1.2's netlist against the patched RTL gave the equivalence
+  job a counterexample at `hrdata[8]` at eight threads (run 24), but only
+  INCONCLUSIVE at four. The gate-level patch picks its change points by
+  random simulation, and only its result is proved.
 - ECO 1: no mutant of the sign-off's draw falls on a changed line. The unit
   benches and the power-up run from random states were not run on the
   patched copy.
@@ -177,6 +178,7 @@ build. Releases are named by commit, since a fresh clone carries no tags.
 | 1.0 | 09ad5f3 | 17 (`runs/r08_release.rst`) | +42.0 ps | +13.8 ps | 4,072 | 79.38 mW | First sign-off |
 | 1.1 | de7ae5a | 19 (`runs/r10_release.rst`) | +33.9 ps | +13.4 ps | 4,284 | 79.40 mW | Fixed pin map |
 | 1.2 | 3935a2b | 21 (`runs/r12_release.rst`) | +54.1 ps | +10.5 ps | 1,908 | 79.23 mW | Scan chains by clock branch |
+| 1.3 | f0a7e70 | 24 (`runs/r14_release.rst`) | +26.1 ps | +10.5 ps | 1,908 | 79.20 mW | ECO 1: cull mode 3 culls every triangle, `ID` revision 3 |
 
 Release 1.2 orders the scan chains by clock branch (doc/spec.rst, section
 8.2): the flops behind each clock gate stand together in a chain, so the
@@ -196,9 +198,23 @@ of the targets above are that layout's. The open items listed above stand in
 release 1.2. The commits after it add only the release record and this
 paragraph.
 
+Release 1.3 is release 1.2's layout with ECO 1 (`runs/r13_eco1.rst`): cull
+mode 3 culls every triangle that reaches the cull, `STATUS[10:9]` reads 3
+in that mode, and `ID` reads revision 3. Nine cells were placed in filler
+sites and 56 nets routed again, with no cell moved, and the LEF abstract is
+release 1.2's. Release 1.3 is commit f0a7e70. Run 24 built it from a fresh
+clone with `make signoff` in 1 hour 41 minutes: it rebuilt release 1.2's
+layout and the ECO's byte for byte, gave `SIGNOFF PASS pevensey_clip: 29
+passed` and `SIGNOFF PASS pevensey_clip_eco1: 30 passed` with both records
+compared, and every own check passed on both layouts. `signoff run
+--release` then passed every release bar on that build for both
+configurations (`runs/r14_release.rst`).
+The open items listed above stand in release 1.3. The commits after it add
+only documents and the release record.
+
 ## Use
 
-The test command, which CI runs in 17 to 30 minutes as the machine is loaded (1,811 s at d21892e, beside two sign-off runs), is:
+The test command, which CI runs in about 17 minutes (984 s at f0a7e70, beside a sign-off run; 1,811 s at d21892e beside two), is:
 
     make ci
 
