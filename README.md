@@ -230,7 +230,7 @@ the equivalence proof of the placed netlist against the RTL, `signoff run
 rebuilds everything from a clean checkout to GDS and the hand-off views,
 applies ECO 1 to release 1.2's layout, and runs the full sign-off of both
 configurations and the project's own checks on both layouts, the ECO's
-equivalence jobs and view read-back included (about two hours with THREADS=8, estimated from runs 20 to 23).
+equivalence jobs and view read-back included (1 hour 41 minutes with THREADS=8 in run 24).
 The ECO's steps can also be run alone: `make eco-src`, `eco-synth`,
 `eco-patch`, `eco-final`, `eco-equiv`, `eco-equiv-base`, `eco-views-check`,
 `eco-own-checks`, `eco-slacks` and `eco-picture`. `make unit-cells` counts the synthesized cells of each unit, and
