@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures scan-picture \
         congestion-picture check-floorplan early \
-        equiv lint model-test table-check bench eco-bench powerup-random ci clean cts route final views signoff
+        equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
 all: place picture check-floorplan
 
@@ -323,13 +323,11 @@ hold-buffers:
 # The sign-off command runs on the final layout, then the project's own checks
 # on its netlist, DEF and database. Every one runs, and the target fails if any
 # of them did.
-signoff: final views eco-final
+signoff: final views
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
 	    OWN_DEF=$(FLOW_DIR)/final.def OWN_TREE_DB=$(FLOW_DIR)/final.odb || status=1; \
-	signoff run signoff/pevensey_clip_eco1.toml --out build/signoff/eco1 || status=1; \
-	$(MAKE) -k eco-own-checks eco-views-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -410,172 +408,11 @@ reset-probe:
 	    --build $(RECORDS_DIR)/reset_probe --report $(RECORDS_DIR)/reset_probe.rpt
 
 # ----------------------------------------------------------------------------
-#  ECO 1: cull mode 3
-# ----------------------------------------------------------------------------
-
-# The frozen sources are copied under build/ and patched there, so that the
-# design above still rebuilds release 1.2's layout. The copy has its own
-# design file, eco/design.json, whose paths point into it.
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS  := $(shell find rtl model tb tests/cases -type f -not -name '*.pyc')
-
-.PHONY: eco-src eco-synth
-
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_INPUTS))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
-
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SOURCES    = $(addprefix $(ECO_SYNTH_DIR)/sources/,$(notdir $(RTL_FILES)))
-
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk constraints/func.sdc
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)/sources
-	cp $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_SYNTH_DIR)/sources/
-	$(SYNTH) $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1
-	$(call synth_ref,$(ECO_SYNTH_DIR)/ref.v,$(ECO_SOURCES)) > $(ECO_SYNTH_DIR)/ref.log 2>&1
-
-# The gate-level patch: the layout's netlist is compared with the patched
-# RTL's, and the cones that differ are taken from the latter.
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_FLOW_DIR  := $(ECO_DIR)/flow
-
-.PHONY: eco-patch eco-layout eco-final
-
-eco-patch: $(ECO_PATCH_DIR)/patch.tcl
-
-$(ECO_PATCH_DIR)/patch.tcl: $(ECO_SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.odb eco/gate_patch.py eco/rtl.patch
-	mkdir -p $(ECO_PATCH_DIR)
-	python3 eco/gate_patch.py --new $(ECO_SYNTH_DIR)/$(TOP).v --layout $(FLOW_DIR)/final.v \
-	    --lib $(SYNTH_LIBS) --reference $(SYNTH_DIR)/ref.v $(ECO_SYNTH_DIR)/ref.v \
-	    --rtl-patch eco/rtl.patch --rtl $(ECO_SRC)/rtl --tcl $@ --json $(ECO_PATCH_DIR)/patch.json \
-	    --report $(ECO_PATCH_DIR)/patch.rpt > $(ECO_PATCH_DIR)/patch.log 2>&1
-
-eco-layout: $(ECO_FLOW_DIR)/final.odb
-eco-final: $(ECO_FLOW_DIR)/final.gds
-
-$(ECO_FLOW_DIR)/final.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_DIR)/final.odb \
-                           $(call stamp,eco_layout,eco/layout.tcl $(FLOW_COMMON))
-	mkdir -p $(ECO_FLOW_DIR)
-	ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl $(PNR) eco/layout.tcl > $(ECO_FLOW_DIR)/layout.log 2>&1
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_FLOW_DIR)/final.def -rd gds_file=$@ \
-	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
-	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
-	    > $(ECO_FLOW_DIR)/merge_gds.log 2>&1
-
-# The ECO's final netlist against the patched RTL, and release 1.2's final
-# netlist against it too, which must not be proved equal.
-.PHONY: eco-equiv eco-equiv-base
-
-eco-equiv: $(ECO_FLOW_DIR)/final.odb $(ECO_SYNTH_DIR)/$(TOP).v tools/equiv_job.py
-	mkdir -p $(ECO_DIR)/equiv
-	$(EQUIV_JOB) $(ECO_DIR)/equiv --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
-	    --netlist $(ECO_FLOW_DIR)/final.v --reference $(ECO_SYNTH_DIR)/ref.v \
-	    --stages $(ECO_SYNTH_DIR)/stages $(SYNTH_LIBS)
-	cd $$(realpath $(ECO_DIR)/equiv) && $(EQUIV) job.yaml
-
-eco-equiv-base: $(FLOW_DIR)/final.odb $(ECO_SYNTH_DIR)/$(TOP).v tools/equiv_job.py
-	mkdir -p $(ECO_DIR)/equiv_base
-	$(EQUIV_JOB) $(ECO_DIR)/equiv_base --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
-	    --netlist $(FLOW_DIR)/final.v --reference $(ECO_SYNTH_DIR)/ref.v \
-	    --stages $(ECO_SYNTH_DIR)/stages $(SYNTH_LIBS)
-	cd $$(realpath $(ECO_DIR)/equiv_base) && { $(EQUIV) job.yaml > run.log 2>&1; true; }
-	python3 eco/expect_difference.py $(ECO_DIR)/equiv_base/report.json
-
-# The hand-off views of the ECO's layout come from the same scripts, run in a
-# folder whose build/flow is the ECO's. Its abstract must equal the base's.
-ECO_ROOT    := $(ECO_DIR)/root
-ROOT_ITEMS  := $(filter-out build,$(wildcard *))
-
-.PHONY: eco-root eco-views eco-views-check
-
-eco-root:
-	rm -rf $(ECO_ROOT)
-	mkdir -p $(ECO_ROOT)/build/signoff $(ECO_ROOT)/build/stamps $(ECO_DIR)/views $(ECO_DIR)/views_check
-	for item in $(ROOT_ITEMS); do ln -s $(CURDIR)/$$item $(ECO_ROOT)/$$item; done
-	ln -s $(realpath $(ECO_FLOW_DIR)) $(ECO_ROOT)/build/flow
-	ln -s $(realpath $(ECO_DIR))/views $(ECO_ROOT)/build/views
-	ln -s $(realpath $(ECO_DIR))/views_check $(ECO_ROOT)/build/views_check
-	ln -s $(realpath build/signoff)/eco1 $(ECO_ROOT)/build/signoff/full
-
-# The ECO's layout is taken as it stands there, and never remade from the
-# base's stages.
-ECO_AS_BUILT = $(foreach file,final.odb final.gds final.v final.spef,-o $(FLOW_DIR)/$(file))
-
-eco-views: $(ECO_FLOW_DIR)/final.gds
-	$(MAKE) eco-root
-	rm -rf $(ECO_DIR)/views/* $(ECO_DIR)/views_check/*
-	$(MAKE) -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(ECO_AS_BUILT) views THREADS=$(THREADS)
-
-eco-views-check: eco-views
-	$(MAKE) -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(ECO_AS_BUILT) views-check THREADS=$(THREADS)
-	cmp $(ECO_DIR)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
-
-# The ECO's cells (first highlight color) and rerouted nets (second), on the
-# whole die and around the patch, cut to 27 colors for the documents
-.PHONY: eco-picture
-
-eco-picture: $(ECO_FLOW_DIR)/final.odb eco/picture.tcl flow/palette_png.py
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit eco/picture.tcl \
-	    > $(ECO_FLOW_DIR)/picture.log 2>&1
-	python3 flow/palette_png.py $(ECO_FLOW_DIR)/reports/eco_cells_full.png $(ECO_FLOW_DIR)/reports/eco_cells.png
-	python3 flow/palette_png.py $(ECO_FLOW_DIR)/reports/eco_cells_zoom_full.png \
-	    $(ECO_FLOW_DIR)/reports/eco_cells_zoom.png
-
-# Every endpoint's setup and hold slack in functional mode on both layouts,
-# and the losses away from the patch, which should stay within 2 ps. A
-# measurement for the run record, not run by make signoff.
-ECO_SLACK_DIR := $(ECO_DIR)/slacks
-
-.PHONY: eco-slacks
-
-eco-slacks: $(ECO_FLOW_DIR)/final.odb $(FLOW_DIR)/final.odb eco/endpoint_slacks.tcl eco/compare_slacks.py
-	mkdir -p $(ECO_SLACK_DIR)
-	SLACK_FLOW=$(FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/base.tsv $(PNR) eco/endpoint_slacks.tcl \
-	    > $(ECO_SLACK_DIR)/base.log 2>&1
-	SLACK_FLOW=$(ECO_FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/eco1.tsv $(PNR) eco/endpoint_slacks.tcl \
-	    > $(ECO_SLACK_DIR)/eco1.log 2>&1
-	python3 eco/compare_slacks.py --before $(ECO_SLACK_DIR)/base.tsv --after $(ECO_SLACK_DIR)/eco1.tsv \
-	    --netlist $(ECO_FLOW_DIR)/final.v --nets $(ECO_FLOW_DIR)/reports/eco_nets.txt \
-	    --lib $(SYNTH_LIBS) --report $(ECO_SLACK_DIR)/compare.rpt
-
-# The project's own checks on the ECO's layout
-.PHONY: eco-own-checks
-
-eco-own-checks:
-	status=0; \
-	CLOCK_TREE_SPEF=$(ECO_FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(ECO_FLOW_DIR)/final.v \
-	    OWN_DEF=$(ECO_FLOW_DIR)/final.def OWN_TREE_DB=$(ECO_FLOW_DIR)/final.odb || status=1; \
-	mkdir -p $(CHECK_DIR); \
-	python3 scripts/check_floorplan.py --def $(ECO_FLOW_DIR)/final.def \
-	    --report $(CHECK_DIR)/floorplan_eco1.rpt || status=1; \
-	$(MAKE) eco-equiv eco-equiv-base || status=1; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-# The ECO's copy is patched and its bench run as the base's is.
-eco-bench: eco-src
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
-
-ci: bench eco-bench powerup-random model-test table-check place equiv early check-floorplan
+ci: bench powerup-random model-test table-check place equiv early check-floorplan
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \
-	    build/views_check build/eco
+	    build/views_check

@@ -82,7 +82,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=review",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=cull_all"
     ],
     "timescale": "1ns/1ps"
   },

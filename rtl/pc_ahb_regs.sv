@@ -54,7 +54,7 @@ module pc_ahb_regs (
     localparam logic [4:0] INDEX_ID      = 5'd11;
     localparam logic [4:0] INDEX_LAST    = 5'd16;
 
-    localparam logic [31:0] BLOCK_ID     = 32'h5043_0200;
+    localparam logic [31:0] BLOCK_ID     = 32'h5043_0300;
 
     // ========================================================================
     //  AHB-Lite slave

@@ -171,7 +171,7 @@ module pc_commit_apply #(
                     pending     <= 1'b0;
                     from_commit <= 1'b0;
                     if (from_commit) begin
-                        active_config.cull_mode <= (cull[1:0] == 2'd3) ? CULL_NONE : cull[1:0];
+                        active_config.cull_mode <= cull[1:0];
                         active_config.front_cw  <= cull[2];
                         active_config.guard_x   <= exponent_x;
                         active_config.guard_y   <= exponent_y;

@@ -298,6 +298,9 @@ module pc_cull
         if (cull_mode == CULL_FRONT) begin
             culled = culled | front;
         end
+        if (cull_mode == CULL_ALL) begin
+            culled = 1'b1;
+        end
     end
 
 endmodule

@@ -127,6 +127,7 @@ package pc_pkg;
     localparam logic [1:0] CULL_NONE  = 2'd0;
     localparam logic [1:0] CULL_BACK  = 2'd1;
     localparam logic [1:0] CULL_FRONT = 2'd2;
+    localparam logic [1:0] CULL_ALL   = 2'd3;
 
     typedef struct packed {
         logic [1:0] cull_mode;

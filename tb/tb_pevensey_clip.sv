@@ -26,6 +26,7 @@ module tb_pevensey_clip;
     localparam int FLAG_PREFIX     = 1 << 5;
     localparam int FLAG_LATENCY    = 1 << 6;
     localparam int FLAG_STRIP      = 1 << 7;
+    localparam int FLAG_IN_FLIGHT  = 1 << 8;
 
     localparam int ACTION_NONE                = 0;
     localparam int ACTION_CORE_RESET          = 1;
@@ -50,6 +51,9 @@ module tb_pevensey_clip;
     localparam int WORD_ALT      = 24;
     localparam int WORD_RESEND   = 25;
 
+    // The bench runs from the project root.
+    localparam string CASE_DIR = "tests/cases/";
+
     // ------------------------------------------------------------------------
     //  Register map
     // ------------------------------------------------------------------------
@@ -64,9 +68,11 @@ module tb_pevensey_clip;
     localparam logic [11:0] REG_ERRORS      = 12'h028;
     localparam logic [11:0] REG_ID          = 12'h02C;
     localparam logic [11:0] REG_CNT_VERTEX  = 12'h030;
+    localparam logic [11:0] REG_CNT_CULLED  = 12'h038;
+    localparam logic [11:0] REG_CNT_TRI_OUT = 12'h040;
     localparam int          REG_WORDS       = 17;
 
-    localparam logic [31:0] ID_VALUE        = 32'h5043_0200;
+    localparam logic [31:0] ID_VALUE        = 32'h5043_0300;
     localparam logic [8:0]  DEFAULT_FIELDS  = 9'h009;
 
     localparam logic [1:0] HTRANS_IDLE   = 2'b00;
@@ -731,6 +737,24 @@ module tb_pevensey_clip;
                            expected[0], expected[1], expected[2], expected[3], expected[4], expected[5]));
         end
         wait_status_fields(9'(word(phase, WORD_STATUS)), $sformatf("phase %0d", phase));
+        ahb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    endtask
+
+    // The previous phase's triangles must still be on their way when the
+    // commit is written. The snapshot lags the core, so this can only pass
+    // too easily, never fail wrongly.
+    task automatic check_in_flight(input int phase);
+        logic [31:0] culled;
+        logic [31:0] sent;
+        int          finished;
+        ahb_read(REG_CNT_CULLED, culled);
+        ahb_read(REG_CNT_TRI_OUT, sent);
+        finished = word(phase - 1, WORD_COUNTERS + 2) + word(phase - 1, WORD_COUNTERS + 4);
+        $display("phase %0d: commit written with %0d of %0d triangles culled or sent", phase,
+                 int'(culled + sent), finished);
+        if (int'(culled + sent) >= finished) begin
+            fail($sformatf("phase %0d: commit written with nothing in flight", phase));
+        end
     endtask
 
     // either the committed or the previous configuration, never a mix
@@ -997,6 +1021,9 @@ module tb_pevensey_clip;
 
         if ((flags & FLAG_COMMIT) != 0) begin
             commit_phase(phase);
+            if ((flags & FLAG_IN_FLIGHT) != 0) begin
+                check_in_flight(phase);
+            end
             if (action == ACTION_SHADOW_WRITE) begin
                 ahb_write(REG_VP_SX, word(phase, WORD_ALT));
             end
@@ -1160,16 +1187,16 @@ module tb_pevensey_clip;
         for (int k = 0; k < PHASE_DEPTH; k++) begin
             phase_mem[k] = 32'd0;
         end
-        $readmemh({"tests/cases/", case_name, "_phase.hex"}, phase_mem);
-        $readmemh({"tests/cases/", case_name, "_vtx.hex"}, vertex_mem);
-        $readmemh({"tests/cases/", case_name, "_idx.hex"}, index_mem);
-        $readmemh({"tests/cases/", case_name, "_beats.hex"}, beat_mem);
+        $readmemh({CASE_DIR, case_name, "_phase.hex"}, phase_mem);
+        $readmemh({CASE_DIR, case_name, "_vtx.hex"}, vertex_mem);
+        $readmemh({CASE_DIR, case_name, "_idx.hex"}, index_mem);
+        $readmemh({CASE_DIR, case_name, "_beats.hex"}, beat_mem);
         phase_count  = int'(phase_mem[0]);
         vertex_total = int'(phase_mem[1]);
         index_total  = int'(phase_mem[2]);
         beat_total   = int'(phase_mem[3]);
         if (phase_count == 0) begin
-            fail($sformatf("no case files for %s under tests/cases", case_name));
+            fail($sformatf("no case files for %s under %s", case_name, CASE_DIR));
             finish_run();
         end
 

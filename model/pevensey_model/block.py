@@ -38,6 +38,7 @@ CLIP_MASK  = 0x3F
 CULL_NONE  = 0
 CULL_BACK  = 1
 CULL_FRONT = 2
+CULL_ALL   = 3
 
 # error bits
 ERROR_VERTEX_SLOT = 0x1
@@ -112,6 +113,11 @@ class Config:
     @property
     def factor_y(self):
         return power_of_two(self.guard_y)
+
+    @property
+    def status_fields(self):
+        """STATUS[11:3]: guard exponents x and y, cull mode, winding."""
+        return self.guard_x | self.guard_y << 3 | self.cull_mode << 6 | self.front_cw << 8
 
 
 # ----------------------------------------------------------------------------
@@ -218,6 +224,8 @@ def cull_test(vertices, config):
     if config.cull_mode == CULL_BACK and not front:
         return False, front
     if config.cull_mode == CULL_FRONT and front:
+        return False, front
+    if config.cull_mode == CULL_ALL:
         return False, front
     return covers_pixel_center(vertices), front
 

@@ -108,10 +108,13 @@ def test_negative_coordinates_are_twos_complement():
     (1, CW, False, 0),
     (2, CCW, False, 1),
     (2, CW, True, 0),
-    (3, CW, True, 0),
+    (3, CCW, False, 1),
+    (3, CW, False, 0),
     (5, CCW, False, 0),
     (5, CW, True, 1),
     (6, CW, False, 1),
+    (7, CCW, False, 0),
+    (7, CW, False, 1),
 ])
 def test_cull_mode_and_winding(cull_word, order, visible, front):
     block = new_block(cull_word=cull_word)
@@ -122,6 +125,17 @@ def test_cull_mode_and_winding(cull_word, order, visible, front):
     else:
         assert block.beats == []
         assert counters(block) == (3, 1, 1, 0, 0)
+
+
+@pytest.mark.parametrize("cull_word, fields", [
+    (0, 0x009),
+    (1, 0x049),
+    (2, 0x089),
+    (3, 0x0C9),
+    (7, 0x1C9),
+])
+def test_status_fields(cull_word, fields):
+    assert new_block(cull_word=cull_word).config.status_fields == fields
 
 
 def pixel_vertex(x_pixel, y_pixel):
@@ -419,6 +433,35 @@ def test_fan_wholly_culled():
     draw(block, [NEAR_CROSSING[0], NEAR_CROSSING[2], NEAR_CROSSING[1]])
     assert block.beats == []
     assert counters(block) == (3, 1, 2, 1, 0)
+
+
+@pytest.mark.parametrize("cull_word", [3, 7])
+def test_cull_all_takes_fans_and_rejects(cull_word):
+    block = new_block(cull_word=cull_word)
+    draw(block, NEAR_CROSSING)
+    draw(block, [NEAR_CROSSING[0], NEAR_CROSSING[2], NEAR_CROSSING[1]])
+    assert counters(block) == (6, 2, 4, 2, 0)
+
+    # rejected once, discarded before the cull, never clipped or sent
+    draw(block, [(2.0, 0.0, 0.0, 1.0), (3.0, 0.5, 0.0, 1.0), (1.5, -0.5, 0.0, 1.0)])
+    block.index(index_word(0, 1, 90))
+    draw(block, [(0.1, 0.1, 0.0, 1.0), (F(float("nan")), 0.2, 0.0, 1.0), (0.3, 0.0, 0.0, 1.0)])
+    assert counters(block) == (12, 5, 5, 2, 0)
+    assert block.errors == 0x4 and block.beats == []
+
+
+def test_cull_all_between_commits():
+    block = new_block(cull_word=3)
+    draw(block, CCW)
+    draw(block, NEAR_CROSSING)
+    block.commit(*VIEWPORT, 0, 1)
+    draw(block, CCW)
+    draw(block, CW)
+    draw(block, NEAR_CROSSING)
+    block.commit(*VIEWPORT, 0, 3)
+    draw(block, CW)
+    assert [beats[0]["clipped"] for beats in triangles(block)] == [0, 1, 1]
+    assert counters(block) == (18, 6, 5, 2, 3)
 
 
 def test_last_fan_triangle_alone_culled():

@@ -51,6 +51,7 @@ FLAG_CHECK      = 1 << 4
 FLAG_PREFIX     = 1 << 5
 FLAG_LATENCY    = 1 << 6
 FLAG_STRIP      = 1 << 7
+FLAG_IN_FLIGHT  = 1 << 8
 
 ACTION_NONE               = 0
 ACTION_CORE_RESET         = 1
@@ -109,8 +110,7 @@ class Viewport:
         r = self.registers
         config = Config(sx=r[0], ox=r[1], sy=r[2], oy=r[3], sz=r[4], oz=r[5],
                         guard=(r[6] & 3) + 1, cull_mode=r[7] & 3, front_cw=(r[7] >> 2) & 1)
-        cull_mode = 0 if config.cull_mode == 3 else config.cull_mode
-        return config.guard_x | (config.guard_y << 3) | (cull_mode << 6) | (config.front_cw << 8)
+        return config.status_fields
 
     def to_clip(self, screen_x, screen_y, depth, w):
         """Clip-space encodings of a point given in pixels."""
@@ -690,11 +690,11 @@ def case_ahb():
     for _ in range(30):
         case.triangle(visible_triangle(rng, fourth, front=rng.random() < 0.5))
 
-    # cull mode 3 culls neither face and reads as 0
+    # cull mode 3 culls both faces and reads as 3
     fifth = Viewport(sx=640.0, ox=640.0, sy=360.0, oy=360.0, sz=0.5, oz=0.5, guard=2, cull=3, clockwise=1)
     case.phase(FLAG_WAIT_APPLY | FLAG_CHECK | FLAG_DRAIN, fifth, stalls=(10, 10, 10))
     for number in range(12):
-        assert case.triangle(visible_triangle(rng, fifth, front=number % 2 == 0, size=(20.0, 60.0))) == 1
+        assert case.triangle(visible_triangle(rng, fifth, front=number % 2 == 0, size=(20.0, 60.0))) == 0
     case.write()
 
 
@@ -1404,6 +1404,117 @@ def case_review():
     case.write()
 
 
+def winding_clipped(rng, viewport, counter_clockwise):
+    """A triangle clipped at the near or a guard-band plane whose fan triangles all keep its winding."""
+    limit = 2.0 ** ((viewport.registers[6] & 3) + 1)
+    plain = viewport.registers[:7] + [0]
+    while True:
+        encodings = visible_triangle(rng, viewport, front=counter_clockwise, size=(40.0, 90.0))
+        moved = rng.randrange(3)
+        if rng.random() < 0.5:
+            encodings[moved] = with_depth(encodings[moved], -rng.uniform(1.5, 3.0))
+        else:
+            x, y, z, w = encodings[moved]
+            across = rng.choice((-1.0, 1.0)) * limit * rng.uniform(1.2, 2.0) * fp32.to_float(w)
+            encodings[moved] = (f32(across), y, z, w)
+        trial = Block()
+        trial.commit(*plain)
+        for slot, encoding in enumerate(encodings):
+            trial.vertex(pack_vertex(*encoding, slot))
+        trial.index(pack_index(0, 1, 2, 0))
+        facings = {unpack_beat(beat)["front"] for beat in trial.beats}
+        if trial.counters["clipped"] == 1 and facings == {int(counter_clockwise)}:
+            return encodings
+
+
+def cull_all_traffic(case, viewport, count):
+    """Visible and clipped triangles of both windings among rejected, tiny and zero-area ones."""
+    rng = case.rng
+    for _ in range(count):
+        roll = rng.random()
+        if roll < 0.35:
+            case.triangle(winding_clipped(rng, viewport, rng.random() < 0.5))
+        elif roll < 0.45:
+            case.triangle(rejected_triangle(rng))
+        elif roll < 0.5:
+            case.triangle(tiny_triangle(rng, viewport))
+        elif roll < 0.55:
+            case.triangle(collinear_triangle(rng, viewport))
+        else:
+            case.triangle(visible_triangle(rng, viewport, front=rng.random() < 0.5))
+
+
+def windings(case, viewport):
+    """Clipped and visible triangles of both windings; returns (clipped, front) of their beats and the slots.
+
+    The same beats are then sent twice more without new vertices, so that
+    they queue at the index port ahead of the clip engine.
+    """
+    rng = case.rng
+    mark = len(case.block.beats)
+    slots = []
+    for counter_clockwise in (True, False, False, True):
+        slots.append([case.vertex(v) for v in winding_clipped(rng, viewport, counter_clockwise)])
+        case.index(*slots[-1])
+        slots.append([case.vertex(v) for v in visible_triangle(rng, viewport, front=not counter_clockwise)])
+        case.index(*slots[-1])
+    for triangle in slots + slots:
+        case.index(*triangle)
+    kinds = {(fields["clipped"], fields["front"]) for fields in map(unpack_beat, case.block.beats[mark:])}
+    return kinds, slots
+
+
+def case_cull_all():
+    """Cull mode 3 committed during traffic, then mode 1, then mode 3 again."""
+    case = Case("cull_all", seed=20)
+    rng = case.rng
+    modes = {
+        "none": Viewport(sx=640.0, ox=640.0, sy=360.0, oy=360.0, sz=0.5, oz=0.5, guard=2, cull=0),
+        "all": Viewport(sx=640.0, ox=640.0, sy=360.0, oy=360.0, sz=0.5, oz=0.5, guard=2, cull=3),
+        "back": Viewport(sx=640.0, ox=640.0, sy=360.0, oy=360.0, sz=0.5, oz=0.5, guard=2, cull=1, clockwise=1),
+        "all_cw": Viewport(sx=640.0, ox=640.0, sy=360.0, oy=360.0, sz=0.5, oz=0.5, guard=2, cull=3, clockwise=1),
+    }
+    # (clipped, front) of the beats that leave
+    sent = {"none": {(0, 0), (0, 1), (1, 0), (1, 1)}, "all": set(), "back": {(0, 1), (1, 1)}, "all_cw": set()}
+
+    case.phase(FLAG_WAIT_APPLY | FLAG_CHECK, modes["none"], stalls=(10, 10, 10))
+    cull_all_traffic(case, modes["none"], 8)
+
+    # Each commit is written while the triangles ahead of it are still in
+    # the clip engine and the order buffer, with setup stalled.
+    for before, after in (("none", "all"), ("all", "back"), ("back", "all_cw")):
+        case.phase(0, stalls=(20, 20, 80))
+        cull_all_traffic(case, modes[before], 16)
+        kinds, slots = windings(case, modes[before])
+        assert kinds == sent[before], (before, kinds)
+
+        # The first beat after the commit names slots written before it, so
+        # it is discarded ahead of the cull.
+        case.phase(FLAG_CHECK | FLAG_IN_FLIGHT, modes[after], clear=True, stalls=(20, 20, 40))
+        mark = len(case.block.beats)
+        culled = case.block.counters["culled"]
+        case.index(*slots[-1])
+        assert case.block.errors == 4 and case.block.counters["culled"] == culled
+        kinds, _ = windings(case, modes[after])
+        assert kinds == sent[after], (after, kinds)
+        cull_all_traffic(case, modes[after], 16)
+        if sent[after]:
+            continue
+
+        # Under mode 3 a clipped primitive still counts in CNT_CLIPPED and
+        # its fan triangles in CNT_CULLED. Slot errors, a NaN vertex and a
+        # polygon that clipping empties are decided before the cull.
+        case.index(0x20, 0x95, 0x21)
+        case.triangle([(0x7FC00000, f32(0.1), f32(0.1), f32(1.0))] + visible_triangle(rng, modes[after])[1:])
+        clipped = case.block.counters["clipped"]
+        culled = case.block.counters["culled"]
+        case.triangle([clip_point(6.0, 0.0, 0.0, 1.0), clip_point(6.0, 0.5, 0.5, 1.0),
+                       clip_point(0.0, 0.0, -5.0, 1.0)])
+        assert (case.block.counters["clipped"], case.block.counters["culled"]) == (clipped + 1, culled)
+        assert len(case.block.beats) == mark and case.block.errors == 6
+    case.write()
+
+
 def main():
     case_workload()
     case_clip_latency()
@@ -1416,6 +1527,7 @@ def main():
     case_reset_fabric()
     case_review()
     case_powerup()
+    case_cull_all()
 
 
 if __name__ == "__main__":
