@@ -6,6 +6,7 @@
 
 import argparse
 import gzip
+import json
 import pathlib
 import re
 import shutil
@@ -15,14 +16,49 @@ FLOP_CELL = re.compile(r"^\s*((?:SDF|DFF|ASYNC_DFF|DHL|DLL)\w*)\s+(\\\S+|\w+)", 
 READ_PAST_END = re.compile(r"^warning \S*?([\w.]+\.s?v):(\d+): this read of (\w+) can pass the end")
 
 
-def strip_scan_outputs(source, target):
-    """Copy the netlist with scan_out turned from a port into a wire."""
-    text = source.read_text()
+def strip_scan_outputs(text, target):
+    """Write the netlist with scan_out turned from a port into a wire."""
     header, separator, body = text.partition(");")
     header = re.sub(r",\s*scan_out\b", "", header)
     body = re.sub(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", body, count=1)
     target.write_text(header + separator + body)
-    return text
+
+
+def spare_count(path):
+    """Spare instance count and name prefix of the spare report."""
+    try:
+        report = json.loads(path.read_text())
+        return int(report["spare_instances"]), report["prefix"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"equiv_job: cannot read the spare count and prefix of {path}: {type(error).__name__}: {error}")
+
+
+def remove_spares(text, prefix):
+    """The netlist without the instances named with the prefix, and without the
+    wires that only they used; and the number of instances removed."""
+    name = r"\\?" + re.escape(prefix) + r"\S*"
+    instance = re.compile(r"^[ \t]*\S+[ \t]+(" + name + r")[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+    nets = set()
+    removed = 0
+    kept = []
+    position = 0
+    for match in instance.finditer(text):
+        kept.append(text[position:match.start()])
+        position = match.end()
+        removed += 1
+        nets.update(net.strip() for net in re.findall(r"\.\w+\(([^()]*)\)", match.group(2)) if net.strip())
+    kept.append(text[position:])
+    text = "".join(kept)
+
+    # Wires left with their declaration alone
+    uses = dict.fromkeys(nets, 0)
+    for token in re.finditer(r"\\\S+|[A-Za-z_][\w$]*", text):
+        if token.group() in uses:
+            uses[token.group()] += 1
+    unused = {net for net, count in uses.items() if count == 1}
+    declaration = re.compile(r"^[ \t]*wire[ \t]+(\S+)[ \t]*;[ \t]*\n", re.M)
+    text = declaration.sub(lambda match: "" if match.group(1) in unused else match.group(0), text)
+    return text, removed
 
 
 def read_ladder(stages):
@@ -58,6 +94,8 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--reference", type=pathlib.Path, required=True)
     parser.add_argument("--stages", type=pathlib.Path, required=True)
+    parser.add_argument("--spares", type=pathlib.Path, required=True, help="JSON of the spare report")
+    parser.add_argument("--spare-prefix", help="default: the spare report's")
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=420)
@@ -73,7 +111,16 @@ def main():
     for stale in ("report.json", "eqcheck.log"):
         (folder / stale).unlink(missing_ok=True)
 
-    netlist_text = strip_scan_outputs(arguments.netlist, inputs / "net.v")
+    # The spare cells were placed after synthesis, so they leave the copy.
+    count, prefix = spare_count(arguments.spares)
+    if arguments.spare_prefix not in (None, prefix):
+        sys.exit(f"equiv_job: the spare prefix {arguments.spare_prefix} differs from {prefix} of {arguments.spares}")
+    netlist_text, removed = remove_spares(arguments.netlist.read_text(), prefix)
+    if removed != count:
+        sys.exit(f"equiv_job: {removed} instances named {prefix}* removed from {arguments.netlist}, "
+                 f"but the spare report {arguments.spares} counts {count}")
+    print(f"equiv_job: {removed} spare instances removed from the copy of the netlist")
+    strip_scan_outputs(netlist_text, inputs / "net.v")
     check_same_synthesis(netlist_text, arguments.stages)
     shutil.copy(arguments.reference, inputs / "ref.v")
     shutil.copy(str(arguments.reference) + ".boxes", inputs / "ref.v.boxes")
