@@ -19,7 +19,7 @@ CHECK_DIR  := build/check
 
 include tools/tools.mk
 
-.PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures scan-picture \
+.PHONY: all synth unit-cells floorplan place picture floorplan-picture edge-pictures scan-picture spare-picture \
         congestion-picture check-floorplan early \
         equiv lint model-test table-check bench powerup-random ci clean cts route final views signoff
 
@@ -68,7 +68,8 @@ unit-cells: $(SYNTH_DIR)/$(TOP).v
 #  Layout through detailed placement
 # ----------------------------------------------------------------------------
 
-STAGES := 1_floorplan 2_pins 3_macros 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+STAGES := 1_floorplan 2_pins 3_macros 4_power 5_scan_swap 6_global_place 7_scan_stitch 7_spare_cells \
+          8_detail_place
 
 floorplan: $(FLOW_DIR)/4_power.odb
 place: $(FLOW_DIR)/8_detail_place.odb
@@ -80,7 +81,8 @@ $(FLOW_DIR)/4_power.odb: $(FLOW_DIR)/3_macros.odb
 $(FLOW_DIR)/5_scan_swap.odb: $(FLOW_DIR)/4_power.odb
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_scan_swap.odb
 $(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/6_global_place.odb
-$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_scan_stitch.odb
+$(FLOW_DIR)/7_spare_cells.odb: $(FLOW_DIR)/7_scan_stitch.odb
+$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_spare_cells.odb
 
 $(foreach stage,$(STAGES),$(eval \
   $(FLOW_DIR)/$(stage).odb: $(call stamp,$(stage),flow/$(stage).tcl $(FLOW_COMMON))))
@@ -93,6 +95,49 @@ picture: $(FLOW_DIR)/reports/placed.png
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/8_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare report runs after each layout stage from the spares' insertion on,
+# and the next stage waits for it. From detailed placement on, every spare
+# keeps the place that it had there. Before it, cells overlap, so the wire
+# costs are given but not judged. The reports are order-only prerequisites, so
+# that writing one does not make the next stage out of date.
+SPARE_DIR     := $(CHECK_DIR)/spares
+SPARE_STAGES  := 7_spare_cells 8_detail_place 9_cts 10_global_route 11_detail_route 11_hold_eco final
+SPARE_LIBERTY := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+
+# Release 1.2's setup at SS, which release 1.4 keeps (ps)
+SETUP_FLOOR   := 54.1
+
+.PHONY: spare-report spare-tests
+
+spare-report: $(foreach stage,$(SPARE_STAGES),$(SPARE_DIR)/$(stage).json)
+
+$(SPARE_DIR)/%.json: $(FLOW_DIR)/%.odb scripts/spare_report.py flow/settings.tcl
+	mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_report.py --def $(FLOW_DIR)/$*.def \
+	    $(if $(filter 7_spare_cells,$*),--unlegalized,--reference $(FLOW_DIR)/8_detail_place.def) \
+	    --settings flow/settings.tcl --lef $(GDS_LEFS) --liberty $(SPARE_LIBERTY) \
+	    --wire-rc $(PLATFORM_DIR)/setRC.tcl --setup-floor $(SETUP_FLOOR) \
+	    --report $(SPARE_DIR)/$*.rpt --json $@
+
+$(FLOW_DIR)/8_detail_place.odb: | $(SPARE_DIR)/7_spare_cells.json
+$(FLOW_DIR)/9_cts.odb: | $(SPARE_DIR)/8_detail_place.json
+$(FLOW_DIR)/10_global_route.odb: | $(SPARE_DIR)/9_cts.json
+$(FLOW_DIR)/11_detail_route.odb: | $(SPARE_DIR)/10_global_route.json
+$(FLOW_DIR)/11_hold_eco.odb: | $(SPARE_DIR)/11_detail_route.json
+$(FLOW_DIR)/final.odb: | $(SPARE_DIR)/11_hold_eco.json
+$(FLOW_DIR)/final.gds: | $(SPARE_DIR)/final.json
+
+spare-tests:
+	python3 -m pytest tests/test_spare_report.py tests/test_equiv_spares.py tests/test_spare_counts.py -q
 
 # ----------------------------------------------------------------------------
 #  Clock tree, routing and finish
@@ -141,6 +186,19 @@ scan-picture:
 	SCAN_DEF=$(SCAN_DEF) SCAN_IMAGE=$(SCAN_NAME)_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui -exit flow/scan_picture.tcl 2>&1 | tee $(SCAN_NAME).log
 	python3 flow/palette_png.py $(SCAN_NAME)_full.png $(SCAN_PICTURE)
+
+# The spare clusters on the whole die, and one cluster close up with its tie
+# nets, drawn from any placed or routed DEF, so the target builds nothing
+SPARE_DEF     ?= $(FLOW_DIR)/final.def
+SPARE_CLUSTER ?=
+SPARE_REPORTS := $(FLOW_DIR)/reports
+
+spare-picture:
+	mkdir -p $(SPARE_REPORTS)
+	SPARE_DEF=$(SPARE_DEF) SPARE_CLUSTER=$(SPARE_CLUSTER) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit flow/spare_picture.tcl 2>&1 | tee $(SPARE_REPORTS)/spare_picture.log
+	python3 flow/palette_png.py $(SPARE_REPORTS)/spare_cells_full.png $(SPARE_REPORTS)/spare_cells.png
+	python3 flow/palette_png.py $(SPARE_REPORTS)/spare_cluster_full.png $(SPARE_REPORTS)/spare_cluster.png
 
 # The gcell edges over capacity after global routing, from any run's report
 # and the DEF beside it
@@ -245,10 +303,11 @@ early: $(FLOW_DIR)/8_detail_place.odb
 
 equiv: $(EQUIV_DIR)/report.json
 
-$(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb tools/equiv_job.py
+$(EQUIV_DIR)/report.json: $(FLOW_DIR)/8_detail_place.odb $(SPARE_DIR)/8_detail_place.json tools/equiv_job.py
 	mkdir -p $(EQUIV_DIR)
 	$(EQUIV_JOB) $(EQUIV_DIR) --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
 	    --netlist $(FLOW_DIR)/8_detail_place.v --reference $(SYNTH_DIR)/ref.v \
+	    --spares $(SPARE_DIR)/8_detail_place.json \
 	    --stages $(SYNTH_DIR)/stages $(SYNTH_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
 
@@ -323,7 +382,7 @@ hold-buffers:
 # The sign-off command runs on the final layout, then the project's own checks
 # on its netlist, DEF and database. Every one runs, and the target fails if any
 # of them did.
-signoff: final views
+signoff: final views spare-report
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
@@ -411,7 +470,7 @@ reset-probe:
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench powerup-random model-test table-check place equiv early check-floorplan
+ci: bench powerup-random model-test table-check place equiv early check-floorplan spare-tests
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \

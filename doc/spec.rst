@@ -868,13 +868,13 @@ clock gates and the ungated tree) and ``hclk`` 9, so the chains cross at least
    =====  =====  =====  ========  =========
    Chain  Clock  Flops  Branches  Crossings
    =====  =====  =====  ========  =========
-   0      clk    1903   28        27
-   1      clk    1904   44        43
-   2      clk    1903   34        33
+   0      clk    1903   31        30
+   1      clk    1904   45        44
+   2      clk    1903   25        24
    3      clk    1904   1         0
    4      clk    1903   1         0
    5      clk    1904   1         0
-   6      clk    1904   6         5
+   6      clk    1904   11        10
    7      hclk   596    9         8
    =====  =====  =====  ========  =========
 
@@ -883,6 +883,98 @@ run on its clock, hold within two flops of its length above, and cross between
 branches no more often than the table gives. The chains of one clock may
 differ in length by two flops at most. A branch may hold more than one run
 only where one chain ends and the next begins.
+
+8.3 Spare cells
+---------------
+
+The layout carries clusters of spare cells, so that a later functional change
+can be made in the metal layers alone, with every cell, place and fill of the
+base layout kept. A cluster holds the cells below, all in RVT, the flavor of
+most of the design's logic. The gates are the small ones that a patch of
+control logic needs, in both polarities, with an AOI and OAI pair and the
+complex gates that the cull mode change of release 1.3 used (AND2, OR2, AO32,
+OA332, AND5 and INV at x1 and x2). The kit has no multiplexer, so an AO22 and
+an inverter stand in for one. The two buffers are the cell that the hold
+repair uses, so that a metal change can also add hold delay. The flop is the
+scan flop that the design's registers use.
+
+.. table:: Cells of one spare cluster
+
+   ===========  ==================  =====  ==========
+   Kind         Cell                Count  Area (um2)
+   ===========  ==================  =====  ==========
+   Inverter     INVx1, INVx2        2      0.102
+   NAND, NOR    NAND2x1, NOR2x1     2      0.175
+   AND, OR      AND2x2, OR2x2       2      0.175
+   AOI, OAI     AOI22x1, OAI22x1    2      0.292
+   AO22         AO22x1              1      0.131
+   AO32         AO32x1              1      0.117
+   OA332        OA332x1             1      0.160
+   AND5         AND5x1              1      0.117
+   Buffer       BUFx2               2      0.146
+   Flip-flop    SDFHx1              1      0.365
+   Tie          TIELOx1             3      0.131
+   Total                            18     1.910
+   ===========  ==================  =====  ==========
+
+Every input of a spare gate, and the flop's D, SI and SE, is held low by a
+tie cell of its own cluster, with at most 18 inputs on a tie, so that a metal
+change cuts a single tie wire and a tie never meets its capacitance limit. The
+outputs are left open. The spare gates, their tie cells and their tie nets
+are dont_touch, so that repair neither resizes nor buffers them and the tie
+repair neither splits nor moves them. The flop is not, because the clock tree
+builder stops at a dont_touch sink. Its clock pin is on the ungated tree near
+it (``hclk`` inside the AHB slave's region and ``clk`` elsewhere), it is on no
+scan chain, and with D and SE low it holds 0 after the first clock edge.
+
+A spare is useful only if it lies close to the logic that a change touches.
+A metal-only change cannot resize or buffer, so the wire from a spare to its
+load is driven by the spare's own x1 or x2 output, and its delay comes out of
+the setup margin that the release leaves. The grid is sized so that the wire
+to the nearest spare of each kind costs at most half of release 1.2's setup
+margin at SS (+54.1 ps, release 1.4's floor in section 10), which leaves the other half
+for the change's own logic. A wire of d um driven by a cell whose delay rises
+by s ps per fF of load costs about s c d + r c d\ :sup:`2`/2 by the Elmore
+model, with the flow's signal wire estimate of c = 0.173 fF/um and r = 32.3
+ohm/um. The slope s is taken from the SS Liberty at the third input slew
+between the second and fourth load points, the worst over the cell's arcs.
+
+.. table:: Reach of each spare kind at half the setup margin (27.05 ps)
+
+   ===================================  ==========  ============  ============
+   Cells                                s (ps/fF)   s c (ps/um)   Reach (um)
+   ===================================  ==========  ============  ============
+   INVx2, AND2x2, OR2x2, BUFx2          3.2 to 3.3  0.55 to 0.58  39.2 to 40.5
+   INVx1, NAND2x1, NOR2x1, AND5x1       6.4 to 6.5  1.11 to 1.13  22.6 to 23.0
+   AOI22x1, OAI22x1, AO22x1             6.5 to 6.7  1.12 to 1.16  22.1 to 22.9
+   AO32x1, OA332x1                      6.8 to 7.0  1.19 to 1.21  21.2 to 21.7
+   SDFHx1 (QN)                          7.8         1.35          19.3
+   ===================================  ==========  ============  ============
+
+The flop's weak output sets the grid, at a reach of 19.3 um by Manhattan
+distance, and the flop stands in the middle of its cluster. On a grid of
+columns at pitch p\ :sub:`x` and rows at pitch p\ :sub:`y`, with a cluster in
+the middle of each cell of the grid, no point lies further than
+(p\ :sub:`x` + p\ :sub:`y`)/2 from a cluster. Ten columns of 19.21 um and nine
+rows of 14.07 um over the core of 192.132 x 126.630 um give 16.6 um, and leave
+2.7 um for legalization, which spreads a cluster over two to seven rows, and
+for the cells under the shorter SRAMs. Within the SRAM row's height a grid
+point would fall on an SRAM, so the two rows of points there are replaced by
+one cluster in the middle of each of the five channels and by three columns
+spread evenly west of the row. That makes 86 clusters of 18 cells, 1,548 cells
+and 164.3 um2, about 1.3% of the standard-cell area. The spare report
+(``make spare-report``) measures the distance from every standard cell to the
+nearest spare of each kind on each stage's layout and fails if the worst one
+costs more than 27.05 ps.
+
+The clusters are created in a stage of their own after the scan stitch
+(``flow/7_spare_cells.tcl``), so that neither the scan swap nor the stitch
+sees them. A cluster whose point lies inside a unit region joins that
+region's group. Detailed placement legalizes them with every other cell and
+then fixes them, and no later stage moves them. Every instance and net of a
+cluster is named with the prefix ``spare_`` and the cluster's number, and the
+project's equivalence job removes them from its copy of the placed netlist by
+that prefix.
 
 9. Budgets
 ==========
@@ -917,22 +1009,44 @@ port register sits next to its pin, and the ready signals are registered.
 10. Revisions
 =============
 
-Release 1.3 is release 1.2's routed layout with one functional ECO. The
-frozen RTL, flow and bench are unchanged, and the change is held as patches in
-``eco/`` (doc/verification.rst, section 6). The table below gives the
-behaviour that differs.
+The function changed once after release 1.0, in release 1.3, and release 1.4
+keeps that function in a new layout. The table below gives the behaviour and
+the layout of each release.
 
-.. table:: Behaviour by release
+.. table:: Behaviour and layout by release
 
-   ===========================  ===========================  ===========================
-   Item                         Releases 1.0 to 1.2          Release 1.3
-   ===========================  ===========================  ===========================
-   Cull mode 3                  Applied as mode 0            Culls every triangle that
-                                                             reaches the cull
-   ``STATUS[10:9]`` in mode 3   Reads 0                      Reads 3
-   ``ID``                       0x50430200 (revision 2)      0x50430300 (revision 3)
-   ===========================  ===========================  ===========================
+   ===========================  =======================  =======================  =======================
+   Item                         Releases 1.0 to 1.2      Release 1.3              Release 1.4
+   ===========================  =======================  =======================  =======================
+   Cull mode 3                  Applied as mode 0        Culls every triangle     Culls every triangle
+                                                         that reaches the cull    that reaches the cull
+   ``STATUS[10:9]`` in mode 3   Reads 0                  Reads 3                  Reads 3
+   ``ID``                       0x50430200               0x50430300               0x50430300
+                                (revision 2)             (revision 3)             (revision 3)
+   Layout                       Full layout of the       Release 1.2's layout     Full layout of the
+                                sources                  with an ECO of nine      sources
+                                                         cells
+   Spare cells                  None                     None                     86 clusters
+                                                                                  (section 8.3)
+   ===========================  =======================  =======================  =======================
 
-The ECO adds nine cells in filler sites and reroutes 36 nets. No cell of
-release 1.2 moves, and the pins, outline, clock tree and power straps are
-unchanged. The run record (runs/r13_eco1.rst) gives the patch cell by cell.
+Release 1.3 (commit f0a7e70) is release 1.2's routed layout with one
+functional ECO. At that commit the RTL, flow and bench are still those of
+release 1.2, and the change is held as patches in ``eco/``, which its own make
+targets apply to a copy of the sources (doc/verification.rst, section 6). The
+ECO adds nine cells in filler sites and reroutes 56 nets, 36 of them because
+their pins changed. No cell of release 1.2 moves, and the pins, outline, clock
+tree and power straps are unchanged. The run record (runs/r13_eco1.rst) gives
+the patch cell by cell.
+
+Release 1.4 has the function of release 1.3 in a new layout. The sources now
+hold that change in the RTL, the model, the bench and its cases, and the
+design file lists the ``cull_all`` run. The whole flow lays them out again in
+the outline of section 8, with the pin map of section 8.1, the scan order of
+section 8.2 and the spare cell clusters of section 8.3. The ECO stage of
+release 1.3 is not used, and its patches and scripts are not part of the
+sources from release 1.4 on. Every target of release 1.2 still holds. In
+addition, setup at SS must be at least release 1.2's +54.1 ps and hold at FF
+at least +10 ps, because a later change made in the metal layers alone can
+neither resize nor buffer. Its wires take their delay from the setup margin
+that release 1.4 leaves, and its hold repairs can use only the spare buffers.

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_stage 7_scan_stitch
+load_stage 7_spare_cells
 
 set_routing_layers -signal $min_route_layer-$max_route_layer
 estimate_parasitics -placement
@@ -56,6 +56,24 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 
 detailed_placement
 optimize_mirroring
+
+# The spare cells stay where legalization put them from here on, and none
+# may stand in a strip that the clock tree stage clears.
+set strips [strap_edge_strips]
+set fixed 0
+foreach inst [$block getInsts] {
+    if {![string match "${spare_prefix}*" [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr fixed
+    set box [$inst getBBox]
+    foreach strip $strips {
+        lassign $strip region x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            error "[$inst getName] stands under the straps at $region's edge"
+        }
+    }
+}
+puts "Spare cells fixed: $fixed"
 check_placement -verbose
 check_supplies
 check_timed

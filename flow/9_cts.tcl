@@ -25,41 +25,16 @@ proc output_net {inst} {
 set exec_box [lindex [[$block findRegion u_exec] getBoundaries] 0]
 set trunk_end [list [expr {([$exec_box xMin] + [$exec_box xMax]) / 2.0 / $dbu}] \
                     [expr {([$exec_box yMin] + [$exec_box yMax]) / 2.0 / $dbu}]]
+set core [$block getCoreArea]
 
 # The regions pack their cells against their edges. Where the via stacks of
 # an M9 strap stand along such an edge, the rows under the strap lack the
 # tracks that the unit's nets need to leave it, so no cell stays there.
-set core   [$block getCoreArea]
-set guard  [expr {round($strap_guard * $dbu)}]
-set margin [expr {round($strap_keepout * $dbu)}]
-set straps {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $strap_layer} {
-                lappend straps [list [$wire xMin] [$wire xMax]]
-            }
-        }
-    }
-}
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    foreach edge [list [$box xMin] [$box xMax]] {
-        if {$edge == [$core xMin] || $edge == [$core xMax]} continue
-        set near {}
-        foreach strap $straps {
-            lassign $strap x0 x1
-            if {abs(($x0 + $x1) / 2 - $edge) <= $guard} {
-                lappend near $x0 $x1
-            }
-        }
-        if {![llength $near]} continue
-        set x0 [expr {[tcl::mathfunc::min {*}$near] - $margin}]
-        set x1 [expr {[tcl::mathfunc::max {*}$near] + $margin}]
-        odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
-        puts [format "Cells kept from under the straps at %s's edge, %.2f to %.2f um" \
-            [$region getName] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
-    }
+foreach strip [strap_edge_strips] {
+    lassign $strip region x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts [format "Cells kept from under the straps at %s's edge, %.2f to %.2f um" \
+        $region [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
 }
 
 # Clock and repair buffers join no group, so the tree builder keeps them out of

@@ -104,6 +104,47 @@ proc sram_row_layout {} {
     return $layout
 }
 
+# The strips of a unit region's inner edges that lie under the M9 straps
+# standing within the guard of the edge, as {region x0 y0 x1 y1} in database
+# units. The clock tree stage keeps every cell out of them, and the spare cells
+# are placed clear of them.
+proc strap_edge_strips {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    set guard  [expr {round($::strap_guard * $dbu)}]
+    set margin [expr {round($::strap_keepout * $dbu)}]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::strap_layer} {
+                    lappend straps [list [$wire xMin] [$wire xMax]]
+                }
+            }
+        }
+    }
+    set strips {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach edge [list [$box xMin] [$box xMax]] {
+            if {$edge == [$core xMin] || $edge == [$core xMax]} continue
+            set near {}
+            foreach strap $straps {
+                lassign $strap x0 x1
+                if {abs(($x0 + $x1) / 2 - $edge) <= $guard} {
+                    lappend near $x0 $x1
+                }
+            }
+            if {![llength $near]} continue
+            lappend strips [list [$region getName] \
+                [expr {[tcl::mathfunc::min {*}$near] - $margin}] [$box yMin] \
+                [expr {[tcl::mathfunc::max {*}$near] + $margin}] [$box yMax]]
+        }
+    }
+    return $strips
+}
+
 # Every endpoint and port must be timed, and every supply pin connected.
 proc check_timed {} {
     set file $::report_dir/check_setup.rpt

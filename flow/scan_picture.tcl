@@ -55,9 +55,15 @@ proc next_on_chain {net scan_out} {
     return ""
 }
 
-set scan_flops [dict create]
+# Spare flops hold SI and SE on a tie net and stand in no chain. They are
+# kept apart and stay grey.
+set scan_flops  [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[string match {SDFH*} [[$inst getMaster] getName]]} {
+    if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        dict set spare_flops [$inst getName] 1
+    } else {
         dict set scan_flops [$inst getName] ""
     }
 }
@@ -80,6 +86,9 @@ foreach chain [lsort -integer [dict keys $scan_chains]] {
             error "chain $chain stops after $count flops and does not reach $scan_out"
         }
         set name [$flop getName]
+        if {[dict exists $spare_flops $name]} {
+            error "chain $chain runs through the spare flop $name"
+        }
         if {![dict exists $scan_flops $name]} {
             error "chain $chain runs through $name, which is not a scan flop"
         }
@@ -102,6 +111,7 @@ if {[llength $unchained]} {
     error "[llength $unchained] scan flops are in no chain, such as [lrange $unchained 0 2]"
 }
 puts "Scan flops: [dict size $scan_flops], all in a chain"
+puts "Spare flops: [dict size $spare_flops], in no chain and drawn grey"
 
 # ----------------------------------------------------------------------------
 #  Chain numbers

@@ -166,6 +166,42 @@ set sync_first_stage *.first_stage*
 set scan_band 10.8
 
 # ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells for metal-only changes, on a grid of columns and
+# rows over the core (doc/spec.rst, section 8.3, derives the mix and the
+# pitch). Every instance and net of a cluster is named with the prefix and the
+# cluster's number. Each cluster is a kind name and its master, in order of
+# placement. Its tie cells hold every input low, with at most the fanout set
+# here on each.
+set spare_prefix  spare_
+set spare_columns 10
+set spare_rows    9
+set spare_cells {
+    inv_a   INVx1_ASAP7_75t_R
+    inv_b   INVx2_ASAP7_75t_R
+    nand2   NAND2x1_ASAP7_75t_R
+    nor2    NOR2x1_ASAP7_75t_R
+    flop    SDFHx1_ASAP7_75t_R
+    and2    AND2x2_ASAP7_75t_R
+    or2     OR2x2_ASAP7_75t_R
+    aoi22   AOI22x1_ASAP7_75t_R
+    oai22   OAI22x1_ASAP7_75t_R
+    ao22    AO22x1_ASAP7_75t_R
+    ao32    AO32x1_ASAP7_75t_R
+    oa332   OA332x1_ASAP7_75t_R
+    and5    AND5x1_ASAP7_75t_R
+    buf_a   BUFx2_ASAP7_75t_R
+    buf_b   BUFx2_ASAP7_75t_R
+}
+set spare_tie_cell     TIELOx1_ASAP7_75t_R
+set spare_tie_fanout   18
+
+# Room kept between a cluster and a strip under the straps (um)
+set spare_strip_margin 2.0
+
+# ----------------------------------------------------------------------------
 #  Corners
 # ----------------------------------------------------------------------------
 

@@ -415,6 +415,11 @@ class Checker:
         pattern = self.settings["sync_first_stage"].replace(".", r"\.").replace("*", ".*")
         flops = {name for name, (master, _) in self.layout.components.items() if master.startswith("SDFH")}
         plain = [name for name, (master, _) in self.layout.components.items() if master.startswith("DFF")]
+
+        # Spare flops are on no chain.
+        prefix = self.settings.get("spare_prefix")
+        spares = {name for name in flops if prefix and name.startswith(prefix)}
+        flops -= spares
         if plain:
             self.fail(f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
         stitched = set()
@@ -444,8 +449,12 @@ class Checker:
             orders[chain] = (clock, order)
         if len(chains) // 2 != 8:
             self.fail(f"{len(chains) // 2} chains, target 8")
-        if stitched != flops:
+        if stitched & spares:
+            self.fail(f"{len(stitched & spares)} spare flops are on a chain, such as {sorted(stitched & spares)[:3]}")
+        if flops - stitched:
             self.fail(f"{len(flops - stitched)} scan flops are in no chain")
+        if spares:
+            self.note(f"{len(spares)} spare flops ({prefix}*) on no chain")
         self.check_chain_order(orders)
 
     def check_chain_order(self, orders):

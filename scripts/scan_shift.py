@@ -15,6 +15,8 @@ import subprocess
 import sys
 import time
 
+from check_floorplan import read_settings
+
 CHAIN_CLOCKS = ["clk"] * 7 + ["hclk"]
 EXTRA_CYCLES = 64
 
@@ -789,16 +791,26 @@ def check(options):
         chains[chain] = (flops, inverted)
         print("  chain %d  %-4s  %5d flops  %s" % (chain, clock, len(flops), "inverting" if inverted else "non-inverting"))
 
+    # Spare flops are on no chain.
+    try:
+        prefix = read_settings(options.settings)["spare_prefix"]
+    except (OSError, KeyError) as error:
+        raise Failure("cannot read spare_prefix from %s: %s" % (options.settings, error))
     stitched = {name for flops, _ in chains.values() for name in flops}
-    loose = sorted(name for name in netlist.instances if design.is_scan_flop(name) and name not in stitched)
+    spares = {name for name in netlist.instances if name.startswith(prefix) and design.is_scan_flop(name)}
+    loose = sorted(name for name in netlist.instances
+                   if design.is_scan_flop(name) and name not in stitched and name not in spares)
     if loose and len(chains) == len(CHAIN_CLOCKS):
         problems.append("%d scan flops on no chain, first %s" % (len(loose), loose[0]))
+    if spares & stitched:
+        problems.append("%d spare flops on a chain, first %s" % (len(spares & stitched), sorted(spares & stitched)[0]))
     plain = sorted(name for name in netlist.instances
                    if cells.get(netlist.instances[name][0]) and cells[netlist.instances[name][0]].flops
                    and not design.is_scan_flop(name))
     if plain:
         problems.append("%d flops without scan, first %s" % (len(plain), plain[0]))
-    print("  %d scan flops, %d on the traced chains" % (len(stitched) + len(loose), len(stitched)))
+    print("  %d scan flops, %d on the traced chains, %d spare flops (%s*) on none"
+          % (len(stitched | spares) + len(loose), len(stitched), len(spares - stitched), prefix))
 
     if not chains:
         raise Failure("; ".join(problems))
@@ -865,6 +877,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and shift a pattern through each")
     parser.add_argument("netlist", nargs="?", default="build/flow/8_detail_place.v")
     parser.add_argument("--design", default="design.json", help="names the macros")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="gives the spare cells' prefix")
     parser.add_argument("--build", default="build/own/scan", help="folder for models, bench and logs")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=2)

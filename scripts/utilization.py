@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+from check_floorplan import read_settings
+
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.02
 START_TARGET = 0.53
@@ -90,7 +92,7 @@ def read_def(path):
         fields = entry.split()
         if fields[0] != "-" or len(fields) < 3:
             fail("%s: cannot read component '%s'" % (path, entry[:60]))
-        components.append(fields[2])
+        components.append((fields[1], fields[2]))
     if len(components) != int(section.group(1)):
         fail("%s: COMPONENTS says %s, read %d" % (path, section.group(1), len(components)))
 
@@ -113,14 +115,15 @@ def core_box(rows, sizes, dbu):
     return x0, y0, x1, y1
 
 
-def figures(path, sizes, macros):
+def figures(path, sizes, macros, prefix):
     dbu, die, rows, components = read_def(path)
     core = core_box(rows, sizes, dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    cell_area = macro_area = fill_area = 0.0
+    cell_area = macro_area = fill_area = spare_area = 0.0
+    spares = 0
     missing = set()
-    for master in components:
+    for name, master in components:
         if master not in sizes:
             missing.add(master)
             continue
@@ -131,13 +134,18 @@ def figures(path, sizes, macros):
             fill_area += width * height
         else:
             cell_area += width * height
+            if name.startswith(prefix):
+                spares += 1
+                spare_area += width * height
     if missing:
         fail("%s: no LEF size for %s" % (path, ", ".join(sorted(missing)[:5])))
 
     return {
         "die": die, "core": core, "core_area": core_area, "cells": len(components),
         "cell_area": cell_area, "macro_area": macro_area, "fill_area": fill_area,
+        "spares": spares, "spare_area": spare_area,
         "utilization": (cell_area + macro_area) / core_area,
+        "without_spares": (cell_area - spare_area + macro_area) / core_area,
     }
 
 
@@ -148,6 +156,7 @@ def main():
     parser.add_argument("--start", default="build/flow/1_floorplan.def", help="the floorplan's DEF")
     parser.add_argument("--design", default="design.json", help="names the macros")
     parser.add_argument("--lef", action="append", help="LEF with cell and site sizes (repeat)")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="gives the spare cells' prefix")
     options = parser.parse_args()
 
     try:
@@ -162,8 +171,16 @@ def main():
         + [os.path.join(platform, "%s.lef" % name) for name in macros])
     sizes = lef_sizes(lefs)
 
-    start = figures(options.start, sizes, macros)
-    now = figures(options.def_file, sizes, macros)
+    try:
+        prefix = read_settings(options.settings)["spare_prefix"]
+    except (OSError, KeyError) as error:
+        fail("cannot read spare_prefix from %s: %s" % (options.settings, error))
+    start = figures(options.start, sizes, macros, prefix)
+    now = figures(options.def_file, sizes, macros, prefix)
+
+    # The spare cells are placed after the floorplan, so the starting figure
+    # with them adds the area that they take in the DEF.
+    start_with_spares = (start["cell_area"] + start["macro_area"] + now["spare_area"]) / start["core_area"]
 
     die = now["die"]
     core = now["core"]
@@ -178,20 +195,28 @@ def main():
     print("  %-22s %8.3f x %8.3f um, aspect %.4f, %.1f um2"
           % ("core", core_width, core_height, core_width / core_height, now["core_area"]))
     print("  %-22s %10.1f um2" % ("standard cell area", now["cell_area"]))
+    print("  %-22s %10.1f um2, %d cells (%s*)" % ("of which spare cells", now["spare_area"], now["spares"], prefix))
     print("  %-22s %10.1f um2" % ("macro area", now["macro_area"]))
     if now["fill_area"]:
         print("  %-22s %10.1f um2 (not counted)" % ("filler and decap area", now["fill_area"]))
     print("  %-22s %9.1f%%  (%s)" % ("utilization", 100 * now["utilization"], options.def_file))
+    print("  %-22s %9.1f%%" % ("without spare cells", 100 * now["without_spares"]))
     print("  %-22s %9.1f%%  (%s, target %.0f%%)"
           % ("starting utilization", 100 * start["utilization"], options.start, 100 * START_TARGET))
+    print("  %-22s %9.1f%%  (the floorplan's with the spare cells' area added)"
+          % ("with spare cells", 100 * start_with_spares))
+    if start["spares"]:
+        print("  note: the floorplan already holds %d spare cells" % start["spares"])
 
     if start["die"] != now["die"]:
         print("  note: the die differs from the floorplan's")
     if abs(error) > ASPECT_TOLERANCE:
         fail("die aspect %.4f is %+.2f%% from %.1f (tolerance %.0f%%)"
              % (aspect, 100 * error, ASPECT_TARGET, 100 * ASPECT_TOLERANCE))
-    print("utilization: PASS aspect %.4f (%+.2f%%), utilization %.1f%% from %.1f%% at the floorplan"
-          % (aspect, 100 * error, 100 * now["utilization"], 100 * start["utilization"]))
+    print("utilization: PASS aspect %.4f (%+.2f%%), utilization %.1f%% from %.1f%% at the floorplan, "
+          "%.1f%% from %.1f%% without the %d spare cells"
+          % (aspect, 100 * error, 100 * now["utilization"], 100 * start_with_spares,
+             100 * now["without_spares"], 100 * start["without_spares"], now["spares"]))
     return 0
 
 

@@ -10,6 +10,8 @@ import json
 import re
 import sys
 
+from check_floorplan import read_settings
+
 SLVT_LIMIT = 0.28
 
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]",
@@ -47,7 +49,7 @@ def statements(text):
         fail("netlist ends inside a statement")
 
 
-def instance_masters(path):
+def instances(path):
     try:
         with open(path) as handle:
             text = handle.read()
@@ -55,7 +57,7 @@ def instance_masters(path):
         fail("cannot read %s: %s" % (path, error))
 
     modules = 0
-    masters = []
+    found = []
     for tokens in statements(text):
         head = tokens[0]
         if head == "module":
@@ -63,18 +65,19 @@ def instance_masters(path):
         elif head in DECLARATIONS:
             continue
         elif len(tokens) >= 4 and tokens[2] == "(" and tokens[-2] == ")":
-            masters.append(head)
+            found.append((head, tokens[1].lstrip("\\")))
         else:
             fail("unexpected statement: %s" % " ".join(tokens)[:80])
     if modules != 1:
         fail("%s holds %d modules, expected one flat module" % (path, modules))
-    return masters
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description="Share of SLVT, LVT and RVT cells in a netlist")
     parser.add_argument("netlist", nargs="?", default="build/flow/8_detail_place.v")
     parser.add_argument("--design", default="design.json", help="names the macros, which are not counted")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="gives the spare cells' prefix")
     options = parser.parse_args()
 
     try:
@@ -83,26 +86,37 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         fail("cannot read the macro list from %s: %s" % (options.design, error))
 
+    try:
+        prefix = read_settings(options.settings)["spare_prefix"]
+    except (OSError, KeyError) as error:
+        fail("cannot read spare_prefix from %s: %s" % (options.settings, error))
+
+    # The spare cells serve no function until an ECO uses them, so the share
+    # is that of the other cells.
     counts = {"SL": 0, "L": 0, "R": 0}
+    spares = {"SL": 0, "L": 0, "R": 0}
     macro_count = 0
-    for master in instance_masters(options.netlist):
+    for master, name in instances(options.netlist):
         if any(fnmatch.fnmatchcase(master, pattern) for pattern in macros):
             macro_count += 1
             continue
         flavor = FLAVOR.search(master)
         if not flavor:
             fail("cell %s is neither a macro nor an ASAP7 standard cell" % master)
-        counts[flavor.group(1)] += 1
+        (spares if name.startswith(prefix) else counts)[flavor.group(1)] += 1
 
     total = sum(counts.values())
     if total == 0:
         fail("no standard cells in %s" % options.netlist)
 
-    print("Netlist %s: %d standard cells, %d macros not counted" % (options.netlist, total, macro_count))
+    print("Netlist %s: %d standard cells, %d spare cells (%s*) and %d macros not counted"
+          % (options.netlist, total, sum(spares.values()), prefix, macro_count))
     for flavor, name in (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT")):
         print("  %-5s %7d  %5.1f%%" % (name, counts[flavor], 100.0 * counts[flavor] / total))
 
     share = counts["SL"] / total
+    with_spares = (counts["SL"] + spares["SL"]) / (total + sum(spares.values()))
+    print("  SLVT share with the spare cells counted %.1f%%" % (100 * with_spares))
     if share > SLVT_LIMIT:
         fail("SLVT share %.1f%% over %.0f%%" % (100 * share, 100 * SLVT_LIMIT))
     print("vt_share: PASS SLVT share %.1f%% (limit %.0f%%)" % (100 * share, 100 * SLVT_LIMIT))

@@ -186,3 +186,29 @@ def test_chain_stitched_by_place_alone_fails(tmp_path):
     assert re.search(r"FAIL chain 1 crosses between clock branches \d+ times, specified at most \d+", output)
     assert "not only where one chain ends and the next begins" in output
     assert "FAIL chain 0 " not in output
+
+
+# ----------------------------------------------------------------------------
+#  Spare flops
+# ----------------------------------------------------------------------------
+
+def spare_prefix():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from check_floorplan import read_settings
+
+    return read_settings(ROOT / "flow" / "settings.tcl")["spare_prefix"]
+
+
+def test_spare_flops_stay_off_the_chains():
+    result = run_check(PLACED)
+    prefix = spare_prefix()
+    assert re.search(r"^[1-9]\d* spare flops \(" + re.escape(prefix) + r"\*\) on no chain$", result.stdout, re.M)
+    assert "scan flops are in no chain" not in result.stdout
+    assert "spare flops are on a chain" not in result.stdout
+
+
+def test_unchained_flop_without_the_prefix_fails(tmp_path):
+    text = placed_text()
+    flop = re.search(r"^    - (" + re.escape(spare_prefix()) + r"\w+) SDFH", text, re.M).group(1)
+    output = check_bad(tmp_path, "loose_flop.def", re.sub(r"(?<=[ (])" + flop + r"(?= )", "u_loose_flop", text))
+    assert "FAIL 1 scan flops are in no chain" in output
