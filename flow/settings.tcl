@@ -250,8 +250,12 @@ set clock_max_skew     40
 #  Timing repair
 # ----------------------------------------------------------------------------
 
-# Margins in ps
-set setup_margin 0
+# Margins in ps. Setup is repaired 50 ps above zero on the flow's estimate,
+# which read 11 to 18 ps below sign-off's figure at SS on release 1.2 and on
+# the first layout of release 1.4, so that sign-off reads at least release
+# 1.2's +54.1 ps. A metal-only change on this layout can neither resize nor
+# buffer, so the margin has to be there from the start.
+set setup_margin 50
 set hold_margin  10
 
 # Hold is repaired once more on the routed block's extracted wires, because
