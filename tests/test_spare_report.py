@@ -63,11 +63,11 @@ def good_layout(status="PLACED"):
     for cluster, left in (("spare_00", 20.0), ("spare_01", 70.0)):
         for tie, offset in (("tie_a", 0.0), ("tie_b", 0.5)):
             components[f"{cluster}_{tie}"] = [TIE, status, um(left + offset), um(20), "N"]
-            nets[f"{cluster}_{tie}"] = [(f"{cluster}_{tie}", "L")]
+            nets[f"{cluster}_low_{tie[-1]}"] = [(f"{cluster}_{tie}", "L")]
         for index, kind in enumerate(KINDS, 1):
             name = f"{cluster}_{kind}"
             components[name] = [KINDS[kind], status, um(left + 2 * index), um(20), "N"]
-            nets[f"{cluster}_{TIE_OF[kind]}"] += [(name, pin) for pin in INPUTS[kind]]
+            nets[f"{cluster}_low_{TIE_OF[kind][-1]}"] += [(name, pin) for pin in INPUTS[kind]]
         nets["clknet"].append((f"{cluster}_flop", "CLK"))
     nets["spare_00_nand2_open"] = [("spare_00_nand2", "Y")]
 
@@ -163,7 +163,7 @@ def test_good_layout_passes(tmp_path):
 
     clusters = {row["cluster"]: row for row in result["cluster_list"]}
     assert clusters["spare_00"]["lower_left_um"] == pytest.approx([20.0, 20.0])
-    assert clusters["spare_00"]["tie_nets"] == {"spare_00_tie_a": 4, "spare_00_tie_b": 3}
+    assert clusters["spare_00"]["tie_nets"] == {"spare_00_low_a": 4, "spare_00_low_b": 3}
     assert clusters["spare_01"]["flop_clocks"] == ["clk"]
     assert clusters["spare_01"]["cells"]["flop"] == "SDFHx1_ASAP7_75t_R"
 
@@ -195,12 +195,12 @@ def test_moved_spare_fails(tmp_path):
 
 def test_untied_input_fails(tmp_path):
     layout = good_layout()
-    layout["nets"]["spare_01_tie_a"].remove(("spare_01_nand2", "B"))
+    layout["nets"]["spare_01_low_a"].remove(("spare_01_nand2", "B"))
     layout["nets"]["n_a"].append(("spare_01_nand2", "B"))
-    layout["nets"]["spare_00_tie_b"].append(("u_cell_4", "A"))
+    layout["nets"]["spare_00_low_b"].append(("u_cell_4", "A"))
     completed, _ = run_report(tmp_path, layout)
     assert failures_of(completed) == [
-        "spare_00_tie_b reaches u_cell_4/A, which is not an input of spare_00 or its tie cell (untied)",
+        "spare_00_low_b reaches u_cell_4/A, which is not an input of spare_00 or its tie cell (untied)",
         "spare_01_nand2/B is on n_a, not on a tie net of spare_01 (untied)",
     ]
 
@@ -209,8 +209,8 @@ def test_tie_over_its_fanout_fails(tmp_path):
     settings = tmp_path / "fanout.tcl"
     settings.write_text(settings_text(fanout=3))
     completed, _ = run_report(tmp_path, good_layout(), settings=settings)
-    assert failures_of(completed) == ["spare_00_tie_a drives 4 pins, more than the tie fanout of 3",
-                                      "spare_01_tie_a drives 4 pins, more than the tie fanout of 3"]
+    assert failures_of(completed) == ["spare_00_low_a drives 4 pins, more than the tie fanout of 3",
+                                      "spare_01_low_a drives 4 pins, more than the tie fanout of 3"]
 
 
 def test_resized_spare_fails(tmp_path):
@@ -248,7 +248,7 @@ def test_cluster_count_and_missing_kind_fail(tmp_path):
     settings.write_text(settings_text(rows=2))
     layout = good_layout()
     del layout["components"]["spare_01_buf_a"]
-    layout["nets"]["spare_01_tie_a"].remove(("spare_01_buf_a", "A"))
+    layout["nets"]["spare_01_low_a"].remove(("spare_01_buf_a", "A"))
     completed, result = run_report(tmp_path, layout, settings=settings)
     assert (result["expected_clusters"], result["spare_instances"]) == (3, 11)
 
@@ -274,14 +274,14 @@ def test_flop_clock_faults_fail(tmp_path):
     layout = good_layout()
     layout["nets"]["clknet"].remove(("spare_00_flop", "CLK"))
     layout["nets"]["clknet"].remove(("spare_01_flop", "CLK"))
-    layout["nets"]["spare_00_tie_b"].append(("spare_00_flop", "CLK"))
+    layout["nets"]["spare_00_low_b"].append(("spare_00_flop", "CLK"))
     layout["components"]["icg"] = ["ICGx1_ASAP7_75t_R", "PLACED", um(72), um(22), "N"]
     layout["nets"]["clknet"].append(("icg", "CLK"))
     layout["nets"]["gated"] = [("icg", "GCLK"), ("spare_01_flop", "CLK")]
     completed, _ = run_report(tmp_path, layout)
     assert failures_of(completed) == [
-        "spare_00_tie_b reaches spare_00_flop/CLK, which is not an input of spare_00 or its tie cell (untied)",
-        "spare_00_flop/CLK is on the tie net spare_00_tie_b",
+        "spare_00_low_b reaches spare_00_flop/CLK, which is not an input of spare_00 or its tie cell (untied)",
+        "spare_00_flop/CLK is on the tie net spare_00_low_b",
         "spare_01_flop/CLK is behind the clock gate icg (ICGx1_ASAP7_75t_R)",
     ]
 
