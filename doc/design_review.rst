@@ -11,16 +11,18 @@ pevensey-clip design review
 ===========
 
 The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. Each fault below was shown with a
-concrete case. The table gives the case, its severity, the fix now in the
-specification, and the bench run (``+test=NAME`` in tb/tb_pevensey_clip.sv) or
-flow run that covers it.
+and saw only the requirements and the plan. The plan of release 1.4, a new
+layout with spare cells, was reviewed before its work began, against the
+requirements, the flow scripts and the sign-off command's help (R21 to R25).
+Each fault below was shown with a concrete case. The table gives the case, its
+severity, the fix now in the specification, and the bench run (``+test=NAME``
+in tb/tb_pevensey_clip.sv), flow run or check that covers it.
 
 .. table:: Review findings
 
-   ====  ===============================================  ========  ==============================================  ===========================
+   ====  ===============================================  ========  ==============================================  ====================================
    ID    Failing case                                     Severity  Fix                                             Covered by
-   ====  ===============================================  ========  ==============================================  ===========================
+   ====  ===============================================  ========  ==============================================  ====================================
    R1    A, B, C to slots 0 to 2, beat (0,1,2); D, E, F   high      A held vertex is reused only if no vertex for   ``ordering``
          overwrite the slots; a second beat (0,1,2)                 its slot was accepted after the previous beat
          reuses A, B, C                                             and at or before this one
@@ -73,7 +75,28 @@ flow run that covers it.
    R20   After a commit, stored vertices keep the old     high      An applied commit marks every slot unwritten    ``ordering``
          viewport while new clip points use the new one,            and drops the held strip vertices; vertices
          so one triangle mixes two viewports                        must be sent again (spec 6.2)
-   ====  ===============================================  ========  ==============================================  ===========================
+   R21   Taken into the sources as written, the bench     high      The bench reads tests/cases/, and the RTL,      ``make bench`` in CI on a clean
+         reads its cases from the patched copy under                model, bench, cases and the design file's run   clone, with ``cull_all`` in
+         build/, which a clean clone lacks, so every                list change in one commit                       design.json
+         bench run stops without cases, and the design
+         file lacks ``cull_all``
+   R22   The spare flops are registers that synthesis     high      Spares carry one name prefix. The job removes   ``make equiv`` on the placed netlist
+         did not keep, so the equivalence job fails on              them from its copy by that prefix and fails if  with spares;
+         every placed netlist that holds spares                     the count removed differs from the spare        tests/test_equiv_spares.py with a
+                                                                    report's                                        count that disagrees
+   R23   Spares made at the floorplan become scan flops   high      Spares are made in a stage of their own after   ``make spare-report`` after every
+         on a chain and break its length, the tie repair            the scan stitch and fixed at detailed           stage from the spare stage on; chain
+         splits and moves their ties, and a dont_touch              placement; dont_touch on spare gates, ties and  lengths in ``make check-floorplan``
+         flop stops the clock tree builder                          tie nets, not on the flop (spec 8.3)
+   R24   A setup floor of +26.1 ps, which one 44 um wire  high      The floor at SS is release 1.2's +54.1 ps       Setup at SS in the sign-off run; the
+         of release 1.3's ECO left, gives release 1.2's             (spec 10), and the spare pitch is derived from  spare report's distances against the
+         margin away, and a change in metal alone can               half of it (spec 8.3)                           reach derived in spec 8.3
+         repair no timing
+   R25   ECO 1's scripts kept on the main line need its   medium    They leave the main line with ECO 1's patches,  None; the README says where they are
+         patch, expect a difference that no longer                  and release 1.3's commit f0a7e70 keeps them
+         exists and place cells in filler sites, which a
+         change in metal alone may not do
+   ====  ===============================================  ========  ==============================================  ====================================
 
 2. Changes after review
 =======================
@@ -92,3 +115,13 @@ through it. R16 and R17 were already handled by the specification, R16 by its
 intersection rule and R17 by R15, and their tests pass on the design as it
 was. R18, R19 and R20 failed their new tests (``errors``, ``clip_latency`` and
 ``ordering``) before the changes in the table, and pass after them.
+
+R21 to R25 come from the review of release 1.4's plan, in which the sources
+take release 1.3's change and the whole flow lays them out again in the same
+outline, with spare cells for later changes in the metal layers alone. Each
+finding changed the plan before the work that it concerns. R21 set the order
+of the change to the sources, so that the bench, its cases and the design
+file's run list land together with the RTL and the model. R22 and R23 set how
+the spare cells are made, named, tied and checked (spec 8.3), and R24 keeps
+release 1.2's setup margin as the floor of release 1.4. R25 takes ECO 1's
+patches and scripts off the main line, so no test covers them there.

@@ -244,13 +244,15 @@ faces. The guard-band exponents in use are derived from the viewport as
 doc/spec.rst section 5.7 says, and can be read in ``STATUS``.
 
 The revision in ``ID[15:8]`` tells software how cull mode 3 behaves. Revision
-3 (release 1.3) culls every triangle in mode 3, front- and back-facing alike,
-and counts it in ``CNT_CULLED``. Triangles discarded or rejected before the
-cull, and ``CNT_CLIPPED``, are the same in every mode. Revision 2 (releases
-1.0 to 1.2, whose layout 1.3 keeps) applies mode 3 as mode 0 and shows 0 in
+3 (releases 1.3 and 1.4) culls every triangle in mode 3, front- and
+back-facing alike, and counts it in ``CNT_CULLED``. Triangles discarded or
+rejected before the cull, and ``CNT_CLIPPED``, are the same in every mode.
+Revision 2 (releases 1.0 to 1.2) applies mode 3 as mode 0 and shows 0 in
 ``STATUS[10:9]``. Release 1.3 was made as an ECO on release 1.2's routed
 layout, so its ports, pin map, timing views and abstract are those of release
-1.2 (doc/integration.rst, section 11).
+1.2 (doc/integration.rst, section 11). Release 1.4 has the same function and
+ports in a new layout, with new timing views and an abstract equal to release
+1.2's (doc/integration.rst, section 12).
 
 7. Throughput
 =============

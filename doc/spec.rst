@@ -699,8 +699,9 @@ sit on the lane pipelines, the register file's registers and the idle units.
 The fabric tree is local to the AHB slave.
 
 The placement after the clock tree stage is shown below. It is drawn by ``make
-floorplan-picture`` from the clock tree stage of run 20, the layout of commit
-011aa6e with the pin map of section 8.1 and the chains of section 8.2.
+floorplan-picture`` from the clock tree stage of run 26, the layout of commit
+504f96a with the pin map of section 8.1, the chains of section 8.2 and the
+spare cells of section 8.3.
 
 .. figure:: images/floorplan.png
    :alt: Placement after the clock tree stage, with each unit in its own color
@@ -708,7 +709,7 @@ floorplan-picture`` from the clock tree stage of run 20, the layout of commit
    Cells by unit: ``u_vertex`` green, ``u_store`` magenta, ``u_assembler``
    cyan, ``u_clip`` blue, ``u_exec`` red, ``u_order`` dark green and ``u_ahb``
    purple, each named where most of its cells lie. The cells left at the top
-   level and the tap cells are not colored. The ten SRAMs are the solid grey
+   level, the spare cells and the tap cells are not colored. The ten SRAMs are the solid grey
    blocks along the north edge. Yellow lines join each buffer of the ``clk``
    and ``hclk`` trees to the buffers that it drives, from the clock pins down
    to the last level, which is left out. The ruler marks the ``clk`` trunk

@@ -18,7 +18,8 @@ expected beats are written into tests/cases/ by ``tests/cases/gen_cases.py``.
 The result of an index beat depends on which vertices were accepted before it,
 so each beat carries that vertex count and the bench offers it only once
 exactly that many vertices have been accepted. Within that rule both input
-ports run side by side and may be stalled. The runs are listed below.
+ports run side by side and may be stalled. The bench holds twelve runs, the
+most that the sign-off command allows. They are listed below.
 
 .. table:: Bench runs
 
@@ -63,7 +64,22 @@ ports run side by side and may be stalled. The runs are listed below.
                            cycle after ``hresetn``, no commit in flight, beats on every
                            unwritten slot, triangles under the reset configuration, then the
                            first commit
+   ``cull_all``            Cull mode 3 committed during traffic, then mode 1 with clockwise
+                           front faces, then mode 3 with the winding bit set. Each commit is
+                           written while clipped and unclipped triangles of both windings are
+                           in the clip engine and the order buffer, with setup stalled, and
+                           the phase after it opens with the same mix. The mode 3 phases add
+                           an out-of-range slot, a NaN vertex, rejected triangles and a
+                           primitive that clipping empties
    ======================  ====================================================================
+
+Every check of ``ERRORS`` and the counters also reads ``ID``, which must be
+0x50430300. In ``cull_all`` each commit must be written with triangles still
+on their way: ``CNT_CULLED`` plus ``CNT_TRI_OUT``, read after the ``COMMIT``
+write, must be below the previous phase's final sum. The snapshot lags the
+core, so this check can pass too easily, but it never fails wrongly. The run
+and the ``ID`` check came with release 1.3's change (section 6), and are part
+of the bench from release 1.4 on.
 
 ``python3 tb/run.py`` builds the bench with Verilator and runs it outside the
 sign-off command; ``TB_BUILD`` chooses the build folder. It takes its runs from
@@ -76,9 +92,10 @@ because the sign-off command does not let the bench reach inside the design,
 so the clip unit bench carries it too, and it is checked under Verilator and
 under the simulator alike. Synthesis drops it, as does the reading of the RTL
 for mutants, so the netlist, the gate-level runs and the mutants are as before.
-The eleven runs check it at 1,550 intersections, all finite. A copy of the RTL
-whose s operation takes an infinite dA' fails it at the first intersection of
-``clip_latency`` and of both ``random`` runs, in both simulators.
+In release 1.2 the eleven runs checked it at 1,550 intersections, all
+finite. A copy of the RTL whose s operation takes an infinite dA' fails it at
+the first intersection of ``clip_latency`` and of both ``random`` runs, in
+both simulators.
 
 The generator also checks the model where a rule is easy to break unseen. For
 each pair of triangles that share a clipped edge it stops unless the one output
@@ -123,6 +140,11 @@ behind-the-eye triangles; the six single-plane triangles take 58), and
 ``powerup_random`` passed on all 16 seeds. The clip unit bench passed 230
 checks, and the four-state X check of the RTL passed.
 
+On the sources of commit f607283, which took release 1.3's change, ``signoff
+run --only lock,design,bench`` passed the lock, the design file and the bench
+(16 of 16 items, all twelve runs), with ``strip_cycles_per_triangle`` 3 and
+``clip_one_plane_cycles`` 59.
+
 2. Unit benches
 ===============
 
@@ -142,6 +164,20 @@ once on a deliberately wrong expectation or RTL copy.
    Clip engine               ``make -C tb/unit/clip run``    model's clip, real execution core
    AHB slave, crossings      ``make -C tb/unit/ahb``         bench's own register model
    ========================  ==============================  ==========================================
+
+The unit benches are held equal to their locked copies with the top-level
+bench, and were written for the function of release 1.2. The AHB slave's
+bench expects ``ID`` to read 0x50430200 and applies cull mode 3 as mode 0, and
+the random run of the assembler's bench draws cull modes 0 to 3 against a
+reference that culls nothing in mode 3. The RTL of release 1.4 reads revision
+3 and culls every triangle in mode 3, so these two benches no longer match it
+where they meet ``ID`` or mode 3. The unit benches run in neither CI nor the
+sign-off. On the RTL of release 1.4 only these two were run. The AHB slave's
+bench fails at its first ``ID`` check (``FAIL 189000 reset value: 0x02c reads
+0x50430300, expected 0x50430200``) and at every random commit that holds mode
+3, and stands in ``tb/pending`` as a row of the project's own. The
+assembler's bench passed at seed 1 (``BENCH PASS``), so its random phases did
+not meet mode 3 there, and no other seed was run.
 
 3. Mutants and coverage
 =======================
@@ -212,19 +248,38 @@ release 1.1.
    ============================  ================================================================
    ``check_floorplan.py``        Outline, starting utilization, keep-outs, pin map, SRAM row and
                                  orientation, scan chains and their order by clock branch
-                                 (section 8.2 of the specification), routing layers (CI)
+                                 (section 8.2 of the specification), spare flops on no chain,
+                                 routing layers (CI)
    ``scan_shift.py``             A pattern pushed through every chain of a netlist with
-                                 ``scan_en`` high arrives intact at ``scan_out``
+                                 ``scan_en`` high arrives intact at ``scan_out``, and no spare
+                                 flop is on a chain
    ``xcheck.py``                 No control output is unknown after both resets, four-state
-   ``vt_share.py``               SLVT share of the cells at most 28%
-   ``utilization.py``            Die aspect 1.5 and utilization
+   ``vt_share.py``               SLVT share of the cells at most 28%, counted without the spare
+                                 cells and printed with them
+   ``utilization.py``            Die aspect 1.5 and utilization, with and without the spare cells
    ``clock_tree.tcl``            Core clock insertion delay at most 350 ps and skew at most
                                  80 ps at SS over every register and SRAM clock pin
+   ``spare_report.py``           Each spare cluster's place, cells and ties, and the distance from
+                                 every standard cell to the nearest spare of each kind (worst and
+                                 95th percentile). Fails on a spare that moved, lost a tie, was
+                                 resized or drives a load, on a flop not on an ungated clock, on a
+                                 worst wire that costs more than half the setup floor (27.05 ps,
+                                 section 8.3 of the specification), and on a layout without
+                                 spares (``make spare-report``, after every stage from the spare
+                                 stage on)
    ``hold_buffers.py``           Hold buffers of a finished layout by the stage that added them
                                  and the endpoint that they serve, with cell area and power
                                  (``make hold-buffers``, a measurement, not run by ``make
                                  signoff``)
    ============================  ================================================================
+
+The spare report and the spare cells' part of the other checks have their bad
+inputs in ``tests/test_spare_report.py``, ``tests/test_spare_counts.py``,
+``tests/test_check_floorplan.py`` and ``tests/test_equiv_spares.py``. The
+first, second and fourth (``make spare-tests``) passed 22 tests, and the
+floorplan check's tests passed 12, on commit 1ff01b4. The spare report on the
+final DEF of release 1.2, which has no spares, ended with ``FAIL no spare
+cells: no component is named spare_*``.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -302,53 +357,35 @@ commit 011aa6e, are listed below with what each means for this block.
                                                                        and passes.
    ============  ====================================================  ==========================================================
 
-6. ECO 1, cull mode 3
+6. Release 1.3, ECO 1
 =====================
 
-Release 1.3 makes cull mode 3 cull every triangle that reaches the cull,
-shows 3 in ``STATUS[10:9]`` and reads 0x50430300 in ``ID``. The change is
-held as three patches, ``eco/rtl.patch``, ``eco/model.patch`` and
-``eco/bench.patch``, which ``make eco-src`` applies to a copy of the frozen
-sources in build/eco/src. The copy has its own design file,
-``eco/design.json``. Its bench reads the case files of the copy and checks
-``ID`` against 0x50430300 at every counter check.
+Release 1.3 (commit f0a7e70) made cull mode 3 cull every triangle that
+reaches the cull, show 3 in ``STATUS[10:9]`` and read 0x50430300 in ``ID``, as
+an ECO on release 1.2's routed layout. At that commit the change is held as
+three patches, ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``,
+which ``make eco-src`` applies to a copy of the frozen sources in
+build/eco/src. The copy has its own design file, ``eco/design.json``, and its
+bench reads the case files of the copy. This section records how the change
+was tested in release 1.3. From release 1.4 on the change is part of the
+sources, and the patches, the copy and the ECO's make targets are kept by
+release 1.3's commit alone.
 
 6.1 Tests
 ---------
 
-The patched bench adds the run below, the twelfth, which the sign-off allows
-at most.
-
-.. table:: Run added by ECO 1
-
-   ==============  ==================================================================
-   Run             Contents
-   ==============  ==================================================================
-   ``cull_all``    Cull mode 3 committed during traffic, then mode 1 with clockwise
-                   front faces, then mode 3 with the winding bit set. Each commit is
-                   written while clipped and unclipped triangles of both windings are
-                   in the clip engine and the order buffer, with setup stalled, and
-                   the phase after it opens with the same mix. The mode 3 phases add
-                   an out-of-range slot, a NaN vertex, rejected triangles and a
-                   primitive that clipping empties. Every setup beat is compared
-                   with the model, and ``ERRORS``, the five counters, ``STATUS``
-                   and ``ID`` are read after each commit phase
-   ==============  ==================================================================
-
-Each commit of ``cull_all`` is checked to be written with triangles still on
-their way: ``CNT_CULLED`` plus ``CNT_TRI_OUT``, read after the ``COMMIT``
-write, must be below the previous phase's final sum. The snapshot lags the
-core, so this check can pass too easily, but it never fails wrongly. In the
-ECO's bench run it read 44 of 74, 171 of 194 and 284 of 313.
+The patched bench added the ``cull_all`` run of section 1, the twelfth, and
+the ``ID`` check beside every check of the counters. In the ECO's bench run the check that each commit is written
+with triangles on their way read 44 of 74, 171 of 194 and 284 of 313.
 
 Mode 3 changes one existing case. The last phase of ``ahb`` commits mode 3
 with clockwise front faces and sends 12 visible triangles of both windings,
 which are now culled, so ``STATUS[11:3]`` reads 0x1D2 instead of 0x112. Its
 beat and phase files were generated again, and every other case file is
-unchanged. The model's own tests (137) pass on the copy, and 12 of them fail
-on release 1.2's model.
+unchanged. The model's own tests (137) passed on the copy, and 12 of them
+failed on release 1.2's model.
 
-Built against release 1.2's RTL, the patched bench fails ``cull_all`` with
+Built against release 1.2's RTL, the patched bench failed ``cull_all`` with
 these first lines::
 
    ERROR at 530.370 ns: register 0x02c reads 50430200, expected 50430300 under mask ffffffff
@@ -358,15 +395,16 @@ these first lines::
 
 The second line is a fan triangle of the first clipped triangle after the
 first mode 3 commit, which release 1.2 sends as in mode 0. With only the new
-``ID`` applied to release 1.2, the run still fails at the same beat. The
-``ahb`` run on release 1.2 fails on the status word (phase 5 commit:
+``ID`` applied to release 1.2, the run still failed at the same beat. The
+``ahb`` run on release 1.2 failed on the status word (phase 5 commit:
 ``STATUS[11:3]`` reads 112, expected 1d2).
 
 6.2 Mutants and coverage
 ------------------------
 
-The figures below come from ``signoff run signoff/pevensey_clip_eco1.toml
---only coverage,mutants`` on the patched copy.
+The figures below came from ``signoff run signoff/pevensey_clip_eco1.toml
+--only coverage,mutants`` on the patched copy, with the ECO's configuration
+that release 1.3's commit keeps.
 
 .. table:: Coverage and mutants of ECO 1
 
@@ -379,15 +417,15 @@ The figures below come from ``signoff run signoff/pevensey_clip_eco1.toml
    Mutants, control    100% (20 of 20)            100% (20 of 20)
    ==================  =========================  =========================
 
-The draw is that of release 1.2, and no mutant falls on a line that the ECO
-changes, so the mutants do not test the ECO. That the bench sees the change
-rests on the runs against release 1.2's RTL above. The only survivor is the
+The draw was that of release 1.2, and no mutant fell on a line that the ECO
+changed, so the mutants did not test the ECO. That the bench sees the change
+rests on the runs against release 1.2's RTL above. The only survivor was the
 one of section 3.
 
-The unit benches under tb/unit are part of the frozen bench and still expect
-release 1.2's ``ID`` and mode 3 applied as mode 0. They run on the frozen RTL
-only. The power-up run from random starts (``make powerup-random``) reads the
-base design file and was not run on the copy.
+In release 1.3 the unit benches under tb/unit, which expect release 1.2's
+``ID`` and mode 3 applied as mode 0 (section 2), ran on the frozen RTL only.
+The power-up run from random starts (``make powerup-random``) read the base
+design file and was not run on the copy.
 
 6.3 Netlists
 ------------
@@ -398,7 +436,7 @@ base design file and was not run on the copy.
    Check                             Netlist and result
    ================================  ============================================================
    Sign-off ``bench``, ``gatesim``   Patched RTL; the patched copy's synthesized netlist and the
-                                     ECO's final netlist, all runs passing
+                                     ECO's final netlist, all runs passed
    Sign-off ``equiv`` and ``rtl``    The ECO's final netlist against the patched copy's netlist
                                      and RTL
    ``make eco-equiv``                The ECO's final netlist against the patched RTL, proved
@@ -410,13 +448,64 @@ base design file and was not run on the copy.
    ``make eco-slacks``               Both final layouts, every endpoint in functional mode
    ================================  ============================================================
 
-``eco/expect_difference.py`` passes only on an equivalence report that is not
-a proof, and was seen to fail on the ECO's own report, which is one. In run 24
+``eco/expect_difference.py`` passed only on an equivalence report that is
+not a proof, and was seen to fail on the ECO's own report, which is one. In run 24
 the job on release 1.2's netlist found the difference at ``hrdata[8]``
 (NOT-EQUIVALENT); at four threads, in runs 22 and 23, it stopped at
 INCONCLUSIVE.
-``eco/compare_slacks.py`` fails on an unread line, on endpoint lists that
-differ, and on any endpoint away from the patch that loses more than 2 ps; it
-failed so on the ECO's layout (runs/r13_eco1.rst, section 3). The floorplan
-and scan-order check now reads a routed DEF as well as a placed one, and
-passes on release 1.2's final DEF and the ECO's.
+``eco/compare_slacks.py`` failed on an unread line, on endpoint lists that
+differed, and on any endpoint away from the patch that lost more than 2 ps,
+and it failed so on the ECO's layout (runs/r13_eco1.rst, section 3). The
+floorplan and scan-order check reads a routed DEF as well as a placed one
+since release 1.3, and passed on release 1.2's final DEF and the ECO's.
+
+7. Release 1.4
+==============
+
+Release 1.4 lays out the sources, which hold release 1.3's change, in a new
+layout with the spare cells of doc/spec.rst, section 8.3. Every check that
+runs the bench runs the twelve runs of section 1. The synthesized netlist is
+build/synth/pevensey_clip.v, the placed netlist and DEF are those of detailed
+placement, and the final netlist is that of the final DEF
+(build/flow/final.def). The placed and final netlists hold the spare cells.
+Each check runs on the netlist or layout given below.
+
+.. table:: Checks of release 1.4 and the netlists they run on
+
+   ======================================  ============================================================
+   Check                                   Netlist or layout
+   ======================================  ============================================================
+   Sign-off ``bench``, ``coverage`` and    RTL of design.json
+   ``mutants``
+   ``make powerup-random``                 RTL, ``powerup`` from 16 random starts (CI)
+   Unit benches (section 2)                RTL, outside CI and the sign-off
+   Sign-off ``gatesim``                    Synthesized netlist and final netlist
+   Sign-off ``equiv``                      Final netlist against the synthesized netlist
+   Sign-off ``rtl``                        Final netlist against the RTL
+   Sign-off ``structure`` and              Final netlist
+   ``crossings``
+   Sign-off layout, timing, power and      Final DEF and GDS, with parasitics extracted by the command
+   deck checks
+   Equivalence job (``make equiv``)        Placed netlist against the RTL, with the spare cells removed
+                                           from its copy by their prefix (CI)
+   ``signoff run --early``                 Placed DEF (CI)
+   ``check_floorplan.py``                  Placed DEF (CI)
+   ``spare_report.py``                     DEF of every stage from the spare stage on
+   ``scan_shift.py``                       Final netlist (``make signoff``)
+   ``xcheck.py``                           RTL and final netlist (``make signoff``)
+   ``vt_share.py``, ``utilization.py``     Final netlist and final DEF (``make signoff``)
+   ``clock_tree.tcl``                      Final database (``make signoff``)
+   ======================================  ============================================================
+
+The equivalence job fails when the number of instances that it removes by
+the prefix differs from the spare report's count, and a spare flop left in
+its copy fails the job as a register that synthesis did not keep. The
+sign-off command has no entry for the spare cells and reads them in the final
+netlist like any other cell. Their gates have tied inputs and open outputs,
+and their flops hold D, SI and SE low, so they drive no output or register
+that ``gatesim``, ``equiv`` or ``rtl`` compares. The sign-off run of release
+1.4 (run 26) ended ``SIGNOFF PASS pevensey_clip: 28 passed``, with
+``gatesim`` (24 of 24 items), ``equiv`` (6 of 6), ``rtl`` (7 of 7, of which 28
+of 43,446 compare points rest on random cycles, as in release 1.2) and
+``structure`` (7 of 7) passed on the final netlist with its 1,548 spare
+cells.

@@ -10,10 +10,10 @@ Run record
 Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
-``runs/signoff.csv`` holds the figures of run 20, as written by ``signoff
-run signoff/pevensey_clip.toml --record`` on its build, and those of ECO 1
-from run 23 (``signoff/pevensey_clip_eco1.toml``); the sign-off command
-compares later runs with them.
+``runs/signoff.csv`` holds the figures of run 26, as written by ``signoff
+run signoff/pevensey_clip.toml --record`` on its build, and the sign-off
+command compares later runs with them. Release 1.3's commit keeps the figures
+of run 20 and of ECO 1 (run 23).
 
 .. table:: Runs
 
@@ -68,4 +68,8 @@ compares later runs with them.
                   record              and 9                                                  deck 0
    24   f0a7e70   both sign-offs,     70,966    +26.1      0.0       +10.5 FF  as run 22     router 0,       14,763  `r14_release.rst`
                   release bars        and 9                                                  deck 0
+   25   0a0caab,  sign-off timing     70,843    +39.1      0.0       +13.8 FF  none at raw   router 0        not     `r15_release14.rst`
+        before    and parasitics                                               capacity                      kept
+   26   504f96a   sign-off, record    70,843    +102.0     0.0       +13.9 FF  none at raw   router 0,       15,048  `r15_release14.rst`
+                                                                               capacity      deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
