@@ -17,6 +17,10 @@ DESIGN = "pevensey_clip"
 # M4 and M5, the pin layers, both have tracks 0.048 um apart
 PIN_TRACK_PITCH = 0.048
 
+# Name prefix of the spare cells, from the flow's settings
+SPARE_PREFIX = re.search(r"^set spare_prefix\s+(\S+)\s*$",
+                         open(os.path.join(ROOT, "flow", "settings.tcl")).read(), re.M).group(1)
+
 
 class Failure(Exception):
     pass
@@ -117,6 +121,7 @@ class Layout:
         self.pins = []
         self.supply_pins = {}
         self.masters = {}
+        self.spare_masters = {}
         self.stripes = {}
         self.fill_patches = {}
         self.rows = []
@@ -160,6 +165,8 @@ class Layout:
                     if text.startswith("- "):
                         fields = text.split()
                         self.masters[fields[2]] = self.masters.get(fields[2], 0) + 1
+                        if fields[1].startswith(SPARE_PREFIX):
+                            self.spare_masters[fields[2]] = self.spare_masters.get(fields[2], 0) + 1
                 elif section == "PINS":
                     if text.startswith("- ") and entry:
                         self.entry(section, " ".join(entry))
@@ -795,10 +802,12 @@ def chain_table(layout, chains, settings):
     planned = dict(settings["scan_chains"])
     if sorted(planned) != sorted(chains):
         raise Failure("chains in the stitch log %s differ from flow/settings.tcl %s" % (sorted(chains), sorted(planned)))
+    # The spare flops are scan flops on no chain.
     scan_flops = sum(count for master, count in layout.masters.items() if master.startswith("SDF"))
+    scan_flops -= sum(count for master, count in layout.spare_masters.items() if master.startswith("SDF"))
     stitched = sum(count for clock, count, branches, crossings, last in chains.values())
     if scan_flops != stitched:
-        raise Failure("the final DEF holds %d scan flops, the chains %d" % (scan_flops, stitched))
+        raise Failure("the final DEF holds %d scan flops besides the spares, the chains %d" % (scan_flops, stitched))
     positions = {pin["name"]: pin["x"] for pin in layout.pins}
     rows = []
     for chain in sorted(chains):

@@ -71,9 +71,16 @@ set_propagated_clock [all_clocks]
 # The timer passes no clock edge through a clock gate whose test enable is
 # held at 1, which would leave every gated register untimed in shift mode. The
 # scan flops' own enables are held instead, and the gates see scan_en free.
+# The spare flops are on no chain and their enables are tied low.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    set scan_flops {}
+    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+        if {![string match "${spare_prefix}*" [get_full_name $cell]]} {
+            lappend scan_flops $cell
+        }
+    }
+    set scan_enables [get_pins -of_objects $scan_flops -filter "name == SE"]
     if {[llength $scan_enables] == 0} {
         fail "no scan flop enables"
     }
