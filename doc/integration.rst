@@ -18,10 +18,12 @@ doc/spec.rst and doc/interface.rst. These notes give what the chip needs to
 place, supply, clock, constrain and test the block.
 
 Unless a section names another source, the figures of these notes come from
-run 20, the layout of commit 011aa6e, which places every signal pin from the
-pin map of release 1.1, orders the scan chains by clock branch and carries the
-hold repair on extracted wires (runs/index.rst, runs/r11_scan_order.rst,
-runs/r09_pin_map.rst, runs/r07_hold_eco.rst). Run 20 was judged by ``signoff
+run 26, the layout of commit 504f96a (release 1.4). It lays out the sources
+with cull mode 3 again in the frozen outline, places every signal pin from the
+pin map of release 1.1, orders the scan chains by clock branch, carries the
+hold repair on extracted wires and holds 86 clusters of spare cells
+(runs/index.rst, runs/r15_release14.rst, runs/r11_scan_order.rst,
+runs/r09_pin_map.rst, runs/r07_hold_eco.rst). Run 26 was judged by ``signoff
 run --record`` and the project's own checks on its build.
 ``scripts/integration_figures.py`` collects their tables from the final DEF,
 the LEF abstract and timing models of ``make views``, the flow's reports, the
@@ -174,7 +176,7 @@ shape of its net in the DEF and in the LEF. M1 and M2 rails follow the cell
 rows every 0.54 um and reach the M9 straps through via stacks. The M9 pitch
 puts a VDD and a VSS strap over every SRAM, whose width is 8.36 um, and each
 strap joins every M4 supply stripe of the SRAM that it crosses by a stack of
-its own. The straps of run 20 are these.
+its own. The straps of run 26 are these.
 
 ..  figures straps
 
@@ -249,7 +251,7 @@ stay within the rest.
 ------------------
 
 The sign-off command computes the static drop at SS on the power of the
-bench's strip workload. The figures of run 20 follow.
+bench's strip workload. The figures of run 26 follow.
 
 ..  figures ir
 
@@ -279,7 +281,7 @@ ones. The power that the drop rests on is given below.
    fakeregfile_128x64  7      4.71 to 4.74  1.5    6.21 to 6.24
    fakeregfile_64x64   3      4.70 to 4.70  1.0    5.70 to 5.70
    all SRAMs           10     47.17         13.5   60.67
-   block                                           79.23
+   block                                           79.17
    ==================  =====  ============  =====  ============
 
 3. Clocks
@@ -293,13 +295,14 @@ are built first, so that the rest of the tree is balanced against their delay.
 The fabric tree is local to the AHB slave in the north-west corner.
 
 The arrivals below are the late arrival of the rising edge at each clock pin,
-propagated from the clock pin on the extracted wires of run 20, with the 5%
+propagated from the clock pin on the extracted wires of run 26, with the 5%
 derates, in mode ``func``. The port registers are those that a port path
 starts or ends at, found from the fan-out of the input ports and the fan-in of
 the output ports, so the core reset synchronizer, which gates ``idx_ready``
 and ``tri_valid``, counts among them. A neighbor that balances its own port
-registers against the block's takes the port-register rows. The limits are an
-insertion delay of 350 ps and a skew of 80 ps for the core clock at SS over
+registers against the block's takes the port-register rows. The rows over
+every register count the spare flops of section 12.1 as well. The limits are
+an insertion delay of 350 ps and a skew of 80 ps for the core clock at SS over
 every register and SRAM clock pin.
 
 ..  figures clocks
@@ -309,35 +312,35 @@ every register and SRAM clock pin.
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
    Clock  Clock pins                         Count  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
-   clk    Vertex port registers              148    255.2   261.0    263.1   7.9      175.9   179.2    180.9   5.0
-   clk    Index port registers               35     256.1   258.1    259.6   3.5      174.6   176.6    178.0   3.5
-   clk    Setup port registers               196    255.9   258.2    263.3   7.4      176.3   178.1    181.3   4.9
-   clk    All port registers                 378    255.2   259.3    263.3   8.1      174.6   178.4    181.3   6.7
-   clk    Register file                      1024   262.0   273.3    285.1   23.1     176.0   185.3    198.2   22.3
-   clk    FMA lanes                          1368   260.0   272.6    285.6   25.6     176.3   184.8    195.4   19.1
-   clk    Every register and SRAM clock pin  13345  250.9   263.7    285.8   34.9     171.2   179.8    199.9   28.7
-   hclk   AHB port registers                 395    122.8   125.4    130.2   7.4      78.6    81.4     84.1    5.5
-   hclk   Every register                     596    121.3   124.5    130.2   8.9      77.5    80.5     84.1    6.6
+   clk    Vertex port registers              148    258.6   261.0    271.6   13.0     176.6   178.9    186.2   9.6
+   clk    Index port registers               35     257.5   265.1    267.7   10.2     175.3   180.5    182.9   7.6
+   clk    Setup port registers               196    254.0   255.5    264.4   10.5     173.1   174.8    179.6   6.5
+   clk    All port registers                 378    254.0   258.5    271.6   17.6     173.1   176.9    186.2   13.1
+   clk    Register file                      1024   257.8   266.2    276.0   18.2     174.4   179.9    188.4   14.0
+   clk    FMA lanes                          1368   252.0   262.6    284.7   32.7     171.4   179.5    199.3   28.0
+   clk    Every register and SRAM clock pin  13425  247.6   261.9    289.7   42.1     167.2   178.4    199.8   32.6
+   hclk   AHB port registers                 395    130.0   132.0    133.9   3.9      82.8    85.3     87.6    4.8
+   hclk   Every register                     602    130.0   132.7    135.3   5.3      82.8    85.5     87.6    4.9
    =====  =================================  =====  ======  =======  ======  =======  ======  =======  ======  =======
 
 The port budgets count from the mean arrival over all registers of a clock
 (section 4.1), so what a neighbor must match is the distance of the block's
 port registers from that mean. The sign-off command requires the arrival at
 every port register to lie within 5% of its clock's period of that mean. The
-sign-off timing of run 20 gives the figures below.
+sign-off timing of run 26 gives the figures below.
 
 ..  figures port_skew
 
 .. table:: Port registers in the sign-off timing of mode func: the mean arrival over all registers, the largest distance of a port register from it, and that register (ps)
 
-   ======  =====  =========  =====  ========  =====  ============================================  ===========
-   Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                             Its arrival
-   ======  =====  =========  =====  ========  =====  ============================================  ===========
-   SS      clk    392        248.8  20.2      58.8   u_exec.u_regfile.storage[281]$_DFF_P_/CLK     269.0
-   SS      hclk   395        115.4  5.4       125.0  u_ahb.g_viewport[1].value[0]$_SDFF_PP0_/CLK   120.7
-   FF      clk    392        170.8  16.2      58.8   u_exec.u_regfile.storage[281]$_DFF_P_/CLK     187.0
-   FF      hclk   395        75.0   3.4       125.0  u_ahb.g_viewport[1].value[25]$_SDFF_PP0_/CLK  78.5
-   ======  =====  =========  =====  ========  =====  ============================================  ===========
+   ======  =====  =========  =====  ========  =====  =================================================  ===========
+   Corner  Clock  Registers  Mean   Distance  Limit  Farthest register                                  Its arrival
+   ======  =====  =========  =====  ========  =====  =================================================  ===========
+   SS      clk    390        246.7  7.8       58.8   u_vertex.input_valid$_DFF_P_/CLK                   254.5
+   SS      hclk   395        123.2  1.9       125.0  u_ahb.g_viewport[3].value[16]$_SDFF_PP0_/CLK       121.3
+   FF      clk    390        169.2  6.7       58.8   u_vertex.input_valid$_DFF_P_/CLK                   175.9
+   FF      hclk   395        79.9   2.5       125.0  u_ahb.u_snapshot_receive.counters[66]$_DFF_P_/CLK  77.4
+   ======  =====  =========  =====  ========  =====  =================================================  ===========
 
 4. Port timing
 ==============
@@ -355,18 +358,18 @@ input budget of 470 ps thus means that the data reaches the pin at most 470
 ps after the clock edge reaches the block's registers, on average. The
 minimum delays are 0, so every input holds its data until the block's
 registers have been clocked. The mean arrivals and the reference registers in
-the sign-off timing of run 20 are these.
+the sign-off timing of run 26 are these.
 
 ..  figures references
 
 .. table:: Mean clock arrival at the registers in the sign-off timing of mode func (midway between early and late, ps), and the register whose arrival is nearest to it
 
-   =====  =======  =================================================  =======  ==================================================
-   Clock  SS mean  SS reference pin                                   FF mean  FF reference pin
-   =====  =======  =================================================  =======  ==================================================
-   clk    248.8    u_vertex.retire_pointer[0]$_DFFE_PP_/CLK           170.8    u_assembler.buffer[1][140]$_DFFE_PP_/CLK
-   hclk   115.4    u_ahb.u_snapshot_receive.counters[18]$_DFF_P_/CLK  75.0     u_ahb.u_snapshot_receive.counters[104]$_DFF_P_/CLK
-   =====  =======  =================================================  =======  ==================================================
+   =====  =======  ==================================================  =======  ==================================================
+   Clock  SS mean  SS reference pin                                    FF mean  FF reference pin
+   =====  =======  ==================================================  =======  ==================================================
+   clk    246.7    u_exec.g_lane[1].u_lane.out_tag[5]$_DFF_P_/CLK      169.2    u_vertex.entry_screen_z[1][20]$_DFFE_PP_/CLK
+   hclk   123.2    u_ahb.u_snapshot_receive.counters[141]$_DFF_P_/CLK  79.9     u_ahb.u_commit_send.held_viewport[104]$_DFF_P_/CLK
+   =====  =======  ==================================================  =======  ==================================================
 
 The SDC also takes the drivers, loads, uncertainty and derates below, which
 the limits fix.
@@ -388,7 +391,7 @@ the limits fix.
 ---------
 
 The table below gives the budget of each port group in mode ``func`` and its
-worst setup and hold slack at SS and FF on the extracted wires of run 20, from
+worst setup and hold slack at SS and FF on the extracted wires of run 26, from
 ``integration_timing.tcl``. The scan ports keep the budgets of their clock's
 neighbors in mode ``func``, so that the chain ends stay timed there. ``rst_n``
 is bounded by a maximum delay and has no hold check (section 7).
@@ -400,19 +403,19 @@ is bounded by a maximum delay and has no hold check (section 7).
    ========================  =====  ==============  ========  ========  ========  ========
    Ports                     Clock  Budget          SS setup  SS hold   FF setup  FF hold
    ========================  =====  ==============  ========  ========  ========  ========
-   vtx_valid, vtx_data       clk    input 470       +144.5    +86.7     +395.4    +24.2
-   vtx_ready                 clk    output 530      +330.1    +238.8    +477.2    +108.4
-   idx_valid, idx_data       clk    input 470       +408.7    +79.9     +536.5    +28.7
-   idx_ready                 clk    output 530      +184.9    +236.3    +379.2    +110.5
-   tri_ready                 clk    input 470       +219.9    +105.0    +440.3    +38.8
-   tri_valid, tri_data       clk    output 530      +243.8    +103.9    +406.4    +48.6
-   AHB inputs, hresetn       hclk   input 1250      +751.1    +61.3     +1002.4   +25.6
-   hreadyout, hresp, hrdata  hclk   output 1250     +645.5    +126.8    +910.4    +61.0
-   rst_n                     clk    max delay 1176  +822.4    no check  +946.0    no check
-   scan_in[0] to [6]         clk    input 470       +326.6    +98.1     +488.0    +37.8
-   scan_out[0] to [6]        clk    output 530      +216.6    +167.2    +409.0    +77.1
-   scan_in[7]                hclk   input 1250      +1015.8   +86.7     +1119.8   +37.7
-   scan_out[7]               hclk   output 1250     +887.9    +274.2    +1064.0   +124.0
+   vtx_valid, vtx_data       clk    input 470       +138.2    +91.7     +375.5    +28.7
+   vtx_ready                 clk    output 530      +301.5    +251.7    +469.3    +115.8
+   idx_valid, idx_data       clk    input 470       +419.9    +73.4     +543.2    +23.9
+   idx_ready                 clk    output 530      +211.7    +284.0    +430.7    +134.2
+   tri_ready                 clk    input 470       +266.0    +98.4     +462.1    +34.6
+   tri_valid, tri_data       clk    output 530      +190.5    +120.6    +380.1    +53.7
+   AHB inputs, hresetn       hclk   input 1250      +732.9    +59.7     +996.3    +21.3
+   hreadyout, hresp, hrdata  hclk   output 1250     +579.3    +158.5    +882.9    +70.7
+   rst_n                     clk    max delay 1176  +788.7    no check  +938.0    no check
+   scan_in[0] to [6]         clk    input 470       +366.1    +52.7     +522.4    +27.1
+   scan_out[0] to [6]        clk    output 530      +203.8    +203.9    +409.3    +93.1
+   scan_in[7]                hclk   input 1250      +964.3    +136.3    +1098.7   +54.0
+   scan_out[7]               hclk   output 1250     +881.3    +271.3    +1060.6   +125.8
    ========================  =====  ==============  ========  ========  ========  ========
 
 The worst setup path of each group at SS runs between the points below.
@@ -421,23 +424,23 @@ The worst setup path of each group at SS runs between the points below.
 
 .. table:: Worst setup path of each port group at SS
 
-   ========================  ==========  ================================================  ================================================
-   Ports                     Slack (ps)  From                                              To
-   ========================  ==========  ================================================  ================================================
-   vtx_valid, vtx_data       +144.5      vtx_valid                                         u_vertex.input_data[65]$_DFFE_PP_/D
-   vtx_ready                 +330.1      u_vertex.vtx_ready$_DFF_P_/QN                     vtx_ready
-   idx_valid, idx_data       +408.7      idx_valid                                         u_assembler.port_valid$_DFF_P_/D
-   idx_ready                 +184.9      u_reset_sync.q$_DFF_P_/QN                         idx_ready
-   tri_ready                 +219.9      tri_ready                                         u_order.out_data[30]$_DFFE_PP_/D
-   tri_valid, tri_data       +243.8      u_reset_sync.q$_DFF_P_/QN                         tri_valid
-   AHB inputs, hresetn       +751.1      haddr[10]                                         u_ahb.data_valid$_SDFF_PP0_/D
-   hreadyout, hresp, hrdata  +645.5      u_ahb.data_index[0]$_SDFF_PP0_/QN                 hrdata[0]
-   rst_n                     +822.4      rst_n                                             u_reset_sync.first_stage$_DFF_P_/D
-   scan_in[0] to [6]         +326.6      scan_in[6]                                        u_ahb.u_commit_apply.config_load[8]$_DFFE_PP_/SI
-   scan_out[0] to [6]        +216.6      u_exec.g_lane[1].u_lane.e3_tag[9]$_DFF_P_/QN      scan_out[6]
-   scan_in[7]                +1015.8     scan_in[7]                                        u_ahb.g_viewport[3].value[9]$_SDFF_PP0_/SI
-   scan_out[7]               +887.9      u_ahb.u_snapshot_receive.counters[84]$_DFF_P_/QN  scan_out[7]
-   ========================  ==========  ================================================  ================================================
+   ========================  ==========  ==============================================  ===============================================
+   Ports                     Slack (ps)  From                                            To
+   ========================  ==========  ==============================================  ===============================================
+   vtx_valid, vtx_data       +138.2      vtx_valid                                       u_vertex.input_data[126]$_DFFE_PP_/D
+   vtx_ready                 +301.5      u_vertex.vtx_ready$_DFF_P_/QN                   vtx_ready
+   idx_valid, idx_data       +419.9      idx_data[12]                                    u_assembler.port_data[12]$_DFF_P_/D
+   idx_ready                 +211.7      u_assembler.ready_register$_DFF_P_/QN           idx_ready
+   tri_ready                 +266.0      tri_ready                                       u_order.out_data[111]$_DFFE_PP_/D
+   tri_valid, tri_data       +190.5      u_reset_sync.q$_DFF_P_/QN                       tri_valid
+   AHB inputs, hresetn       +732.9      haddr[10]                                       u_ahb.data_valid$_SDFF_PP0_/D
+   hreadyout, hresp, hrdata  +579.3      u_ahb.data_index[0]$_SDFF_PP0_/QN               hrdata[0]
+   rst_n                     +788.7      rst_n                                           u_reset_sync.first_stage$_DFF_P_/D
+   scan_in[0] to [6]         +366.1      scan_in[1]                                      u_clip.g_slot[1].u_slot.screen_y[21]$_DFF_P_/SI
+   scan_out[0] to [6]        +203.8      u_clip.g_slot[1].u_slot.screen_y[6]$_DFF_P_/QN  scan_out[0]
+   scan_in[7]                +964.3      scan_in[7]                                      u_ahb.u_commit_send.abandoned[2]$_DFF_P_/SI
+   scan_out[7]               +881.3      u_ahb.g_viewport[1].value[28]$_SDFF_PP0_/QN     scan_out[7]
+   ========================  ==========  ==============================================  ===============================================
 
 The sign-off command extracts the parasitics afresh, so its timing differs a
 little from that of ``integration_timing.tcl``, which reads the flow's SPEF.
@@ -450,14 +453,14 @@ The worst slack of the whole block in both is given below.
    =====  ======  =====  ========  ======================
    Mode   Corner  Check  Sign-off  integration_timing.tcl
    =====  ======  =====  ========  ======================
-   func   SS      setup  +54.1     +42.6
-   func   SS      hold   +29.0     +29.3
-   func   FF      setup  +384.2    +379.2
-   func   FF      hold   +10.5     +11.0
-   shift  SS      setup  +767.3    +761.7
-   shift  SS      hold   +29.0     +29.3
-   shift  FF      setup  +942.4    +947.8
-   shift  FF      hold   +10.5     +11.0
+   func   SS      setup  +102.0    +86.1
+   func   SS      hold   +31.1     +31.6
+   func   FF      setup  +370.1    +375.5
+   func   FF      hold   +13.9     +14.6
+   shift  SS      setup  +786.9    +789.6
+   shift  SS      hold   +31.1     +31.6
+   shift  FF      setup  +935.5    +939.0
+   shift  FF      hold   +13.9     +14.6
    =====  ======  =====  ========  ======================
 
 5. Resets
@@ -532,22 +535,25 @@ applies it after the defaults, and holds the input ports again meanwhile.
 These edges follow from the RTL and were counted in simulation by ``make
 reset-probe``, whose bench (``tests/probes/tb_reset_probe.sv``) offers a
 vertex and an index beat in every cycle and releases each reset at several
-phases. On the RTL of release 1.2, the copy that run 20 was synthesized from,
-both ready signals were first high at edge 16, and a vertex and an index beat
-were taken on that edge, at each of the 13 releases of ``rst_n``: at power-up,
-in traffic after each vertex count modulo eight, and at four phases of a
-commit. After each of the four releases during a commit, both input ports were
-held again for 48 edges while the commit was applied, and ``COMMIT[0]`` then
-read 0. The first triangle after every release came from an index beat taken
-after it. At each of the 9 releases of ``hresetn``, at power-up, in traffic
-and at four phases of a commit, a write in the address phase on the first
-``hclk`` edge with ``hresetn`` high was answered OKAY in the next cycle and
-read back. The counts that an earlier probe gave in the bench runs
-``powerup``, ``reset_core`` and ``reset_fabric`` (20 releases of ``rst_n``,
-with a transfer on edge 16 at 10 of the 18 in ``reset_core``, and 15 releases
-of ``hresetn``) are not reproduced, because that probe was bound into the
-top-level testbench, which stays as it is. The bench checks those transfers
-itself (doc/verification.rst, section 1).
+phases. The probe was run on the RTL of release 1.2, the copy that run 20 was
+synthesized from, and was not run again on release 1.4's RTL. That RTL differs
+from it only in the decode of cull mode 3 and the value of ``ID``, and no
+reset logic changed. On release 1.2's RTL both ready signals were first high
+at edge 16, and a vertex and an index beat were taken on that edge, at each of
+the 13 releases of ``rst_n``: at power-up, in traffic after each vertex count
+modulo eight, and at four phases of a commit. After each of the four releases
+during a commit, both input ports were held again for 48 edges while the
+commit was applied, and ``COMMIT[0]`` then read 0. The first triangle after
+every release came from an index beat taken after it. At each of the 9
+releases of ``hresetn``, at power-up, in traffic and at four phases of a
+commit, a write in the address phase on the first ``hclk`` edge with
+``hresetn`` high was answered OKAY in the next cycle and read back. The counts
+that an earlier probe gave in the bench runs ``powerup``, ``reset_core`` and
+``reset_fabric`` (20 releases of ``rst_n``, with a transfer on edge 16 at 10
+of the 18 in ``reset_core``, and 15 releases of ``hresetn``) are not
+reproduced, because that probe was bound into the top-level testbench, which
+stays as it is. The bench checks those transfers itself (doc/verification.rst,
+section 1).
 
 6. Scan
 =======
@@ -555,17 +561,18 @@ itself (doc/verification.rst, section 1).
 6.1 Chains
 ----------
 
-Every flip-flop is a scan flop. Flops are swapped for their scan versions
-after the floorplan (flow/5_scan_swap.tcl) and stitched after global
-placement (flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on
-``clk`` and chain 7 on ``hclk``, as ``scan_chains`` in flow/settings.tcl sets.
-Each chain stays on one clock, so no lockup latch is needed, and no chain ends
-on a synchronizer's first stage. The flops behind each clock gate stand
-together in a chain, so a chain crosses from one clock branch to another only
-once fewer than the branches it holds (doc/spec.rst, section 8.2). The scan
-flop has an inverting output only, so every flop passes its bit inverted, and
-a chain of odd length delivers the complement of what was shifted in. The
-chains of run 20, from the stitch stage's log and the final DEF, are these.
+Every flip-flop is a scan flop, and every one is on a chain but the spare
+flops of section 12.1. Flops are swapped for their scan versions after the
+floorplan (flow/5_scan_swap.tcl) and stitched after global placement
+(flow/7_scan_stitch.tcl), into eight chains: chains 0 to 6 on ``clk`` and
+chain 7 on ``hclk``, as ``scan_chains`` in flow/settings.tcl sets. Each chain
+stays on one clock, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. The flops behind each clock gate stand together in
+a chain, so a chain crosses from one clock branch to another only once fewer
+than the branches it holds (doc/spec.rst, section 8.2). The scan flop has an
+inverting output only, so every flop passes its bit inverted, and a chain of
+odd length delivers the complement of what was shifted in. The chains of run
+26, from the stitch stage's log and the final DEF, are these.
 
 ..  figures chains
 
@@ -574,14 +581,14 @@ chains of run 20, from the stitch stage's log and the final DEF, are these.
    =====  =====  =====  ========  =========  =======  ========  =============================================
    Chain  Clock  Flops  Branches  Crossings  scan_in  scan_out  Last flop
    =====  =====  =====  ========  =========  =======  ========  =============================================
-   0      clk    1903   28        27         37.164   39.180    u_clip.g_buffer[2].g_pair[1].pair[25]$_DFF_P_
-   1      clk    1904   44        43         61.164   63.180    u_exec.recip_tag[12]$_DFF_P_
-   2      clk    1903   34        33         85.164   87.180    u_assembler.u_cull.partial_q[3][33]$_DFFE_PP_
-   3      clk    1904   1         0          109.164  111.180   u_clip.original_outside[8]$_DFFE_PP_
-   4      clk    1903   1         0          133.164  135.180   u_assembler.writer_entry[3]$_DFFE_PP_
-   5      clk    1904   1         0          157.164  159.180   u_ahb.u_commit_apply.load_count[3]$_DFFE_PP_
-   6      clk    1904   6         5          181.164  183.180   u_exec.g_lane[1].u_lane.e3_tag[9]$_DFF_P_
-   7      hclk   596    9         8          13.164   15.180    u_ahb.u_snapshot_receive.counters[84]$_DFF_P_
+   0      clk    1903   31        30         37.164   39.180    u_clip.g_slot[1].u_slot.screen_y[6]$_DFF_P_
+   1      clk    1904   45        44         61.164   63.180    u_exec.u_regfile.storage[8]$_DFF_P_
+   2      clk    1903   25        24         85.164   87.180    u_assembler.u_cull.partial_q[2][5]$_DFFE_PP_
+   3      clk    1904   1         0          109.164  111.180   u_assembler.u_queue.entry_tag[6][5]$_DFFE_PP_
+   4      clk    1903   1         0          133.164  135.180   u_order.out_data[164]$_DFFE_PP_
+   5      clk    1904   1         0          157.164  159.180   u_assembler.clip_slots[15]$_DFFE_PP_
+   6      clk    1904   11        10         181.164  183.180   u_exec.g_lane[1].u_lane.e3_tag[7]$_DFF_P_
+   7      hclk   596    9         8          13.164   15.180    u_ahb.g_viewport[1].value[28]$_SDFF_PP0_
    all           13921            116
    =====  =====  =====  ========  =========  =======  ========  =============================================
 
@@ -607,12 +614,12 @@ taken out, which keeps the gated registers timed.
    ==================================  ========  =======  ========  =======
    Paths                               SS setup  SS hold  FF setup  FF hold
    ==================================  ========  =======  ========  =======
-   scan_in[0] to [6]                   +5624.9   +94.0    +5783.8   +35.7
-   scan_out[0] to [6]                  +5566.4   +171.4   +5761.2   +79.2
-   scan_in[7]                          +5765.7   +86.7    +5867.2   +40.9
-   scan_out[7]                         +5637.9   +274.2   +5816.6   +120.8
-   scan_en to clk registers and gates  +4328.2   -57.8    +5121.4   -38.4
-   Worst of the block                  +761.7    +29.3    +947.8    +11.0
+   scan_in[0] to [6]                   +5661.0   +49.7    +5817.3   +26.4
+   scan_out[0] to [6]                  +5556.9   +206.9   +5762.3   +93.8
+   scan_in[7]                          +5715.7   +137.0   +5847.2   +56.1
+   scan_out[7]                         +5629.9   +270.6   +5812.0   +123.7
+   scan_en to clk registers and gates  +4708.8   -9.1     +5340.3   -17.0
+   Worst of the block                  +789.6    +31.6    +939.0    +14.6
    ==================================  ========  =======  ========  =======
 
 6.3 Scan enable
@@ -636,14 +643,14 @@ early one those on ``clk``.
    ======  ==========  ===========  ============  ==========
    Corner  Scan flops  Clock gates  Least, early  Most, late
    ======  ==========  ===========  ============  ==========
-   SS      13921       116          8.5           1494.3
-   FF      13921       116          4.8           751.4
+   SS      13921       116          41.5          1146.9
+   FF      13921       116          18.6          560.2
    ======  ==========  ===========  ============  ==========
 
-The hold slack of ``scan_en`` is negative in run 20 because a scan flop of
-the register file takes its enable straight from the pin's net. A change of
+The hold slack of ``scan_en`` is negative in run 26 because two scan flops of
+the register file take their enable straight from the pin's net. A change of
 ``scan_en`` at the clock edge, which the shift mode's minimum input delay of 0
-allows, would reach that flop within its hold time. The chip must therefore switch
+allows, would reach them within their hold time. The chip must therefore switch
 ``scan_en`` while the clocks are stopped, or between two active edges, late
 enough after the first for the hold slack above and early enough before the
 next for the late delay of the tree. Only the two modes are constrained.
@@ -658,7 +665,7 @@ is driven by ``scan_en``, so every gated register is clocked while ``scan_en``
 is high. The gates sit on the 32 registers of the register file, the lane
 and reciprocal pipelines and their operand registers, the clip engine's
 working registers, the AHB shadow registers, and the held and capture
-registers of both crossings. The gates of run 20 and the source of their test
+registers of both crossings. The gates of run 26 and the source of their test
 enable are these.
 
 ..  figures gates
@@ -737,7 +744,7 @@ reason in a comment. They are these.
 The timing models are written by ``write_timing_model``, which leaves out every
 exception given with ``-through`` or ``-to`` and warns so in its log. Of the
 block's exceptions that drops the four between the clocks, while the two on
-``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 20
+``rst_n``, given with ``-from`` alone, stay. The arcs of the models of run 26
 are listed below by related clock.
 
 ..  figures model_arcs
@@ -795,10 +802,14 @@ would otherwise be counted into every arc from an input.
    ===============================  ==========================================================================
    ``pevensey_clip_SS.lib``         Timing model at SS, 0.63 V, 100 C, mode ``func``
    ``pevensey_clip_FF.lib``         Timing model at FF, mode ``func``
-   ``views_SS.sdc``,                The functional SDC without ``set_driving_cell``, as each model was
-   ``views_FF.sdc``                 written from
+   ``views_func_SS.sdc``,           The SDC of each session without ``set_driving_cell``, the functional
+   ``views_func_FF.sdc``,           one for each model and the shift one for the shift constraints
+   ``views_shift_SS.sdc``
+   ``clock_arrival_SS.rpt``,        Mean clock arrival at the registers from each clock pin
+   ``clock_arrival_FF.rpt``
    ``pevensey_clip.lef``            LEF abstract, every occupied layer obstructed (section 1.4)
    ``pevensey_clip_func.sdc``       The functional constraints as the SS session read them
+   ``pevensey_clip_shift.sdc``      The shift constraints as the shift session read them
    ``regfile_read_ports.rpt``       Worst read-path slack at SS of each register file read port
    ``pevensey_clip.gds``            GDS of the final layout, standard cells merged, SRAMs as empty cells
    ``pevensey_clip.v``              Final netlist, without tap and filler cells
@@ -812,67 +823,70 @@ mean clock arrival, as constraints/func.sdc does (section 4.1).
 8.2 Views read back
 -------------------
 
-``make views-check`` found the 473 signal pins of the LEF abstract of run 20
+``make views-check`` found the 473 signal pins of the LEF abstract of run 26
 on their edges and held every one to the pin map of the specification by edge,
 layer and centre.
 
-The SS and FF timing models and the LEF abstract of the final layout of
-run 20 were read back in a fresh OpenROAD session, with the block
-inside a wrapper of registers whose latencies put each port exactly at its
-budget from the block's mean clock arrival (234.6 ps for clk and 101.8 ps for
-hclk at SS, 163.0 and 68.9 ps at FF). The port of each group and direction
-with the least setup slack is compared below with the final layout and with
-sign-off. Layout less views splits into the clock pins' driving cell, which
-the views leave out, the SDC's reference register against the mean arrival,
-the SDC's input driving cell, and the rest, which lies inside the block or
-its model. Setup is at SS and hold at FF.
+The SS and FF timing models and the LEF abstract of the final layout of run 26
+were read back in a fresh OpenROAD session, with the block inside a wrapper of
+registers whose latencies put each port exactly at its budget from the block's
+mean clock arrival (234.1 ps for clk and 109.9 ps for hclk at SS, 162.1 and
+73.9 ps at FF). The port of each group and direction with the least setup
+slack is compared below with the final layout and with sign-off. Layout less
+views splits into the clock pins' driving cell, which the views leave out, the
+SDC's reference register against the mean arrival, the SDC's input driving
+cell, and the rest, which lies inside the block or its model. Setup is at SS
+and hold at FF. ``make views-check`` ran while run 26's sign-off was still
+timing the layout and found no sign-off timing, so the sign-off column comes
+from a second run of its comparison step (``views_check/compare_ports.py``) on
+the same files after the sign-off had ended.
 
-.. table:: Port slack of run 20: sign-off, final layout and views (ps)
+.. table:: Port slack of run 26: sign-off, final layout and views (ps)
 
-   =========  =====  ========  ======  =====  =====  =====  =====  ======
-   Port       Check  Sign-off  Layout  Views  Clock  Ref.   Input  Inside
-   =========  =====  ========  ======  =====  =====  =====  =====  ======
-   vtx_valid  setup  149.6     144.2   171.0  -2.6   -17.7  -6.5   -0.0
-   vtx_valid  hold   77.6      55.1    66.6   -1.1   -13.3  2.9    0.0
-   vtx_ready  setup  337.1     312.7   311.9  0.0    0.5    0.0    0.3
-   vtx_ready  hold   106.0     91.9    98.5   0.0    -5.0   0.0    -1.6
-   idx_valid  setup  413.2     408.7   435.9  -2.6   -22.3  -2.6   0.3
-   idx_valid  hold   44.3      45.8    58.5   -1.1   -12.5  0.9    -0.0
-   idx_ready  setup  195.1     167.8   174.4  0.0    0.5    0.0    -7.1
-   idx_ready  hold   106.9     93.9    105.2  0.0    -5.0   0.0    -6.3
-   tri_ready  setup  226.5     219.6   242.1  -2.6   -17.7  -2.5   0.3
-   tri_ready  hold   36.4      37.9    51.3   -1.1   -13.2  1.0    -0.1
-   tri_valid  setup  247.1     226.7   243.3  0.0    0.5    0.0    -17.1
-   tri_valid  hold   76.1      59.6    69.2   0.0    -5.0   0.0    -4.6
-   haddr[10]  setup  758.1     747.4   760.2  -2.8   -7.5   -2.7   0.2
-   haddr[10]  hold   not kept  77.6    83.5   -1.2   -6.0   1.2    0.1
-   hrdata[0]  setup  657.7     637.0   632.7  0.0    4.2    0.0    0.1
-   hrdata[0]  hold   108.9     97.7    105.5  0.0    -3.4   0.0    -4.4
-   =========  =====  ========  ======  =====  =====  =====  =====  ======
+   ============  =====  ========  ======  =====  =====  =====  =====  ======
+   Port          Check  Sign-off  Layout  Views  Clock  Ref.   Input  Inside
+   ============  =====  ========  ======  =====  =====  =====  =====  ======
+   vtx_valid     setup  131.3     136.9   161.8  -2.6   -17.9  -4.6   0.2
+   vtx_valid     hold   56.2      54.3    65.2   -1.1   -11.8  1.9    0.1
+   vtx_ready     setup  311.4     277.1   282.3  0.0    -7.2   0.0    2.0
+   vtx_ready     hold   112.0     100.1   105.0  0.0    -4.1   0.0    -0.8
+   idx_data[12]  setup  421.8     419.0   446.3  -2.5   -22.5  -2.6   0.3
+   idx_data[12]  hold   38.0      39.1    51.2   -1.1   -11.8  0.9    -0.1
+   idx_ready     setup  227.9     187.5   208.8  0.0    -7.2   0.0    -14.1
+   idx_ready     hold   128.9     118.4   130.2  0.0    -4.1   0.0    -7.7
+   tri_ready     setup  273.0     264.9   287.9  -2.6   -17.9  -2.8   0.3
+   tri_ready     hold   32.3      34.5    46.3   -1.0   -11.8  1.1    -0.1
+   tri_valid     setup  200.4     166.6   185.6  0.0    -7.2   0.0    -11.8
+   tri_valid     hold   94.3      79.9    86.0   0.0    -4.1   0.0    -2.0
+   haddr[10]     setup  739.4     728.6   742.3  -3.2   -8.3   -2.3   0.1
+   haddr[10]     hold   not kept  80.7    87.0   -1.0   -6.2   0.9    -0.0
+   hrdata[0]     setup  594.7     552.3   555.8  -0.6   -5.5   0.0    2.6
+   hrdata[0]     hold   114.2     99.5    103.5  0.1    -3.7   0.0    -0.4
+   ============  =====  ========  ======  =====  =====  =====  =====  ======
 
 8.3 Register file read ports
 ----------------------------
 
 The register file's read ports were timed at SS on extracted wires on the
-final layout of run 20. Each port's worst setup slack is given
-for any start point, from the array registers, and through the write-back
-bypass of each lane, the reciprocal and the load port, with the sign-off
-command's worst slack over the same operand registers. Every read through a
-lane's bypass keeps at least 79.9 ps, so a read with bypass from both lanes
-finishes in one cycle.
+final layout of run 26. Each port's worst setup slack is given for any start
+point, from the array registers, and through the write-back bypass of each
+lane, the reciprocal and the load port, with the worst slack of run 26's
+sign-off over the same operand registers. Every read through a lane's bypass
+keeps at least 140.0 ps, so a read with bypass from both lanes finishes in one
+cycle.
 
-.. table:: Register file read ports, worst setup slack at SS (ps), run 20
+.. table:: Register file read ports, worst setup slack at SS (ps), run 26
 
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
    Port  Operand     Any start  Array  Lane 0  Lane 1  Recip.  Load   Sign-off  Sign-off worst path start
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
-   0     lane 0 a         92.5  477.6   117.9   111.5   106.1  135.8     128.3  reciprocal write-back value
-   1     lane 0 b         94.1  465.2   106.0    97.6   101.5  103.1     114.0  reciprocal write-back tag
-   2     lane 0 c         79.9  486.1   104.6    79.9    89.9   90.9     105.6  lane 1 write-back value
-   3     lane 1 a         96.6  492.2   145.8   131.4   134.1  128.3     130.1  vertex stage bundle
-   4     lane 1 b         87.1  415.0   114.9    95.8    94.0  108.7     105.7  reciprocal write-back tag
-   5     lane 1 c         96.4  485.3   119.6    96.4   127.7  110.5     130.2  lane 1 write-back valid
-   6     reciprocal       80.3  487.3   126.8    96.8   135.1  113.1     106.1  clip engine reciprocal valid
+   0     lane 0 a        136.2  465.3   146.1   144.0   136.2  149.2     162.3  reciprocal write-back valid
+   1     lane 0 b        144.6  481.1   145.8   170.1   161.8  148.4     167.5  vertex stage bundle
+   2     lane 0 c        114.1  469.5   140.0   151.2   156.5  124.8     136.2  vertex stage bundle
+   3     lane 1 a        127.4  427.3   144.5   150.0   138.0  136.2     154.6  load port value
+   4     lane 1 b        119.3  488.1   159.5   159.8   163.2  131.0     136.4  vertex stage bundle
+   5     lane 1 c        116.2  489.8   144.7   144.6   155.2  143.8     138.0  clip engine bundle
+   6     reciprocal      111.7  511.1   173.0   154.6   182.7  163.9     137.8  clip engine reciprocal valid
    ====  ==========  =========  =====  ======  ======  ======  =====  ========  ============================
 
 9. What rests on estimates
@@ -903,7 +917,7 @@ The kit has no sign-off DRC deck. The sign-off command runs the flow's KLayout
 deck and fails only on rules that stock blocks do not break. The markers of
 the rules that stock blocks break are counted as stock markers and not judged,
 and a die of this size is checked on a fifth of its 10 um windows. The
-figures of run 20 follow.
+figures of run 26 follow.
 
 ..  figures drc
 
@@ -913,7 +927,7 @@ figures of run 20 follow.
    Item                       Value
    =========================  =================
    Markers judged             0
-   Stock markers, not judged  74057 in 15 rules
+   Stock markers, not judged  74969 in 16 rules
    Windows checked            56 of 280
    Router violations          0
    Verdict of the run         PASS
@@ -944,19 +958,22 @@ a count of scan flops in the DEF that differs from the chains.
 Release 1.3 is release 1.2's routed layout with ECO 1, which makes cull mode 3
 cull every triangle and moves ``ID`` to revision 3 (doc/interface.rst,
 section 6). Nine cells were added in filler sites and 56 nets were routed
-again; no cell moved (runs/r13_eco1.rst). Every figure of sections 1 to 10
-is that of release 1.2 unless this section says otherwise.
+again; no cell moved (runs/r13_eco1.rst). Its figures are those of release
+1.2 (run 20) unless this section says otherwise. Sections 1 to 10 now give
+release 1.4's figures. Release 1.2's are given in full by these notes as they
+stand at release 1.3's commit (f0a7e70), and the main ones are set beside
+release 1.4's in section 12.2.
 
 11.1 Hand-off views
 -------------------
 
 The hand-off views of release 1.3 are those of the ECO's layout. ``make
-eco-views`` writes them into build/eco/views with the same scripts as ``make
-views``, run in a folder whose build/flow is the ECO's, and ``make
-eco-views-check`` reads them back as section 8.2 describes. The files are
-those of section 8.1. In the read-back of the ECO's views (run 23's layout),
-no sign-off, layout or view figure of the port table of section 8.2 moved by
-more than 1.1 ps from release 1.2's.
+eco-views``, a target of release 1.3's commit, writes them into build/eco/views
+with the same scripts as ``make views``, run in a folder whose build/flow is
+the ECO's, and ``make eco-views-check`` reads them back as section 8.2
+describes. The files are those of section 8.1. In the read-back of the ECO's
+views (run 23's layout), no sign-off, layout or view figure of the port
+comparison moved by more than 1.1 ps from release 1.2's (run 20).
 
 .. table:: Views of release 1.3 against release 1.2
 
@@ -985,3 +1002,156 @@ nothing. The worst setup slack inside the block at SS falls from +54.1 ps to
 +26.1 ps, on the new paths from the applied cull mode to the order buffer.
 Hold is unchanged at +10.5 ps at FF.
 
+
+12. Release 1.4
+===============
+
+Release 1.4 has the function of release 1.3 in a new layout. The sources hold
+release 1.3's change, and the whole flow lays them out again in the frozen
+outline, with the pin map of section 1.2, the scan chains by clock branch of
+section 6.1 and clusters of spare cells (doc/spec.rst, sections 8.3 and 10).
+No ECO stage is used. Sections 1 to 10 give the figures of release 1.4
+(run 26, commit 504f96a), and section 12.2 sets its main figures beside those
+of release 1.3.
+
+12.1 Spare cells
+----------------
+
+Spare cells are unused gates and flops placed in the layout, so that a later
+functional change can be made in the metal layers alone. Release 1.4 carries
+86 clusters of them on a grid of ten columns and nine rows over the core.
+In the two grid rows that cross the SRAM row, a cluster stands in each of the
+five channels between the SRAMs and the rest stand in three columns west of
+the SRAMs. doc/spec.rst, section 8.3, derives the mix of a cluster and the pitch of the
+grid. The clusters hold the cells below, all RVT.
+
+.. table:: Spare cells of release 1.4
+
+   =================  ========  =====================================================
+   Cells              Count     Kinds
+   =================  ========  =====================================================
+   Gates              1,204     14 a cluster: INVx1, INVx2, NAND2x1, NOR2x1, AND2x2,
+                                OR2x2, AOI22x1, OAI22x1, AO22x1, AO32x1, OA332x1,
+                                AND5x1 and two BUFx2
+   Flip-flops         86        One SDFHx1 a cluster
+   Tie cells          258       Three TIELOx1 a cluster
+   All                1,548     164.3 um2, about 1.3% of the standard-cell area
+   =================  ========  =====================================================
+
+Every instance and net of a cluster is named ``spare_``, the cluster's
+number and the kind (``spare_07_nand2``). The clusters are placed after the
+scan stitch and fixed at detailed placement, and no later stage moves them.
+Every input of a spare gate is held low by a tie cell of its own cluster, and
+every output is open. The gates, the tie cells and the tie nets are
+dont_touch.
+
+Each spare flop is clocked from the ungated tree near it, ``hclk`` inside the
+AHB slave's region and ``clk`` elsewhere, and is a sink of that tree like any
+register. Its D, SI and SE are tied low, so it holds 0 after the first clock
+edge, and it is clocked in every cycle, so it draws clock power. The layout
+has 80 spare flops on ``clk`` and 6 on ``hclk``. On the bench workload at SS
+the spare cells draw 69.1 uW, of which 67.5 uW in the flops, or 0.09% of the
+block's 79.17 mW (estimates, from the sign-off power report of run 26). A
+spare gate with tied inputs draws leakage only.
+
+The spare flops are scan flops by cell but lie on no chain, with SE and SI
+tied low, so the chip's scan patterns must treat them as flops without scan.
+No output of a spare cell reaches a port or a register, so a scan test covers
+none of their faults.
+
+The spare cells add no pin, and the LEF abstract is release 1.2's byte for
+byte (section 12.3). The netlist view (``pevensey_clip.v``) holds the spare
+instances. A chip-level equivalence check of that netlist against the RTL must
+leave them out by their prefix, as the block's own equivalence job does, or
+accept them as logic without loads.
+
+A later release made in the metal layers alone, such as release 1.5, keeps
+every base layer of release 1.4: the same cells in the same places, fill
+included. Only signal metal and vias change, so the chip floorplan, the
+block's pins and its supply connection stay as they are, while its netlist,
+parasitics, timing models and GDS are written again.
+
+12.2 What changes for the chip
+------------------------------
+
+The function of release 1.4 is that of release 1.3. ``ID`` reads revision 3
+(0x50430300) and cull mode 3 culls every triangle that reaches the cull, so
+software that runs on release 1.3 runs unchanged. The layout is new, so every
+view of section 8.1 is written again from it. The views compare with those of
+release 1.3 as the table below gives.
+
+.. table:: Views of release 1.4 against release 1.3
+
+   ===============================  ==========================================================================
+   File                             Against release 1.3
+   ===============================  ==========================================================================
+   ``pevensey_clip.lef``            Equal, byte for byte (section 12.3)
+   ``pevensey_clip_SS.lib``,        Written again from the new layout, with the same pins
+   ``pevensey_clip_FF.lib``
+   ``views_func_SS.sdc``,           Equal
+   ``views_func_FF.sdc``,
+   ``views_shift_SS.sdc``
+   ``pevensey_clip_func.sdc``,      The same constraints, with the input and output delays referenced to the
+   ``pevensey_clip_shift.sdc``      registers nearest the mean clock arrivals of the new clock tree
+   ``clock_arrival_SS.rpt``,        Written again from the new clock tree
+   ``clock_arrival_FF.rpt``
+   ``regfile_read_ports.rpt``       Written again from the new layout (section 8.3)
+   ``pevensey_clip.v``              New netlist, with the spare cells
+   ``pevensey_clip.spef``,          Written again from the new layout
+   ``pevensey_clip.gds``
+   ===============================  ==========================================================================
+
+The outline, the pin map and the M9 straps are set by the outline and the
+flow's settings alone, which release 1.4 keeps, so a chip floorplan and its
+power grid need no change. The clock trees are built again, so the arrivals
+that a neighbor balances against change, and the block's timing with them.
+The main figures of both releases are compared below. Those of release 1.4
+are run 26's, given in full in sections 1 to 10. Those of release 1.3 come
+from the ECO's sign-off (run 23) for setup, hold and power, and are release
+1.2's (run 20) wherever the ECO left them (section 11.2).
+
+.. table:: Main figures of release 1.4 against release 1.3
+
+   =================================  =====================  =====================
+   Figure                             Release 1.3            Release 1.4
+   =================================  =====================  =====================
+   Setup at SS, mode ``func``         +26.1 ps               +102.0 ps
+   Hold at FF                         +10.5 ps               +13.9 ps
+   Mean ``clk`` arrival, SS and FF    248.8 ps, 170.8 ps     246.7 ps, 169.2 ps
+   Mean ``hclk`` arrival, SS and FF   115.4 ps, 75.0 ps      123.2 ps, 79.9 ps
+   ``clk`` insertion delay and skew   285.9 ps, 35.0 ps      289.7 ps, 42.1 ps
+   at SS
+   Power, bench workload (estimate)   79.20 mW               79.17 mW
+   Static IR drop, VDD and VSS        1.63%, 1.27%           1.63%, 1.27%
+   (estimate)                         (release 1.2)
+   =================================  =====================  =====================
+
+The mean arrivals are those of the sign-off timing (section 3), and the
+insertion delay and skew those of ``make clock-tree`` on the final layout.
+
+12.3 LEF abstract against release 1.2
+-------------------------------------
+
+Release 1.3 kept release 1.2's LEF abstract byte for byte. The abstract holds
+only the outline, the signal pins, the M9 straps and the obstructions, which
+the outline, the pin map and the flow's settings fix. The abstract of release
+1.4 was compared byte for byte with release 1.2's, which ``make views`` wrote
+from release 1.2's layout, and the two files are equal. Every item of the
+abstract is therefore release 1.2's, as the table below gives. ``make
+views-check`` passed on the new abstract, with all 473 signal pins on their
+edges and held to the pin map of doc/spec.rst, section 8.1.
+
+.. table:: LEF abstract of release 1.4 against release 1.2
+
+   ==================  ==================================================  ===========
+   Item                Release 1.2                                         Release 1.4
+   ==================  ==================================================  ===========
+   Macro               CLASS BLOCK, 196.452 x 130.950 um                   The same
+   Signal pins         473 (236 inputs, 237 outputs), one rectangle each   The same
+   Pins on M4          367 (172 inputs, 195 outputs), west and east        The same
+   Pins on M5          106 (64 inputs, 42 outputs), north and south        The same
+   Pin places          The pin map, within 0.001 um                        The same
+   Supply pins         VDD and VSS, 36 rectangles each on M9               The same
+   Obstructions        LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M9,  The same
+                       one rectangle each over the whole die
+   ==================  ==================================================  ===========
