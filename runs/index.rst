@@ -72,4 +72,6 @@ of run 20 and of ECO 1 (run 23).
         before    and parasitics                                               capacity                      kept
    26   504f96a   sign-off, record    70,843    +102.0     0.0       +13.9 FF  none at raw   router 0,       15,048  `r15_release14.rst`
                                                                                capacity      deck 0
+   27   504f96a   sign-off,           70,843    +102.0     0.0       +13.9 FF  as run 26     router 0,       15,048  `r16_release14.rst`
+                  release bars                                                               deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================
