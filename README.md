@@ -205,8 +205,8 @@ passed. `signoff run signoff/pevensey_clip.toml --release` then passed every
 release bar on that build (`runs/r16_release14.rst`). The figures of the
 targets above are that layout's, and the open items listed above stand in
 release 1.4. The commits after it add documents, the release record and a fix
-to the integration figure scripts (`make integration-figures`), which skipped
-nothing but failed on the spare flops; `make signoff` does not run them.
+to the integration figure scripts (`make integration-figures`), which failed
+on the spare flops and which `make signoff` does not run.
 
 ## Use
 
