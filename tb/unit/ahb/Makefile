@@ -19,6 +19,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 --threads 1 -O1 -MAKEFLAGS OPT_FAST=-O
 .PHONY: all clean
 
 all:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_ahb_regs --Mdir $(BUILD)/bench $(SOURCES)
 	$(BUILD)/bench/Vtb_ahb_regs +verilator+seed+$(SEED)
 

@@ -23,6 +23,8 @@ module tb_ahb_regs;
     localparam logic [11:0] A_COUNTER = 12'h030;
 
     localparam logic [31:0] FP_TWO    = 32'h4000_0000;
+    localparam logic [31:0] BLOCK_ID  = 32'h5043_0300;
+    localparam logic [1:0]  MODE_ALL  = 2'd3;
 
     // ========================================================================
     //  Device and clocks
@@ -163,7 +165,7 @@ module tb_ahb_regs;
         setting.guard_y   = derive_exponent(viewport[2], viewport[3], guard + 1);
         setting.words[6]  = {1'b0, 8'(127 + setting.guard_x), 23'd0};
         setting.words[7]  = {1'b0, 8'(127 + setting.guard_y), 23'd0};
-        setting.cull_mode = (cull[1:0] == 2'd3) ? 2'd0 : cull[1:0];
+        setting.cull_mode = cull[1:0];
         setting.front_cw  = cull[2];
         return setting;
     endfunction
@@ -365,6 +367,20 @@ module tb_ahb_regs;
     // ========================================================================
 
     setting_t current;
+    int       cull_draws;
+    int       cull_all_draws;
+    int       cull_all_applied;
+
+    // random CULL value, counting the draws of mode 3
+    function automatic logic [2:0] random_cull();
+        logic [2:0] cull;
+        cull = 3'($urandom_range(0, 7));
+        cull_draws++;
+        if (cull[1:0] == MODE_ALL) begin
+            cull_all_draws++;
+        end
+        return cull;
+    endfunction
 
     task automatic write_setting(input logic [31:0] viewport [6], input logic [1:0] guard, input logic [2:0] cull, input string name);
         for (int i = 0; i < 6; i++) begin
@@ -408,6 +424,9 @@ module tb_ahb_regs;
         write_ok(A_COMMIT, 32'd1, name);
         wait_commit_done(name);
         check(core_matches(setting), $sformatf("%s: core registers and active configuration", name));
+        if (setting.cull_mode == MODE_ALL && core_matches(setting)) begin
+            cull_all_applied++;
+        end
         current = setting;
     endtask
 
@@ -453,7 +472,7 @@ module tb_ahb_regs;
         logic [31:0] expected [17];
         setting_t    defaults;
         defaults = default_setting();
-        expected = '{FP_ONE, 0, FP_ONE, 0, FP_ONE, 0, 0, 0, 0, 32'h0000_1048, 0, 32'h5043_0200, 0, 0, 0, 0, 0};
+        expected = '{FP_ONE, 0, FP_ONE, 0, FP_ONE, 0, 0, 0, 0, 32'h0000_1048, 0, BLOCK_ID, 0, 0, 0, 0, 0};
         wait_ns(100);
         check(core_matches(defaults), "reset: default loads and active configuration");
         check(defaults.guard_x == 1 && defaults.guard_y == 1, "reset: default viewport gives guard exponent 1");
@@ -478,7 +497,7 @@ module tb_ahb_regs;
 
         // read-only registers ignore writes
         write_ok(A_ID, 32'h0, "read-only");
-        read_check(A_ID, 32'h5043_0200, "read-only ID");
+        read_check(A_ID, BLOCK_ID, "read-only ID");
         write_ok(A_COUNTER, 32'h1234, "read-only");
         read_check(A_COUNTER, 32'h0, "read-only counter");
 
@@ -567,6 +586,27 @@ module tb_ahb_regs;
         ahb_transfer(1'b0, A_COMMIT, 3'b010, 32'd0, unused, outcome);
     endtask
 
+    // mode 3 with either winding, then back to mode 0
+    task automatic test_cull_all();
+        logic [31:0] viewport [6];
+        logic [31:0] data;
+        for (int winding = 0; winding < 2; winding++) begin
+            string name;
+            name = $sformatf("cull mode 3, front_cw %0d", winding);
+            random_viewport(viewport);
+            commit_and_check(viewport, 2'd1, {winding[0], 2'b11}, name);
+            check(active_config.cull_mode == MODE_ALL && active_config.front_cw == winding[0],
+                  $sformatf("%s: active mode 3 and winding", name));
+            status_check(current, name);
+            read_word(A_STATUS, data, name);
+            check(data[10:9] == 2'd3, $sformatf("%s: STATUS[10:9] reads %0d, expected 3", name, data[10:9]));
+            read_check(A_CULL, {29'd0, winding[0], 2'b11}, name);
+        end
+        random_viewport(viewport);
+        commit_and_check(viewport, 2'd0, 3'd0, "cull mode 0 after mode 3");
+        status_check(current, "cull mode 0 after mode 3");
+    endtask
+
     task automatic test_exponents();
         logic [31:0] viewport [6];
         setting_t    setting;
@@ -601,7 +641,7 @@ module tb_ahb_regs;
             for (int j = 0; j < 6; j++) begin
                 viewport[j] = {1'($urandom_range(0, 1)), 8'($urandom_range(130, 143)), 23'($urandom)};
             end
-            commit_and_check(viewport, 2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), $sformatf("random commit %0d", i));
+            commit_and_check(viewport, 2'($urandom_range(0, 3)), random_cull(), $sformatf("random commit %0d", i));
         end
     endtask
 
@@ -689,7 +729,7 @@ module tb_ahb_regs;
         previous = current;
         random_viewport(viewport);
         guard = $urandom_range(0, 3);
-        cull  = $urandom_range(0, 7);
+        cull  = random_cull();
         after = make_setting(viewport, 2'(guard), 3'(cull));
         write_setting(viewport, 2'(guard), 3'(cull), name);
 
@@ -763,13 +803,16 @@ module tb_ahb_regs;
         end
         check(!load_order_error && !load_hold_error, $sformatf("%s: loads in order under hold_input", name));
         $display("NOTE %s: ends with the %s configuration", name, matches_new ? "committed" : (matches_default ? "default" : "previous"));
+        if (matches_new && after.cull_mode == MODE_ALL) begin
+            cull_all_applied++;
+        end
         current = matches_new ? after : (matches_default ? default_setting() : previous);
         status_check(current, name);
         counters_check(name);
 
         // the next commit goes through
         random_viewport(viewport);
-        commit_and_check(viewport, 2'($urandom_range(0, 3)), 3'($urandom_range(0, 7)), {name, ", next commit"});
+        commit_and_check(viewport, 2'($urandom_range(0, 3)), random_cull(), {name, ", next commit"});
         status_check(current, {name, ", next commit"});
     endtask
 
@@ -840,6 +883,9 @@ module tb_ahb_regs;
     initial begin
         passed            = 0;
         failed            = 0;
+        cull_draws        = 0;
+        cull_all_draws    = 0;
+        cull_all_applied  = 0;
         load_count        = 0;
         last_load_dest    = -1;
         load_order_error  = 1'b0;
@@ -873,6 +919,7 @@ module tb_ahb_regs;
         test_errors();
         test_commit_pending();
         test_back_to_back_commit();
+        test_cull_all();
         test_exponents();
         test_counters();
         test_first_cycle();
@@ -886,6 +933,9 @@ module tb_ahb_regs;
         end
         check(!load_order_error, "loads always in order, one a cycle");
         check(!load_hold_error, "loads only under hold_input after core_idle");
+        $display("NOTE cull mode 3: %0d of %0d random CULL values drawn, %0d commits in mode 3 applied and checked, directed ones included",
+                 cull_all_draws, cull_draws, cull_all_applied);
+        check(cull_all_draws > 0, "random commits drew cull mode 3");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin

@@ -6,12 +6,12 @@
 
 """Writes one triangle a line as 40 hex digits (160 bits), high bits first:
 
-    [155:144] outcome bits, two per (cull mode, front_cw) pair
+    [159:144] outcome bits, two per (cull mode, front_cw) pair
     [143:0]   X0 Y0 X1 Y1 X2 Y2, 24 bits each, X0 in the top field
 
-The pair index is mode * 2 + front_cw for modes 0 (none), 1 (back) and
-2 (front). Each pair holds (visible << 1) | front facing, as the reference
-model's cull test gives them.
+The pair index is mode * 2 + front_cw for modes 0 (none), 1 (back),
+2 (front) and 3 (all). Each pair holds (visible << 1) | front facing, as the
+reference model's cull test gives them.
 """
 
 import argparse
@@ -23,6 +23,8 @@ REPOSITORY = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPOSITORY / "model"))
 
 from pevensey_model.block import Config, Vertex, cull_test  # noqa: E402
+
+MODES = 4
 
 LOW = -(1 << 23)
 HIGH = (1 << 23) - 1
@@ -84,7 +86,7 @@ def main():
         for _ in range(options.count):
             points = random_triangle(generator)
             bits = 0
-            for mode in range(3):
+            for mode in range(MODES):
                 for front_cw in range(2):
                     bits |= outcome(points, mode, front_cw) << (2 * (mode * 2 + front_cw))
             word = bits

@@ -14,6 +14,10 @@ module tb_assembler;
     localparam int IN_FLIGHT_MAX  = 120;
     localparam int STALL_LIMIT    = 4000;
     localparam int STRIP_LENGTH   = 1200;
+    localparam int MODES          = 4;
+    localparam int RANDOM_PHASES  = 6;
+
+    localparam logic [1:0] MODE_ALL = 2'd3;
 
     // latency of the units on the one-plane clip path, in cycles
     localparam int INDEX_TO_CLIP_LIMIT = 5;
@@ -221,6 +225,9 @@ module tb_assembler;
         if (mode == 2'd2 && front) begin
             return {1'b0, front};
         end
+        if (mode == MODE_ALL) begin
+            return {1'b0, front};
+        end
         low  = ax < bx ? (ax < cx ? ax : cx) : (bx < cx ? bx : cx);
         high = ax > bx ? (ax > cx ? ax : cx) : (bx > cx ? bx : cx);
         if (-floor_256(128 - low) > floor_256(high - 128)) begin
@@ -346,6 +353,17 @@ module tb_assembler;
     longint clip_taken_cycle;
     longint fan_taken_cycle;
 
+    int cull_all_triangles;
+    int cull_all_fan_triangles;
+
+    // triangles that reach the cull in mode 3
+    function automatic void count_cull(input logic fan_triangle);
+        if (active_config.cull_mode == MODE_ALL) begin
+            cull_all_triangles++;
+            cull_all_fan_triangles += int'(fan_triangle);
+        end
+    endfunction
+
     function automatic out_vertex_t random_out_vertex(input int spread);
         out_vertex_t vertex;
         vertex.x     = 24'($urandom_range(0, 2 * spread) - spread);
@@ -431,6 +449,7 @@ module tb_assembler;
                 y[j] = message.vertices[j].y;
             end
             result = cull_reference(x, y, active_config.cull_mode, active_config.front_cw);
+            count_cull(1'b1);
             outcome.push_back(result);
             if (result[1]) begin
                 survivors.push_back(t);
@@ -533,6 +552,7 @@ module tb_assembler;
             y[j] = words[j].y;
         end
         result = cull_reference(x, y, active_config.cull_mode, active_config.front_cw);
+        count_cull(1'b0);
         if (!result[1]) begin
             expected_culled++;
             return;
@@ -852,20 +872,22 @@ module tb_assembler;
         repeat (count) @(negedge clk);
     endtask
 
-    // waits until everything has left; returns 0 on a stall
+    // Waits until everything has left, and returns 0 on a stall. Index beats
+    // taken count as progress as well as beats out, because in mode 3
+    // nothing leaves.
     task automatic drain(output bit ok);
         int quiet;
-        int last_beats;
-        ok         = 1'b1;
-        quiet      = 0;
-        last_beats = beats_out;
+        int last_progress;
+        ok            = 1'b1;
+        quiet         = 0;
+        last_progress = beats_out + seen_tri_in;
         while (vertex_offers.size() > 0 || beat_offers.size() > 0 || expected.size() > 0
                || !idle || in_flight.size() > 0 || head_valid || clip_busy || clip_plans.size() > 0
                || tri_valid || idx_valid || vertex_accepted) begin
             @(negedge clk);
-            if (beats_out != last_beats) begin
-                quiet      = 0;
-                last_beats = beats_out;
+            if (beats_out + seen_tri_in != last_progress) begin
+                quiet         = 0;
+                last_progress = beats_out + seen_tri_in;
             end else begin
                 quiet++;
             end
@@ -968,7 +990,7 @@ module tb_assembler;
             logic [2:0][23:0] x;
             logic [2:0][23:0] y;
             vector_triangle(i, x, y);
-            for (int mode = 0; mode < 3; mode++) begin
+            for (int mode = 0; mode < MODES; mode++) begin
                 for (int cw = 0; cw < 2; cw++) begin
                     logic [1:0] want;
                     logic [1:0] got;
@@ -982,7 +1004,8 @@ module tb_assembler;
             end
         end
         report("cull_reference_vs_model", mismatches == 0,
-               $sformatf("(%0d triangles, 6 modes, %0d mismatches)", VECTOR_COUNT, mismatches));
+               $sformatf("(%0d triangles, %0d modes and windings, %0d mismatches)", VECTOR_COUNT, 2 * MODES,
+                         mismatches));
     endtask
 
     // model vectors as triangle lists through the units
@@ -1102,10 +1125,11 @@ module tb_assembler;
     endtask
 
     // random mix with stalls on every port
-    task automatic test_random(input int beats, input int ready, input string name);
+    task automatic test_random(input int beats, input int ready, input logic [1:0] mode, input string name);
         start_phase();
-        active_config.cull_mode = 2'($urandom_range(0, 3));
+        active_config.cull_mode = mode;
         active_config.front_cw  = 1'($urandom);
+        $display("NOTE %s: cull mode %0d, front_cw %0d", name, mode, active_config.front_cw);
         vertex_gap = 2;
         idx_rate   = 60;
         ready_rate = ready;
@@ -1441,6 +1465,10 @@ module tb_assembler;
     initial begin
         string vector_file;
         int    seed;
+        int    mode_start;
+        int    cull_all_before;
+        int    fan_all_before;
+        int    cull_all_phases;
         passed           = 0;
         failed           = 0;
         cycle            = 0;
@@ -1458,6 +1486,9 @@ module tb_assembler;
         war_waits        = 0;
         vertices_accepted = 0;
         vertices_retired  = 0;
+        cull_all_phases        = 0;
+        cull_all_triangles     = 0;
+        cull_all_fan_triangles = 0;
         if (!$value$plusargs("vectors=%s", vector_file)) begin
             vector_file = "cull_vectors.hex";
         end
@@ -1472,6 +1503,8 @@ module tb_assembler;
         test_model_vectors(CULL_BACK, 1'b0, "model_vectors_cull_back_ccw");
         test_model_vectors(CULL_FRONT, 1'b1, "model_vectors_cull_front_cw");
         test_model_vectors(CULL_NONE, 1'b0, "model_vectors_cull_none");
+        test_model_vectors(MODE_ALL, 1'b0, "model_vectors_cull_all_ccw");
+        test_model_vectors(MODE_ALL, 1'b1, "model_vectors_cull_all_cw");
         test_reuse();
         test_fan_culls();
         test_reservation_order();
@@ -1480,9 +1513,22 @@ module tb_assembler;
         test_assembler_rate();
         test_long_clip(100, "long_clip_then_mesh");
         test_long_clip(30, "long_clip_then_mesh_setup_stalling");
-        for (int r = 0; r < 6; r++) begin
-            test_random(400, (r % 2 == 0) ? 100 : 40, $sformatf("random_mix_%0d", r));
+        // The modes of the random phases are a random rotation of 0 to 3, so
+        // that every mode, mode 3 included, meets the random mix at every seed.
+        mode_start = $urandom_range(0, MODES - 1);
+        cull_all_before = cull_all_triangles;
+        fan_all_before  = cull_all_fan_triangles;
+        for (int r = 0; r < RANDOM_PHASES; r++) begin
+            logic [1:0] mode;
+            mode = 2'((mode_start + r) % MODES);
+            cull_all_phases += int'(mode == MODE_ALL);
+            test_random(400, (r % 2 == 0) ? 100 : 40, mode, $sformatf("random_mix_%0d", r));
         end
+        $display("NOTE cull mode 3: %0d of %0d random phases, %0d triangles reached the cull in them (%0d fan triangles)",
+                 cull_all_phases, RANDOM_PHASES, cull_all_triangles - cull_all_before,
+                 cull_all_fan_triangles - fan_all_before);
+        report("random_mix_meets_mode_3", cull_all_triangles - cull_all_before > 0,
+               $sformatf("(%0d triangles)", cull_all_triangles - cull_all_before));
         test_flagged_vertices();
         test_commit();
         test_reset();
