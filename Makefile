@@ -467,6 +467,64 @@ reset-probe:
 	    --build $(RECORDS_DIR)/reset_probe --report $(RECORDS_DIR)/reset_probe.rpt
 
 # ----------------------------------------------------------------------------
+#  ECO 2: CULL[3] on release 1.4's spare cells
+# ----------------------------------------------------------------------------
+
+# The frozen sources are copied under build/ and patched there, so that the
+# design above still rebuilds release 1.4's layout. The copy has its own
+# design file, eco/design.json, whose paths point into it.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  := $(shell find rtl model tb tests/cases -type f -not -name '*.pyc' | sort)
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SOURCES    = $(addprefix $(ECO_SYNTH_DIR)/sources/,$(notdir $(RTL_FILES)))
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk constraints/func.sdc
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)/sources
+	cp $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_SYNTH_DIR)/sources/
+	$(SYNTH) $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1
+	$(call synth_ref,$(ECO_SYNTH_DIR)/ref.v,$(ECO_SOURCES)) > $(ECO_SYNTH_DIR)/ref.log 2>&1
+
+# The gate-level patch on release 1.4's spares: the spare assignment is
+# committed, and the connection list is the layout stage's input.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH_DIR)/connections.tsv
+
+$(ECO_PATCH_DIR)/connections.tsv: $(ECO_SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.odb eco/spare_patch.py eco/netlist.py \
+                                  scripts/spare_report.py
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 eco/spare_patch.py --new $(ECO_SYNTH_DIR)/$(TOP).v --layout $(FLOW_DIR)/final.v \
+	    --def $(FLOW_DIR)/final.def --lib $(SYNTH_LIBS) --settings flow/settings.tcl --lef $(GDS_LEFS) \
+	    --liberty $(SPARE_LIBERTY) --wire-rc $(PLATFORM_DIR)/setRC.tcl --setup-floor $(SETUP_FLOOR) \
+	    --assignment $(ECO_PATCH_DIR)/spare_assignment.tsv --connections $@ --report $(ECO_PATCH_DIR)/patch.rpt \
+	    --nets $(ECO_PATCH_DIR)/nets.txt
+	cmp $(ECO_PATCH_DIR)/spare_assignment.tsv eco/spare_assignment.tsv || \
+	    { echo "eco/spare_assignment.tsv differs from the generated $(ECO_PATCH_DIR)/spare_assignment.tsv"; exit 1; }
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -474,4 +532,4 @@ ci: bench powerup-random model-test table-check place equiv early check-floorpla
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \
-	    build/views_check
+	    build/views_check build/eco

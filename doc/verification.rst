@@ -149,35 +149,141 @@ run --only lock,design,bench`` passed the lock, the design file and the bench
 ===============
 
 Each unit bench ends with ``BENCH PASS`` or ``BENCH FAIL`` and was seen to fail
-once on a deliberately wrong expectation or RTL copy.
+once on a deliberately wrong expectation or RTL copy. The unit benches run in
+neither CI nor the sign-off.
 
 .. table:: Unit benches
 
-   ========================  ==============================  ==========================================
-   Bench                     Command                         Reference
-   ========================  ==============================  ==========================================
-   FMA lane                  ``tb/unit/fma/run.sh``          model's ``fp32.fma``, 20,000 vectors
-   Reciprocal                ``tb/unit/recip/run.sh``        model's ``recip.recip``, 20,000 vectors
-   Register file, core       ``make -C tb/unit/exec``        bench's own exact FP32 reference
-   Vertex stage and stores   ``make -C tb/unit/vertex run``  model's FP32 functions
-   Assembler, order buffer   ``make -C tb/unit/assembler``   model's cull, behavioural store and clip
-   Clip engine               ``make -C tb/unit/clip run``    model's clip, real execution core
-   AHB slave, crossings      ``make -C tb/unit/ahb``         bench's own register model
-   ========================  ==============================  ==========================================
+   ========================  ======================================  ==========================================
+   Bench                     Command                                 Reference
+   ========================  ======================================  ==========================================
+   FMA lane                  ``tb/unit/fma/run.sh``                  model's ``fp32.fma``, 20,000 vectors
+   Reciprocal                ``tb/unit/recip/run.sh``                model's ``recip.recip``, 20,000 vectors
+   Register file, core       ``make -C tb/unit/exec``                bench's own exact FP32 reference
+   Vertex stage and stores   ``make -C tb/unit/vertex run``          model's FP32 functions
+   Assembler, order buffer   ``make -C tb/unit/assembler SEED=n``    model's cull, behavioural store and clip
+   Clip engine               ``make -C tb/unit/clip run``            model's clip, real execution core
+   AHB slave, crossings      ``make -C tb/unit/ahb SEED=n``          bench's own register model
+   ========================  ======================================  ==========================================
 
-The unit benches are held equal to their locked copies with the top-level
-bench, and were written for the function of release 1.2. The AHB slave's
-bench expects ``ID`` to read 0x50430200 and applies cull mode 3 as mode 0, and
-the random run of the assembler's bench draws cull modes 0 to 3 against a
-reference that culls nothing in mode 3. The RTL of release 1.4 reads revision
-3 and culls every triangle in mode 3, so these two benches no longer match it
-where they meet ``ID`` or mode 3. The unit benches run in neither CI nor the
-sign-off. On the RTL of release 1.4 only these two were run. The AHB slave's
-bench fails at its first ``ID`` check (``FAIL 189000 reset value: 0x02c reads
-0x50430300, expected 0x50430200``) and at every random commit that holds mode
-3, and stands in ``tb/pending`` as a row of the project's own. The
-assembler's bench passed at seed 1 (``BENCH PASS``), so its random phases did
-not meet mode 3 there, and no other seed was run.
+The benches of the FMA lane, the reciprocal, the execution core, the vertex
+stage and the clip engine are held equal to their locked copies with the
+top-level bench. The benches of the AHB slave and the assembler describe the
+function that doc/spec.rst, section 10, gives for releases 1.3 and 1.4, in
+which ``ID`` reads 0x50430300 and cull mode 3 culls every triangle that
+reaches the cull. The seed draws their random phases.
+
+2.1 AHB slave and assembler benches
+-----------------------------------
+
+The AHB slave's register model applies ``CULL[1:0]`` as the cull mode, mode 3
+included, and expects it in ``STATUS[10:9]``. The bench checks ``ID`` at reset
+and after a write to it, commits mode 3 with each winding as a directed case,
+and draws 60 random ``CULL`` values for the random commits and for the commits
+that each reset interrupts. At the end it prints how many of those values held
+mode 3 and how many mode 3 commits were applied and checked, and it fails when
+no random value held mode 3.
+
+The assembler's bench compares its own cull reference with the model's cull
+test on 4,000 vectors in all four modes and both windings, and sends 1,000 of
+them through the units in each mode, mode 3 with both windings. Its six random
+phases take the modes 0 to 3 in turn from a random start, so every seed has at
+least one random phase in mode 3, with clipped triangles and their fans. The
+bench prints how many triangles reached the cull in mode 3 and fails when none
+did. A phase now counts an accepted index beat as progress while it drains,
+because nothing leaves in mode 3, and still fails as a stall after 4,000
+cycles with no index beat taken and no beat sent.
+
+Both benches were run at seeds 1 to 8 on the RTL of release 1.4 (rtl/,
+unchanged since commit 504f96a), and every run ended ``BENCH PASS``. The mode 3
+draws of these runs are given below.
+
+.. table:: Unit bench runs at seeds 1 to 8
+
+   ===============  =================  =========================================================
+   Bench            Checks passed      Mode 3 drawn
+   ===============  =================  =========================================================
+   AHB slave        1,367 to 1,371     14 to 19 of 60 random ``CULL`` values; 15 to 21 commits
+                                       of mode 3 applied and checked, 3 of them directed
+   Assembler        33 of 33           1 or 2 of 6 random phases; 499 to 1,186 triangles at the
+                                       cull in mode 3, of which 241 to 725 fan triangles
+   ===============  =================  =========================================================
+
+Each changed check was seen to fail on a bad input, at seed 1. Built against
+the RTL of release 1.2 (commit 3935a2b), which reads revision 2 and applies
+mode 3 as mode 0, the AHB slave's bench failed 31 checks, among them::
+
+   FAIL 189000  reset value: 0x02c reads 0x50430200, expected 0x50430300
+   FAIL 829000  cull mode 3, front_cw 0: core registers and active configuration
+   FAIL 901000  cull mode 3, front_cw 0: STATUS[10:9] reads 0, expected 3
+
+and the assembler's bench failed 6 of 35 (``model_vectors_cull_all_ccw``,
+``model_vectors_cull_all_cw`` and their counts, ``583 out, model says 0``, and
+both random phases in mode 3, with ``unexpected beat`` lines). With vectors
+written from release 1.2's model, ``cull_reference_vs_model`` failed with
+4,566 mismatches. In copies of the benches whose random draws leave out
+mode 3, the AHB slave's bench failed ``random commits drew cull mode 3`` and
+the assembler's bench failed ``random_mix_meets_mode_3``. With ``tri_valid``
+tied low in a copy of the order buffer, every phase of the assembler's bench
+failed as a stall.
+
+2.2 Revision 4 in the ECO 2 copy
+--------------------------------
+
+``eco/unit_benches.patch`` makes both benches describe revision 4 in the copy
+that ``make eco-src`` builds in build/eco/src. They are run from the copy
+(``make -C build/eco/src/tb/unit/ahb SEED=n`` and
+``make -C build/eco/src/tb/unit/assembler SEED=n``), so that they read its RTL
+and model.
+
+In the AHB slave's bench ``ID`` reads 0x50430400, ``CULL[3:0]`` is read-write
+with reset 0, and the register model carries ``CULL[3]`` into the active
+configuration. A directed case follows the bit through the shadow register,
+the held copy, the core capture and the active bit, with the core busy until
+the capture has been checked. It also checks that ``STATUS`` reads the same
+with the bit set and clear, that ``hresetn`` alone clears the shadow bit and
+keeps the active one, and that the core reset clears the active bit. The
+random ``CULL`` values run from 0 to 15.
+
+The assembler's vectors hold the patched model's outcome for all 16 settings
+of ``CULL[3]``, mode and winding, and 1,000 of them pass through the units
+with the bit set in each of the four modes. A directed phase sends slivers
+between two rows of pixel centres and commits between them, with the bit
+changed or left as it was. The random phases add triangles between two
+columns of pixel centres, and the bit changes every second phase. The bench
+prints how many triangles covered no pixel centre and passed the other tests
+with the bit clear and with it set, and fails when either count is zero.
+
+The patched benches were run at seeds 1 to 8 in a new copy made by the
+commands of ``make eco-src``, and at seeds 1 to 6 from build/eco/src with the
+commands above. Every run ended ``BENCH PASS`` (AHB slave 1,439 to 1,443
+checks, assembler 40 of 40), with the same results at the same seed. Mode 3
+was drawn in 8 to 17 of the AHB slave's 60 random ``CULL`` values, and
+``CULL[3]`` in 27 to 36. In its random phases the assembler met 5 to 40
+triangles that cover no pixel centre with the bit clear, and 14 to 65 with it
+set.
+
+Built against the RTL of release 1.4, both patched benches stop at
+compilation (``Member 'keep_uncovered' not found in structure``).
+With only that member added to the package, the AHB slave's bench failed 41
+checks, among them::
+
+   FAIL 189000  reset value: 0x02c reads 0x50430300, expected 0x50430400
+   FAIL 294000  read/write CULL field: 0x01c reads 0x00000005, expected 0x0000000d
+   FAIL 1664000  CULL[3] commit: held copy
+
+and the assembler's bench failed 25 of 43. Its first failure was the run of
+the vectors with the bit set in mode 1 (``model_vectors_keep_cull_back_cw``,
+``289 out, model says 397``), and every later phase then failed too, on beats
+that the failed phases had left expected. In a copy of the bench without the
+runs of the vectors, the first failure was the phase of commits that change
+the bit (``keep_changed_by_commit``, and ``keep_commit_outcomes`` with
+``8 out, want 13``).
+
+A first run builds the bench with the simulator, in 45 to 55 seconds for the
+AHB slave and 60 to 65 seconds for the assembler with its vectors. A run at
+a further seed reuses the build and takes under a second. The AHB slave's
+Makefile creates its build folder, which a new checkout or copy lacks.
 
 3. Mutants and coverage
 =======================
@@ -422,8 +528,8 @@ changed, so the mutants did not test the ECO. That the bench sees the change
 rests on the runs against release 1.2's RTL above. The only survivor was the
 one of section 3.
 
-In release 1.3 the unit benches under tb/unit, which expect release 1.2's
-``ID`` and mode 3 applied as mode 0 (section 2), ran on the frozen RTL only.
+In release 1.3 the unit benches under tb/unit, which then expected release
+1.2's ``ID`` and mode 3 applied as mode 0, ran on the frozen RTL only.
 The power-up run from random starts (``make powerup-random``) read the base
 design file and was not run on the copy.
 
