@@ -14,7 +14,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. The plan of release 1.4, a new
 layout with spare cells, was reviewed before its work began, against the
 requirements, the flow scripts and the sign-off command's help (R21 to R25).
-Each fault below was shown with a concrete case. The table gives the case, its
+The plan of release 1.5, a change in the metal layers alone on release 1.4's
+spare cells, was reviewed in the same way before its work began, against the
+requirements, the RTL, the constraints, the equivalence job, the spare stage,
+release 1.3's ECO and the sign-off command's help (R26 to R30). Each fault
+below was shown with a concrete case. The table gives the case, its
 severity, the fix now in the specification, and the bench run (``+test=NAME``
 in tb/tb_pevensey_clip.sv), flow run or check that covers it.
 
@@ -96,6 +100,35 @@ in tb/tb_pevensey_clip.sv), flow run or check that covers it.
          patch, expect a difference that no longer                  and release 1.3's commit f0a7e70 keeps them
          exists and place cells in filler sites, which a
          change in metal alone may not do
+   R26   The four used spare flops keep their layout      high      The copy gives each used spare flop its         ``make eco-equiv`` on the ECO's
+         names, so the equivalence job stops before its             register's name from the spare assignment,      netlist; ``make eco-equiv-base`` on
+         proof on the ECO's netlist and on release 1.4's            keeps the tie cells that still drive a used     release 1.4's, expecting
+         alike, and removing every tie cell of a used               spare and removes the other spares by prefix    NOT-EQUIVALENT;
+         cluster leaves their scan inputs undriven in               with the count checked; on release 1.4's        tests/test_equiv_spares.py with a
+         its copy                                                   netlist the proof must end NOT-EQUIVALENT       wrong name in the assignment
+                                                                    (spec 8.4)
+   R27   A spare named in the functional SDC stops the    high      No SDC changes; the existing bounds on hclk to  The ECO's sign-off with
+         floorplan stage, which reads it with strict                clk paths cover the new path, and the spare is  constraints/func.sdc unchanged;
+         queries before the spares exist, and any change            named only in the ECO configuration's crossing  release 1.4's layout rebuilt byte
+         to the SDC re-lays release 1.4, so the ECO no              list (spec 8.4)                                 for byte by ``make signoff``
+         longer starts from the released layout
+   R28   In shift mode the non-scan spares keep their D   medium    The spare's qualified crossing is for mode      The crossings check of
+         paths, so the held bit reaches the core                    func, and mode shift has an entry of its own    signoff/pevensey_clip_eco2.toml in
+         capture, whose select comes from a request                 with its reason                                 modes func and shift
+         synchronizer that is then on a scan chain; one
+         crossing entry for every mode fails
+   R29   The router moves neighbors and clock trunks      medium    Only the changed nets are routed, with every    ``make eco-slacks`` (every endpoint
+         beside release 1.4's worst FF hold, +13.9 ps in            other net held as special wiring, and the       of both layouts, losses over 2 ps
+         the cull, 3.9 ps above the limit; in release               result is spliced in; nets rerouted at most     listed); the [frozen] figures of the
+         1.3 untouched endpoints beside new wires lost              the nets whose pins change; every endpoint of   ECO's sign-off
+         up to 2.6 ps of hold, and [frozen] compares the            both layouts compared
+         clock tree's cells, places and sinks, not its
+         wires
+   R30   The spare report's reach counts used spares, so  medium    Reach is measured to free spares only, and the  ``make eco-spare-report`` (reach to
+         after the ECO it claims reach that the layout              cells beyond the budget after the ECO are       free spares, cells beyond the budget
+         no longer has; a corner cell near a used edge              listed, not hidden (spec 8.4)                   listed)
+         cluster is about 28 to 30 um from the next free
+         flop, past the 27.05 ps budget
    ====  ===============================================  ========  ==============================================  ====================================
 
 2. Changes after review
@@ -125,3 +158,15 @@ file's run list land together with the RTL and the model. R22 and R23 set how
 the spare cells are made, named, tied and checked (spec 8.3), and R24 keeps
 release 1.2's setup margin as the floor of release 1.4. R25 takes ECO 1's
 patches and scripts off the main line, so no test covers them there.
+
+R26 to R30 come from the review of release 1.5's plan, in which ECO 2 adds
+``CULL[3]`` to release 1.4's routed layout on its spare cells, with no cell
+added, removed, moved or resized (spec 8.4). Each finding changed the plan
+before the work that it concerns. R26 sets how the equivalence job reads a
+netlist whose spare flops carry registers, and asks for a proof that fails on
+release 1.4's netlist as well as one that passes on the ECO's. R27 keeps the
+constraints as they are, so that release 1.4's layout still rebuilds beside
+the ECO. R28 gives the spare held bit a crossing entry for each mode. R29 sets
+how the ECO stage routes and asks for a comparison of every endpoint, because
+the held base does not compare wires. R30 makes the spare report measure
+reach to free spares only after the ECO.

@@ -101,7 +101,8 @@ leaves for a primitive.
          lies inside the near, far and guard-band planes
    5     all vertices outside one view-volume plane          rejected         ``CNT_CULLED``
    6     a vertex outside near, far or a guard-band plane    clipped          ``CNT_CLIPPED``
-   7     zero area, culled facing, or no pixel center        culled           ``CNT_CULLED``
+   7     zero area, culled facing, cull mode 3, or no pixel  culled           ``CNT_CULLED``
+         center while ``CULL[3]`` is 0
    ====  ==================================================  ===============  =========================
 
 Every index beat counts in ``CNT_TRI_IN``, every vertex in ``CNT_VERTEX``,
@@ -201,7 +202,8 @@ registers are ignored with an OKAY response. The register map follows.
    0x014    ``VP_OZ``        RW    0x00000000    Depth offset, FP32
    0x018    ``GUARD``        RW    0x00000000    [1:0] guard-band exponent g minus 1
    0x01C    ``CULL``         RW    0x00000000    [1:0] cull mode (0 none, 1 back, 2 front, 3 all),
-                                                 [2] front face is clockwise
+                                                 [2] front face is clockwise, [3] keep triangles
+                                                 whose box holds no pixel center (revision 4)
    0x020    ``COMMIT``       RW    0x00000000    Write [0] = 1 to commit, [1] = 1 to clear the error
                                                  bits with it. Reads [0] as commit in flight.
    0x024    ``STATUS``       RO    0x00000000    [0] core in reset, [1] commit in flight, [2] commit
@@ -210,8 +212,8 @@ registers are ignored with an OKAY response. The register map follows.
                                                  mode, [11] active winding, [12] snapshot valid
    0x028    ``ERRORS``       RO    0x00000000    [0] vertex slot out of range, [1] index slot out of
                                                  range, [2] triangle used an unwritten slot
-   0x02C    ``ID``           RO    0x50430300    [31:16] block identifier 0x5043, [15:8] revision,
-                                                 [7:0] reads 0
+   0x02C    ``ID``           RO    0x50430400    [31:16] block identifier 0x5043, [15:8] revision,
+                                                 [7:0] reads 0. Revision 3 reads 0x50430300.
    0x030    ``CNT_VERTEX``   RO    0             Vertices accepted
    0x034    ``CNT_TRI_IN``   RO    0             Index beats accepted
    0x038    ``CNT_CULLED``   RO    0             Triangles rejected or culled, fan triangles included
@@ -234,25 +236,69 @@ previous cycle. The core acknowledges a commit once it has applied it, so
 abandoned after the core captured it is still applied, and ``COMMIT[0]``
 reads 1 for up to six ``hclk`` cycles after ``hresetn`` rises. Cull mode 3
 culls every triangle that reaches the cull and reads 3 in ``STATUS[10:9]``.
-``hrdata`` is 0 outside read
-data phases. ``STATUS`` reads 0 until the first snapshot after ``hresetn``,
-which comes within about twenty ``hclk`` cycles while the core runs.
+``CULL`` reads back all four bits as written, which are the shadow values.
+``STATUS`` shows the active cull mode and winding, but no bit shows the
+active ``CULL[3]``. ``hrdata`` is 0 outside read data phases. ``STATUS``
+reads 0 until the first snapshot after ``hresetn``, which comes within about
+twenty ``hclk`` cycles while the core runs.
 
 After the core reset the active configuration is the reset value of every
 shadow register: unit viewport, g = 1, no culling, counter-clockwise front
 faces. The guard-band exponents in use are derived from the viewport as
 doc/spec.rst section 5.7 says, and can be read in ``STATUS``.
 
-The revision in ``ID[15:8]`` tells software how cull mode 3 behaves. Revision
-3 (releases 1.3 and 1.4) culls every triangle in mode 3, front- and
-back-facing alike, and counts it in ``CNT_CULLED``. Triangles discarded or
-rejected before the cull, and ``CNT_CLIPPED``, are the same in every mode.
-Revision 2 (releases 1.0 to 1.2) applies mode 3 as mode 0 and shows 0 in
-``STATUS[10:9]``. Release 1.3 was made as an ECO on release 1.2's routed
-layout, so its ports, pin map, timing views and abstract are those of release
-1.2 (doc/integration.rst, section 11). Release 1.4 has the same function and
+The revision in ``ID[15:8]`` tells software how the cull behaves. The
+revisions differ as the table below gives, and in nothing else at the ports
+and registers.
+
+.. table:: Registers and cull by revision
+
+   ============================  ====================  ====================  ====================
+   Item                          Revision 2            Revision 3            Revision 4
+   ============================  ====================  ====================  ====================
+   Releases                      1.0 to 1.2            1.3 and 1.4           1.5
+   ``ID``                        0x50430200            0x50430300            0x50430400
+   Cull mode 3                   Applied as mode 0     Culls every triangle  Culls every triangle
+                                                       that reaches the      that reaches the
+                                                       cull                  cull
+   ``STATUS[10:9]`` in mode 3    0                     3                     3
+   ``CULL[3]``                   Reads 0, writes       Reads 0, writes       Read-write, reset 0
+                                 ignored               ignored
+   Triangle whose box holds no   Culled                Culled                Culled while
+   pixel center                                                              ``CULL[3]`` is 0,
+                                                                             sent while it is 1
+   ============================  ====================  ====================  ====================
+
+In mode 3, revisions 3 and 4 cull every triangle, front- and back-facing
+alike, and count it in ``CNT_CULLED``. Triangles discarded or rejected before
+the cull, and ``CNT_CLIPPED``, are the same in every mode and revision.
+
+In revision 4, a triangle whose bounding box holds no pixel center is not
+culled for that reason while the active ``CULL[3]`` is 1, so that setup can
+rasterize conservatively. Zero area, the culled facing and cull mode 3 cull
+it exactly as when the bit is 0. A triangle kept in this way leaves like any
+other, fan triangles included, and counts in ``CNT_TRI_OUT``, not in
+``CNT_CULLED``. The bit is committed with the rest of ``CULL`` through the
+held copy and becomes active at the same applied commit as ``CULL[2:0]``, so
+every triangle is culled under one mode, winding and keep bit. Software must
+read revision 4 before it relies on ``CULL[3]``, because revision 3 ignores
+the write and culls such triangles.
+
+Release 1.3 was made as an ECO on release 1.2's routed layout, so its ports,
+pin map, timing views and abstract are those of release 1.2
+(doc/integration.rst, section 11). Release 1.4 has the same function and
 ports in a new layout, with new timing views and an abstract equal to release
 1.2's (doc/integration.rst, section 12).
+
+Release 1.5 is release 1.4's routed layout with ECO 2, which adds
+``CULL[3]`` and revision 4 in the metal layers alone (doc/spec.rst, section
+8.4). For the chip, software sees one new bit and a new revision, and
+nothing else at the ports changes. The pins, the pin map, the outline, the
+supply straps and the clock trees are release 1.4's, and the LEF abstract
+must equal release 1.4's byte for byte, so a chip floorplan and its power
+grid need no change. The netlist, parasitics, timing models and GDS are
+written again from the ECO's layout with the same pins, as release 1.3's
+were (doc/integration.rst gives the views).
 
 7. Throughput
 =============
@@ -261,3 +307,4 @@ With setup always ready and both input ports always offered, a triangle strip
 leaves at one triangle every three cycles. A triangle that crosses one plane,
 with its vertices already retired and the block otherwise idle, has its last
 beat accepted by setup at most 64 cycles after its index beat was accepted.
+Both figures hold in every revision, and ``CULL[3]`` changes neither.

@@ -36,6 +36,14 @@ of section 7 are written for two lanes. With two lanes a new vertex takes three
 cycles, a strip runs at one triangle every three cycles, and a triangle that
 crosses one plane leaves within 64 cycles.
 
+This specification gives revision 4 of the function (``ID`` 0x50430400),
+which release 1.5 makes on release 1.4's routed layout as a change in the
+metal layers alone (section 8.4). Revision 4 adds one configuration bit,
+``CULL[3]``, which keeps triangles whose bounding box holds no pixel center.
+The sources, and release 1.4 built from them, are revision 3, which lacks
+that bit and is otherwise the same. Section 10 sets the revisions side by
+side.
+
 2. Ports
 ========
 
@@ -153,17 +161,25 @@ Every crossing path and ``rst_n`` are constrained with
 
 The AHB-Lite slave holds the shadow configuration (viewport sx, ox, sy, oy,
 sz, oz as FP32, the guard exponent g from 1 to 4 stored as g - 1, the cull
-mode and the front-face winding), the commit register, and the last snapshot
-of the status, the sticky error bits and the counters. The register map and
-its access rules are in doc/interface.rst, section 6.
+mode, the front-face winding and, in revision 4, the keep bit), the commit
+register, and the last snapshot of the status, the sticky error bits and the
+counters. The register map and its access rules are in doc/interface.rst,
+section 6.
 
 A commit copies the shadow registers and the clear flag into the held copy
 and raises the commit request. The core applies a commit once the vertex
 stage, the assembler and the clip engine are empty, holding ``vtx_ready`` and
 ``idx_ready`` low meanwhile. Triangles already in the order buffer still
 leave. Applying a commit loads registers 0 to 7 of the execution core, derives
-the guard-band exponents (section 5.7) and sets the active cull mode and
-winding. After the core reset the same sequence loads the reset values.
+the guard-band exponents (section 5.7) and sets the active cull mode, winding
+and keep bit. After the core reset the same sequence loads the reset values.
+
+``STATUS`` shows the active cull mode and winding but not the active keep
+bit, and ``CULL`` reads back the shadow value of all four bits. Showing the
+active bit would take two more flip-flops, one in the snapshot's holding
+register and one in its fabric capture (section 3.3). In release 1.5 each
+would be a further spare with its own recirculating gates (section 8.4), for
+a value that software has committed itself.
 
 5. Arithmetic
 =============
@@ -396,7 +412,8 @@ one. A triangle then meets these steps in order:
    given 21 order-buffer entries and goes to the clip engine.
 #. Otherwise it is given 3 entries and goes to the cull, which culls it when
    its area is zero, when it faces the culled way, when cull mode 3 is active,
-   or when its bounding box holds no pixel center (section 5.6).
+   or when its bounding box holds no pixel center (section 5.6) and the active
+   keep bit is 0.
 
 Entries are given in input order at step 6 or 7, which waits until they are
 free. Fan triangles from the clip engine pass through the same cull and have
@@ -404,6 +421,17 @@ priority at its input. Cull mode 3 culls every triangle that reaches the cull,
 fan triangles included, whichever way it faces. A triangle that crosses a
 plane is still clipped and counted in ``CNT_CLIPPED`` under mode 3, and its
 fan triangles are then culled and counted in ``CNT_CULLED``.
+
+The keep bit (``CULL[3]``, revision 4, reset 0) serves setup's conservative
+rasterization, which must also receive the small triangles that touch pixels
+without covering a pixel center. While the active bit is 1, a triangle is not
+culled for its bounding box holding no pixel center. Zero area, the culled
+facing and cull mode 3 cull it exactly as when the bit is 0. A triangle kept
+in this way is sent to setup like any other and counted in ``CNT_TRI_OUT``,
+not in ``CNT_CULLED``. The bit applies to fan triangles in the same way. It
+is committed through the held copy with the rest of ``CULL`` and becomes
+active at the same applied commit as ``CULL[2:0]``, so every triangle is
+culled under one cull mode, winding and keep bit.
 
 6.5 Clip engine
 ---------------
@@ -977,6 +1005,143 @@ cluster is named with the prefix ``spare_`` and the cluster's number, and the
 project's equivalence job removes them from its copy of the placed netlist by
 that prefix.
 
+8.4 Metal-only change of release 1.5 (ECO 2)
+--------------------------------------------
+
+Release 1.5 adds ``CULL[3]`` and revision 4 (section 6.4) to release 1.4's
+routed layout as a functional ECO in the metal layers alone. No cell is
+added, removed, moved or resized. Every cell, place and fill cell of release
+1.4 stays, together with the supply wiring on M8 and M9 and the vias V7 and
+V8, and only signal wires and vias below M8 change.
+
+The change is made in metal because release 1.4 carries spare cells for it
+(section 8.3), and because the pins, the supply straps, the clock tree and
+every base layer of release 1.4 then stay as they are. A new layout of the
+sources would build the clock trees and the hold repair again and move the
+clock arrivals that the neighbors balance against, as release 1.4 did. The
+price is that nothing can be resized or buffered. The new wires take their
+delay from the setup margin that release 1.4 leaves, a hold repair can use
+only the spare buffers, and the new registers stay outside the scan chains.
+
+The RTL patch keeps one register a stage for the new bit, as the other
+``CULL`` bits have, and each of the four is carried by a spare flip-flop on
+an ungated clock tree. The two ``hclk`` registers take spare flops inside the
+AHB slave's region, where the fabric tree is, and the two ``clk`` registers
+take spare flops of the core tree. The registers are the following.
+
+.. table:: Registers of ``CULL[3]``
+
+   =========================================================  =====  ============  ==============================  ===========
+   Register in the RTL                                        Clock  Stage         Loaded in the RTL               Reset
+   =========================================================  =====  ============  ==============================  ===========
+   ``u_ahb.cull[3]``                                          hclk   Fabric        On a write to ``CULL``          ``hresetn``
+   ``u_ahb.u_commit_send.held_cull[3]``                       hclk   Held copy     Behind clock gate               None
+                                                                                   ``u_held_gate``, on a commit
+   ``u_ahb.u_commit_apply.cull[3]``                           clk    Core capture  Behind clock gate               None
+                                                                                   ``u_capture_gate``, while the
+                                                                                   synchronized request is high
+   ``u_ahb.u_commit_apply.active_config.keep_uncovered``      clk    Active bit    When a commit is applied        Core reset
+   =========================================================  =====  ============  ==============================  ===========
+
+A spare flop is clocked in every cycle. The patch therefore replaces each
+clock gate by spare gates that return the flop's own value to its D input
+unless the gate's enable is high, and each synchronous reset by a gate that
+holds D low while the reset is asserted. These gates are driven from the
+enable and reset nets that release 1.4's layout already has, found in the
+netlist by the pins that they drive (a clock gate's enable pin, for example),
+so each new register loads in exactly the cycles in which its register in
+the RTL does.
+
+The keep bit enters the cull where the pixel-center term has slack. It is
+ORed into the register that carries the box test's result to the area stage
+(``covers_area_q`` in ``pc_cull``), one stage ahead of the cull decision, so
+the decision's last gate and its path to the order buffer are unchanged. The
+RTL patch makes the change at the same register, so that a
+register-by-register proof of the ECO's netlist against the patched RTL pairs
+the same registers. ``ID[10:8]`` changes in the read data logic. The patch is
+mapped onto the spare kinds of section 8.3 alone, and each gate takes the
+nearest free spare of its kind to its loads, with its wire cost estimated
+against the budget of 27.05 ps.
+
+The ECO has its own sign-off configuration
+(``signoff/pevensey_clip_eco2.toml``), which includes the same locked limits.
+Its synthesized netlist is that of the patched RTL, and its design file is
+that of the patched copy (``eco/design.json``). It compares the final layout
+with release 1.4's final DEF. The ports, the pins and their order, the
+outline, the clock tree (its cells, places and sinks) and the base layers
+(every cell in its place, fill included) must be kept, and so must the wires
+and vias on M8, M9, V7 and V8. The goals below come from the mapped patch and
+are fixed before the first ECO run.
+
+.. table:: Goals of the held base
+
+   ===================  =======================================  ===========
+   Figure               Goal                                     ECO 2
+   ===================  =======================================  ===========
+   ``cells_added``      0                                        <ECO run>
+   ``cells_removed``    0                                        <ECO run>
+   ``cells_resized``    0                                        <ECO run>
+   ``cells_moved``      0                                        <ECO run>
+   ``nets_rerouted``    At most the nets whose pins change       <ECO run>
+                        (<ECO patch>)
+   ===================  =======================================  ===========
+
+The ECO stage is a script on release 1.4's routed database, and make must
+rebuild its result byte for byte. It cuts the used spares' tie wires, joins
+their pins, and routes only the nets whose pins changed. While they are
+routed, every other net's wiring, the clock nets first, is held as special
+wiring, and the new routing is then spliced into the layout, because the
+router otherwise moves neighboring wires and clock trunks. The fill is left as
+it is. Parasitics, timing and the views are then written from the result, and
+the LEF abstract must equal release 1.4's byte for byte.
+
+The constraints are unchanged. Every path from ``hclk`` to ``clk`` already
+has its maximum delay of 1.176 ns without clock latency and no hold check
+(section 3.3), and that covers the new path from the held bit to the core
+capture. A constraint that named a spare would stop the stages before the
+spare stage, which read the constraints with strict queries, and any change
+to them would change release 1.4's build. The held bit is named only in the
+crossing list of the ECO's sign-off configuration, as a qualified crossing in
+mode ``func``. Mode ``shift`` has an entry of its own, because there the
+spare flops keep their functional D paths while every scan flop shifts, so
+the held bit still reaches the core capture, whose select then comes from a
+request synchronizer that is on a scan chain.
+
+The four spare flops stay off the scan chains, with SI and SE tied low, and
+the chains of section 8.2 are unchanged. They are listed in the ECO's
+configuration as non-scan registers. The chains neither load nor observe
+their state, so the stuck-at faults of the four registers and of the gates
+between them, from the write of ``CULL`` to the keep term in the cull, are
+not covered by scan. Only a functional test through the AHB and setup ports
+reaches them.
+
+The targets of release 1.4 hold for the ECO's layout. Those that a change in
+metal alone can move are given below.
+
+.. table:: Targets of ECO 2
+
+   ==============================  ==============================  ====================  ===========
+   Target                          Limit                           Release 1.4 (run 26)  ECO 2
+   ==============================  ==============================  ====================  ===========
+   Setup at SS, ``func``           At least +54.1 ps               +102.0 ps             <ECO run>
+   Setup at SS, ``shift``          At least +54.1 ps               +786.9 ps             <ECO run>
+   Hold at FF                      At least +10 ps, repaired with  +13.9 ps              <ECO run>
+                                   spare buffers only
+   Every endpoint of both          Each loss over 2 ps listed      Not applicable        <ECO run>
+   layouts compared
+   Worst wire to a free spare      Cells beyond 27.05 ps listed    23.9 ps (flop,        <ECO run>
+                                                                   17.1 um)
+   LEF abstract                    Equal to release 1.4's          Equal to release      <ECO run>
+                                                                   1.2's
+   ==============================  ==============================  ====================  ===========
+
+Release 1.4's worst hold path at FF (+13.9 ps, 3.9 ps above the limit) lies in
+the cull, where the keep bit lands. The [frozen] comparison of the clock tree
+covers its cells, places and sinks but not its wires, so every endpoint of
+both layouts is compared as well. After the ECO the spare report measures
+reach to the free spares only, because a used spare can take no further
+change, and it lists the cells that then lie beyond the budget.
+
 9. Budgets
 ==========
 
@@ -1010,26 +1175,34 @@ port register sits next to its pin, and the ready signals are registered.
 10. Revisions
 =============
 
-The function changed once after release 1.0, in release 1.3, and release 1.4
-keeps that function in a new layout. The table below gives the behaviour and
-the layout of each release.
+The function changed after release 1.0 in release 1.3 and again in release
+1.5. Release 1.4 keeps release 1.3's function in a new layout, and release
+1.5 changes release 1.4's layout in metal alone. The table below gives the
+behaviour and the layout of each release. ``ID[15:8]`` reads the revision.
 
 .. table:: Behaviour and layout by release
 
-   ===========================  =======================  =======================  =======================
-   Item                         Releases 1.0 to 1.2      Release 1.3              Release 1.4
-   ===========================  =======================  =======================  =======================
-   Cull mode 3                  Applied as mode 0        Culls every triangle     Culls every triangle
-                                                         that reaches the cull    that reaches the cull
-   ``STATUS[10:9]`` in mode 3   Reads 0                  Reads 3                  Reads 3
-   ``ID``                       0x50430200               0x50430300               0x50430300
-                                (revision 2)             (revision 3)             (revision 3)
-   Layout                       Full layout of the       Release 1.2's layout     Full layout of the
-                                sources                  with an ECO of nine      sources
-                                                         cells
-   Spare cells                  None                     None                     86 clusters
-                                                                                  (section 8.3)
-   ===========================  =======================  =======================  =======================
+   ===========================  =======================  =======================  =======================  =======================
+   Item                         Releases 1.0 to 1.2      Release 1.3              Release 1.4              Release 1.5
+   ===========================  =======================  =======================  =======================  =======================
+   Cull mode 3                  Applied as mode 0        Culls every triangle     Culls every triangle     Culls every triangle
+                                                         that reaches the cull    that reaches the cull    that reaches the cull
+   ``STATUS[10:9]`` in mode 3   Reads 0                  Reads 3                  Reads 3                  Reads 3
+   ``CULL[3]``                  Reads 0, writes          Reads 0, writes          Reads 0, writes          Read-write, reset 0,
+                                ignored                  ignored                  ignored                  keeps triangles whose
+                                                                                                           box holds no pixel
+                                                                                                           center (section 6.4),
+                                                                                                           not shown in
+                                                                                                           ``STATUS``
+   ``ID``                       0x50430200               0x50430300               0x50430300               0x50430400
+                                (revision 2)             (revision 3)             (revision 3)             (revision 4)
+   Layout                       Full layout of the       Release 1.2's layout     Full layout of the       Release 1.4's layout
+                                sources                  with an ECO of nine      sources                  with ECO 2 in metal
+                                                         cells                                             alone (section 8.4)
+   Spare cells                  None                     None                     86 clusters              86 clusters, of which
+                                                                                  (section 8.3)            ECO 2 uses four flops
+                                                                                                           and <ECO patch> gates
+   ===========================  =======================  =======================  =======================  =======================
 
 Release 1.3 (commit f0a7e70) is release 1.2's routed layout with one
 functional ECO. At that commit the RTL, flow and bench are still those of
@@ -1051,3 +1224,13 @@ addition, setup at SS must be at least release 1.2's +54.1 ps and hold at FF
 at least +10 ps, because a later change made in the metal layers alone can
 neither resize nor buffer. Its wires take their delay from the setup margin
 that release 1.4 leaves, and its hold repairs can use only the spare buffers.
+
+Release 1.5 is release 1.4's routed layout with ECO 2, which adds ``CULL[3]``
+and revision 4 in the metal layers alone (section 8.4). As in release 1.3,
+the sources stay those of the release before, so the RTL, model, bench and
+cases of the main line are release 1.4's, at revision 3, and make still
+builds release 1.4's layout from them. The change is held as patches in
+``eco/``. ``make eco-src`` applies them to a copy of the sources under
+build/eco/src, whose own design file is ``eco/design.json``, and ``make
+eco-synth`` synthesizes the copy. The ports, the pin map and the throughput
+of section 9 are those of release 1.4.
