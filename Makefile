@@ -528,7 +528,66 @@ $(ECO_PATCH_DIR)/connections.tsv: $(ECO_SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/final.od
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench powerup-random model-test table-check place equiv early check-floorplan spare-tests
+# The stage edits release 1.4's final database and routes only the nets whose
+# pins change, with every other wire held, so release 1.4's build stays as it
+# is and every other net keeps its wiring byte for byte.
+ECO_CONNECTIONS := $(ECO_PATCH_DIR)/connections.tsv
+ECO_STAGE_FILES := eco/metal_common.tcl eco/metal_stage.tcl eco/hold_wires.tcl eco/splice_def.py \
+                   eco/metal_finish.tcl
+ECO_FREED_NETS  :=
+ECO_LAYOUT_ENV  := ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(FLOW_DIR) ECO_CONNECTIONS=$(ECO_CONNECTIONS) \
+                   ECO_FREED_NETS=$(ECO_FREED_NETS)
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_CONNECTIONS) $(ECO_FREED_NETS) \
+                           $(call stamp,eco_layout,$(ECO_STAGE_FILES) $(FLOW_COMMON))
+	rm -rf $(ECO_FLOW_DIR)
+	mkdir -p $(ECO_FLOW_DIR)
+	$(ECO_LAYOUT_ENV) $(PNR) eco/metal_stage.tcl > $(ECO_FLOW_DIR)/metal_stage.log 2>&1
+	$(ECO_LAYOUT_ENV) $(PNR) eco/hold_wires.tcl > $(ECO_FLOW_DIR)/hold_wires.log 2>&1
+	python3 eco/splice_def.py splice --base $(FLOW_DIR)/final.def --patched $(ECO_FLOW_DIR)/patched.def \
+	    --held $(ECO_FLOW_DIR)/held.def --rerouted $(ECO_FLOW_DIR)/rerouted_nets.txt \
+	    --output $(ECO_FLOW_DIR)/spliced.def --wires $(ECO_FLOW_DIR)/changed_wires.def \
+	    > $(ECO_FLOW_DIR)/splice.log 2>&1
+	$(ECO_LAYOUT_ENV) $(PNR) eco/metal_finish.tcl > $(ECO_FLOW_DIR)/metal_finish.log 2>&1
+	python3 eco/splice_def.py check --base $(FLOW_DIR)/final.def --layout $(ECO_FLOW_DIR)/final.def \
+	    --changed $(ECO_FLOW_DIR)/changed_nets.txt --rerouted $(ECO_FLOW_DIR)/rerouted_nets.txt \
+	    --report $(ECO_FLOW_DIR)/reports/base_compare.rpt
+
+# The SRAM macros have no layout of their own and stay empty cells.
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_FLOW_DIR)/final.def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
+	    > $(ECO_FLOW_DIR)/merge_gds.log 2>&1
+
+# The ECO's copy is patched, and its bench, model tests and the two unit
+# benches that the patch changes are run as the base's are.
+ECO_UNIT_BENCHES := ahb assembler
+ECO_UNIT_SEEDS   := 1 2 3 4 5
+
+.PHONY: eco-bench eco-model-test eco-unit-benches
+
+eco-bench: eco-src
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out build/signoff/eco2_bench
+
+eco-model-test: eco-src
+	python3 -m pytest $(ECO_SRC)/model/tests -q
+
+eco-unit-benches: eco-src
+	for bench in $(ECO_UNIT_BENCHES); do for seed in $(ECO_UNIT_SEEDS); do \
+	    $(MAKE) -C $(ECO_SRC)/tb/unit/$$bench SEED=$$seed > $(ECO_DIR)/unit_$${bench}_$$seed.log 2>&1 || \
+	        { tail -20 $(ECO_DIR)/unit_$${bench}_$$seed.log; exit 1; }; \
+	    grep -q "BENCH PASS" $(ECO_DIR)/unit_$${bench}_$$seed.log || \
+	        { echo "$$bench seed $$seed: no BENCH PASS"; exit 1; }; \
+	    echo "$$bench seed $$seed: BENCH PASS"; \
+	done; done
+
+ci: bench powerup-random model-test table-check place equiv early check-floorplan spare-tests \
+    eco-bench eco-model-test eco-unit-benches
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \

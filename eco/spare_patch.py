@@ -40,6 +40,13 @@ REGISTERS = [
      "data": ("register", "capture_keep")},
 ]
 
+# Nets that carry a wanted function but cannot take a new load in metal:
+# the router found no way to their pins past the held wires.
+UNREACHABLE = {
+    "net751": "data_index[1]; its pins at rebuffer751/Y and _12416_/B2 are walled in by held wires, and the "
+              "held route ended with 4 violations against _00372_ on M3",
+}
+
 # Registers of the read path, by their RTL names
 READ_VALID = "u_ahb.data_valid$_SDFF_PP0_"
 READ_WRITE = "u_ahb.data_write$_SDFF_PP0_"
@@ -96,7 +103,7 @@ class Patch:
     # seed), nearest to a place; input ports are left to their buffers.
     def find(self, words, near=None, required=True, what=""):
         nets = [net for net in self.index.get(words[SEEDS[0]], [])
-                if all(self.values[seed][net] == words[seed] for seed in SEEDS)]
+                if all(self.values[seed][net] == words[seed] for seed in SEEDS) and net not in UNREACHABLE]
         nets = [net for net in nets if self.base.driver[net][0] != "port"] or nets
         if not nets:
             if required:
