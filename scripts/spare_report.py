@@ -24,6 +24,8 @@ SLEW_INDEX = 2
 LOAD_INDICES = (1, 3)
 DEPTH = 64
 PERCENTILE = 0.95
+WORST_LISTED = 5
+USED_COLUMNS = ["gate", "kind", "spare", "cell", "register"]
 BIN_SIZE = 10.0
 
 TIE_KIND = re.compile(r"tie(_[a-z]+)?")
@@ -117,6 +119,35 @@ def wire_rc(path):
     if found is None:
         raise Failure(f"{path} has no set_wire_rc -signal")
     return found
+
+
+def read_used(path):
+    """Rows of an ECO's spare assignment, each with its line number."""
+    if not os.path.isfile(path):
+        raise Failure(f"missing file {path}")
+    rows = []
+    header = None
+    with opened(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+            if header is None:
+                header = fields
+                missing = [column for column in USED_COLUMNS if column not in header]
+                if missing:
+                    raise Failure(f"{path}:{line_number}: the header has no {', '.join(missing)}")
+                continue
+            if len(fields) != len(header):
+                raise Failure(f"{path}:{line_number}: {len(fields)} fields, the header has {len(header)}")
+            row = dict(zip(header, fields))
+            if any(other["spare"] == row["spare"] for other in rows):
+                raise Failure(f"{path}:{line_number}: {row['spare']} is listed twice")
+            row["line"] = line_number
+            rows.append(row)
+    if header is None:
+        raise Failure(f"{path} has no header")
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -510,11 +541,13 @@ def table_slope(table, templates, where):
 # ----------------------------------------------------------------------------
 
 class Spares:
-    def __init__(self, layout, macros, settings, reference):
+    def __init__(self, layout, macros, settings, reference, used=None):
         self.layout = layout
         self.macros = macros
         self.settings = settings
         self.reference = reference
+        self.used = {row["spare"]: row for row in used or []}
+        self.unlisted = ", not in the used list" if used is not None else ""
         self.dbu = layout["dbu"]
         self.failures = []
         self.net_of = {}
@@ -622,8 +655,9 @@ class Spares:
                         continue
                     inputs.add((name, pin))
                     net = self.net_of.get((name, pin))
-                    if net not in tie_nets:
-                        self.fail(f"{name}/{pin} is on {net or 'no net'}, not on a tie net of {cluster} (untied)")
+                    if net not in tie_nets and name not in self.used:
+                        self.fail(f"{name}/{pin} is on {net or 'no net'}, not on a tie net of {cluster} "
+                                  f"(untied{self.unlisted})")
 
             for net, tie in sorted(tie_nets.items()):
                 terminals = self.layout["nets"].get(net)
@@ -643,18 +677,50 @@ class Spares:
     def check_outputs(self):
         for cluster, members in sorted(self.clusters.items()):
             for kind, name in sorted(members.items()):
-                if kind in self.ties(members):
+                if kind in self.ties(members) or name in self.used:
                     continue
                 for pin in signal_pins(self.macro(self.layout["components"][name][0]), "OUTPUT"):
-                    net = self.net_of.get((name, pin))
-                    if net is None:
-                        continue
-                    loads = [terminal for terminal in self.layout["nets"][net] if terminal != (name, pin)]
+                    loads = self.loads(name, pin)
                     if loads:
                         shown = ", ".join(f"{instance}/{load}" for instance, load in loads[:3])
                         plural = "s" if len(loads) > 1 else ""
-                        self.fail(f"{name}/{pin} is on {net} with {len(loads)} other pin{plural}, such as {shown} "
-                                  f"(loaded)")
+                        self.fail(f"{name}/{pin} is on {self.net_of[(name, pin)]} with {len(loads)} other "
+                                  f"pin{plural}, such as {shown} (loaded{self.unlisted})")
+
+    def loads(self, name, pin):
+        net = self.net_of.get((name, pin))
+        if net is None:
+            return []
+        return [terminal for terminal in self.layout["nets"][net] if terminal != (name, pin)]
+
+    # used spares of an ECO
+    def check_used(self, path):
+        """Every listed spare drives a load and has an input off its ties."""
+        clusters = {name: (cluster, kind) for cluster, members in self.clusters.items()
+                    for kind, name in members.items()}
+        for name, row in sorted(self.used.items()):
+            where = f"{path}:{row['line']}"
+            if name not in clusters:
+                self.fail(f"{where}: {name} is not a spare cell of the layout")
+                continue
+            cluster, kind = clusters[name]
+            members = self.clusters[cluster]
+            if kind in self.ties(members):
+                self.fail(f"{where}: {name} is a tie cell, not a spare to use")
+                continue
+            master = self.layout["components"][name][0]
+            if row["kind"] != kind or row["cell"] != master:
+                self.fail(f"{where}: {name} is {kind} ({master}), the used list gives {row['kind']} ({row['cell']})")
+            macro = self.macro(master)
+            tie_nets = {tie_net(cluster, tie) for tie in self.ties(members)}
+            inputs = [pin for pin in signal_pins(macro, "INPUT") if pin not in clock_pins(macro)]
+            if all(self.net_of.get((name, pin)) in tie_nets for pin in inputs):
+                self.fail(f"{name} is in the used list, but every input is still on a tie net of {cluster} "
+                          f"(left tied)")
+            outputs = signal_pins(macro, "OUTPUT")
+            if not any(self.loads(name, pin) for pin in outputs):
+                self.fail(f"{name} is in the used list, but its output {', '.join(outputs)} drives nothing "
+                          f"(left tied)")
 
     # clocks
     def driver(self, net):
@@ -828,12 +894,14 @@ def measure(arguments):
     reference = None
     if arguments.reference:
         reference = read_def(arguments.reference, components_only=True)["components"]
+    used = read_used(arguments.used) if arguments.used else None
 
-    spares = Spares(layout, macros, settings, reference)
+    spares = Spares(layout, macros, settings, reference, used)
     count = spares.group()
     result = {"stage": arguments.stage or os.path.splitext(os.path.basename(arguments.def_file))[0],
               "def": arguments.def_file, "reference": arguments.reference, "prefix": settings["prefix"],
-              "clusters": len(spares.clusters), "spare_instances": count}
+              "clusters": len(spares.clusters), "spare_instances": count, "used_list": arguments.used,
+              "used": sorted(spares.used)}
     if count == 0:
         spares.fail(f"no spare cells: no component is named {settings['prefix']}*")
         return result, spares, [], []
@@ -844,6 +912,8 @@ def measure(arguments):
     spares.check_places()
     spares.check_ties()
     spares.check_outputs()
+    if used is not None:
+        spares.check_used(arguments.used)
     clocks = spares.check_clocks()
 
     # counts
@@ -855,9 +925,9 @@ def measure(arguments):
                for members in spares.clusters.values() for name in members.values())
     result.update({"gates": count - flops - ties, "flops": flops, "ties": ties, "spare_area_um2": round(area, 4)})
 
-    # cells measured
-    spare_names = {name for members in spares.clusters.values() for name in members.values()}
-    points = []
+    # cells measured, the used spares among them
+    spare_names = {name for members in spares.clusters.values() for name in members.values()} - set(spares.used)
+    points, names = [], []
     for name, entry in components.items():
         master, status = entry[0], entry[1]
         if name in spare_names or status not in PLACED:
@@ -866,29 +936,46 @@ def measure(arguments):
         if not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE WELLTAP"):
             continue
         points.append(spares.centre(entry))
+        names.append(name)
     if not points:
         spares.fail("no placed standard cell to measure the distances from")
 
-    # distance and cost by kind
+    # Distance and cost by kind. After an ECO only the free spares count, and
+    # the cells beyond the budget are listed rather than failed, because a
+    # metal-only change has no way to move a spare closer.
     slopes = read_liberty(arguments.liberty, sorted(set(settings["kinds"].values())))
     budget = arguments.setup_floor / 2
+    judged = not arguments.unlegalized and used is None
     kinds = []
+    beyond = {}
     for kind, master in settings["kinds"].items():
-        targets = [spares.centre(components[members[kind]]) for members in spares.clusters.values()
-                   if kind in members and components[members[kind]][1] in PLACED]
-        row = {"kind": kind, "master": master, "count": len(targets), "slope_ps_per_ff": slopes[master],
-               "k_ps_per_um": slopes[master] * capacitance}
+        placed = [members[kind] for members in spares.clusters.values()
+                  if kind in members and components[members[kind]][1] in PLACED]
+        targets = [spares.centre(components[name]) for name in placed if name not in spares.used]
+        row = {"kind": kind, "master": master, "count": len(targets), "used": len(placed) - len(targets),
+               "slope_ps_per_ff": slopes[master], "k_ps_per_um": slopes[master] * capacitance}
         if targets and points:
             distances = nearest(points, targets)
+            costs = [row["k_ps_per_um"] * distance + 0.5 * resistance * capacitance * distance ** 2
+                     for distance in distances]
             worst = max(distances)
-            row.update({"worst_um": worst, "p95_um": percentile(distances, PERCENTILE),
-                        "cost_ps": row["k_ps_per_um"] * worst + 0.5 * resistance * capacitance * worst ** 2})
-            if row["cost_ps"] > budget and not arguments.unlegalized:
+            row.update({"worst_um": worst, "p95_um": percentile(distances, PERCENTILE), "cost_ps": max(costs)})
+            over = sorted(((cost, distance, name) for cost, distance, name in zip(costs, distances, names)
+                           if cost > budget), key=lambda item: (-item[0], item[2]))
+            row["beyond_budget"] = len(over)
+            if over:
+                beyond[kind] = {"master": master, "cells": len(over),
+                                "worst": [{"cell": name, "distance_um": round(distance, 3), "cost_ps": round(cost, 2)}
+                                          for cost, distance, name in over[:WORST_LISTED]]}
+            if row["cost_ps"] > budget and judged:
                 spares.fail(f"{kind} ({master}): {row['cost_ps']:.1f} ps at the worst distance of {worst:.1f} um, "
                             f"over the budget of {budget:.2f} ps")
+        elif points:
+            row["beyond_budget"] = len(points)
+            beyond[kind] = {"master": master, "cells": len(points), "worst": [], "no_free_spare": True}
         kinds.append(row)
     result.update({"cells_measured": len(points), "setup_floor_ps": arguments.setup_floor, "budget_ps": budget,
-                   "budget_judged": not arguments.unlegalized,
+                   "budget_judged": judged, "beyond_budget": beyond,
                    "wire": {"r_kohm_per_um": resistance, "c_ff_per_um": capacitance, "source": arguments.wire_rc}})
 
     # clusters
@@ -929,29 +1016,58 @@ def report_text(result, spares, kinds, rows, budget):
                      f"{result['spare_area_um2']:.2f} um2")
         lines.append("")
 
+    if result.get("used_list"):
+        lines.append(f"{len(result['used'])} used spares listed in {result['used_list']}: {', '.join(result['used'])}")
+        lines.append("")
+
     if kinds:
         wire = result["wire"]
-        lines.append(f"Distance from each of {result['cells_measured']:,} placed standard cells (no spare, tap, "
-                     f"filler, decap or SRAM) to the nearest spare of each kind, Manhattan, centre to centre.")
+        if result.get("used_list"):
+            lines.append(f"Distance from each of {result['cells_measured']:,} placed standard cells (the used spares "
+                         f"among them, no free spare, tap, filler, decap or SRAM) to the nearest free spare of each "
+                         f"kind, Manhattan, centre to centre.")
+        else:
+            lines.append(f"Distance from each of {result['cells_measured']:,} placed standard cells (no spare, tap, "
+                         f"filler, decap or SRAM) to the nearest spare of each kind, Manhattan, centre to centre.")
         lines.append(f"Wire cost at the worst distance d: k d + r c d^2 / 2, with r {wire['r_kohm_per_um']} kohm/um "
                      f"and c {wire['c_ff_per_um']} fF/um ({wire['source']}), and k the output slope times c.")
         lines.append(f"Budget: half of the setup floor of {result['setup_floor_ps']} ps, {budget:.2f} ps.")
-        if not result["budget_judged"]:
+        if result.get("used_list"):
+            lines.append("The budget is not judged after an ECO: the cells beyond it are listed below.")
+        elif not result["budget_judged"]:
             lines.append("The budget is not judged on this stage: before detailed placement cells overlap and "
                          "some stand on the SRAMs.")
         lines.append("")
-        lines.append(f"{'Kind':<8} {'Master':<22} {'Count':>5} {'Worst':>8} {'95%':>8} {'Slope':>8} "
-                     f"{'k':>7} {'Cost':>7}")
-        lines.append(f"{'':<8} {'':<22} {'':>5} {'(um)':>8} {'(um)':>8} {'(ps/fF)':>8} {'(ps/um)':>7} {'(ps)':>7}")
+        count = "Free" if result.get("used_list") else "Count"
+        lines.append(f"{'Kind':<8} {'Master':<22} {count:>5} {'Used':>5} {'Worst':>8} {'95%':>8} {'Slope':>8} "
+                     f"{'k':>7} {'Cost':>7} {'Beyond':>7}")
+        lines.append(f"{'':<8} {'':<22} {'':>5} {'':>5} {'(um)':>8} {'(um)':>8} {'(ps/fF)':>8} {'(ps/um)':>7} "
+                     f"{'(ps)':>7} {'(cells)':>7}")
         for row in kinds:
             if "worst_um" in row:
                 measured = f"{row['worst_um']:>8.2f} {row['p95_um']:>8.2f}"
                 cost = f"{row['cost_ps']:>7.2f}"
             else:
                 measured, cost = f"{'-':>8} {'-':>8}", f"{'-':>7}"
-            lines.append(f"{row['kind']:<8} {row['master']:<22} {row['count']:>5} {measured} "
-                         f"{row['slope_ps_per_ff']:>8.3f} {row['k_ps_per_um']:>7.3f} {cost}")
+            lines.append(f"{row['kind']:<8} {row['master']:<22} {row['count']:>5} {row['used']:>5} {measured} "
+                         f"{row['slope_ps_per_ff']:>8.3f} {row['k_ps_per_um']:>7.3f} {cost} "
+                         f"{row.get('beyond_budget', '-'):>7}")
         lines.append("")
+
+        # cells beyond the budget
+        beyond = result["beyond_budget"]
+        if beyond or result.get("used_list"):
+            lines.append(f"Cells beyond the budget of {budget:.2f} ps from the nearest "
+                         f"{'free ' if result.get('used_list') else ''}spare of each kind"
+                         f"{':' if beyond else ': none'}")
+            for kind, entry in beyond.items():
+                if entry.get("no_free_spare"):
+                    lines.append(f"  {kind:<8} {entry['cells']:>6} cells, no free spare of the kind is left")
+                    continue
+                worst = ", ".join(f"{cell['cell']} {cell['distance_um']:.1f} um {cell['cost_ps']:.1f} ps"
+                                  for cell in entry["worst"])
+                lines.append(f"  {kind:<8} {entry['cells']:>6} cells, worst {worst}")
+            lines.append("")
     return lines
 
 
@@ -989,6 +1105,7 @@ def main():
     parser.add_argument("--wire-rc", default=os.path.join(flow_home, "platforms", "asap7", "setRC.tcl"))
     parser.add_argument("--setup-floor", type=float, required=True, help="ps")
     parser.add_argument("--stage", help="default: the DEF's name")
+    parser.add_argument("--used", help="spare assignment of an ECO (TSV): exactly these spares are in use")
     parser.add_argument("--unlegalized", action="store_true",
                         help="cells overlap before detailed placement, so the costs are given but not judged")
     parser.add_argument("--report")
@@ -1013,7 +1130,8 @@ def main():
                              for row in kinds},
                    "cluster_list": rows, "failures": failures, "verdict": "FAIL" if failures else "PASS"})
     verdict = (f"spare_report: FAIL {len(failures)} failure{'s' if len(failures) > 1 else ''}" if failures
-               else f"spare_report: PASS {result['clusters']} clusters, {result['spare_instances']} spare instances")
+               else f"spare_report: PASS {result['clusters']} clusters, {result['spare_instances']} spare instances"
+               + (f", {len(result['used'])} of them used" if arguments.used else ""))
     summary = lines + [f"FAIL {text}" for text in failures] + [verdict]
     print("\n".join(summary))
 

@@ -84,6 +84,30 @@ def good_layout(status="PLACED"):
     return {"components": components, "nets": nets}
 
 
+def eco_layout():
+    """The good layout after an ECO: spare_00_inv_a stands between u_cell_0
+    and u_cell_1, and spare_01_flop takes n_a and drives u_cell_3."""
+    layout = good_layout()
+    nets = layout["nets"]
+    nets["spare_00_low_a"].remove(("spare_00_inv_a", "A"))
+    nets["n_a"] = [("u_cell_0", "Y"), ("spare_00_inv_a", "A"), ("spare_01_flop", "D")]
+    nets["eco2_inverted"] = [("spare_00_inv_a", "Y"), ("u_cell_1", "A")]
+    nets["spare_01_low_b"].remove(("spare_01_flop", "D"))
+    nets["eco2_held"] = [("spare_01_flop", "QN"), ("u_cell_3", "A")]
+    return layout
+
+
+USED = [("keep_inverter", "inv_a", "spare_00_inv_a", KINDS["inv_a"], "-"),
+        ("keep_flop", "flop", "spare_01_flop", KINDS["flop"], "u_keep.q$_DFF_")]
+
+
+def used_text(rows):
+    lines = ["# used spares", "gate\tkind\tspare\tcell\tx_um\ty_um\tdistance_um\tcost_ps\tregister"]
+    lines += [f"{gate}\t{kind}\t{spare}\t{cell}\t20.000\t20.000\t5.000\t6.00\t{register}"
+              for gate, kind, spare, cell, register in rows]
+    return "\n".join(lines) + "\n"
+
+
 def fixed(layout):
     changed = copy.deepcopy(layout)
     for name, entry in changed["components"].items():
@@ -108,7 +132,7 @@ def def_text(layout):
 
 
 def run_report(tmp_path, layout, reference=None, settings=None, floor=54.1, lefs=LEFS, liberty=LIBERTY,
-               def_path=None):
+               def_path=None, used=None):
     if def_path is None:
         def_path = tmp_path / "stage.def"
         def_path.write_text(def_text(layout))
@@ -123,6 +147,10 @@ def run_report(tmp_path, layout, reference=None, settings=None, floor=54.1, lefs
         reference_path = tmp_path / "reference.def"
         reference_path.write_text(def_text(reference))
         command += ["--reference", str(reference_path)]
+    if used is not None:
+        used_path = tmp_path / "used.tsv"
+        used_path.write_text(used_text(used))
+        command += ["--used", str(used_path)]
     completed = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     assert not completed.stderr, completed.stderr
     return completed, json.loads(result.read_text())
@@ -324,3 +352,76 @@ def test_missing_file_fails(tmp_path):
     missing = tmp_path / "none.def"
     completed, _ = run_report(tmp_path, None, def_path=missing)
     assert failures_of(completed) == [f"missing file {missing}"]
+
+
+# ----------------------------------------------------------------------------
+#  Used spares of an ECO
+# ----------------------------------------------------------------------------
+
+def test_used_spares_pass_with_reach_to_free_spares(tmp_path):
+    reference = fixed(good_layout())
+    completed, result = run_report(tmp_path, fixed(eco_layout()), reference=reference, used=USED)
+    assert completed.returncode == 0, completed.stdout
+    assert completed.stdout.splitlines()[-1] == "spare_report: PASS 2 clusters, 12 spare instances, 2 of them used"
+    assert result["used"] == ["spare_00_inv_a", "spare_01_flop"]
+    assert result["budget_judged"] is False
+
+    # The used spares are measured as cells, and spare_01_inv_a is the only
+    # free inverter: u_cell_0 at (14, 16) um is 62 um from it, where the
+    # good layout's worst was 14 um.
+    assert result["cells_measured"] == 9
+    inverter = result["kinds"]["inv_a"]
+    assert (inverter["count"], inverter["used"]) == (1, 1)
+    assert inverter["worst_um"] == pytest.approx(62.0)
+    assert (result["kinds"]["nand2"]["count"], result["kinds"]["nand2"]["used"]) == (2, 0)
+
+    # Listed, not failed
+    beyond = result["beyond_budget"]["inv_a"]
+    assert beyond["cells"] == inverter["beyond_budget"] == 6
+    assert [cell["cell"] for cell in beyond["worst"]] == ["u_cell_0", "u_cell_4", "clkbuf", "u_reg", "spare_00_inv_a"]
+    assert [beyond["worst"][index]["distance_um"] for index in (0, 1, 4)] == pytest.approx([62.0, 56.0, 50.0])
+    assert beyond["worst"][0]["cost_ps"] == pytest.approx(inverter["cost_ps"], abs=0.01)
+    report = (tmp_path / "spares.rpt").read_text()
+    assert f"  inv_a         6 cells, worst u_cell_0 62.0 um {inverter['cost_ps']:.1f} ps, u_cell_4 56.0 um" in report
+
+
+def test_used_spare_missing_from_the_list_fails(tmp_path):
+    completed, _ = run_report(tmp_path, eco_layout(), used=USED[:1])
+    assert failures_of(completed) == [
+        "spare_01_flop/D is on n_a, not on a tie net of spare_01 (untied, not in the used list)",
+        "spare_01_flop/QN is on eco2_held with 1 other pin, such as u_cell_3/A (loaded, not in the used list)",
+    ]
+
+
+def test_listed_spare_left_tied_fails(tmp_path):
+    completed, _ = run_report(tmp_path, good_layout(), used=USED)
+    assert failures_of(completed) == [
+        "spare_00_inv_a is in the used list, but every input is still on a tie net of spare_00 (left tied)",
+        "spare_00_inv_a is in the used list, but its output Y drives nothing (left tied)",
+        "spare_01_flop is in the used list, but every input is still on a tie net of spare_01 (left tied)",
+        "spare_01_flop is in the used list, but its output QN drives nothing (left tied)",
+    ]
+
+    # loaded, with its input still on the tie
+    layout = eco_layout()
+    layout["nets"]["n_a"].remove(("spare_00_inv_a", "A"))
+    layout["nets"]["spare_00_low_a"].append(("spare_00_inv_a", "A"))
+    completed, _ = run_report(tmp_path, layout, used=USED)
+    assert failures_of(completed) == [
+        "spare_00_inv_a is in the used list, but every input is still on a tie net of spare_00 (left tied)"]
+
+
+def test_used_list_naming_other_cells_fails(tmp_path):
+    rows = USED + [("extra", "inv_a", "spare_02_inv_a", KINDS["inv_a"], "-"),
+                   ("constant", "tie_a", "spare_01_tie_a", TIE, "-"),
+                   ("wrong", "nand2", "spare_01_nand2", "NAND2x2_ASAP7_75t_R", "-")]
+    completed, _ = run_report(tmp_path, eco_layout(), used=rows)
+    used_path = tmp_path / "used.tsv"
+    assert failures_of(completed) == [
+        f"{used_path}:7: spare_01_nand2 is nand2 (NAND2x1_ASAP7_75t_R), the used list gives nand2 "
+        "(NAND2x2_ASAP7_75t_R)",
+        "spare_01_nand2 is in the used list, but every input is still on a tie net of spare_01 (left tied)",
+        "spare_01_nand2 is in the used list, but its output Y drives nothing (left tied)",
+        f"{used_path}:6: spare_01_tie_a is a tie cell, not a spare to use",
+        f"{used_path}:5: spare_02_inv_a is not a spare cell of the layout",
+    ]
