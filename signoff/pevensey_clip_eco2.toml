@@ -23,8 +23,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
 
 # The mapped patch (eco/spare_assignment.tsv, build/eco/patch/patch.rpt) uses
-# 19 spares and adds or removes pins on 54 nets: 19 new nets, 13 spare tie
-# nets and 22 nets of release 1.4. Every other net's wiring is held.
+# 20 spares and adds or removes pins on 56 nets: 20 new nets, 14 spare tie
+# nets and 22 nets of release 1.4. Every other net's wiring is held. The goal
+# follows the patch's count of nets whose pins change: it was 54 for the first
+# mapping (19 spares), and the spare buffer that the patch then took for the
+# slew of eco2_active_keep added a new net and a tie net.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -43,7 +46,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 54
+max    = 56
 
 # The spare assignment is generated from release 1.4's layout and the patched
 # synthesis, and committed.
