@@ -379,14 +379,17 @@ hold-buffers:
 #  Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs on the final layout, then the project's own checks
-# on its netlist, DEF and database. Every one runs, and the target fails if any
-# of them did.
-signoff: final views spare-report
+# The sign-off command runs on release 1.4's final layout, then the project's
+# own checks on its netlist, DEF and database; then the same for ECO 2's
+# layout, with its views read back. Every one runs, and the target fails if
+# any of them did.
+signoff: final views spare-report eco-patch eco-layout
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
 	    OWN_DEF=$(FLOW_DIR)/final.def OWN_TREE_DB=$(FLOW_DIR)/final.odb || status=1; \
+	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2 || status=1; \
+	$(MAKE) -k eco-own-checks eco-views-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -563,6 +566,135 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
 	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
 	    > $(ECO_FLOW_DIR)/merge_gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Checks of ECO 2's layout
+# ----------------------------------------------------------------------------
+
+# The ECO's final netlist against the patched RTL, with the used spare
+# flip-flops named after their registers; and release 1.4's final netlist
+# against the same RTL, which must end NOT-EQUIVALENT with its point named.
+ECO_ASSIGNMENT := eco/spare_assignment.tsv
+
+.PHONY: eco-equiv eco-equiv-base
+
+eco-equiv: $(ECO_FLOW_DIR)/final.odb $(ECO_SYNTH_DIR)/$(TOP).v $(SPARE_DIR)/final.json tools/equiv_job.py
+	mkdir -p $(ECO_DIR)/equiv
+	$(EQUIV_JOB) $(ECO_DIR)/equiv --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    --netlist $(ECO_FLOW_DIR)/final.v --reference $(ECO_SYNTH_DIR)/ref.v \
+	    --spares $(SPARE_DIR)/final.json --assignment $(ECO_ASSIGNMENT) \
+	    --stages $(ECO_SYNTH_DIR)/stages $(SYNTH_LIBS)
+	cd $$(realpath $(ECO_DIR)/equiv) && $(EQUIV) job.yaml
+
+eco-equiv-base: $(FLOW_DIR)/final.odb $(ECO_SYNTH_DIR)/$(TOP).v $(SPARE_DIR)/final.json tools/equiv_job.py \
+                eco/expect_difference.py
+	mkdir -p $(ECO_DIR)/equiv_base
+	$(EQUIV_JOB) $(ECO_DIR)/equiv_base --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    --netlist $(FLOW_DIR)/final.v --reference $(ECO_SYNTH_DIR)/ref.v \
+	    --spares $(SPARE_DIR)/final.json --assignment $(ECO_ASSIGNMENT) --base \
+	    --stages $(ECO_SYNTH_DIR)/stages $(SYNTH_LIBS)
+	cd $$(realpath $(ECO_DIR)/equiv_base) && { $(EQUIV) job.yaml > run.log 2>&1; true; }
+	python3 eco/expect_difference.py $(ECO_DIR)/equiv_base/report.json
+
+# The spare report on the ECO's final DEF: exactly the used spares are
+# loaded, every other spare is where release 1.4's detailed placement left it
+# and still tied, and the reach is measured to the free spares.
+.PHONY: eco-spare-report
+
+eco-spare-report: $(ECO_DIR)/check/spares.json
+
+$(ECO_DIR)/check/spares.json: $(ECO_FLOW_DIR)/final.odb $(ECO_ASSIGNMENT) scripts/spare_report.py flow/settings.tcl
+	mkdir -p $(ECO_DIR)/check
+	python3 scripts/spare_report.py --def $(ECO_FLOW_DIR)/final.def --reference $(FLOW_DIR)/8_detail_place.def \
+	    --used $(ECO_ASSIGNMENT) --stage eco2_final \
+	    --settings flow/settings.tcl --lef $(GDS_LEFS) --liberty $(SPARE_LIBERTY) \
+	    --wire-rc $(PLATFORM_DIR)/setRC.tcl --setup-floor $(SETUP_FLOOR) \
+	    --report $(ECO_DIR)/check/spares.rpt --json $@
+
+# The hand-off views of the ECO's layout come from the same scripts, run in a
+# folder whose build/flow is the ECO's. Its abstract must equal release 1.4's.
+ECO_ROOT   := $(ECO_DIR)/root
+ROOT_ITEMS := $(filter-out build,$(wildcard *))
+
+.PHONY: eco-root eco-views eco-views-check
+
+eco-root:
+	rm -rf $(ECO_ROOT)
+	mkdir -p $(ECO_ROOT)/build/signoff $(ECO_ROOT)/build/stamps $(ECO_DIR)/views $(ECO_DIR)/views_check
+	for item in $(ROOT_ITEMS); do ln -s $(CURDIR)/$$item $(ECO_ROOT)/$$item; done
+	ln -s $(realpath $(ECO_FLOW_DIR)) $(ECO_ROOT)/build/flow
+	ln -s $(realpath $(ECO_DIR))/views $(ECO_ROOT)/build/views
+	ln -s $(realpath $(ECO_DIR))/views_check $(ECO_ROOT)/build/views_check
+	mkdir -p build/signoff/eco2
+	ln -s $(realpath build/signoff)/eco2 $(ECO_ROOT)/build/signoff/full
+
+# The ECO's layout is taken as it stands, and never remade from the base's
+# stages.
+ECO_AS_BUILT = $(foreach file,final.odb final.gds final.v final.spef,-o $(FLOW_DIR)/$(file))
+
+eco-views: $(ECO_FLOW_DIR)/final.gds
+	$(MAKE) eco-root
+	rm -rf $(ECO_DIR)/views/* $(ECO_DIR)/views_check/*
+	$(MAKE) -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(ECO_AS_BUILT) views THREADS=$(THREADS)
+
+eco-views-check: eco-views views
+	$(MAKE) -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(ECO_AS_BUILT) views-check THREADS=$(THREADS)
+	cmp $(ECO_DIR)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+
+# The used spares (first highlight color) and the nets whose pins changed
+# (second), on the whole die and around the patch, cut to 27 colors for the
+# documents
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW_DIR)/final.odb $(ECO_CONNECTIONS) eco/picture.tcl flow/palette_png.py
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit eco/picture.tcl \
+	    > $(ECO_FLOW_DIR)/picture.log 2>&1
+	python3 flow/palette_png.py $(ECO_FLOW_DIR)/reports/eco_spares_full.png $(ECO_FLOW_DIR)/reports/eco_spares.png
+	python3 flow/palette_png.py $(ECO_FLOW_DIR)/reports/eco_spares_zoom_full.png \
+	    $(ECO_FLOW_DIR)/reports/eco_spares_zoom.png
+
+# Every endpoint's setup and hold slack in functional mode on both layouts,
+# the paths through the changed nets before and after, and the losses over
+# 2 ps anywhere else. A measurement for the run record, not run by make
+# signoff.
+ECO_SLACK_DIR := $(ECO_DIR)/slacks
+
+.PHONY: eco-slacks
+
+eco-slacks: $(ECO_FLOW_DIR)/final.odb $(FLOW_DIR)/final.odb $(ECO_CONNECTIONS) eco/endpoint_slacks.tcl \
+            eco/compare_slacks.py
+	mkdir -p $(ECO_SLACK_DIR)
+	SLACK_FLOW=$(FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/base.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO_SLACK_DIR)/base.log 2>&1
+	SLACK_FLOW=$(ECO_FLOW_DIR) SLACK_OUTPUT=$(ECO_SLACK_DIR)/eco2.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO_SLACK_DIR)/eco2.log 2>&1
+	python3 eco/compare_slacks.py --before $(ECO_SLACK_DIR)/base.tsv --after $(ECO_SLACK_DIR)/eco2.tsv \
+	    --netlist $(ECO_FLOW_DIR)/final.v --nets $(ECO_PATCH_DIR)/nets.txt \
+	    --lib $(SYNTH_LIBS) --report $(ECO_SLACK_DIR)/compare.rpt
+
+# The hold buffers are release 1.4's, since the ECO adds no cell: the stages
+# up to the hold repair are the base's, and the final DEF is the ECO's.
+ECO_HOLD_DIR := $(ECO_DIR)/hold_flow
+HOLD_STAGES  := 8_detail_place 9_cts 10_global_route 11_detail_route 11_hold_eco
+
+# The project's own checks on the ECO's layout, each of them run
+.PHONY: eco-own-checks
+
+eco-own-checks: $(ECO_FLOW_DIR)/final.odb
+	status=0; \
+	CLOCK_TREE_SPEF=$(ECO_FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	    OWN_DEF=$(ECO_FLOW_DIR)/final.def OWN_TREE_DB=$(ECO_FLOW_DIR)/final.odb || status=1; \
+	mkdir -p $(ECO_DIR)/check $(ECO_HOLD_DIR); \
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW_DIR)/final.def \
+	    --report $(ECO_DIR)/check/floorplan.rpt || status=1; \
+	for stage in $(HOLD_STAGES); do ln -sf $(realpath $(FLOW_DIR))/$$stage.def $(ECO_HOLD_DIR)/$$stage.def; done; \
+	ln -sf $(realpath $(ECO_FLOW_DIR))/final.def $(ECO_HOLD_DIR)/final.def; \
+	python3 scripts/hold_buffers.py --flow $(ECO_HOLD_DIR) --power build/signoff/eco2/power/instances.tsv \
+	    --report $(ECO_DIR)/check/hold_buffers.rpt || status=1; \
+	$(MAKE) eco-spare-report || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-equiv-base || status=1; \
+	exit $$status
 
 # The ECO's copy is patched, and its bench, model tests and the two unit
 # benches that the patch changes are run as the base's are.
