@@ -298,7 +298,7 @@ supply straps and the clock trees are release 1.4's, and the LEF abstract
 must equal release 1.4's byte for byte, so a chip floorplan and its power
 grid need no change. The netlist, parasitics, timing models and GDS are
 written again from the ECO's layout with the same pins, as release 1.3's
-were (doc/integration.rst gives the views).
+were (doc/integration.rst, section 13).
 
 7. Throughput
 =============

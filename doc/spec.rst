@@ -1035,18 +1035,30 @@ take spare flops of the core tree. The registers are the following.
    Register in the RTL                                        Clock  Stage         Loaded in the RTL               Reset
    =========================================================  =====  ============  ==============================  ===========
    ``u_ahb.cull[3]``                                          hclk   Fabric        On a write to ``CULL``          ``hresetn``
-   ``u_ahb.u_commit_send.held_cull[3]``                       hclk   Held copy     Behind clock gate               None
-                                                                                   ``u_held_gate``, on a commit
-   ``u_ahb.u_commit_apply.cull[3]``                           clk    Core capture  Behind clock gate               None
-                                                                                   ``u_capture_gate``, while the
-                                                                                   synchronized request is high
+   ``u_ahb.u_commit_send.held_cull[3]``                       hclk   Held copy     On a commit, with the enable    None
+                                                                                   of clock gate ``u_held_gate``
+   ``u_ahb.u_commit_apply.cull[3]``                           clk    Core capture  While the synchronized request  None
+                                                                                   is high, with the enable of
+                                                                                   clock gate ``u_capture_gate``
    ``u_ahb.u_commit_apply.active_config.keep_uncovered``      clk    Active bit    When a commit is applied        Core reset
    =========================================================  =====  ============  ==============================  ===========
 
 A spare flop is clocked in every cycle. The patch therefore replaces each
 clock gate by spare gates that return the flop's own value to its D input
 unless the gate's enable is high, and each synchronous reset by a gate that
-holds D low while the reset is asserted. These gates are driven from the
+holds D low while the reset is asserted. The RTL patch writes the held copy
+and the core capture of the bit in the same form: each is a register on the
+ungated clock, loaded when the enable of the clock gate that its neighbors
+sit behind is high, and not a fourth bit behind that gate. The two forms load
+in the same cycles, since a clock gate passes an edge exactly when its enable
+is high before it. With a fourth bit behind each gate in the RTL patch, the
+project's equivalence job left the first cycle of those two registers
+undecided in five runs of 6 to 16 minutes, with and without the checker's
+options that read clock gates as enables, skip the first cycle or start
+after the resets; in the checker's cycle model the gate's latch is a state
+element that powers up free. With the bit written as a register with an
+enable, the job proves the ECO's netlist equivalent in 31 seconds
+(runs/r17_eco2.rst). These gates are driven from the
 enable and reset nets that release 1.4's layout already has, found in the
 netlist by the pins that they drive (a clock gate's enable pin, for example),
 so each new register loads in exactly the cycles in which its register in

@@ -82,7 +82,27 @@
      logic             clear_requested;
  
      logic             pending;
-@@ -125,19 +125,20 @@
+@@ -84,10 +84,18 @@
+     always_ff @(posedge capture_clk) begin
+         viewport        <= held_viewport;
+         guard           <= held_guard;
+-        cull            <= held_cull;
++        cull[2:0]       <= held_cull[2:0];
+         clear_requested <= held_clear_errors;
+     end
+ 
++    // The keep bit was added in the metal layers alone, on a spare flop of
++    // the ungated clock tree, so it takes the clock gate's enable instead.
++    always_ff @(posedge clk) begin
++        if (capture) begin
++            cull[3] <= held_cull[3];
++        end
++    end
++
+     // guard-band exponents
+     pc_guard_exponent u_guard_exponent (
+         .clk        (clk),
+@@ -125,19 +133,20 @@
      // apply sequence
      always_ff @(posedge clk) begin
          if (reset) begin
@@ -116,7 +136,7 @@
          end else begin
              clear_errors      <= 1'b0;
              config_load.valid <= 1'b0;
-@@ -171,11 +172,12 @@
+@@ -171,11 +180,12 @@
                      pending     <= 1'b0;
                      from_commit <= 1'b0;
                      if (from_commit) begin
@@ -154,6 +174,24 @@
      output logic             held_clear_errors
  );
  
+@@ -69,8 +69,16 @@
+     always_ff @(posedge held_clk) begin
+         held_viewport     <= viewport;
+         held_guard        <= guard;
+-        held_cull         <= cull;
++        held_cull[2:0]    <= cull[2:0];
+         held_clear_errors <= clear_errors;
+     end
+ 
++    // The keep bit was added in the metal layers alone, on a spare flop of
++    // the ungated clock tree, so it takes the clock gate's enable instead.
++    always_ff @(posedge hclk) begin
++        if (start) begin
++            held_cull[3] <= cull[3];
++        end
++    end
++
+ endmodule
 --- a/rtl/pc_cull.sv
 +++ b/rtl/pc_cull.sv
 @@ -25,6 +25,7 @@
