@@ -26,6 +26,6 @@ pevensey_clip_eco2,max_delays_ns,1.176
 pevensey_clip_eco2,period_ns,1.176
 pevensey_clip_eco2,power_mw,79.1747
 pevensey_clip_eco2,setup_slack_ns,0.102022
-pevensey_clip_eco2,synth_cells,70627
+pevensey_clip_eco2,synth_cells,70732
 pevensey_clip_eco2,timed_endpoints,57960
 pevensey_clip_eco2,wire_length_um,753301
