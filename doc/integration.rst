@@ -1155,3 +1155,100 @@ edges and held to the pin map of doc/spec.rst, section 8.1.
    Obstructions        LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M9,  The same
                        one rectangle each over the whole die
    ==================  ==================================================  ===========
+
+
+13. Release 1.5
+===============
+
+Release 1.5 is release 1.4's routed layout with ECO 2, which adds
+``CULL[3]`` and moves ``ID`` to revision 4 (0x50430400) in the metal layers
+alone (doc/spec.rst, section 8.4; doc/interface.rst, revision 4). The change
+uses 20 of release 1.4's spare cells, four flops, fifteen gates and a buffer,
+and routes again the 56 nets whose pins change. No cell is added, removed,
+moved or resized, and every other net keeps its wiring
+(runs/r17_eco2.rst). Sections 1 to 10 give release 1.4's figures (run 26);
+this section gives what release 1.5 changes.
+
+13.1 Hand-off views
+-------------------
+
+``make eco-views`` writes the views of the ECO's layout into build/eco/views
+with the scripts of ``make views``, run in a folder whose build/flow is the
+ECO's, one timing corner a session, and ``make eco-views-check`` reads them
+back as section 8.2 describes and compares the LEF abstract with release
+1.4's.
+
+.. table:: Views of release 1.5 against release 1.4
+
+   ===============================  ==========================================================================
+   File                             Against release 1.4
+   ===============================  ==========================================================================
+   ``pevensey_clip.lef``            Equal, byte for byte (``make eco-views-check`` compares them)
+   ``pevensey_clip_SS.lib``,        Written again from the ECO's layout, with the same pins, arcs and timing
+   ``pevensey_clip_FF.lib``         types
+   ``pevensey_clip_func.sdc``,      The same constraints; the ``hclk`` budgets take another register as their
+   ``pevensey_clip_shift.sdc``      reference pin, since the mean ``hclk`` arrival moved by 0.1 ps
+   ``clock_arrival_SS.rpt``,        ``clk`` 234.1 ps at SS and 162.1 ps at FF, as in release 1.4; ``hclk``
+   ``clock_arrival_FF.rpt``         110.0 ps and 74.0 ps, against 109.9 ps and 73.9 ps
+   ``regfile_read_ports.rpt``       Within 0.1 ps of release 1.4's, path by path
+   ``pevensey_clip.v``              Release 1.4's netlist with the 20 used spares connected
+   ``pevensey_clip.spef``,          Written again from the ECO's layout
+   ``pevensey_clip.gds``
+   ===============================  ==========================================================================
+
+``make eco-views-check`` passed on run 30's layout: all 473 signal pins of
+the abstract lie on their edges and at the pin map, the views read back in
+the registered wrapper at SS and FF, and the abstract equals release 1.4's.
+In the port comparison the largest part inside the block that the views and
+the layout disagree on is -16.7 ps of setup at SS (``scan_out[7]``) and
+-26.2 ps of hold at SS (``idx_ready``), and the mean over the 468 registered
+ports is within 1.0 ps at each check and corner. Of the ports that ECO 2
+touches, ``hrdata[3]``, whose read-back now takes the fabric bit, has the
+least output setup slack of the AHB outputs at SS in the sign-off of run 30,
++510.7 ps, and +94.0 ps of hold at FF.
+
+13.2 What changes for the chip
+------------------------------
+
+Software sees one new bit and a new revision. ``CULL[3]`` is read-write and
+resets to 0, and when it is 1 a triangle is not culled for covering no pixel
+centre; software must read revision 4 in ``ID[15:8]`` before it sets the
+bit, since revision 3 ignores the write. ``STATUS`` does not show the bit.
+
+The pins, the pin map, the outline, the supply straps, the clock trees and
+the fill are release 1.4's, and the LEF abstract is release 1.4's byte for
+byte, so a chip floorplan and its power grid need no change. The netlist,
+parasitics, timing models and GDS are written again. The clock trees' cells
+and wires are release 1.4's; the mean ``hclk`` arrival moved by 0.1 ps at
+both corners, and the ``clk`` arrival is unchanged to 0.1 ps.
+
+The four spare flops that carry the new registers lie on no scan chain, with
+SI and SE tied low, as every spare flop of release 1.4 does. The chip's scan
+patterns therefore neither load nor observe the keep bit's registers, and
+the stuck-at faults of those registers and of the gates between the write of
+``CULL`` and the keep term in the cull are covered only by a functional test
+through the AHB and setup ports. The scan chains, their lengths and the scan
+pins are release 1.4's.
+
+.. table:: Main figures of release 1.5 against release 1.4
+
+   =================================  =====================  =====================
+   Figure                             Release 1.4 (run 26)   Release 1.5 (run 30)
+   =================================  =====================  =====================
+   Setup at SS, modes func and shift  +102.0 ps, +786.9 ps   +102.0 ps, +786.3 ps
+   Hold at FF, TT and SS              +13.9, +21.4, +31.1    The same
+                                      ps
+   ``clk`` insertion delay and skew   289.7 ps, 42.1 ps      The same
+   at SS
+   Mean ``clk`` and ``hclk`` arrival  234.1 ps, 109.9 ps     234.1 ps, 110.0 ps
+   at SS (views)
+   Power, bench workload (estimate)   79.17 mW               79.17 mW
+   Static IR drop, VDD and VSS        1.63%, 1.27%           1.63%, 1.27%
+   (estimate)
+   Hold buffers                       1,990                  The same cells
+   Spare gates and flops used         none of 1,290          20 of 1,290
+   =================================  =====================  =====================
+
+The sign-off figures are those of run 26 and run 30, and the mean arrivals
+those of ``clock_arrival_SS.rpt`` of each release's views, built from the
+same commit's sources.

@@ -1090,12 +1090,12 @@ are fixed before the first ECO run.
    ===================  =======================================  ===========
    Figure               Goal                                     ECO 2
    ===================  =======================================  ===========
-   ``cells_added``      0                                        <ECO run>
-   ``cells_removed``    0                                        <ECO run>
-   ``cells_resized``    0                                        <ECO run>
-   ``cells_moved``      0                                        <ECO run>
-   ``nets_rerouted``    At most the nets whose pins change       <ECO run>
-                        (<ECO patch>)
+   ``cells_added``      0                                        0
+   ``cells_removed``    0                                        0
+   ``cells_resized``    0                                        0
+   ``cells_moved``      0                                        0
+   ``nets_rerouted``    At most the nets whose pins change       56
+                        (56)
    ===================  =======================================  ===========
 
 The ECO stage is a script on release 1.4's routed database, and make must
@@ -1132,20 +1132,22 @@ metal alone can move are given below.
 
 .. table:: Targets of ECO 2
 
-   ==============================  ==============================  ====================  ===========
+   ==============================  ==============================  ====================  ====================
    Target                          Limit                           Release 1.4 (run 26)  ECO 2
-   ==============================  ==============================  ====================  ===========
-   Setup at SS, ``func``           At least +54.1 ps               +102.0 ps             <ECO run>
-   Setup at SS, ``shift``          At least +54.1 ps               +786.9 ps             <ECO run>
-   Hold at FF                      At least +10 ps, repaired with  +13.9 ps              <ECO run>
-                                   spare buffers only
-   Every endpoint of both          Each loss over 2 ps listed      Not applicable        <ECO run>
-   layouts compared
-   Worst wire to a free spare      Cells beyond 27.05 ps listed    23.9 ps (flop,        <ECO run>
-                                                                   17.1 um)
-   LEF abstract                    Equal to release 1.4's          Equal to release      <ECO run>
-                                                                   1.2's
-   ==============================  ==============================  ====================  ===========
+   ==============================  ==============================  ====================  ====================
+   Setup at SS, ``func``           At least +54.1 ps               +102.0 ps             +102.0 ps
+   Setup at SS, ``shift``          At least +54.1 ps               +786.9 ps             +786.3 ps
+   Hold at FF                      At least +10 ps, repaired with  +13.9 ps              +13.9 ps, no
+                                   spare buffers only                                    repair
+   Every endpoint of both          Each loss over 2 ps listed      Not applicable        32 setup losses
+   layouts compared                                                                      listed, none of
+                                                                                         hold
+   Worst wire to a free spare      Cells beyond 27.05 ps listed    23.9 ps (flop,        44.1 ps (NOR2,
+                                                                   17.1 um)              36.3 um); the
+                                                                                         cells beyond listed
+   LEF abstract                    Equal to release 1.4's          Equal to release      Equal to release
+                                                                   1.2's                 1.4's
+   ==============================  ==============================  ====================  ====================
 
 Release 1.4's worst hold path at FF (+13.9 ps, 3.9 ps above the limit) lies in
 the cull, where the keep bit lands. The [frozen] comparison of the clock tree
@@ -1213,7 +1215,7 @@ behaviour and the layout of each release. ``ID[15:8]`` reads the revision.
                                                          cells                                             alone (section 8.4)
    Spare cells                  None                     None                     86 clusters              86 clusters, of which
                                                                                   (section 8.3)            ECO 2 uses four flops
-                                                                                                           and <ECO patch> gates
+                                                                                                           and sixteen gates
    ===========================  =======================  =======================  =======================  =======================
 
 Release 1.3 (commit f0a7e70) is release 1.2's routed layout with one

@@ -149,8 +149,9 @@ run --only lock,design,bench`` passed the lock, the design file and the bench
 ===============
 
 Each unit bench ends with ``BENCH PASS`` or ``BENCH FAIL`` and was seen to fail
-once on a deliberately wrong expectation or RTL copy. The unit benches run in
-neither CI nor the sign-off.
+once on a deliberately wrong expectation or RTL copy. The unit benches of the
+main line run in neither CI nor the sign-off; the two that ECO 2 changes run
+in CI on the patched copy at seeds 1 to 5 (section 8.1).
 
 .. table:: Unit benches
 
@@ -615,3 +616,123 @@ that ``gatesim``, ``equiv`` or ``rtl`` compares. The sign-off run of release
 of 43,446 compare points rest on random cycles, as in release 1.2) and
 ``structure`` (7 of 7) passed on the final netlist with its 1,548 spare
 cells.
+
+
+8. Release 1.5, ECO 2
+=====================
+
+Release 1.5 is release 1.4's layout with ECO 2 (doc/spec.rst, section 8.4).
+As in release 1.3, the main line keeps release 1.4's sources, and the change
+stands as patches in eco/ that ``make eco-src`` applies to a copy under
+build/eco/src: the RTL (``eco/rtl.patch``), the model, the bench and its cases
+(``eco/bench.patch``), the two unit benches (``eco/unit_benches.patch``) and
+the copy's design file (``eco/design.json``). ``signoff lock`` compares the
+main line's locked files, which the patches do not touch.
+
+8.1 Tests
+---------
+
+The patched bench has the run ``keep_uncovered``. It first runs the phases of
+``cull_all`` and then those of ``CULL[3]``: triangles that cover no pixel
+centre with the bit clear and set in each cull mode, a commit that changes the
+bit between triangles, the reset value, the read-back of ``CULL`` and ``ID``.
+The copy's design file lists it in place of ``cull_all``, because the
+sign-off runs at most twelve bench runs, and so ``keep_uncovered`` carries the
+``cull_all`` phases with it. The other eleven runs are those of release 1.4.
+
+Built against release 1.4's RTL with the copy's bench (a design file that
+names rtl/ in place of the copy's RTL), ``keep_uncovered`` failed with 30
+errors, the first of them::
+
+   ERROR at 82.870 ns: register 0x02c reads 50430300, expected 50430400 under mask ffffffff
+   ERROR at 97.870 ns: register 0x01c reads 00000000, expected 00000008 under mask ffffffff
+
+and its first wrong beat at 9,420 ns, a triangle that covers no pixel centre
+and that the bit keeps. On the copy, the sign-off's ``bench`` check passed
+all twelve runs (run 30), and ``gatesim`` ran them on the patched synthesis
+and on the ECO's final netlist. ``make eco-model-test`` runs the model's tests
+on the patched model, and ``make eco-unit-benches`` runs both changed unit
+benches of section 2.2 at seeds 1 to 5; CI runs both, and both passed on this
+build.
+
+8.2 Netlists
+------------
+
+.. table:: Checks of ECO 2 and the netlists they ran on (run 30's build)
+
+   ======================================  ============================================================
+   Check                                   Netlist or layout, and result
+   ======================================  ============================================================
+   Sign-off ``bench``, ``coverage``,       RTL of the copy (``eco/design.json``)
+   ``mutants``
+   Sign-off ``gatesim``                    The patched synthesis and the ECO's final netlist
+   Sign-off ``equiv``                      The ECO's final netlist against the patched synthesis
+   Sign-off ``rtl``                        The ECO's final netlist against the patched RTL
+   Sign-off ``frozen``                     The ECO's final DEF against release 1.4's final DEF
+   ``make eco-equiv``                      The ECO's final netlist against the patched RTL, with the
+                                           used spare flops named after their registers: EQUIVALENT
+   ``make eco-equiv-base``                 Release 1.4's final netlist against the patched RTL:
+                                           NOT-EQUIVALENT at ``hrdata[10]``, as it must be
+   ``make eco-spare-report``               The ECO's final DEF with the used list: passed, 20 used
+   ``scan_shift.py``, ``xcheck.py``,       The ECO's final netlist and DEF (``make eco-own-checks``)
+   ``vt_share.py``, ``utilization.py``,
+   ``check_floorplan.py``
+   ``clock_tree.tcl``                      The ECO's final database
+   ``hold_buffers.py``                     Release 1.4's stages with the ECO's final DEF
+   ``make eco-views-check``                The ECO's views, read back; LEF equal to release 1.4's
+   ``make eco-slacks``                     Both final layouts, every endpoint in functional mode
+   ``make eco-bench``, ``eco-model-test``  RTL and model of the copy (CI)
+   and ``eco-unit-benches``
+   ======================================  ============================================================
+
+``make eco-own-checks`` passed on run 30's layout: the scan shift through
+all eight chains (the four used spare flops on none), the four-state
+simulation of the RTL and the ECO's netlist, the SLVT share (4.0%),
+utilization (61.8%), the clock tree (289.7 ps, 42.1 ps), the floorplan and
+scan-order check, the hold buffers (1,990, release 1.4's), the spare report
+with the used list, ``make eco-equiv`` (EQUIVALENT) and ``make
+eco-equiv-base`` (NOT-EQUIVALENT at ``hrdata[10]``, frame 2). In the job on
+the ECO's netlist, the four used spare flops took the names of their
+registers, four tie cells that still hold other pins of used spares stayed,
+and the remaining 1,524 spare instances were removed by prefix with the
+count checked; on release 1.4's netlist all 1,548 were removed and the four
+registers of the assignment are absent.
+
+8.3 Checks of the ECO's own tools
+---------------------------------
+
+Each check that the ECO added was seen to fail on a bad input.
+
+- ``eco/spare_patch.py`` run with release 1.4's synthesis in place of the
+  patched one stopped with ``u_ahb.cull[3]$_SDFFE_PP0P_ is not in the
+  patched synthesis``, and ``make eco-patch`` fails when the generated
+  assignment differs from the committed one, as it did after the buffer of
+  run 29 and the register names of run 30 until the file was written again.
+- The equivalence job, given the assignment with the held copy's register
+  named ``held_cull[3]$_DFF_P_`` (the name before run 30), stopped before the
+  proof: ``the register u_ahb.u_commit_send.held_cull[3]$_DFF_P_ of
+  spare_71_flop is not a register of the synthesis run``.
+  tests/test_equiv_spares.py covers a wrong name, a register already carried
+  by a flop, a spare missing from the netlist, a flop row without a register,
+  a count that disagrees, and ``--base`` on a netlist that is not the one
+  before the ECO.
+- ``eco/expect_difference.py`` fails on EQUIVALENT, on INCONCLUSIVE and on a
+  NOT-EQUIVALENT report that names no point (tests/test_equiv_spares.py).
+- The spare report with a used list fails on a used spare missing from the
+  list, on a listed spare left tied, on a listed spare that is a tie cell or
+  no spare of the layout, and on a row whose cell differs from the layout's
+  (tests/test_spare_report.py).
+- ``eco/splice_def.py check`` compares every net of the ECO's DEF that is
+  not rerouted with release 1.4's text, and the stage fails on any
+  difference. With one M5 wire of ``_00001_`` moved by 0.054 um in a copy of
+  release 1.4's DEF, it failed: ``the held net _00001_ differs from the base;
+  1 nets rerouted that were to be held``.
+
+With a fourth bit behind each clock gate in the RTL patch (runs 28 and 29),
+the equivalence job ended INCONCLUSIVE in five runs of 6 to 16 minutes, with
+two compare points of the held copy and the core capture undecided, under
+the job's own options and with the checker's options that read clock gates
+as enables, skip the first cycle or start after the resets. Those runs are
+not a proof either way. The RTL patch of run 30 writes the two registers with
+the gates' enables, and the job then proved the ECO's final netlist
+EQUIVALENT in 31 seconds at four threads.

@@ -11,8 +11,11 @@ Each run that decided something is listed below, with its record. Figures are
 at SS, 0.63 V, 100 C with OCV derates and uncertainty, from the flow's own
 reports. Overflow and DRC count only exist once a run reaches routing.
 ``runs/signoff.csv`` holds the figures of run 26, as written by ``signoff
-run signoff/pevensey_clip.toml --record`` on its build, and the sign-off
-command compares later runs with them. Release 1.3's commit keeps the figures
+run signoff/pevensey_clip.toml --record`` on its build, and those of ECO 2's
+run 30, written by ``signoff run signoff/pevensey_clip_eco2.toml --record``,
+and the sign-off command compares later runs with them. In runs 28 to 30 the
+cells are release 1.4's layout's, which the ECO keeps, and no overflow is
+given because only the changed nets were routed, with every other wire held. Release 1.3's commit keeps the figures
 of run 20 and of ECO 1 (run 23).
 
 .. table:: Runs
@@ -74,4 +77,11 @@ of run 20 and of ECO 1 (run 23).
                                                                                capacity      deck 0
    27   504f96a   sign-off,           70,843    +102.0     0.0       +13.9 FF  as run 26     router 0,       15,048  `r16_release14.rst`
                   release bars                                                               deck 0
+   28   cb4fd7c   ECO 2, sign-off     70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r17_eco2.rst`
+                  (slew at SS                                                                deck 0
+                  failed)
+   29   62e95d0   ECO 2, sign-off     70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r17_eco2.rst`
+                                                                                             deck 0
+   30   6ab14e6   ECO 2, sign-off,    70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r17_eco2.rst`
+                  record                                                                     deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -15,40 +15,53 @@ spare cells, so that a later change can be made in the metal layers alone
 (doc/spec.rst, section 8.3). ECO 1's patches, stage and configuration are no
 longer on the main line; release 1.3's commit keeps them.
 
+Release 1.5 is release 1.4's routed layout with ECO 2, made in the metal
+layers alone on those spare cells: `CULL[3]` keeps triangles that cover no
+pixel centre, and `ID` reads revision 4 (doc/spec.rst, sections 8.4 and 10).
+The main line keeps release 1.4's sources; the change stands as patches in
+`eco/`, which make applies to a copy under build/, with its own stage and
+sign-off configuration (`signoff/pevensey_clip_eco2.toml`). 20 spares carry
+the patch, 56 nets are routed again, and no cell is added, removed, moved or
+resized (`runs/r17_eco2.rst`).
+
 ![Routed layout of run 26](doc/images/routed.png)
 
 ## Targets and results
 
-The figures come from run 26 (`runs/r15_release14.rst`), the layout of commit
-504f96a: `signoff run signoff/pevensey_clip.toml --record` on its build and
-the project's own checks. It ended `SIGNOFF PASS pevensey_clip: 28 passed`,
-with the lock and the die-area goal compared and the record written, and
-every own check passed. The release's own run is in the table of releases
-below. Release 1.2's figures (run 20) and ECO 1's (run 23) stand beside them
-in the run record.
+The figures of release 1.4 come from run 26 (`runs/r15_release14.rst`), the
+layout of commit 504f96a: `signoff run signoff/pevensey_clip.toml --record`
+on its build and the project's own checks. It ended `SIGNOFF PASS
+pevensey_clip: 28 passed`. Those of ECO 2 come from run 30
+(`runs/r17_eco2.rst`), the ECO's layout of commit 6ab14e6 on the same base:
+`signoff run signoff/pevensey_clip_eco2.toml --record`, which ended `SIGNOFF
+PASS pevensey_clip_eco2: 30 passed`, and `make eco-own-checks`, `make
+eco-views-check` and `make eco-slacks`, which passed on that build. The
+releases' own runs are in the table of releases below.
 
-| Target | Limit | Measured (run 26, 504f96a) | Status |
-|---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns, and at least release 1.2's +54.1 ps at SS | +102.0 ps (func), +786.9 ps (shift) | met |
-| Hold, every corner | 0 ps beyond 8 ps uncertainty, and at least +10 ps at FF | +13.9 ps at FF, +21.4 TT, +31.1 SS | met |
-| `strip_cycles_per_triangle` | at most 3.0 | 3.000 | met |
-| `clip_one_plane_cycles` | at most 64 | 59 | met |
-| Hold buffers | at most 2,142 | 1,990, of which 19 on scan hops across clock branches | met |
-| Scan chains by clock branch (doc/spec.rst, section 8.2) | the least crossings the branches allow, 108 on `clk` and 8 on `hclk` | 108 and 8, lengths 1,903 to 1,904 and 596 | met |
-| Spare cells (doc/spec.rst, section 8.3) | a spare of each kind within a wire of 27.05 ps at its drive, about 1% of the cell area | 86 clusters, 1,548 cells, 164.3 um2 (1.3%); worst wire 23.9 ps (flop, 17.1 um), 95th percentile within 14.0 um | met |
-| Power, bench workload (estimate) | none | 79.17 mW, of which spare cells 0.07 mW and hold buffers 0.13 mW | measured |
-| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473; the LEF abstract equals release 1.2's byte for byte | met |
-| Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | met |
-| Start and final utilization | 53% at the floorplan | 52.7% (53.3% with the spare cells), 61.8% final (61.2% without them) | met |
-| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.7 ps, 42.1 ps | met |
-| SLVT share of cells | at most 28% | 4.0% (3.9% with the spare cells) | met |
-| Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | met |
-| Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | met |
-| Routing, DRC, LVS | no violation | 0, 0 judged, clean | met |
-| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,843 (13,921 registers) | met |
-| Coverage, lines and branches | 90% | 99.16%, 97.94% | met |
-| Mutants, all and control | 85%, 70% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | met |
+| Target | Limit | Release 1.4 (run 26, 504f96a) | ECO 2 (run 30, 6ab14e6) | Status |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV, both modes | 1.176 ns, and at least release 1.2's +54.1 ps at SS | +102.0 ps (func), +786.9 ps (shift) | +102.0 ps, +786.3 ps | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty, and at least +10 ps at FF | +13.9 ps at FF, +21.4 TT, +31.1 SS | the same | met |
+| `strip_cycles_per_triangle` | at most 3.0 | 3.000 | 3.000 | met |
+| `clip_one_plane_cycles` | at most 64 | 59 | 59 | met |
+| Hold buffers | at most 2,142 | 1,990, of which 19 on scan hops across clock branches | the same cells | met |
+| Scan chains by clock branch (doc/spec.rst, section 8.2) | the least crossings the branches allow, 108 on `clk` and 8 on `hclk` | 108 and 8, lengths 1,903 to 1,904 and 596 | the same chains; the four used spare flops are on none | met |
+| Spare cells (doc/spec.rst, sections 8.3 and 8.4) | a spare of each kind within a wire of 27.05 ps at its drive, about 1% of the cell area; after an ECO, the cells beyond it listed | 86 clusters, 1,548 cells, 164.3 um2 (1.3%); worst wire 23.9 ps (flop, 17.1 um) | 20 used (4 flops, 15 gates, 1 buffer); to the free spares, 561 cells lie beyond the budget for a NOR2 (worst 44.1 ps), 247 for a flop, 19 for an AO22, 11 for an AND5, 3 for an AO32 | met, listed |
+| Metal-only change (doc/spec.rst, section 8.4) | no cell added, removed, resized or moved; nets rerouted at most the nets whose pins change | not applicable | 0, 0, 0, 0; 56 of 56 | met |
+| Every endpoint of both layouts | each loss over 2 ps listed | not applicable | 32 setup endpoints lost 2 to 6.5 ps, each with +267.8 ps or more left; no hold loss over 1 ps | listed |
+| Power, bench workload (estimate) | none | 79.17 mW, of which spare cells 0.07 mW and hold buffers 0.13 mW | 79.17 mW | measured |
+| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473; the LEF abstract equals release 1.2's byte for byte | the same; the LEF abstract equals release 1.4's byte for byte | met |
+| Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | the same | met |
+| Start and final utilization | 53% at the floorplan | 52.7% (53.3% with the spare cells), 61.8% final (61.2% without them) | the same | met |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.7 ps, 42.1 ps | the same | met |
+| SLVT share of cells | at most 28% | 4.0% (3.9% with the spare cells) | the same | met |
+| Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | no net above M7; M8, M9, V7 and V8 unchanged | met |
+| Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | the same | met |
+| Routing, DRC, LVS | no violation | 0, 0 judged, clean | 0, 0 judged, clean | met |
+| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,843 (13,921 registers) | 70,732 in the patched synthesis; the layout keeps release 1.4's cells | met |
+| Coverage, lines and branches | 90% | 99.16%, 97.94% | 99.17%, 97.94% (the patched copy) | met |
+| Mutants, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power, of which about 60.7 mW in the SRAMs, and the IR drop) is an
@@ -65,33 +78,54 @@ that margin.
 
 ## Closed and open
 
-Closed: release 1.4's new layout of the sources with ECO 1's function
-(`runs/r15_release14.rst`): the sources, bench, cases and design file took
-the change in one commit, and the bench's twelve runs pass; 86 spare
-clusters created after the scan stitch, tied, fixed at detailed placement and
-checked after every stage by the spare report, with the wire to the nearest
-spare of each kind within half of release 1.2's setup margin; setup at SS of
-+102.0 ps, above the floor of +54.1 ps; hold at FF of +13.9 ps with 1,990
-hold buffers; the scan chains ordered by clock branch with the least
-crossings the branches allow (`runs/r11_scan_order.rst`); the fixed pin map,
-held in the placed layout and in a LEF abstract equal to release 1.2's
-(`runs/r09_pin_map.rst`); timing in both modes at every corner; the
-throughput figures; the outline and utilization; routing, DRC and LVS; power
-and IR drop within their limits; coverage and mutants; the hand-off views and
-their read-back. Two open items of release 1.3 ended with ECO 1's layout: the
-18 setup and 3 hold endpoints that lost more than 2 ps beside the ECO's
-wires, and the equivalence expectation on release 1.2's netlist that stayed
-INCONCLUSIVE at four threads. ECO 1's dead gates and its patch found by
-random simulation went with that layout too.
+Closed in release 1.5 (`runs/r17_eco2.rst`): the unit benches of the AHB
+slave and the assembler describe revision 3 on the main line, passed at
+seeds 1 to 8 and failed on release 1.2's RTL, and the pending row for the
+AHB bench is gone (`tb/pending` is empty); revision 4 in the specification,
+the interface and integration notes, with findings R26 to R30 of the plan's
+review and their tests (doc/design_review.rst); the patches of the RTL,
+model, bench, cases and unit benches, applied to a copy, where the bench's
+`keep_uncovered` run and both unit benches pass and fail on release 1.4's
+RTL; the gate-level patch found by cones and mapped onto the spare kinds,
+with enables and resets found by function and each gate on the nearest free
+spare of its kind, and a spare buffer where a spare's output transition was
+estimated past 70% of the limit; the metal-only stage on release 1.4's
+routed database, which routes only the 56 nets whose pins change with every
+other wire held and rebuilds its result byte for byte; the ECO's sign-off
+with its goals (no cell added, removed, resized or moved; 56 nets rerouted
+of at most 56) and the held bit's crossing entries in both modes; the
+equivalence job, which proves the ECO's final netlist EQUIVALENT to the
+patched RTL and finds release 1.4's NOT-EQUIVALENT at `hrdata[10]`; the
+spare report with the used list; every other own check on the ECO's layout;
+setup at SS of +102.0 ps and hold at FF of +13.9 ps, release 1.4's; the
+views, with a LEF abstract equal to release 1.4's. Release 1.4's own items
+(`runs/r15_release14.rst`) stay closed on its layout, which make still
+builds from the sources.
 
 Open:
 
-- The locked AHB unit bench (`tb/unit/ahb`) expects `ID` revision 2 and cull
-  mode 3 applied as mode 0. It fails on the sources at its `ID` checks and at
-  every commit that draws mode 3, and stands in `tb/pending` as a row of the
-  project's own. The locked assembler bench's reference also applies mode 3
-  as mode 0; it passed at seed 1 only because its random phases did not draw
-  mode 3, and no other seed was run.
+- The copy's design file has twelve bench runs, like the main line's: the
+  sign-off runs at most twelve, so the new `keep_uncovered` run takes the
+  place of `cull_all` and runs its phases first, rather than being one run
+  more (doc/verification.rst, section 8.1).
+- The RTL patch writes the keep bit's held copy and core capture as
+  registers on the ungated clock with their clock gates' enables, as the
+  spare flops carry them, not as a fourth bit behind each gate. With the bit
+  behind the gates, the equivalence job ended INCONCLUSIVE in five runs of
+  up to 16 minutes (doc/spec.rst, section 8.4).
+- 32 setup endpoints away from the patch lost 2 to 6.5 ps, each with
+  +267.8 ps or more left, most likely by coupling to the new wires; this was
+  not traced.
+- The patch's drive estimate runs about a fifth below the timing, measured
+  on the first ECO layout only; it lists `_0444_`, a net of release 1.4's
+  cells, at 229 ps against its mark of 224 ps (246 ps in the flow's timing,
+  within the 320 ps limit).
+- The four spare flops that carry the new registers are on no scan chain,
+  so scan neither loads nor observes them or the gates between the write of
+  `CULL` and the cull.
+- After ECO 2, 561 cells lie beyond the 27.05 ps budget from the nearest
+  free NOR2, 247 from the nearest free flop, and 33 more for AO22, AND5 and
+  AO32; a later metal-only change there has less margin.
 - Lane counts. The plan accepts 1 to 3 lanes; only two are built. Any other
   value of `LANES` stops at elaboration, because the vertex and intersection
   schedules are written for two lanes.
@@ -108,11 +142,11 @@ Open:
   tree, without the clock arrivals.
 - The sign-off DRC deck runs on 56 of the die's 280 windows. The router's own
   check of the filled layout covers the whole die and found no violation.
-- The sign-off `rtl` check matches 28 of 43,446 compare points (the clip
-  slots' inside and outside flags) by 20,000 random cycles, not by proof. The
-  project's equivalence job proves the placed netlist equal to the RTL, but
-  leaves free the values that the clip engine reads past the end of an array
-  in states where they are unused.
+- The sign-off `rtl` check matches 26 of 43,458 compare points of the ECO
+  (28 of 43,446 in release 1.4; the clip slots' inside and outside flags) by
+  20,000 random cycles, not by proof. The project's equivalence job proves
+  the netlists equal to the RTL, but leaves free the values that the clip
+  engine reads past the end of an array in states where they are unused.
 - One mutant survives, explained by reasoning only (doc/verification.rst).
 - The far and guard-band comparison of `pc_clip_outcodes` repeats that of
   `pc_vertex_classify` in a two-stage form.
@@ -120,17 +154,17 @@ Open:
   doc/integration.rst (section 7.3) says what the chip must add. Their
   differences from the layout's own timing, measured on run 20
   (runs/r06_views.rst), were not traced; `make views-check` passes on release
-  1.4's views.
-- The power-up run from random flip-flop and SRAM states runs in CI, not in
-  the sign-off bench, whose simulator chooses its own start values.
+  1.4's views and `make eco-views-check` on release 1.5's.
+- The power-up run from random flip-flop and SRAM states runs in CI on the
+  main line's sources, not on the ECO's copy, and not in the sign-off bench,
+  whose simulator chooses its own start values.
 - The first transfer after each reset (doc/integration.rst, section 5.3) is
   counted by `make reset-probe`. The counts of the earlier probe, which sat
   in the testbench, were not reproduced.
 - Spare cells: the report reads connectivity from the DEF only, so a spare
   joined to a net in metal alone would be found by LVS, not by the report.
-  Release 1.5's metal-only stage is not written, since its patch does not
-  exist yet. The setup margin's own cost in area is not separated from the
-  new netlist's. The insertion delay and skew rose by 3.8 and 7.1 ps against
+  The setup margin's own cost in area is not separated from the new
+  netlist's. The insertion delay and skew rose by 3.8 and 7.1 ps against
   release 1.2, within their limits, for reasons not traced.
 - The duplicates tool lists repeated report and picture boilerplate in the
   record scripts, the spare report and the spare picture. Not refactored.
@@ -149,7 +183,11 @@ doc/spec.rst (section 8.1). doc/integration.rst gives the
 integrator the outline, pins, supply, clocks, budgets, resets, scan,
 crossings and what rests on estimates; `make integration-figures` writes its
 tables again from a new build. Release 1.4's LEF abstract equals release
-1.2's byte for byte (doc/integration.rst, section 12).
+1.2's byte for byte (doc/integration.rst, section 12). `make eco-views`
+writes release 1.5's views from the ECO's layout into build/eco/views with
+the same scripts, and `make eco-views-check` reads them back and finds the
+LEF abstract equal to release 1.4's byte for byte (doc/integration.rst,
+section 13).
 
 ## Releases
 
@@ -210,10 +248,10 @@ on the spare flops and which `make signoff` does not run.
 
 ## Use
 
-The test command, which CI runs in about 17 minutes (998 s at 504f96a,
-beside a sign-off run), is:
+The test command, which CI runs in about 6 minutes on a clean clone (364 s at
+25c8acc, with an empty HOME), is:
 
-    make ci
+    make -j3 --output-sync=target ci
 
 It runs `signoff` on the lock, design, bench and mutants, the power-up run
 from random flip-flop and SRAM states under 16 seeds, the reference model's
@@ -223,14 +261,33 @@ that matches nothing, an illegal macro, an unconnected supply or a spare cell
 under the straps, and runs the spare report after the spare stage), the
 equivalence proof of the placed netlist against the RTL with the spare cells
 removed, `signoff run --early` on the placed DEF, the floorplan and scan
-check, and the spare report's tests (`make spare-tests`). `make signoff`
-rebuilds everything from a clean checkout to GDS and the hand-off views, with
-the spare report after every stage from the spare stage on, and runs the full
-sign-off and the project's own checks on the final layout. `make unit-cells`
-counts the synthesized cells of each unit, and `make floorplan-picture` draws
-the units, SRAMs and clock trunk after the clock tree
-(doc/images/floorplan.png), `make edge-pictures` the port cells beside the
-west and east pins (doc/images/edge_west.png and edge_east.png), `make
+check, and the spare report's and equivalence job's tests (`make
+spare-tests`). For release 1.5 it also patches the copy (`make eco-src`) and
+runs the copy's bench through `signoff` on the ECO's configuration (`make
+eco-bench`), the patched model's tests (`make eco-model-test`) and the two
+changed unit benches at seeds 1 to 5 (`make eco-unit-benches`). With `-j3`
+the bench and the layout run side by side, each target's output kept
+together.
+
+`make signoff` rebuilds everything from a clean checkout: release 1.4's
+layout to GDS and its hand-off views, with the spare report after every
+stage from the spare stage on, then the ECO's patch and metal-only stage on
+it. It runs the full sign-off and the project's own checks on release 1.4's
+final layout, then `signoff run signoff/pevensey_clip_eco2.toml` and `make
+eco-own-checks` and `make eco-views-check` on the ECO's. The ECO's steps
+have targets of their own: `make eco-synth` synthesizes the copy, `make
+eco-patch` maps the patch onto the spares and checks that it gives the
+committed `eco/spare_assignment.tsv`, `make eco-layout` runs the metal-only
+stage, `make eco-equiv` and `make eco-equiv-base` run the equivalence job on
+the ECO's netlist and on release 1.4's, `make eco-spare-report` runs the
+spare report with the used list, `make eco-slacks` compares every endpoint of
+both layouts, and `make eco-picture` draws the used spares and their nets
+(doc/images/eco2_patch_r30.png and eco2_die_r30.png).
+
+`make unit-cells` counts the synthesized cells of each unit, and `make
+floorplan-picture` draws the units, SRAMs and clock trunk after the clock
+tree (doc/images/floorplan.png), `make edge-pictures` the port cells beside
+the west and east pins (doc/images/edge_west.png and edge_east.png), `make
 scan-picture` the scan flops by chain, `make spare-picture` the spare
 clusters and one cluster close up (doc/images/spare_cells_r26.png and
 spare_cluster_r26.png) and `make congestion-picture` the global route's
@@ -269,6 +326,7 @@ them. `build/` holds every result and is never committed.
 | `flow/` | Layout stages and their settings |
 | `scripts/` | The project's own checks |
 | `views_check/` | Read-back of the hand-off views |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of release 1.4's layout and of ECO 2, and the locked limits |
 | `runs/` | Table and records of the layout runs |
+| `eco/` | ECO 2: patches of the RTL, model, bench and unit benches, the copy's design file, the patch mapper and its generated spare assignment, the metal-only stage, the picture and the endpoint comparison |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job |
