@@ -691,7 +691,7 @@ simulation of the RTL and the ECO's netlist, the SLVT share (4.0%),
 utilization (61.8%), the clock tree (289.7 ps, 42.1 ps), the floorplan and
 scan-order check, the hold buffers (1,990, release 1.4's), the spare report
 with the used list, ``make eco-equiv`` (EQUIVALENT) and ``make
-eco-equiv-base`` (NOT-EQUIVALENT at ``hrdata[10]``, frame 2). In the job on
+eco-equiv-base`` (NOT-EQUIVALENT at ``hrdata[10]``, in the second cycle). In the job on
 the ECO's netlist, the four used spare flops took the names of their
 registers, four tie cells that still hold other pins of used spares stayed,
 and the remaining 1,524 spare instances were removed by prefix with the

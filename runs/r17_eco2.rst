@@ -259,10 +259,12 @@ section 8.2)::
    spare_report: PASS 86 clusters, 1548 spare instances, 20 of them used
    equiv_job: 20 used spares kept, 4 of them flip-flops named after their registers, and 4 tie cells that hold their other pins
    equiv_job: 1524 spare instances removed from the copy of the netlist
-   Verdict: EQUIVALENT (exit 0)
    expect_difference: PASS verdict NOT-EQUIVALENT at hrdata[10]
-     the designs differ at hrdata[10] in frame 2; suspect cell _12980_ (AO331x1_ASAP7_75t_L)
 
+The job on the ECO's netlist ended EQUIVALENT, and the one on release 1.4's
+netlist found the difference at ``hrdata[10]`` in the second cycle;
+``hrdata[10]`` is one of the read data bits that the new revision in ``ID``
+changes.
 The equivalence job on the ECO's netlist took 31 s at four threads. With the
 RTL patch of runs 28 and 29, which kept a fourth bit behind each clock gate,
 the same job ended INCONCLUSIVE: the synthesis stages paired every register
