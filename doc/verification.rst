@@ -722,6 +722,10 @@ Each check that the ECO added was seen to fail on a bad input.
   list, on a listed spare left tied, on a listed spare that is a tie cell or
   no spare of the layout, and on a row whose cell differs from the layout's
   (tests/test_spare_report.py).
+- ``eco/compare_slacks.py`` lists the losses; it fails on an unread line (seen
+  with a line of text in place of the slacks before the ECO), on a slack it
+  cannot read, on endpoint lists that differ and on a rerouted net missing
+  from the netlist.
 - ``eco/splice_def.py check`` compares every net of the ECO's DEF that is
   not rerouted with release 1.4's text, and the stage fails on any
   difference. With one M5 wire of ``_00001_`` moved by 0.054 um in a copy of
