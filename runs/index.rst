@@ -84,4 +84,6 @@ of run 20 and of ECO 1 (run 23).
                                                                                              deck 0
    30   6ab14e6   ECO 2, sign-off,    70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r17_eco2.rst`
                   record                                                                     deck 0
+   31   35bb81a   both sign-offs,     70,843    +102.0     0.0       +13.9 FF  as runs 26    router 0,       15,048  `r18_release15.rst`
+                  release bars                                                 and 30        deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -193,7 +193,8 @@ section 13).
 
 A release is a commit of main, rebuilt from a fresh clone by `make signoff`
 and then judged by `signoff run signoff/pevensey_clip.toml --release` on that
-build. Releases are named by commit, since a fresh clone carries no tags.
+build, and from release 1.5 on also by `signoff run
+signoff/pevensey_clip_eco2.toml --release`. Releases are named by commit, since a fresh clone carries no tags.
 
 | Release | Commit | Run | Setup at SS | Hold at FF | Hold buffers | Power (estimate) | Change |
 |---|---|---|---|---|---|---|---|
@@ -202,6 +203,7 @@ build. Releases are named by commit, since a fresh clone carries no tags.
 | 1.2 | 3935a2b | 21 (`runs/r12_release.rst`) | +54.1 ps | +10.5 ps | 1,908 | 79.23 mW | Scan chains by clock branch |
 | 1.3 | f0a7e70 | 24 (`runs/r14_release.rst`) | +26.1 ps | +10.5 ps | 1,908 | 79.20 mW | ECO 1: cull mode 3 culls every triangle, `ID` revision 3 |
 | 1.4 | 504f96a | 27 (`runs/r16_release14.rst`) | +102.0 ps | +13.9 ps | 1,990 | 79.17 mW | New layout of the sources with cull mode 3, 86 spare clusters |
+| 1.5 | 35bb81a | 31 (`runs/r18_release15.rst`) | +102.0 ps | +13.9 ps | 1,990 | 79.17 mW | ECO 2 in metal alone on release 1.4's layout: `CULL[3]`, `ID` revision 4, 20 spares used |
 
 Release 1.2 orders the scan chains by clock branch (doc/spec.rst, section
 8.2): the flops behind each clock gate stand together in a chain, so the
@@ -241,10 +243,24 @@ spare report passed after every stage, the sign-off gave `SIGNOFF PASS
 pevensey_clip: 29 passed` with the record compared, and every own check
 passed. `signoff run signoff/pevensey_clip.toml --release` then passed every
 release bar on that build (`runs/r16_release14.rst`). The figures of the
-targets above are that layout's, and the open items listed above stand in
-release 1.4. The commits after it add documents, the release record and a fix
+targets above are that layout's. The commits after it add documents, the release record and a fix
 to the integration figure scripts (`make integration-figures`), which failed
 on the spare flops and which `make signoff` does not run.
+
+Release 1.5 is release 1.4's layout with ECO 2 (`runs/r17_eco2.rst`): the
+bit `CULL[3]` keeps triangles that cover no pixel centre, and `ID` reads
+revision 4. 20 spare cells carry the change and 56 nets are routed again,
+with no cell added, removed, moved or resized and every other wire held; the
+LEF abstract is release 1.4's. Release 1.5 is commit 35bb81a. Run 31 built
+it from a fresh clone with `make signoff` in 58 minutes: release 1.4's layout
+and the ECO's came out byte for byte equal to the build of run 30 (the GDS
+files but for their header dates), both sign-offs passed with their records
+compared (`SIGNOFF PASS pevensey_clip: 29 passed`, `SIGNOFF PASS
+pevensey_clip_eco2: 31 passed`), and every own check passed on both layouts.
+`signoff run --release` then passed every release bar of both
+configurations on that build (`runs/r18_release15.rst`). The figures of the ECO 2 column above are that layout's, and
+the open items listed above stand in release 1.5. The commits after it add
+documents and the release record.
 
 ## Use
 
