@@ -167,7 +167,11 @@ Open:
   netlist's. The insertion delay and skew rose by 3.8 and 7.1 ps against
   release 1.2, within their limits, for reasons not traced.
 - The duplicates tool lists repeated report and picture boilerplate in the
-  record scripts, the spare report and the spare picture. Not refactored.
+  record scripts, the spare report and the spare picture, and for release
+  1.5 three more pairs: a helper repeated in tests/test_equiv_spares.py, the
+  write-out of eco/metal_finish.tcl beside flow/12_finish.tcl, and a gate
+  evaluation of eco/netlist.py shaped like one of scripts/scan_shift.py. Not
+  refactored.
 
 ## Hand-off views
 
