@@ -212,6 +212,50 @@ def apply_assignment(text, rows, path, netlist_path, prefix, stages, base):
     return text, used | ties, renames, len(ties)
 
 
+# ----------------------------------------------------------------------------
+#  Registers renamed by an ECO
+# ----------------------------------------------------------------------------
+
+def apply_renames(text, path, netlist_path, stages):
+    """The netlist with each listed flip-flop named as the patched RTL names
+    its register, and the renames."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"equiv_job: cannot read the renames {path}: {error.strerror}")
+    registers = kept_registers(stages)
+    flops = {name.lstrip("\\") for _, name in FLOP_CELL.findall(text)}
+    renames = {}
+    header = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            if fields != ["instance", "register"]:
+                sys.exit(f"equiv_job: {path}:{number}: the header is not instance and register")
+            header = fields
+            continue
+        if len(fields) != 2:
+            sys.exit(f"equiv_job: {path}:{number}: {len(fields)} fields, not two")
+        instance, register = fields
+        if instance not in flops:
+            sys.exit(f"equiv_job: {path}:{number}: {instance} is not a flip-flop of {netlist_path}")
+        if register not in registers:
+            sys.exit(f"equiv_job: {path}:{number}: {register} is not a register of the synthesis run in {stages}")
+        if register in flops:
+            sys.exit(f"equiv_job: {path}:{number}: {register} is already a flip-flop of {netlist_path}")
+        renames[instance] = register
+    if not renames:
+        sys.exit(f"equiv_job: {path} lists no rename")
+    for instance, register in renames.items():
+        pattern = re.compile(r"^([ \t]*\S+[ \t]+)\\?" + re.escape(instance) + r"([ \t]*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + verilog_name(register) + " (", text)
+        if count != 1:
+            sys.exit(f"equiv_job: {instance} is declared {count} times in {netlist_path}")
+    return text, renames
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
@@ -223,6 +267,8 @@ def main():
     parser.add_argument("--assignment", type=pathlib.Path, help="spare assignment of an ECO (TSV)")
     parser.add_argument("--base", action="store_true",
                         help="the netlist is the one before the ECO, which lacks the assignment's registers")
+    parser.add_argument("--renames", type=pathlib.Path,
+                        help="flip-flops of the layout whose registers the patched RTL names anew (TSV)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=420)
@@ -262,6 +308,12 @@ def main():
     if arguments.base:
         absent = frozenset(renames.values())
         renames = {}
+    register_renames = {}
+    if arguments.renames:
+        netlist_text, register_renames = apply_renames(netlist_text, arguments.renames, arguments.netlist,
+                                                       arguments.stages)
+        for instance, register in sorted(register_renames.items()):
+            print(f"equiv_job: {instance} carries {register}")
     netlist_text, removed = remove_spares(netlist_text, prefix, keep)
     if removed != count:
         if arguments.assignment and not arguments.base:
@@ -349,6 +401,9 @@ def main():
     if renames:
         lines += ["", "# Spare flip-flops of the ECO, named after the registers that they carry:"]
         lines += [f"#   {spare:<16} {register}" for spare, register in sorted(renames.items())]
+    if register_renames:
+        lines += ["", "# Flip-flops of the layout whose registers the patched RTL names anew:"]
+        lines += [f"#   {instance:<32} {register}" for instance, register in sorted(register_renames.items())]
     if absent:
         lines += ["", "# Registers of the ECO that this netlist, from before it, lacks:"]
         lines += [f"#   {register}" for register in sorted(absent)]
