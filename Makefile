@@ -381,15 +381,17 @@ hold-buffers:
 
 # The sign-off command runs on release 1.4's final layout, then the project's
 # own checks on its netlist, DEF and database; then the same for ECO 2's
-# layout, with its views read back. Every one runs, and the target fails if
-# any of them did.
-signoff: final views spare-report eco-patch eco-layout
+# layout and for ECO 3's, with their views read back. Every one runs, and the
+# target fails if any of them did.
+signoff: final views spare-report eco-patch eco-layout eco3-patch eco3-layout
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(FLOW_DIR)/final.v \
 	    OWN_DEF=$(FLOW_DIR)/final.def OWN_TREE_DB=$(FLOW_DIR)/final.odb || status=1; \
 	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2 || status=1; \
 	$(MAKE) -k eco-own-checks eco-views-check || status=1; \
+	signoff run signoff/$(TOP)_eco3.toml --out build/signoff/eco3 || status=1; \
+	$(MAKE) -k eco3-own-checks eco3-views-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -545,27 +547,37 @@ ECO_LAYOUT_ENV  := ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(FLOW_DIR) ECO_CON
 
 eco-layout: $(ECO_FLOW_DIR)/final.gds
 
-$(ECO_FLOW_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_CONNECTIONS) $(ECO_FREED_NETS) \
-                           $(call stamp,eco_layout,$(ECO_STAGE_FILES) $(FLOW_COMMON))
-	rm -rf $(ECO_FLOW_DIR)
-	mkdir -p $(ECO_FLOW_DIR)
-	$(ECO_LAYOUT_ENV) $(PNR) eco/metal_stage.tcl > $(ECO_FLOW_DIR)/metal_stage.log 2>&1
-	$(ECO_LAYOUT_ENV) $(PNR) eco/hold_wires.tcl > $(ECO_FLOW_DIR)/hold_wires.log 2>&1
-	python3 eco/splice_def.py splice --base $(FLOW_DIR)/final.def --patched $(ECO_FLOW_DIR)/patched.def \
-	    --held $(ECO_FLOW_DIR)/held.def --rerouted $(ECO_FLOW_DIR)/rerouted_nets.txt \
-	    --output $(ECO_FLOW_DIR)/spliced.def --wires $(ECO_FLOW_DIR)/changed_wires.def \
-	    > $(ECO_FLOW_DIR)/splice.log 2>&1
-	$(ECO_LAYOUT_ENV) $(PNR) eco/metal_finish.tcl > $(ECO_FLOW_DIR)/metal_finish.log 2>&1
-	python3 eco/splice_def.py check --base $(FLOW_DIR)/final.def --layout $(ECO_FLOW_DIR)/final.def \
-	    --changed $(ECO_FLOW_DIR)/changed_nets.txt --rerouted $(ECO_FLOW_DIR)/rerouted_nets.txt \
-	    --report $(ECO_FLOW_DIR)/reports/base_compare.rpt
+# $(call metal_layout,BASE_FLOW,ECO_FLOW,ENVIRONMENT,NET_PREFIX) runs the
+# stage in ECO_FLOW on the finished layout in BASE_FLOW.
+define metal_layout
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(3) $(PNR) eco/metal_stage.tcl > $(2)/metal_stage.log 2>&1
+	$(3) $(PNR) eco/hold_wires.tcl > $(2)/hold_wires.log 2>&1
+	python3 eco/splice_def.py splice --base $(1)/final.def --patched $(2)/patched.def \
+	    --held $(2)/held.def --rerouted $(2)/rerouted_nets.txt \
+	    --output $(2)/spliced.def --wires $(2)/changed_wires.def --prefix $(4) \
+	    > $(2)/splice.log 2>&1
+	$(3) $(PNR) eco/metal_finish.tcl > $(2)/metal_finish.log 2>&1
+	python3 eco/splice_def.py check --base $(1)/final.def --layout $(2)/final.def \
+	    --changed $(2)/changed_nets.txt --rerouted $(2)/rerouted_nets.txt --prefix $(4) \
+	    --report $(2)/reports/base_compare.rpt
+endef
 
 # The SRAM macros have no layout of their own and stay empty cells.
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_FLOW_DIR)/final.def -rd gds_file=$@ \
+define metal_gds
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final.gds \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
 	    -rd cell_gds="$(GDS_CELLS)" -rd allow_empty="fakeregfile_.*" \
-	    > $(ECO_FLOW_DIR)/merge_gds.log 2>&1
+	    > $(1)/merge_gds.log 2>&1
+endef
+
+$(ECO_FLOW_DIR)/final.odb: $(FLOW_DIR)/final.odb $(ECO_CONNECTIONS) $(ECO_FREED_NETS) \
+                           $(call stamp,eco_layout,$(ECO_STAGE_FILES) $(FLOW_COMMON))
+	$(call metal_layout,$(FLOW_DIR),$(ECO_FLOW_DIR),$(ECO_LAYOUT_ENV),eco2_)
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/merge_gds.py
+	$(call metal_gds,$(ECO_FLOW_DIR))
 
 # ----------------------------------------------------------------------------
 #  Checks of ECO 2's layout
@@ -718,9 +730,188 @@ eco-unit-benches: eco-src
 	    echo "$$bench seed $$seed: BENCH PASS"; \
 	done; done
 
+# ============================================================================
+#  ECO 3: vtx_ready closed with the core reset
+# ============================================================================
+
+# ECO 3 patches ECO 2's copy of the sources again, and its stage edits ECO 2's
+# finished layout (release 1.5), which make rebuilds first.
+ECO3_DIR     := build/eco3
+ECO3_SRC     := $(ECO3_DIR)/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+
+.PHONY: eco3-src eco3-synth eco3-patch eco3-layout
+
+eco3-src: $(ECO3_SRC)/applied
+
+$(ECO3_SRC)/applied: $(ECO_SRC)/applied $(call stamp,eco3_src,$(ECO3_PATCHES))
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do \
+	    patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
+ECO3_SOURCES    = $(addprefix $(ECO3_SYNTH_DIR)/sources/,$(notdir $(RTL_FILES)))
+
+eco3-synth: $(ECO3_SYNTH_DIR)/$(TOP).v
+
+$(ECO3_SYNTH_DIR)/$(TOP).v: $(ECO3_SRC)/applied tools/synth.tcl tools/tools.mk constraints/func.sdc
+	rm -rf $(ECO3_SYNTH_DIR)
+	mkdir -p $(ECO3_SYNTH_DIR)/sources
+	cp $(addprefix $(ECO3_SRC)/,$(RTL_FILES)) $(ECO3_SYNTH_DIR)/sources/
+	$(SYNTH) $(ECO3_SYNTH_DIR) constraints/func.sdc $(ECO3_SOURCES) > $(ECO3_SYNTH_DIR)/synth.log 2>&1
+	$(call synth_ref,$(ECO3_SYNTH_DIR)/ref.v,$(ECO3_SOURCES)) > $(ECO3_SYNTH_DIR)/ref.log 2>&1
+
+# The mask on a spare of release 1.5's layout. The spare assignment and the
+# register's new name are committed, and the connection list is the stage's
+# input. Both ECOs' used spares make the used list of the later checks.
+ECO3_PATCH_DIR   := $(ECO3_DIR)/patch
+ECO3_CONNECTIONS := $(ECO3_PATCH_DIR)/connections.tsv
+ECO3_ASSIGNMENT  := eco/eco3/spare_assignment.tsv
+ECO3_RENAMES     := eco/eco3/renames.tsv
+ECO3_USED        := $(ECO3_PATCH_DIR)/used.tsv
+
+eco3-patch: $(ECO3_CONNECTIONS)
+
+$(ECO3_CONNECTIONS): $(ECO3_SYNTH_DIR)/$(TOP).v $(ECO_FLOW_DIR)/final.odb $(ECO_ASSIGNMENT) eco/eco3/ready_patch.py \
+                     eco/spare_patch.py eco/netlist.py scripts/spare_report.py
+	mkdir -p $(ECO3_PATCH_DIR)
+	python3 eco/eco3/ready_patch.py --new $(ECO3_SYNTH_DIR)/$(TOP).v --layout $(ECO_FLOW_DIR)/final.v \
+	    --def $(ECO_FLOW_DIR)/final.def --used $(ECO_ASSIGNMENT) --lib $(SYNTH_LIBS) \
+	    --settings flow/settings.tcl --lef $(GDS_LEFS) --liberty $(SPARE_LIBERTY) \
+	    --wire-rc $(PLATFORM_DIR)/setRC.tcl --setup-floor $(SETUP_FLOOR) \
+	    --assignment $(ECO3_PATCH_DIR)/spare_assignment.tsv --renames $(ECO3_PATCH_DIR)/renames.tsv \
+	    --connections $@ --report $(ECO3_PATCH_DIR)/patch.rpt --nets $(ECO3_PATCH_DIR)/nets.txt
+	cmp $(ECO3_PATCH_DIR)/spare_assignment.tsv $(ECO3_ASSIGNMENT) || \
+	    { echo "$(ECO3_ASSIGNMENT) differs from the generated $(ECO3_PATCH_DIR)/spare_assignment.tsv"; exit 1; }
+	cmp $(ECO3_PATCH_DIR)/renames.tsv $(ECO3_RENAMES) || \
+	    { echo "$(ECO3_RENAMES) differs from the generated $(ECO3_PATCH_DIR)/renames.tsv"; exit 1; }
+	{ cat $(ECO_ASSIGNMENT); grep -v '^#' $(ECO3_ASSIGNMENT) | tail -n +2; } > $(ECO3_USED)
+
+ECO3_FLOW_DIR   := $(ECO3_DIR)/flow
+ECO3_LAYOUT_ENV := ECO_FLOW_DIR=$(ECO3_FLOW_DIR) ECO_BASE_DIR=$(ECO_FLOW_DIR) ECO_CONNECTIONS=$(ECO3_CONNECTIONS) \
+                   ECO_FREED_NETS= ECO_NET_PREFIX=eco3_
+
+eco3-layout: $(ECO3_FLOW_DIR)/final.gds
+
+$(ECO3_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.odb $(ECO3_CONNECTIONS) \
+                            $(call stamp,eco3_layout,$(ECO_STAGE_FILES) $(FLOW_COMMON))
+	$(call metal_layout,$(ECO_FLOW_DIR),$(ECO3_FLOW_DIR),$(ECO3_LAYOUT_ENV),eco3_)
+
+$(ECO3_FLOW_DIR)/final.gds: $(ECO3_FLOW_DIR)/final.odb flow/merge_gds.py
+	$(call metal_gds,$(ECO3_FLOW_DIR))
+
+# ----------------------------------------------------------------------------
+#  Checks of ECO 3's layout
+# ----------------------------------------------------------------------------
+
+# The final netlist against ECO 3's RTL, with both ECOs' spare flip-flops and
+# the renamed ready register named as the RTL names them; and release 1.5's
+# final netlist against the same RTL, which must end NOT-EQUIVALENT.
+.PHONY: eco3-equiv eco3-equiv-base eco3-spare-report eco3-views eco3-views-check eco3-picture eco3-slacks \
+        eco3-own-checks eco3-bench eco3-model-test
+
+eco3-equiv: $(ECO3_FLOW_DIR)/final.odb $(ECO3_SYNTH_DIR)/$(TOP).v $(SPARE_DIR)/final.json tools/equiv_job.py
+	mkdir -p $(ECO3_DIR)/equiv
+	$(EQUIV_JOB) $(ECO3_DIR)/equiv --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    --netlist $(ECO3_FLOW_DIR)/final.v --reference $(ECO3_SYNTH_DIR)/ref.v \
+	    --spares $(SPARE_DIR)/final.json --assignment $(ECO3_USED) --renames $(ECO3_RENAMES) \
+	    --stages $(ECO3_SYNTH_DIR)/stages $(SYNTH_LIBS)
+	cd $$(realpath $(ECO3_DIR)/equiv) && $(EQUIV) job.yaml
+
+eco3-equiv-base: $(ECO_FLOW_DIR)/final.odb $(ECO3_SYNTH_DIR)/$(TOP).v $(SPARE_DIR)/final.json tools/equiv_job.py \
+                 eco/expect_difference.py
+	mkdir -p $(ECO3_DIR)/equiv_base
+	$(EQUIV_JOB) $(ECO3_DIR)/equiv_base --top $(TOP) --threads $(THREADS) --budget $(EQUIV_BUDGET) \
+	    --netlist $(ECO_FLOW_DIR)/final.v --reference $(ECO3_SYNTH_DIR)/ref.v \
+	    --spares $(SPARE_DIR)/final.json --assignment $(ECO_ASSIGNMENT) --renames $(ECO3_RENAMES) \
+	    --stages $(ECO3_SYNTH_DIR)/stages $(SYNTH_LIBS)
+	cd $$(realpath $(ECO3_DIR)/equiv_base) && { $(EQUIV) job.yaml > run.log 2>&1; true; }
+	python3 eco/expect_difference.py $(ECO3_DIR)/equiv_base/report.json
+
+eco3-spare-report: $(ECO3_DIR)/check/spares.json
+
+$(ECO3_DIR)/check/spares.json: $(ECO3_FLOW_DIR)/final.odb $(ECO3_CONNECTIONS) scripts/spare_report.py flow/settings.tcl
+	mkdir -p $(ECO3_DIR)/check
+	python3 scripts/spare_report.py --def $(ECO3_FLOW_DIR)/final.def --reference $(FLOW_DIR)/8_detail_place.def \
+	    --used $(ECO3_USED) --stage eco3_final \
+	    --settings flow/settings.tcl --lef $(GDS_LEFS) --liberty $(SPARE_LIBERTY) \
+	    --wire-rc $(PLATFORM_DIR)/setRC.tcl --setup-floor $(SETUP_FLOOR) \
+	    --report $(ECO3_DIR)/check/spares.rpt --json $@
+
+# The hand-off views of ECO 3's layout, made as ECO 2's are. The abstract
+# must equal release 1.4's.
+ECO3_ROOT := $(ECO3_DIR)/root
+ECO3_AS_BUILT = $(ECO_AS_BUILT)
+
+eco3-views: $(ECO3_FLOW_DIR)/final.gds
+	rm -rf $(ECO3_ROOT)
+	mkdir -p $(ECO3_ROOT)/build/signoff $(ECO3_ROOT)/build/stamps $(ECO3_DIR)/views $(ECO3_DIR)/views_check
+	for item in $(ROOT_ITEMS); do ln -s $(CURDIR)/$$item $(ECO3_ROOT)/$$item; done
+	ln -s $(realpath $(ECO3_FLOW_DIR)) $(ECO3_ROOT)/build/flow
+	ln -s $(realpath $(ECO3_DIR))/views $(ECO3_ROOT)/build/views
+	ln -s $(realpath $(ECO3_DIR))/views_check $(ECO3_ROOT)/build/views_check
+	mkdir -p build/signoff/eco3
+	ln -s $(realpath build/signoff)/eco3 $(ECO3_ROOT)/build/signoff/full
+	$(MAKE) -C $(ECO3_ROOT) -f $(CURDIR)/Makefile $(ECO3_AS_BUILT) views THREADS=$(THREADS)
+
+eco3-views-check: eco3-views views
+	$(MAKE) -C $(ECO3_ROOT) -f $(CURDIR)/Makefile $(ECO3_AS_BUILT) views-check THREADS=$(THREADS)
+	cmp $(ECO3_DIR)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+
+eco3-picture: $(ECO3_FLOW_DIR)/final.odb $(ECO3_CONNECTIONS) eco/picture.tcl flow/palette_png.py
+	ECO_FLOW_DIR=$(ECO3_FLOW_DIR) ECO_ASSIGNMENT=$(ECO3_ASSIGNMENT) ECO_NETS=$(ECO3_PATCH_DIR)/nets.txt \
+	    QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui -exit eco/picture.tcl > $(ECO3_FLOW_DIR)/picture.log 2>&1
+	python3 flow/palette_png.py $(ECO3_FLOW_DIR)/reports/eco_spares_full.png $(ECO3_FLOW_DIR)/reports/eco_spares.png
+	python3 flow/palette_png.py $(ECO3_FLOW_DIR)/reports/eco_spares_zoom_full.png \
+	    $(ECO3_FLOW_DIR)/reports/eco_spares_zoom.png
+
+# Every endpoint of release 1.5's layout against ECO 3's
+ECO3_SLACK_DIR := $(ECO3_DIR)/slacks
+
+eco3-slacks: $(ECO3_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.odb $(ECO3_CONNECTIONS) eco/endpoint_slacks.tcl \
+             eco/compare_slacks.py
+	mkdir -p $(ECO3_SLACK_DIR)
+	SLACK_FLOW=$(ECO_FLOW_DIR) SLACK_OUTPUT=$(ECO3_SLACK_DIR)/eco2.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO3_SLACK_DIR)/eco2.log 2>&1
+	SLACK_FLOW=$(ECO3_FLOW_DIR) SLACK_OUTPUT=$(ECO3_SLACK_DIR)/eco3.tsv $(PNR) eco/endpoint_slacks.tcl \
+	    > $(ECO3_SLACK_DIR)/eco3.log 2>&1
+	python3 eco/compare_slacks.py --before $(ECO3_SLACK_DIR)/eco2.tsv --after $(ECO3_SLACK_DIR)/eco3.tsv \
+	    --netlist $(ECO3_FLOW_DIR)/final.v --nets $(ECO3_PATCH_DIR)/nets.txt \
+	    --lib $(SYNTH_LIBS) --report $(ECO3_SLACK_DIR)/compare.rpt
+
+ECO3_HOLD_DIR := $(ECO3_DIR)/hold_flow
+
+eco3-own-checks: $(ECO3_FLOW_DIR)/final.odb
+	status=0; \
+	CLOCK_TREE_SPEF=$(ECO3_FLOW_DIR)/final.spef $(MAKE) -k own-checks OWN_NETLIST=$(ECO3_FLOW_DIR)/final.v \
+	    OWN_DEF=$(ECO3_FLOW_DIR)/final.def OWN_TREE_DB=$(ECO3_FLOW_DIR)/final.odb || status=1; \
+	mkdir -p $(ECO3_DIR)/check $(ECO3_HOLD_DIR); \
+	python3 scripts/check_floorplan.py --def $(ECO3_FLOW_DIR)/final.def \
+	    --report $(ECO3_DIR)/check/floorplan.rpt || status=1; \
+	for stage in $(HOLD_STAGES); do ln -sf $(realpath $(FLOW_DIR))/$$stage.def $(ECO3_HOLD_DIR)/$$stage.def; done; \
+	ln -sf $(realpath $(ECO3_FLOW_DIR))/final.def $(ECO3_HOLD_DIR)/final.def; \
+	python3 scripts/hold_buffers.py --flow $(ECO3_HOLD_DIR) --power build/signoff/eco3/power/instances.tsv \
+	    --report $(ECO3_DIR)/check/hold_buffers.rpt || status=1; \
+	$(MAKE) eco3-spare-report || status=1; \
+	$(MAKE) eco3-equiv || status=1; \
+	$(MAKE) eco3-equiv-base || status=1; \
+	exit $$status
+
+# ECO 3's copy: its bench, and the model tests that it carries from ECO 2
+eco3-bench: eco3-src
+	signoff run signoff/$(TOP)_eco3.toml --only lock,design,bench --out build/signoff/eco3_bench
+
+eco3-model-test: eco3-src
+	python3 -m pytest $(ECO3_SRC)/model/tests -q
+
 ci: bench powerup-random model-test table-check place equiv early check-floorplan spare-tests \
-    eco-bench eco-model-test eco-unit-benches
+    eco-bench eco-model-test eco-unit-benches eco3-bench
 
 clean:
 	rm -rf build/synth build/flow build/equiv build/check build/signoff build/stamps build/own build/views \
-	    build/views_check build/eco
+	    build/views_check build/eco build/eco3

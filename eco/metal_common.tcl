@@ -23,6 +23,7 @@ set flow_dir         [environment ECO_FLOW_DIR build/eco/flow]
 set report_dir       $flow_dir/reports
 set connections_file [environment ECO_CONNECTIONS build/eco/patch/connections.tsv]
 set freed_source     [environment ECO_FREED_NETS ""]
+set net_prefix       [environment ECO_NET_PREFIX eco2_]
 file mkdir $flow_dir $report_dir
 
 set changed_nets_file  $flow_dir/changed_nets.txt
@@ -153,12 +154,12 @@ proc apply_connections {block rows} {
 
         set net [find_net $block $net_name]
         if {$net eq "NULL"} {
-            if {![string match eco2_* $net_name]} {
-                error "no net $net_name, and only nets named eco2_* are new"
+            if {![string match ${::net_prefix}* $net_name]} {
+                error "no net $net_name, and only nets named ${::net_prefix}* are new"
             }
             set net [odb::dbNet_create $block $net_name]
             lappend created $net_name
-        } elseif {[string match eco2_* $net_name] && $net_name ni $created} {
+        } elseif {[string match ${::net_prefix}* $net_name] && $net_name ni $created} {
             error "new net $net_name exists in the base layout"
         }
 

@@ -4,8 +4,19 @@
 # ============================================================================
 
 source flow/common.tcl
+
+# ECO 2's layout unless the environment names another ECO's folders
+set flow_dir build/eco/flow
+set assignment_file eco/spare_assignment.tsv
+set nets_file build/eco/patch/nets.txt
+foreach {name variable} {ECO_FLOW_DIR flow_dir ECO_ASSIGNMENT assignment_file ECO_NETS nets_file} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable $::env($name)
+    }
+}
+
 read_physical_views
-read_def build/eco/flow/final.def
+read_def $flow_dir/final.def
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -16,7 +27,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set xs {}
 set ys {}
-set channel [open eco/spare_assignment.tsv]
+set channel [open $assignment_file]
 set spares 0
 foreach line [split [read $channel] \n] {
     set fields [split $line \t]
@@ -36,7 +47,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set channel [open build/eco/patch/nets.txt]
+set channel [open $nets_file]
 set names [split [string trim [read $channel]] \n]
 close $channel
 foreach name $names {
@@ -60,7 +71,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::fit
 
-set image_dir build/eco/flow/reports
+set image_dir $flow_dir/reports
 file mkdir $image_dir
 set start [clock seconds]
 set die [$block getDieArea]

@@ -76,7 +76,7 @@ def routing(statement):
 #  Checks
 # ----------------------------------------------------------------------------
 
-def compare(base, layout, rerouted):
+def compare(base, layout, rerouted, prefix):
     """Everything of layout but the rerouted nets must be the base's text."""
     if layout.before != base.before:
         raise Failure("%s differs from %s ahead of its nets" % (layout.path, base.path))
@@ -96,9 +96,9 @@ def compare(base, layout, rerouted):
     if absent:
         raise Failure("%s lacks the rerouted nets %s" % (layout.path, " ".join(absent)))
     new = [name for name in layout.nets if name not in base.nets]
-    wrong = [name for name in new if not name.startswith("eco2_")]
+    wrong = [name for name in new if not name.startswith(prefix)]
     if wrong:
-        raise Failure("new nets not named eco2_*: %s" % " ".join(wrong))
+        raise Failure("new nets not named %s*: %s" % (prefix, " ".join(wrong)))
     return new
 
 
@@ -130,7 +130,7 @@ def splice(arguments):
     base = Layout(arguments.base)
     patched = Layout(arguments.patched)
     held = Layout(arguments.held)
-    compare(base, patched, rerouted)
+    compare(base, patched, rerouted, arguments.prefix)
 
     for name in sorted(rerouted):
         if name not in held.nets:
@@ -147,7 +147,7 @@ def splice(arguments):
         channel.write("".join(patched.nets[name] for name in sorted(rerouted)))
         channel.write("END NETS\nEND DESIGN\n")
     spliced = Layout(arguments.output)
-    compare(base, spliced, rerouted)
+    compare(base, spliced, rerouted, arguments.prefix)
     print("Spliced the routing of %d nets into %s; every other net is the base's text"
           % (len(rerouted), arguments.output))
 
@@ -160,7 +160,7 @@ def check(arguments):
     changes, count = cell_changes(base, layout)
     failures = ["%d cells %s" % (len(names), kind) for kind, names in changes.items() if names]
     try:
-        compare(base, layout, rerouted)
+        compare(base, layout, rerouted, arguments.prefix)
     except Failure as failure:
         failures.append(str(failure))
     new = [name for name in layout.nets if name not in base.nets]
@@ -197,12 +197,13 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("splice", help="splice the held session's routing into the patched DEF")
-    command.add_argument("--base", required=True, help="release 1.4's final DEF")
+    command.add_argument("--base", required=True, help="final DEF of the layout before the ECO")
     command.add_argument("--patched", required=True, help="DEF with the new connections and the old wires")
     command.add_argument("--held", required=True, help="DEF of the session that routed them")
     command.add_argument("--rerouted", required=True, help="names of the nets that the held session routed")
     command.add_argument("--output", required=True, help="spliced DEF")
     command.add_argument("--wires", required=True, help="DEF of the rerouted nets alone")
+    command.add_argument("--prefix", default="eco2_", help="prefix of the ECO's new nets")
     command.set_defaults(run=splice)
 
     command = commands.add_parser("check", help="compare a layout with the base, net by net and cell by cell")
@@ -211,6 +212,7 @@ def main():
     command.add_argument("--changed", required=True, help="names of the nets whose pins change")
     command.add_argument("--rerouted", required=True, help="the same and the nets freed from the hold")
     command.add_argument("--report")
+    command.add_argument("--prefix", default="eco2_", help="prefix of the ECO's new nets")
     command.set_defaults(run=check)
 
     arguments = parser.parse_args()

@@ -282,6 +282,69 @@ def test_flop_without_register_fails(tmp_path):
 
 
 # ----------------------------------------------------------------------------
+#  Registers that the patched RTL names anew
+# ----------------------------------------------------------------------------
+
+RENAMED = ("u_reg.ready$_DFF_", "u_reg2.q$_DFF_")
+
+
+def renames_text(rows, header="instance\tregister"):
+    return "\n".join(["# renames", header] + [f"{old}\t{new}" for old, new in rows]) + "\n"
+
+
+def run_renamed(tmp_path, rows, header="instance\tregister", registers=RENAMED):
+    renames = tmp_path / "renames.tsv"
+    renames.write_text(renames_text(rows, header))
+    return run_job(tmp_path, 3, registers=registers, extra=["--renames", str(renames)])
+
+
+def test_renamed_register_takes_its_new_name(tmp_path):
+    completed = run_renamed(tmp_path, [("u_reg.q$_DFF_", "u_reg.ready$_DFF_")], registers=("u_reg.ready$_DFF_",))
+    assert completed.returncode == 0, completed.stderr
+    assert "equiv_job: u_reg.q$_DFF_ carries u_reg.ready$_DFF_" in completed.stdout.splitlines()
+    copy = (tmp_path / "job" / "in" / "net.v").read_text()
+    assert " SDFHx1_ASAP7_75t_R \\u_reg.ready$_DFF_ (.CLK(clk)," in copy and "u_reg.q$" not in copy
+    job = (tmp_path / "job" / "job.yaml").read_text()
+    assert "#   u_reg.q$_DFF_" in job and "u_reg.ready$_DFF_" in job
+
+
+def test_renamed_copy_meets_the_flop_check(tmp_path):
+    # The flop check runs on the renamed copy: a register of the stages that
+    # no flip-flop carries still stops the job.
+    completed = run_renamed(tmp_path, [("u_reg.q$_DFF_", "u_reg.ready$_DFF_")])
+    assert completed.returncode == 1
+    assert "0 flip-flops only in the netlist" in completed.stderr
+    assert "1 only in the stages, such as ['u_reg2.q$_DFF_']" in completed.stderr
+
+
+def test_rename_of_a_missing_flop_fails(tmp_path):
+    completed = run_renamed(tmp_path, [("u_other.q$_DFF_", "u_reg.ready$_DFF_")])
+    assert completed.returncode == 1
+    assert completed.stderr.strip() == (f"equiv_job: {tmp_path / 'renames.tsv'}:3: u_other.q$_DFF_ is not a "
+                                        f"flip-flop of {tmp_path / 'inputs' / 'net.v'}")
+    assert not (tmp_path / "job" / "job.yaml").exists()
+
+
+def test_rename_to_an_unknown_register_fails(tmp_path):
+    completed = run_renamed(tmp_path, [("u_reg.q$_DFF_", "u_reg.valid$_DFF_")])
+    assert completed.returncode == 1
+    assert completed.stderr.strip().endswith(":3: u_reg.valid$_DFF_ is not a register of the synthesis run in "
+                                             f"{tmp_path / 'inputs' / 'stages'}")
+
+
+def test_renames_without_their_header_fail(tmp_path):
+    completed = run_renamed(tmp_path, [("u_reg.q$_DFF_", "u_reg.ready$_DFF_")], header="old\tnew")
+    assert completed.returncode == 1
+    assert completed.stderr.strip().endswith(":2: the header is not instance and register")
+
+
+def test_empty_renames_fail(tmp_path):
+    completed = run_renamed(tmp_path, [])
+    assert completed.returncode == 1
+    assert completed.stderr.strip().endswith("lists no rename")
+
+
+# ----------------------------------------------------------------------------
 #  Expected difference on the base netlist
 # ----------------------------------------------------------------------------
 
