@@ -496,12 +496,12 @@ RTL and doc/interface.rst, section 5.
    Reset        At its own ports                                             At the other domain's ports
    ===========  ===========================================================  ===============================================
    ``rst_n``    The synchronized reset rises two ``clk`` edges after         The AHB slave keeps answering. ``STATUS[0]``
-                ``rst_n`` is first sampled low. ``idx_ready`` and            reads 1 within a few ``hclk`` cycles, and the
-                ``tri_valid`` fall with it, and ``vtx_ready`` falls one      other status fields and the counters keep
-                edge later. A vertex taken on that edge, and all other       their last snapshot until the core is out of
-                work in flight, is discarded, and beats already offered      reset. A commit whose request was raised is
-                on the setup port are withdrawn. Nothing is accepted or      applied after the core leaves reset.
-                offered until the reset ends.
+                ``rst_n`` is first sampled low. ``vtx_ready``,               reads 1 within a few ``hclk`` cycles, and the
+                ``idx_ready`` and ``tri_valid`` fall with it, so no          other status fields and the counters keep
+                vertex or beat is accepted from that edge on. All work in    their last snapshot until the core is out of
+                flight is discarded, and beats already offered on the        reset. A commit whose request was raised is
+                setup port are withdrawn. Nothing is accepted or offered     applied after the core leaves reset.
+                until the reset ends.
    ``hresetn``  From the first ``hclk`` edge at which ``hresetn`` is low,    The core keeps its active configuration and
                 ``hreadyout`` is high and ``hresp`` low (OKAY), and no       keeps accepting and sending. A commit already
                 register is written. The shadow registers return to their    captured by the core is applied, and one not
@@ -1252,3 +1252,59 @@ pins are release 1.4's.
 The sign-off figures are those of run 26 and run 30, and the mean arrivals
 those of ``clock_arrival_SS.rpt`` of each release's views, built from the
 same commit's sources.
+
+14. Release 1.6
+===============
+
+Release 1.6 is release 1.5's routed layout with ECO 3, which masks
+``vtx_ready`` with the synchronized core reset in the metal layers alone
+(doc/spec.rst, section 8.5). ``vtx_ready``, ``idx_ready`` and ``tri_valid``
+now fall on the same ``clk`` edge at a core reset, as section 5.2 gives; in
+releases 1.0 to 1.5 ``vtx_ready`` falls one edge later, and a vertex offered
+on that edge is accepted and lost. The change uses one spare AND2 and routes
+again the four nets whose pins change. No cell is added, removed, moved or
+resized, and every other net keeps its wiring (runs/r19_eco3.rst). Sections
+1 to 10 give release 1.4's figures (run 26), section 13 what release 1.5
+changes, and this section what release 1.6 changes.
+
+14.1 Hand-off views
+-------------------
+
+``make eco3-views`` writes the views of ECO 3's layout into build/eco3/views
+with the scripts of ``make views``, one timing corner a session, and ``make
+eco3-views-check`` reads them back as section 8.2 describes and compares the
+LEF abstract with release 1.4's. It passed on run 33's layout: the 473 signal
+pins lie on their edges and at the pin map, the views read back in the
+registered wrapper at SS and FF, and the abstract equals release 1.4's byte
+for byte. The clock arrivals are 234.1 ps and 109.9 ps at SS and 162.1 ps
+and 73.9 ps at FF for ``clk`` and ``hclk``.
+
+The timing models change at ``vtx_ready`` alone among the ports. Its output
+path now runs from the ready register through the spare AND2 to the output
+buffer, and from the reset synchronizer through the first inverter of the
+reset tree to the same AND2. Its slack in the sign-off and in the models read
+back is given below.
+
+.. table:: ``vtx_ready`` at SS and FF (run 33, ``make eco3-views-check``)
+
+   ==============  ================  ==============  ==============
+   Check           Sign-off          Layout's own    Views read
+                                     timing          back
+   ==============  ================  ==============  ==============
+   Setup at SS     +234.1 ps         +208.3 ps       +200.2 ps
+   Hold at SS      +291.1 ps         +286.7 ps       +282.6 ps
+   Setup at FF     +430.4 ps         +410.1 ps       +412.9 ps
+   Hold at FF      +146.7 ps         +135.8 ps       +140.4 ps
+   ==============  ================  ==============  ==============
+
+14.2 What changes for the chip
+------------------------------
+
+The pins, the pin map, the outline, the supply straps, the clock trees, the
+scan chains and the fill are release 1.5's, and the LEF abstract is release
+1.4's byte for byte, so a chip floorplan and its power grid need no change.
+The netlist, parasitics, timing models and GDS are written again. ``ID``
+still reads revision 4, and the registers are those of release 1.5, so
+software sees no change. A vertex offered in the first cycle of a core reset
+was taken and lost in release 1.5. It now stays with the sender, which sees
+``vtx_ready`` low.

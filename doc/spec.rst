@@ -1156,6 +1156,60 @@ both layouts is compared as well. After the ECO the spare report measures
 reach to the free spares only, because a used spare can take no further
 change, and it lists the cells that then lie beyond the budget.
 
+8.5 Metal-only change of release 1.6 (ECO 3)
+--------------------------------------------
+
+Release 1.6 closes the vertex port on the first edge of a core reset, as
+section 3.2 requires, with one spare gate on release 1.5's routed layout. The
+ready of the vertex port is a register that the synchronized reset clears, so
+on its own it falls one edge after the reset rises. The RTL patch keeps the
+register (``ready_register`` in ``pc_vertex_stage``) and drives
+``vtx_ready`` and the stage's own accept from it ANDed with the inverse of
+the reset, as ``idx_ready`` is driven. ``vtx_ready``, ``idx_ready`` and
+``tri_valid`` then fall on the same edge. The stage's idle flag still reads
+the register, which equals the masked ready outside reset. ``hreadyout`` needs
+no such change, because ``hresetn`` reaches the AHB slave without a
+synchronizer and clears its registers on the first edge that samples it,
+after which ``hreadyout`` is high as AHB requires.
+
+The mask takes one spare AND2 (``spare_52_and2``, 3.5 um from the inverter
+that makes the ready's true polarity). That inverter's output moves to a new
+net into the AND2, and the AND2 drives the ready's net, which feeds the
+output buffer of ``vtx_ready`` and the accept gate. The reset comes from the
+output of the first inverter of the reset tree, one cell from the
+synchronizer, because the deeper branches of the tree arrive too late for the
+port's 530 ps output budget. The ready register keeps its cell, whose instance
+name is still ``u_vertex.vtx_ready$_DFF_P_``. ``eco/eco3/renames.tsv`` gives
+it the RTL's new name for the equivalence job.
+
+The ECO has its own sign-off configuration
+(``signoff/pevensey_clip_eco3.toml``) with the same locked limits. Its frozen
+start is release 1.5's final DEF, and it keeps the same items as ECO 2
+(section 8.4). ``ID`` is not changed, so revision 4 reads the same in
+releases 1.5 and 1.6.
+
+.. table:: Goals and targets of ECO 3
+
+   ==============================  ==============================  ====================  ====================
+   Figure                          Limit or goal                   Release 1.5 (run 30)  Release 1.6 (run 33)
+   ==============================  ==============================  ====================  ====================
+   ``cells_added``,                0                               0                     0
+   ``cells_removed``,
+   ``cells_resized``,
+   ``cells_moved``
+   ``nets_rerouted``               At most the nets whose pins     Not applicable        4 of 4
+                                   change (4)
+   Setup at SS, ``func``           At least +54.1 ps               +102.0 ps             +102.0 ps
+   Setup at SS, ``shift``          At least +54.1 ps               +786.3 ps             +786.3 ps
+   Hold at FF                      At least +10 ps                 +13.9 ps              +13.9 ps
+   ``vtx_ready`` output setup at   530 ps output delay met         +311.5 ps             +234.1 ps
+   SS
+   LEF abstract                    Equal to release 1.4's          Equal                 Equal
+   ==============================  ==============================  ====================  ====================
+
+Release 1.5's ``vtx_ready`` figure comes from the sign-off's slack check
+alone, run on release 1.5's layout of run 33's build (runs/r19_eco3.rst).
+
 9. Budgets
 ==========
 
@@ -1190,33 +1244,44 @@ port register sits next to its pin, and the ready signals are registered.
 =============
 
 The function changed after release 1.0 in release 1.3 and again in release
-1.5. Release 1.4 keeps release 1.3's function in a new layout, and release
-1.5 changes release 1.4's layout in metal alone. The table below gives the
-behaviour and the layout of each release. ``ID[15:8]`` reads the revision.
+1.5. Release 1.4 keeps release 1.3's function in a new layout, release 1.5
+changes release 1.4's layout in metal alone, and release 1.6 changes release
+1.5's layout in metal alone to close the vertex port in reset. The table below
+gives the behaviour and the layout of each release. ``ID[15:8]`` reads the
+revision.
 
 .. table:: Behaviour and layout by release
 
-   ===========================  =======================  =======================  =======================  =======================
-   Item                         Releases 1.0 to 1.2      Release 1.3              Release 1.4              Release 1.5
-   ===========================  =======================  =======================  =======================  =======================
-   Cull mode 3                  Applied as mode 0        Culls every triangle     Culls every triangle     Culls every triangle
-                                                         that reaches the cull    that reaches the cull    that reaches the cull
-   ``STATUS[10:9]`` in mode 3   Reads 0                  Reads 3                  Reads 3                  Reads 3
-   ``CULL[3]``                  Reads 0, writes          Reads 0, writes          Reads 0, writes          Read-write, reset 0,
-                                ignored                  ignored                  ignored                  keeps triangles whose
-                                                                                                           box holds no pixel
-                                                                                                           center (section 6.4),
-                                                                                                           not shown in
-                                                                                                           ``STATUS``
-   ``ID``                       0x50430200               0x50430300               0x50430300               0x50430400
-                                (revision 2)             (revision 3)             (revision 3)             (revision 4)
-   Layout                       Full layout of the       Release 1.2's layout     Full layout of the       Release 1.4's layout
-                                sources                  with an ECO of nine      sources                  with ECO 2 in metal
-                                                         cells                                             alone (section 8.4)
-   Spare cells                  None                     None                     86 clusters              86 clusters, of which
-                                                                                  (section 8.3)            ECO 2 uses four flops
-                                                                                                           and sixteen gates
-   ===========================  =======================  =======================  =======================  =======================
+   ===========================  ===================  ===================  ===================  ===================  ===================
+   Item                         Releases 1.0 to 1.2  Release 1.3          Release 1.4          Release 1.5          Release 1.6
+   ===========================  ===================  ===================  ===================  ===================  ===================
+   Cull mode 3                  Applied as mode 0    Culls every          Culls every          Culls every          Culls every
+                                                     triangle that        triangle that        triangle that        triangle that
+                                                     reaches the cull     reaches the cull     reaches the cull     reaches the cull
+   ``STATUS[10:9]`` in mode 3   Reads 0              Reads 3              Reads 3              Reads 3              Reads 3
+   ``CULL[3]``                  Reads 0, writes      Reads 0, writes      Reads 0, writes      Read-write, reset    As release 1.5
+                                ignored              ignored              ignored              0, keeps triangles
+                                                                                               whose box holds no
+                                                                                               pixel center
+                                                                                               (section 6.4), not
+                                                                                               shown in
+                                                                                               ``STATUS``
+   ``vtx_ready`` at a core      Falls one edge       Falls one edge       Falls one edge       Falls one edge       Falls with
+   reset                        after ``idx_ready``  after ``idx_ready``  after ``idx_ready``  after ``idx_ready``  ``idx_ready`` and
+                                and ``tri_valid``,   and ``tri_valid``,   and ``tri_valid``,   and ``tri_valid``,   ``tri_valid``
+                                and a vertex taken   and a vertex taken   and a vertex taken   and a vertex taken   (section 3.2)
+                                then is lost         then is lost         then is lost         then is lost
+   ``ID``                       0x50430200           0x50430300           0x50430300           0x50430400           0x50430400
+                                (revision 2)         (revision 3)         (revision 3)         (revision 4)         (revision 4)
+   Layout                       Full layout of the   Release 1.2's        Full layout of the   Release 1.4's        Release 1.5's
+                                sources              layout with an ECO   sources              layout with ECO 2    layout with ECO 3
+                                                     of nine cells                             in metal alone       in metal alone
+                                                                                               (section 8.4)        (section 8.5)
+   Spare cells                  None                 None                 86 clusters          86 clusters, of      86 clusters, of
+                                                                          (section 8.3)        which ECO 2 uses     which ECO 2 uses 20
+                                                                                               four flops and       and ECO 3 one AND2
+                                                                                               sixteen gates
+   ===========================  ===================  ===================  ===================  ===================  ===================
 
 Release 1.3 (commit f0a7e70) is release 1.2's routed layout with one
 functional ECO. At that commit the RTL, flow and bench are still those of
@@ -1248,3 +1313,12 @@ builds release 1.4's layout from them. The change is held as patches in
 build/eco/src, whose own design file is ``eco/design.json``, and ``make
 eco-synth`` synthesizes the copy. The ports, the pin map and the throughput
 of section 9 are those of release 1.4.
+
+Release 1.6 is release 1.5's routed layout with ECO 3, which masks
+``vtx_ready`` with the core reset in the metal layers alone (section 8.5).
+The sources of the main line stay release 1.4's, and ECO 2's patches stay as
+they are. ECO 3's patches in ``eco/eco3/`` apply on top of ECO 2's copy:
+``make eco3-src`` builds the copy under build/eco3/src, whose design file is
+``eco/eco3/design.json``, and ``make eco3-layout`` edits release 1.5's
+layout, which make rebuilds first. The ports, the pin map, ``ID`` and the
+throughput of section 9 are those of release 1.5.

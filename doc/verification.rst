@@ -740,3 +740,87 @@ as enables, skip the first cycle or start after the resets. Those runs are
 not a proof either way. The RTL patch of run 30 writes the two registers with
 the gates' enables, and the job then proved the ECO's final netlist
 EQUIVALENT in 31 seconds at four threads.
+
+9. Release 1.6, ECO 3
+=====================
+
+Release 1.6 is release 1.5's layout with ECO 3 (doc/spec.rst, section 8.5).
+Its patches in eco/eco3/ apply on top of ECO 2's copy: the RTL
+(``eco/eco3/rtl.patch``), the bench (``eco/eco3/bench.patch``) and the
+copy's design file (``eco/eco3/design.json``). ``make eco3-src`` builds the
+copy under build/eco3/src. The main line's locked files are untouched, and
+``signoff lock`` passes.
+
+9.1 Tests
+---------
+
+The patched bench adds a reset sweep to the ``reset_core`` run, ahead of its
+phases, so the copy still has twelve runs. The sweep asserts ``rst_n`` five
+times with both input ports idle and open, and offers one vertex from 0 to 4
+edges after the first edge that samples ``rst_n`` low, so that one offer
+lands on the first edge at which the synchronized reset is high. On every
+edge from the fall of ``rst_n`` until two edges after it rises at which
+``idx_ready`` is low, the bench fails if ``vtx_ready`` is high or a vertex is
+accepted. It also fails if ``idx_ready`` never falls during a pulse, if no
+offer meets the first edge with ``idx_ready`` low, or if the ports have not
+reopened 200 cycles after a pulse. A vertex taken before the reset reaches
+the core is discarded with the rest of the work in flight, as in the bench's
+other core resets, and an offer still open is withdrawn before ``rst_n``
+rises.
+
+On release 1.5's copy the run failed in both simulators with four errors, the
+first two of them::
+
+   ERROR at 72.324 ns: rst_n sweep: vtx_ready high on edge 3 of the reset with idx_ready low, offered from edge 1
+   ERROR at 142.884 ns: rst_n sweep: vertex accepted on edge 3 of the reset with idx_ready low, offered from edge 3
+
+On ECO 3's copy all twelve runs passed in the simulator and in Verilator, and
+the sign-off's ``bench`` check passed them (runs 32 and 33). The sweep checks
+the rule in ``reset_core`` alone. The mid-traffic core resets of the other
+runs keep the bench's earlier check, which looks at the readies from the
+sixth cycle of a reset on.
+
+9.2 Netlists
+------------
+
+.. table:: Checks of ECO 3 and the netlists they ran on (run 33's build)
+
+   ======================================  ============================================================
+   Check                                   Netlist or layout, and result
+   ======================================  ============================================================
+   Sign-off ``bench``, ``coverage``,       RTL of ECO 3's copy (``eco/eco3/design.json``)
+   ``mutants``
+   Sign-off ``gatesim``                    ECO 3's synthesis and its final netlist
+   Sign-off ``equiv``, ``rtl``             ECO 3's final netlist against its synthesis and its RTL
+   Sign-off ``frozen``                     ECO 3's final DEF against release 1.5's final DEF
+   ``make eco3-equiv``                     ECO 3's final netlist against ECO 3's RTL, with both ECOs'
+                                           spare flops and the ready register named as the RTL names
+                                           them: EQUIVALENT
+   ``make eco3-equiv-base``                Release 1.5's final netlist against ECO 3's RTL:
+                                           NOT-EQUIVALENT at ``vtx_ready``, as it must be
+   ``make eco3-spare-report``              ECO 3's final DEF with both ECOs' used spares: passed, 21
+                                           used
+   ``make eco3-own-checks``                Scan shift, four-state simulation, SLVT share, utilization,
+                                           clock tree, floorplan, hold buffers, and the three checks
+                                           above, on ECO 3's layout
+   ``make eco3-views-check``               ECO 3's views, read back; LEF equal to release 1.4's
+   ``make eco3-slacks``                    Release 1.5's and ECO 3's final layouts, every endpoint in
+                                           functional mode
+   ``make eco3-bench``                     RTL of ECO 3's copy (CI)
+   ======================================  ============================================================
+
+9.3 Checks of the ECO's own tools
+---------------------------------
+
+- ``eco/eco3/ready_patch.py`` run with release 1.5's synthesis in place of
+  ECO 3's stopped with ``1 endpoints of the patched synthesis are not in the
+  layout, such as ('u_vertex.vtx_ready$_DFF_P_', 'D')``. After mapping, it
+  simulates the patched layout netlist against ECO 3's synthesis at every
+  endpoint and stops on any difference, as ECO 2's mapper does, and ``make
+  eco3-patch`` fails when the generated assignment or renames differ from the
+  committed files.
+- The equivalence job's list of renamed registers stops the job on a missing
+  header, an empty list, an instance that is no flip-flop of the netlist and
+  a register that the synthesis run does not keep, and the renamed copy still
+  meets the check that the netlist's flip-flops are the synthesis run's
+  (tests/test_equiv_spares.py).

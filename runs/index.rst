@@ -86,4 +86,9 @@ of run 20 and of ECO 1 (run 23).
                   record                                                                     deck 0
    31   35bb81a   both sign-offs,     70,843    +102.0     0.0       +13.9 FF  as runs 26    router 0,       15,048  `r18_release15.rst`
                   release bars                                                 and 30        deck 0
+   32   0f774cc   ECO 3, sign-off     70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r19_eco3.rst`
+                  (record not yet                                                            deck 0
+                  written)
+   33   0f774cc   ECO 3, sign-off,    70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r19_eco3.rst`
+                  record                                                                     deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

@@ -24,6 +24,15 @@ sign-off configuration (`signoff/pevensey_clip_eco2.toml`). 20 spares carry
 the patch, 56 nets are routed again, and no cell is added, removed, moved or
 resized (`runs/r17_eco2.rst`).
 
+Release 1.6 is release 1.5's routed layout with ECO 3, made in the metal
+layers alone on one spare AND2: `vtx_ready` is masked with the synchronized
+core reset, so it falls on the same edge as `idx_ready` and `tri_valid` and
+no vertex is accepted while the core is in reset (doc/spec.rst, section
+8.5). Its patches in `eco/eco3/` apply on top of ECO 2's copy, with its own
+stage run and sign-off configuration (`signoff/pevensey_clip_eco3.toml`).
+Four nets are routed again, and no cell is added, removed, moved or resized
+(`runs/r19_eco3.rst`).
+
 ![Routed layout of run 26](doc/images/routed.png)
 
 ## Targets and results
@@ -35,33 +44,38 @@ pevensey_clip: 28 passed`. Those of ECO 2 come from run 30
 (`runs/r17_eco2.rst`), the ECO's layout of commit 6ab14e6 on the same base:
 `signoff run signoff/pevensey_clip_eco2.toml --record`, which ended `SIGNOFF
 PASS pevensey_clip_eco2: 30 passed`, and `make eco-own-checks`, `make
-eco-views-check` and `make eco-slacks`, which passed on that build. The
-releases' own runs are in the table of releases below.
+eco-views-check` and `make eco-slacks`, which passed on that build. Those of
+ECO 3 come from run 33 (`runs/r19_eco3.rst`), ECO 3's layout of commit
+0f774cc on release 1.5's: `signoff run signoff/pevensey_clip_eco3.toml
+--record`, which ended `SIGNOFF PASS pevensey_clip_eco3: 30 passed`, and
+`make eco3-own-checks`, `make eco3-views-check` and `make eco3-slacks`,
+which passed on that build. The releases' own runs are in the table of
+releases below.
 
-| Target | Limit | Release 1.4 (run 26, 504f96a) | ECO 2 (run 30, 6ab14e6) | Status |
-|---|---|---|---|---|
-| Core clock, setup at SS with OCV, both modes | 1.176 ns, and at least release 1.2's +54.1 ps at SS | +102.0 ps (func), +786.9 ps (shift) | +102.0 ps, +786.3 ps | met |
-| Hold, every corner | 0 ps beyond 8 ps uncertainty, and at least +10 ps at FF | +13.9 ps at FF, +21.4 TT, +31.1 SS | the same | met |
-| `strip_cycles_per_triangle` | at most 3.0 | 3.000 | 3.000 | met |
-| `clip_one_plane_cycles` | at most 64 | 59 | 59 | met |
-| Hold buffers | at most 2,142 | 1,990, of which 19 on scan hops across clock branches | the same cells | met |
-| Scan chains by clock branch (doc/spec.rst, section 8.2) | the least crossings the branches allow, 108 on `clk` and 8 on `hclk` | 108 and 8, lengths 1,903 to 1,904 and 596 | the same chains; the four used spare flops are on none | met |
-| Spare cells (doc/spec.rst, sections 8.3 and 8.4) | a spare of each kind within a wire of 27.05 ps at its drive, about 1% of the cell area; after an ECO, the cells beyond it listed | 86 clusters, 1,548 cells, 164.3 um2 (1.3%); worst wire 23.9 ps (flop, 17.1 um) | 20 used (4 flops, 15 gates, 1 buffer); to the free spares, 561 cells lie beyond the budget for a NOR2 (worst 44.1 ps), 247 for a flop, 19 for an AO22, 11 for an AND5, 3 for an AO32 | met, listed |
-| Metal-only change (doc/spec.rst, section 8.4) | no cell added, removed, resized or moved; nets rerouted at most the nets whose pins change | not applicable | 0, 0, 0, 0; 56 of 56 | met |
-| Every endpoint of both layouts | each loss over 2 ps listed | not applicable | 32 setup endpoints lost 2 to 6.5 ps, each with +267.8 ps or more left; no hold loss over 1 ps | listed |
-| Power, bench workload (estimate) | none | 79.17 mW, of which spare cells 0.07 mW and hold buffers 0.13 mW | 79.17 mW | measured |
-| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473; the LEF abstract equals release 1.2's byte for byte | the same; the LEF abstract equals release 1.4's byte for byte | met |
-| Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | the same | met |
-| Start and final utilization | 53% at the floorplan | 52.7% (53.3% with the spare cells), 61.8% final (61.2% without them) | the same | met |
-| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.7 ps, 42.1 ps | the same | met |
-| SLVT share of cells | at most 28% | 4.0% (3.9% with the spare cells) | the same | met |
-| Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | no net above M7; M8, M9, V7 and V8 unchanged | met |
-| Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | the same | met |
-| Routing, DRC, LVS | no violation | 0, 0 judged, clean | 0, 0 judged, clean | met |
-| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,843 (13,921 registers) | 70,732 in the patched synthesis; the layout keeps release 1.4's cells | met |
-| Coverage, lines and branches | 90% | 99.16%, 97.94% | 99.17%, 97.94% (the patched copy) | met |
-| Mutants, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | met |
+| Target | Limit | Release 1.4 (run 26, 504f96a) | ECO 2 (run 30, 6ab14e6) | ECO 3 (run 33, 0f774cc) | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with OCV, both modes | 1.176 ns, and at least release 1.2's +54.1 ps at SS | +102.0 ps (func), +786.9 ps (shift) | +102.0 ps, +786.3 ps | +102.0 ps, +786.3 ps; `vtx_ready` +234.1 ps | met |
+| Hold, every corner | 0 ps beyond 8 ps uncertainty, and at least +10 ps at FF | +13.9 ps at FF, +21.4 TT, +31.1 SS | the same | the same | met |
+| `strip_cycles_per_triangle` | at most 3.0 | 3.000 | 3.000 | 3.000 | met |
+| `clip_one_plane_cycles` | at most 64 | 59 | 59 | 59 | met |
+| Hold buffers | at most 2,142 | 1,990, of which 19 on scan hops across clock branches | the same cells | the same cells | met |
+| Scan chains by clock branch (doc/spec.rst, section 8.2) | the least crossings the branches allow, 108 on `clk` and 8 on `hclk` | 108 and 8, lengths 1,903 to 1,904 and 596 | the same chains; the four used spare flops are on none | the same chains; the used AND2 is on none | met |
+| Spare cells (doc/spec.rst, sections 8.3 to 8.5) | a spare of each kind within a wire of 27.05 ps at its drive, about 1% of the cell area; after an ECO, the cells beyond it listed | 86 clusters, 1,548 cells, 164.3 um2 (1.3%); worst wire 23.9 ps (flop, 17.1 um) | 20 used (4 flops, 15 gates, 1 buffer); to the free spares, 561 cells lie beyond the budget for a NOR2 (worst 44.1 ps), 247 for a flop, 19 for an AO22, 11 for an AND5, 3 for an AO32 | 21 used (ECO 2's and one AND2); the cells beyond the budget as ECO 2's, none for an AND2 | met, listed |
+| Metal-only change (doc/spec.rst, sections 8.4 and 8.5) | no cell added, removed, resized or moved; nets rerouted at most the nets whose pins change | not applicable | 0, 0, 0, 0; 56 of 56 | 0, 0, 0, 0; 4 of 4 | met |
+| Every endpoint of both layouts | each loss over 2 ps listed | not applicable | 32 setup endpoints lost 2 to 6.5 ps, each with +267.8 ps or more left; no hold loss over 1 ps | against release 1.5: 22 reset-tree endpoints beside the patch lost 9.7 to 16.1 ps (+433.1 ps or more left); away from it one loss over 2 ps (2.7 ps, +801.5 ps left); no hold loss over 1 ps | listed |
+| Power, bench workload (estimate) | none | 79.17 mW, of which spare cells 0.07 mW and hold buffers 0.13 mW | 79.17 mW | 79.18 mW | measured |
+| Signal pins at the pin map (doc/spec.rst, section 8.1) | every pin by edge, layer and place | 473 of 473; the LEF abstract equals release 1.2's byte for byte | the same; the LEF abstract equals release 1.4's byte for byte | the same; the LEF abstract equals release 1.4's byte for byte | met |
+| Die area (outline fixed at RTL freeze) | at most 25,725.4 um2 | 196.452 x 130.950 um, 25,725.4 um2 | the same | the same | met |
+| Start and final utilization | 53% at the floorplan | 52.7% (53.3% with the spare cells), 61.8% final (61.2% without them) | the same | the same | met |
+| Core clock insertion delay, skew at SS | 350 ps, 80 ps | 289.7 ps, 42.1 ps | the same | the same | met |
+| SLVT share of cells | at most 28% | 4.0% (3.9% with the spare cells) | the same | the same | met |
+| Signal and supply layers | M1 to M7, M8 and M9 | no net above M7 | no net above M7; M8, M9, V7 and V8 unchanged | no net above M7; M8, M9, V7 and V8 unchanged | met |
+| Static IR drop per rail | 2% | 1.63% VDD, 1.27% VSS (estimate) | the same | the same | met |
+| Routing, DRC, LVS | no violation | 0, 0 judged, clean | 0, 0 judged, clean | 0, 0 judged, clean | met |
+| Synthesized cells | planned 70,966 at two lanes (first estimate 53,000), at most 106,000 | 70,843 (13,921 registers) | 70,732 in the patched synthesis; the layout keeps release 1.4's cells | 70,438 in ECO 3's synthesis; the layout keeps release 1.4's cells | met |
+| Coverage, lines and branches | 90% | 99.16%, 97.94% | 99.17%, 97.94% (the patched copy) | 99.17%, 97.94% (ECO 3's copy) | met |
+| Mutants, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | met |
 
 The SRAM views are typical only, so every figure that rests on them (SRAM
 paths, power, of which about 60.7 mW in the SRAMs, and the IR drop) is an
@@ -77,6 +91,21 @@ neither resize nor buffer, and the spare cells' grid is derived from half of
 that margin.
 
 ## Closed and open
+
+Closed in release 1.6 (`runs/r19_eco3.rst`): `vtx_ready` falls with
+`idx_ready` and `tri_valid` on the first edge of a core reset, so no vertex
+is accepted while the core is in reset (doc/spec.rst, section 3.2); the
+valid and ready outputs and `hreadyout` were checked for a register that
+lasts into the first cycle of its domain's reset, and only `vtx_ready` had
+one. The copy's bench sweeps the start of a core reset in `reset_core`,
+failed on release 1.5's RTL and passes on the mended RTL. The patch is one
+spare AND2 mapped by function, with the reset taken one inverter from the
+synchronizer; the metal-only stage routes four nets with every other wire
+held. The sign-off passed (run 33, which wrote its record) with its goals of
+0 cells changed and 4 nets rerouted met, `vtx_ready` keeps its 530 ps output budget with
++234.1 ps at SS, the equivalence job proves ECO 3's netlist EQUIVALENT to
+the mended RTL and finds release 1.5's NOT-EQUIVALENT at `vtx_ready`, and
+every own check and the views' read-back passed on ECO 3's layout.
 
 Closed in release 1.5 (`runs/r17_eco2.rst`): the unit benches of the AHB
 slave and the assembler describe revision 3 on the main line, passed at
@@ -104,6 +133,16 @@ builds from the sources.
 
 Open:
 
+- `ID` reads revision 4 in releases 1.5 and 1.6, so software cannot tell
+  them apart; the difference shows only at the vertex port in the first cycle
+  of a core reset.
+- The reset sweep checks the rule in `reset_core` alone. The mid-traffic core
+  resets of the other runs keep the bench's check from the sixth cycle of a
+  reset on.
+- ECO 3's mapper picks the reset branch by cell depth and distance, not by
+  timing; the stage's timing and the sign-off judged the result. 22
+  reset-tree endpoints behind the tapped inverter lost 9.7 to 16.1 ps of
+  setup, each with +433.1 ps or more left.
 - The copy's design file has twelve bench runs, like the main line's: the
   sign-off runs at most twelve, so the new `keep_uncovered` run takes the
   place of `cull_all` and runs its phases first, rather than being one run
@@ -166,6 +205,10 @@ Open:
   The setup margin's own cost in area is not separated from the new
   netlist's. The insertion delay and skew rose by 3.8 and 7.1 ps against
   release 1.2, within their limits, for reasons not traced.
+- For release 1.6 the duplicates tool lists three more pairs: ECO 3's make
+  targets shaped like ECO 2's, the argument parsing of
+  eco/eco3/ready_patch.py beside eco/spare_patch.py's, and the header parse
+  of the equivalence job's renames beside its assignment's. Not refactored.
 - The duplicates tool lists repeated report and picture boilerplate in the
   record scripts, the spare report and the spare picture, and for release
   1.5 three more pairs: a helper repeated in tests/test_equiv_spares.py, the
@@ -197,8 +240,9 @@ section 13).
 
 A release is a commit of main, rebuilt from a fresh clone by `make signoff`
 and then judged by `signoff run signoff/pevensey_clip.toml --release` on that
-build, and from release 1.5 on also by `signoff run
-signoff/pevensey_clip_eco2.toml --release`. Releases are named by commit, since a fresh clone carries no tags.
+build, from release 1.5 on also by `signoff run
+signoff/pevensey_clip_eco2.toml --release`, and from release 1.6 on by
+`signoff run signoff/pevensey_clip_eco3.toml --release`. Releases are named by commit, since a fresh clone carries no tags.
 
 | Release | Commit | Run | Setup at SS | Hold at FF | Hold buffers | Power (estimate) | Change |
 |---|---|---|---|---|---|---|---|
@@ -285,16 +329,21 @@ check, and the spare report's and equivalence job's tests (`make
 spare-tests`). For release 1.5 it also patches the copy (`make eco-src`) and
 runs the copy's bench through `signoff` on the ECO's configuration (`make
 eco-bench`), the patched model's tests (`make eco-model-test`) and the two
-changed unit benches at seeds 1 to 5 (`make eco-unit-benches`). With `-j3`
+changed unit benches at seeds 1 to 5 (`make eco-unit-benches`), and for
+release 1.6 it patches ECO 3's copy and runs its bench through `signoff` on
+ECO 3's configuration (`make eco3-bench`). With `-j3`
 the bench and the layout run side by side, each target's output kept
 together.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.4's
 layout to GDS and its hand-off views, with the spare report after every
 stage from the spare stage on, then the ECO's patch and metal-only stage on
-it. It runs the full sign-off and the project's own checks on release 1.4's
-final layout, then `signoff run signoff/pevensey_clip_eco2.toml` and `make
-eco-own-checks` and `make eco-views-check` on the ECO's. The ECO's steps
+it, then ECO 3's patch and metal-only stage on ECO 2's layout. It runs the
+full sign-off and the project's own checks on release 1.4's final layout,
+then `signoff run signoff/pevensey_clip_eco2.toml` and `make eco-own-checks`
+and `make eco-views-check` on ECO 2's, and `signoff run
+signoff/pevensey_clip_eco3.toml`, `make eco3-own-checks` and `make
+eco3-views-check` on ECO 3's. The ECO's steps
 have targets of their own: `make eco-synth` synthesizes the copy, `make
 eco-patch` maps the patch onto the spares and checks that it gives the
 committed `eco/spare_assignment.tsv`, `make eco-layout` runs the metal-only
@@ -302,7 +351,11 @@ stage, `make eco-equiv` and `make eco-equiv-base` run the equivalence job on
 the ECO's netlist and on release 1.4's, `make eco-spare-report` runs the
 spare report with the used list, `make eco-slacks` compares every endpoint of
 both layouts, and `make eco-picture` draws the used spares and their nets
-(doc/images/eco2_patch_r30.png and eco2_die_r30.png).
+(doc/images/eco2_patch_r30.png and eco2_die_r30.png). ECO 3 has the same
+targets under the prefix `eco3-` (`make eco3-patch` maps the mask with
+`eco/eco3/ready_patch.py` and checks the committed
+`eco/eco3/spare_assignment.tsv` and `eco/eco3/renames.tsv`; pictures in
+doc/images/eco3_patch_r33.png and eco3_die_r33.png).
 
 `make unit-cells` counts the synthesized cells of each unit, and `make
 floorplan-picture` draws the units, SRAMs and clock trunk after the clock
@@ -346,7 +399,7 @@ them. `build/` holds every result and is never committed.
 | `flow/` | Layout stages and their settings |
 | `scripts/` | The project's own checks |
 | `views_check/` | Read-back of the hand-off views |
-| `signoff/` | Sign-off configurations of release 1.4's layout and of ECO 2, and the locked limits |
+| `signoff/` | Sign-off configurations of release 1.4's layout, of ECO 2 and of ECO 3, and the locked limits |
 | `runs/` | Table and records of the layout runs |
-| `eco/` | ECO 2: patches of the RTL, model, bench and unit benches, the copy's design file, the patch mapper and its generated spare assignment, the metal-only stage, the picture and the endpoint comparison |
+| `eco/` | ECO 2: patches of the RTL, model, bench and unit benches, the copy's design file, the patch mapper and its generated spare assignment, the metal-only stage, the picture and the endpoint comparison; `eco/eco3/`: ECO 3's patches, design file, mapper and its generated spare assignment and renames |
 | `tools/` | Tool layer: make include, synthesis script, equivalence job |
