@@ -287,6 +287,14 @@ ones. The power that the drop rests on is given below.
 3. Clocks
 =========
 
+The chip may run each clock at or below its rated frequency (``clk`` 850 MHz,
+``hclk`` 400 MHz) as long as the ``hclk`` period stays from one to three
+``clk`` periods, as doc/spec.rst, section 3.1, derives. Either clock can be
+stopped while the other runs, but not across a reset of the other domain.
+``clk`` must run from the assertion of ``hresetn`` until 8 ``hclk`` cycles
+after it rises, and ``hclk`` from the assertion of ``rst_n`` until 19 ``clk``
+cycles after it rises.
+
 The core clock tree starts at the ``clk`` pin with a root buffer, runs a trunk
 on M6 and M7 under a double-width, double-spacing rule along the south edge
 to the middle of the execution core, and spreads from there as one balanced
@@ -496,12 +504,17 @@ RTL and doc/interface.rst, section 5.
    Reset        At its own ports                                             At the other domain's ports
    ===========  ===========================================================  ===============================================
    ``rst_n``    The synchronized reset rises two ``clk`` edges after         The AHB slave keeps answering. ``STATUS[0]``
-                ``rst_n`` is first sampled low. ``vtx_ready``,               reads 1 within a few ``hclk`` cycles, and the
-                ``idx_ready`` and ``tri_valid`` fall with it, so no          other status fields and the counters keep
-                vertex or beat is accepted from that edge on. All work in    their last snapshot until the core is out of
-                flight is discarded, and beats already offered on the        reset. A commit whose request was raised is
-                setup port are withdrawn. Nothing is accepted or offered     applied after the core leaves reset.
-                until the reset ends.
+                ``rst_n`` is first sampled low. ``vtx_ready``,               reads 1 from at most three ``clk`` and three
+                ``idx_ready`` and ``tri_valid`` fall with it, so no          ``hclk`` cycles after ``rst_n`` falls, and 0
+                vertex or beat is accepted from that edge on. All work in    again from at most three ``clk`` and three
+                flight is discarded, and beats already offered on the        ``hclk`` cycles after it rises. It shows any
+                setup port are withdrawn. Nothing is accepted or offered     pulse of at least one ``hclk`` period plus two
+                until the reset ends.                                        ``clk`` periods, and may miss a shorter one
+                                                                             (doc/interface.rst, section 5). The other
+                                                                             status fields and the counters keep their last
+                                                                             snapshot until the first snapshot after the
+                                                                             reset. A commit whose request was raised is
+                                                                             applied after the core leaves reset.
    ``hresetn``  From the first ``hclk`` edge at which ``hresetn`` is low,    The core keeps its active configuration and
                 ``hreadyout`` is high and ``hresp`` low (OKAY), and no       keeps accepting and sending. A commit already
                 register is written. The shadow registers return to their    captured by the core is applied, and one not
@@ -689,7 +702,8 @@ must treat ``rst_n`` as an asynchronous input. Its path from the chip's reset
 source is bounded with ``set_max_delay -ignore_clock_latency`` and has its
 hold check removed with ``set_false_path -hold``, as the block does for its
 own part, and it is listed as a reset crossing in the chip's sign-off
-configuration. Any low pulse that the synchronizer samples resets the core, so
+configuration. Any low pulse that the synchronizer samples resets the core,
+even one too short to show in ``STATUS[0]`` (doc/interface.rst, section 5), so
 ``rst_n`` must be free of glitches. ``hresetn`` is synchronous to ``hclk``. The
 crossings inside the block are listed in signoff/pevensey_clip.toml, and a
 chip that checks crossings on the flat netlist takes them over.

@@ -15,12 +15,16 @@ happens on a rising edge at which both ``valid`` and ``ready`` are high. The
 sender holds ``valid`` and the data from the cycle in which it raises
 ``valid`` until the transfer. ``vtx_ready``, ``idx_ready`` and ``tri_valid``
 come from flip-flops, and no ready depends on the same cycle's valid. The
-block accepts at most one vertex every three cycles and at most one index beat
-every cycle; the setup port can carry a beat every cycle.
+block sustains one vertex every three cycles. Any n + 1 vertex transfers span
+at least 3n - 1 cycles, so two transfers can be two cycles apart (the first
+two at an idle port, for example). The block accepts at most one index beat
+every cycle, and the setup port can carry a beat every cycle.
 
 While the core reset is asserted, and for the cycles in which the core loads
 its configuration after reset, ``vtx_ready``, ``idx_ready`` and ``tri_valid``
-are low. ``STATUS[2]`` reads 0 once the block is ready.
+are low. ``STATUS[2]`` reads 0 once the block is ready. Outside those cycles
+and with no commit waiting in the core, an idle block holds ``vtx_ready`` and
+``idx_ready`` high.
 
 2. Beat formats
 ===============
@@ -67,7 +71,8 @@ Every triangle leaves as three beats, vertex 0 first.
    [175:144]   b2, FP32 weight of the source triangle's vertex 2
    [182:176]   slot k of the source triangle
    [184:183]   k
-   [185]       front facing
+   [185]       front facing, from the sign of this triangle's own snapped area
+               (doc/spec.rst, section 5.6)
    [186]       clipped: the triangle is a fan triangle of a clipped primitive
    [187]       last triangle of its source primitive
    [191:188]   tag[3:0] on beat 0, tag[7:4] on beat 1, fan index on beat 2
@@ -150,6 +155,15 @@ order of the vertices in their index beats.
    flight
    ==============================================  ==========================================================
 
+The core takes the copy of a commit on the third or fourth ``clk`` edge after
+the ``hclk`` edge that ends the ``COMMIT`` write. If the core is in reset or
+loading a configuration at that time, it takes the copy by the later of that
+edge and the second ``clk`` edge after the one on which ``vtx_ready`` and
+``idx_ready`` rise at the end of the load. A vertex or beat can still be
+accepted on the next ``clk`` edge, and none is accepted after that until the
+commit is applied. Every vertex and beat accepted up to then is processed under
+the old configuration.
+
 5. Resets
 =========
 
@@ -168,11 +182,17 @@ asserted alone, as the table below states.
                     accepted before the reset took effect, and beats already on the setup port
                     are withdrawn (``tri_valid`` falls). Slots read as unwritten. Counters,
                     error bits and the active configuration return to their defaults. The AHB
-                    slave keeps answering; ``STATUS[0]`` reads 1 within a few ``hclk`` cycles,
-                    and the other status fields and counters keep their last snapshot until the
-                    core is out of reset. A commit whose request was raised is applied after the
-                    core leaves reset. The first vertex or beat offered after ``rst_n`` rises is
-                    accepted once the ready rises and is processed normally.
+                    slave keeps answering. ``STATUS[0]`` reads 1 from at most three ``clk`` and
+                    three ``hclk`` cycles after ``rst_n`` falls until ``rst_n`` rises, and 0
+                    again from at most three ``clk`` and three ``hclk`` cycles after it rises.
+                    A low pulse of at least one ``hclk`` period plus two ``clk`` periods shows
+                    in ``STATUS[0]`` for at least one ``hclk`` cycle. A shorter pulse that a
+                    ``clk`` edge samples still resets the core, but may not show in
+                    ``STATUS[0]``. The other status fields and the counters keep their last
+                    snapshot until the first snapshot after the reset (section 6). A commit
+                    whose request was raised is applied after the core leaves reset. The first
+                    vertex or beat offered after ``rst_n`` rises is accepted once the ready
+                    rises and is processed normally.
    ``hresetn``      Shadow registers return to their reset values. A commit already captured
    alone            by the core is applied; one not yet captured is abandoned. Either way the
                     active configuration is the old or the new one, never a mix. The core keeps
@@ -221,13 +241,39 @@ registers are ignored with an OKAY response. The register map follows.
    0x040    ``CNT_TRI_OUT``  RO    0             Triangles sent to setup
    =======  ===============  ====  ============  ========================================================
 
-Bits not listed read as 0 and are ignored on writes. ``STATUS`` (but bit 0),
-``ERRORS`` and the counters come from the last snapshot, which is renewed
-every few ``hclk`` cycles while the core runs. Counters wrap at 2^32. A write
-of 1 to ``COMMIT[0]`` copies ``VP_SX`` to ``CULL`` and ``COMMIT[1]`` into the
-held copy and starts the commit. ``COMMIT[0]`` reads 1 from that write until
-the core has taken the copy and the handshake has ended. ``STATUS[2]`` is 1
-from the core taking the copy until the configuration is applied.
+Bits not listed read as 0 and are ignored on writes. Counters wrap at 2^32. A
+write of 1 to ``COMMIT[0]`` copies ``VP_SX`` to ``CULL`` and ``COMMIT[1]`` into
+the held copy and starts the commit. ``COMMIT[0]`` reads 1 from that write
+until the core has taken the copy and the handshake has ended. ``STATUS[2]``
+is 1 from the core taking the copy until the configuration is applied.
+
+``STATUS[0]`` and ``STATUS[1]`` are live. ``STATUS[11:2]``, ``ERRORS`` and the
+counters come from the last snapshot of the core. They read 0 until the first
+snapshot after ``hresetn``, and ``STATUS[12]`` reads 1 from that snapshot on.
+While the core runs it loads a new snapshot at most eight ``hclk`` and eight
+``clk`` cycles after the previous one, and the AHB slave captures each at most
+four ``hclk`` cycles after its load (doc/spec.rst, section 3.3). A value read
+from the snapshot is then at most 12 ``hclk`` and 8 ``clk`` cycles older than
+the read's address phase (39.4 ns at the rated clocks). ``CNT_VERTEX`` counts
+a vertex one ``clk`` cycle after its transfer, and ``CNT_TRI_IN`` and
+``CNT_TRI_OUT`` count a beat or a triangle's last beat two cycles after its
+transfer. A read whose address phase comes at least 12 ``hclk`` and 10 ``clk``
+cycles after such a transfer therefore counts it (41.8 ns at the rated
+clocks). A core state that lasts less than eight ``hclk`` and eight ``clk``
+cycles, such as a short wait of a commit in ``STATUS[2]``, may be in no
+snapshot.
+
+These bounds hold from the first snapshot after a core reset and from the
+second after ``hresetn``, which comes at most eight ``hclk`` and eight ``clk``
+cycles after the first. Before that a read can return older values, because
+the core holds its snapshot request and the data behind it while ``hresetn``
+is asserted. With the core running, the first snapshot after ``hresetn`` is
+captured on the ninth ``hclk`` edge that samples ``hresetn`` high, and a read
+whose address phase is on that edge or later returns it. After a core reset
+the core loads its first snapshot on the sixteenth ``clk`` edge after its
+synchronized reset ends, at most 19 ``clk`` cycles after ``rst_n`` rises. The
+AHB slave captures it at most four ``hclk`` cycles later, or on the ninth
+``hclk`` edge that samples ``hresetn`` high if that comes later.
 
 A ``COMMIT`` write is judged in its address phase, so it gets an ERROR
 whatever its data when a commit is in flight, including one written in the
@@ -238,9 +284,7 @@ reads 1 for up to six ``hclk`` cycles after ``hresetn`` rises. Cull mode 3
 culls every triangle that reaches the cull and reads 3 in ``STATUS[10:9]``.
 ``CULL`` reads back all four bits as written, which are the shadow values.
 ``STATUS`` shows the active cull mode and winding, but no bit shows the
-active ``CULL[3]``. ``hrdata`` is 0 outside read data phases. ``STATUS``
-reads 0 until the first snapshot after ``hresetn``, which comes within about
-twenty ``hclk`` cycles while the core runs.
+active ``CULL[3]``. ``hrdata`` is 0 outside read data phases.
 
 After the core reset the active configuration is the reset value of every
 shadow register: unit viewport, g = 1, no culling, counter-clockwise front

@@ -94,6 +94,21 @@ In mode ``func`` both clocks run at their periods and ``scan_en`` is 0. In mode
 and hold uncertainty 8 ps on both clocks in both modes. Cells and nets carry 5%
 OCV derates and the SRAM macros 10%, because their views are typical only.
 
+Function is specified with each clock at or below its ``func`` frequency
+(850 MHz for ``clk``, 400 MHz for ``hclk``) and the ``hclk`` period from one to
+three ``clk`` periods. The ``func`` pair has a ratio of 2.13 and the ``shift``
+pair 1. The range follows from the fixed counts of the crossings (section 3.3),
+and the crossing bounds of doc/interface.rst, given in cycles of each clock,
+hold over all of it.
+
+Either clock can be stopped while the other runs. The handshakes wait without
+a time-out, so with ``hclk`` stopped the core keeps working and its snapshot
+waits, and with ``clk`` stopped a commit waits. Each completes once the clock
+runs again. The counts of section 3.3 assume that the other side answers in
+time after a reset, so ``clk`` must run from the assertion of ``hresetn``
+until 8 ``hclk`` cycles after it rises, and ``hclk`` from the assertion of
+``rst_n`` until 19 ``clk`` cycles after it rises.
+
 3.2 Resets
 ----------
 
@@ -156,6 +171,51 @@ Every crossing path and ``rst_n`` are constrained with
 ``set_max_delay -ignore_clock_latency`` of 1.176 ns and
 ``set_false_path -hold``.
 
+A level sent across is taken by the first flop of the receiving synchronizer
+on the first or second edge of the receiving clock after it changes, because
+the path bound of 1.176 ns is no longer than either period. The synchronizer's
+output follows one edge later, and a register that acts on it changes on the
+third or fourth edge, at most four periods after the change. One round of the
+snapshot (request, acknowledge, and the fall of each) therefore takes at most
+eight ``hclk`` and eight ``clk`` cycles, and its capture lands at most four
+``hclk`` cycles after its load.
+
+Four fixed counts keep a side from acting on a stale view of the other after a
+reset. Each holds only over a range of the ratio r of the ``hclk`` period Th to
+the ``clk`` period Tc, as the table below derives. X is the first ``hclk``
+edge that samples ``hresetn`` low, and R the first ``clk`` edge at which the
+core reset is in effect.
+
+.. table:: Fixed counts of the crossings and the ratio limits that they set
+
+   =============  =======  ================================================  ==================  ========
+   Count          Cycles   Event that it must cover                          Condition           Limit
+   =============  =======  ================================================  ==================  ========
+   Commit send,   6 hclk   An acknowledge that the core raises, at most 3    3 Tc < 4 Th         r > 0.75
+   abandon                 ``clk`` edges after X, for a request that
+                           ``hresetn`` dropped. Its synchronizer must show
+                           it by edge X + 6.
+   Snapshot       8 hclk   The core's reload of its holding register in      6 Tc - Th < 9 Th    r > 0.6
+   receive,                answer to the acknowledge that ``hresetn``
+   settle                  cleared, at most 5 ``clk`` cycles after that
+                           acknowledge rose (one ``hclk`` cycle or more
+                           before X) or 4 after X, plus the 1.176 ns path.
+                           It must land before the first capture, X + 9.
+   Commit apply,  15 clk   The drop of a request that the core               4 Th < 14 Tc        r < 3.5
+   settle                  acknowledged on edge R - 1, at most 4 ``hclk``
+                           edges later. Its synchronizer must show it by
+                           edge R + 15, before the first capture.
+   Snapshot       15 clk   The acknowledge of a capture of the request       3 Th < 13 Tc        r < 4.33
+   send, settle            that the core reset dropped, at most 3 ``hclk``
+                           edges after R. Its synchronizer must show it by
+                           edge R + 15, before the first load.
+   =============  =======  ================================================  ==================  ========
+
+A count that misses its event can lose a commit that software reads as done,
+apply a dropped commit again after a core reset, or tear a snapshot. The range
+of section 3.1 keeps a margin to the tightest limits, 0.75 and 3.5, for the
+synchronizers' resolution time and the clock latencies.
+
 4. Registers
 ============
 
@@ -166,13 +226,18 @@ register, and the last snapshot of the status, the sticky error bits and the
 counters. The register map and its access rules are in doc/interface.rst,
 section 6.
 
-A commit copies the shadow registers and the clear flag into the held copy
-and raises the commit request. The core applies a commit once the vertex
-stage, the assembler and the clip engine are empty, holding ``vtx_ready`` and
-``idx_ready`` low meanwhile. Triangles already in the order buffer still
-leave. Applying a commit loads registers 0 to 7 of the execution core, derives
-the guard-band exponents (section 5.7) and sets the active cull mode, winding
-and keep bit. After the core reset the same sequence loads the reset values.
+A commit copies the shadow registers and the clear flag into the held copy and
+raises the commit request on the ``hclk`` edge that ends the ``COMMIT`` write.
+The core takes its own copy on the first ``clk`` edge at which its synchronized
+request is high, its previous acknowledge is low, and it is out of reset, past
+its settle count and not loading a configuration (doc/interface.rst, section 4,
+gives the bound). Its input ports can still accept a vertex and a beat on the
+next edge. The core then applies the commit once the vertex stage, the
+assembler and the clip engine are empty, holding ``vtx_ready`` and
+``idx_ready`` low meanwhile. Triangles already in the order buffer still leave.
+Applying a commit loads registers 0 to 7 of the execution core, derives the
+guard-band exponents (section 5.7) and sets the active cull mode, winding and
+keep bit. After the core reset the same sequence loads the reset values.
 
 ``STATUS`` shows the active cull mode and winding but not the active keep
 bit, and ``CULL`` reads back the shadow value of all four bits. Showing the
