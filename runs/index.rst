@@ -91,4 +91,6 @@ of run 20 and of ECO 1 (run 23).
                   written)
    33   0f774cc   ECO 3, sign-off,    70,843    +102.0     0.0       +13.9 FF  held wires    router 0,       15,048  `r19_eco3.rst`
                   record                                                                     deck 0
+   34   e8c1d67   three sign-offs,    70,843    +102.0     0.0       +13.9 FF  as runs 26,   router 0,       15,048  `r20_release16.rst`
+                  release bars                                                 30 and 33     deck 0
    ===  ========  ==================  ========  =========  ========  ========  ============  ==============  ======  ===========================

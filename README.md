@@ -252,6 +252,7 @@ signoff/pevensey_clip_eco2.toml --release`, and from release 1.6 on by
 | 1.3 | f0a7e70 | 24 (`runs/r14_release.rst`) | +26.1 ps | +10.5 ps | 1,908 | 79.20 mW | ECO 1: cull mode 3 culls every triangle, `ID` revision 3 |
 | 1.4 | 504f96a | 27 (`runs/r16_release14.rst`) | +102.0 ps | +13.9 ps | 1,990 | 79.17 mW | New layout of the sources with cull mode 3, 86 spare clusters |
 | 1.5 | 35bb81a | 31 (`runs/r18_release15.rst`) | +102.0 ps | +13.9 ps | 1,990 | 79.17 mW | ECO 2 in metal alone on release 1.4's layout: `CULL[3]`, `ID` revision 4, 20 spares used |
+| 1.6 | e8c1d67 | 34 (`runs/r20_release16.rst`) | +102.0 ps | +13.9 ps | 1,990 | 79.18 mW | ECO 3 in metal alone on release 1.5's layout: `vtx_ready` closed with the core reset, one spare AND2 |
 
 Release 1.2 orders the scan chains by clock branch (doc/spec.rst, section
 8.2): the flops behind each clock gate stand together in a chain, so the
@@ -310,10 +311,30 @@ configurations on that build (`runs/r18_release15.rst`). The figures of the ECO 
 the open items listed above stand in release 1.5. The commits after it add
 documents and the release record.
 
+Release 1.6 is release 1.5's layout with ECO 3 (`runs/r19_eco3.rst`):
+`vtx_ready` falls with `idx_ready` and `tri_valid` at a core reset, and no
+vertex is accepted while the core is in reset. One spare AND2 carries the
+change and four nets are routed again, with no cell added, removed, moved or
+resized; the LEF abstract is release 1.4's. The documents also state the
+port and register timing bounds that they left open before (vertex rate,
+`STATUS[0]` and the shortest `rst_n` pulse, the commit copy, the live
+`STATUS` bits, the snapshot's age, the clock ratios and stopped clocks, the
+idle readies and the front-facing bit). Release 1.6 is commit e8c1d67. Run
+34 built it from a fresh clone with `make signoff` at eight threads in 66
+minutes: release 1.4's layout and both ECOs' came out byte for byte equal to
+the build of run 33 (the GDS files but for their header dates), the three
+sign-offs passed with their records compared (`SIGNOFF PASS pevensey_clip:
+29 passed`, `SIGNOFF PASS pevensey_clip_eco2: 31 passed`, `SIGNOFF PASS
+pevensey_clip_eco3: 31 passed`), and every own check passed on the three
+layouts. `signoff run --release` then passed every release bar of the three
+configurations on that build (`runs/r20_release16.rst`). The figures of the
+ECO 3 column above are that layout's, and the open items listed above stand
+in release 1.6. The commits after it add the release record and this row.
+
 ## Use
 
-The test command, which CI runs in about 6 minutes on a clean clone (364 s at
-25c8acc, with an empty HOME), is:
+The test command, which CI runs in about 5 minutes on a clean clone (299 s at
+e8c1d67, with an empty HOME), is:
 
     make -j3 --output-sync=target ci
 
